@@ -1,0 +1,235 @@
+Pasig-RXC interface
+===================
+
+This is what an integrator and a testbench see of ``pasig_rxc``: its ports,
+the register ring, the registers, the resets, and the outcome wherever two
+requests meet on one resource. The function behind it is specified in
+``plan.rst``.
+
+Ports
+-----
+
+========================== ===== ===== ========== ==========================================
+Port                       Dir   Width Clock      Function
+========================== ===== ===== ========== ==========================================
+``core_clk``               in    1                core clock, 100 MHz
+``core_rst_n``             in    1     async      core reset, active low
+``ring_clk``               in    1                ring clock, 25 MHz
+``ring_rst_n``             in    1     async      ring reset, active low
+``adc_chN_hg_i``           in    12    core_clk   HG in-phase sample, two's complement
+``adc_chN_hg_q``           in    12    core_clk   HG quadrature sample
+``adc_chN_hg_valid``       in    1     core_clk   HG sample valid
+``adc_chN_hg_ovr``         in    1     core_clk   HG converter overrange
+``adc_chN_lg_i``           in    12    core_clk   LG in-phase sample
+``adc_chN_lg_q``           in    12    core_clk   LG quadrature sample
+``adc_chN_lg_valid``       in    1     core_clk   LG sample valid
+``adc_chN_lg_ovr``         in    1     core_clk   LG converter overrange
+``adc_chirp_start``        in    1     core_clk   first sample of a chirp, both channels
+``fft_chN_i``              out   16    core_clk   output in-phase sample
+``fft_chN_q``              out   16    core_clk   output quadrature sample
+``fft_chN_valid``          out   1     core_clk   output valid
+``fft_chN_chirp_start``    out   1     core_clk   first sample of a chirp
+``fft_chN_path``           out   1     core_clk   the chirp's path, 1 for LG
+``ring_in_valid``          in    1     ring_clk   ring word valid
+``ring_in_data``           in    16    ring_clk   ring word
+``ring_out_valid``         out   1     ring_clk   ring word valid, registered
+``ring_out_data``          out   16    ring_clk   ring word, registered
+``scan_en``                in    1                scan enable, 0 in function
+``test_mode``              in    1                test mode, 0 in function
+``scan_in``                in    16               scan chain inputs
+``scan_out``               out   16               scan chain outputs
+========================== ===== ===== ========== ==========================================
+
+``N`` is 0 or 1. There is no back-pressure: the ADC side is sampled at every
+rising edge of ``core_clk`` and the FFT side must take a sample in every cycle
+in which valid is high. Every output is defined in every cycle: data and
+``fft_chN_path`` are zero in cycles without valid, and ``ring_out_data`` is
+zero without ``ring_out_valid``. ``scan_out`` is tied low in the RTL and
+driven by the chains after scan insertion.
+
+The top has two parameters: ``TAPS`` (taps per equalizer) and ``NODE_ID``
+(ring node address, default 1).
+
+ADC side
+--------
+
+A sample on the pins in cycle ``n`` appears on the FFT pins in cycle
+``n + L + C``, ``C = 12 + D_REF`` (16 at ``TAPS`` = 8), for every sample, as
+long as its chirp length ``L`` stays in force. Each channel's samples are
+processed independently. ``adc_chirp_start`` marks the first sample of a chirp
+for both channels.
+
+Chirps must start at least 64 cycles apart. A change of ``L`` takes effect at
+the next chirp start. Samples before it are still output only if their input
+cycle ``n`` satisfies ``n + B_old < s`` (``s`` the input cycle of that chirp
+start, ``B_old`` the old buffer delay), so an idle gap of at least the old
+``L`` plus 18 cycles ahead of the change loses nothing. The decisions of the
+dropped chirps are discarded with them.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_clk``. A frame is three consecutive
+valid words: header, address, data. A header is the first valid word after a
+cycle without valid, or the first valid word after a complete frame.
+
+============ ========= ====================================================
+Word         Bits      Field
+============ ========= ====================================================
+header       15:12     node address
+header       11:10     operation: 0 none, 1 read, 2 write, 3 reserved
+header       9:8       status, sent as 0: 0 not taken, 1 done, 2 error,
+                       3 busy
+header       7:0       tag, passed through unchanged
+address      15:0      register address
+data         15:0      write data; read data on the way out
+============ ========= ====================================================
+
+Every word leaves the node exactly three ``ring_clk`` cycles after it
+arrived, with its valid bit. A frame whose node address equals ``NODE_ID``,
+whose operation is read or write and whose status is 0 is taken: the node
+sets the status and, for a read, puts the register's value in the data word
+(zero on error or busy). A write takes effect only with status 1. Any other
+frame, an incomplete frame and words between frames pass unchanged.
+
+Status 2 (error) is returned for an unknown address, a write to a read-only
+register, operation 3, and an access to a core resource (``TAP_CMD`` and the
+registers from 0x20 on) while the core is not up. Status 3 (busy) is returned
+for a write to ``TAP_CMD`` while a tap command is still running.
+
+The core is up, as the ring node sees it, from the time the core has received
+its configuration after a core reset and reported itself ready, until the
+next assertion of ``core_rst_n``.
+
+Registers
+---------
+
+All registers are 16 bits. Unlisted bits read as zero and are ignored on
+write.
+
+====== ================== ====== ========= ============================================
+Addr   Name               Access Reset     Fields
+====== ================== ====== ========= ============================================
+0x00   ID                 RO     0x52xx    15:8 0x52, 7:4 TAPS, 3:0 revision 1
+0x01   CTRL               RW     0x0003    0 ch0 adapt enable, 1 ch1 adapt enable,
+                                           3:2 ch0 path mode, 5:4 ch1 path mode
+                                           (0 and 3 automatic, 1 HG, 2 LG)
+0x02   CHIRP_LEN          RW     1024      10:0 L, used clamped to 64 .. 1024
+0x03   XFADE              RW     0x000E    2:0 XFADE_LOG2 (used clamped to 6),
+                                           3 crossfade enable
+0x04   MU_SHIFT           RW     4         3:0 step exponent ``s``, used no lower
+                                           than S_MIN
+0x05   POWER_FLOOR        RW     1024      15:0 ``EPS``
+0x06   CLIP_THRESHOLD     RW     0         10:0 HG clips allowed in a chirp on HG
+0x07   NOMINAL_GAIN_I     RW     16229     default tap, real (Q6.10, 24 dB)
+0x08   NOMINAL_GAIN_Q     RW     0         default tap, imaginary
+0x09   SEQ_LEN            RW     0         3:0 sequence length minus one
+0x0A   PROFILE_SEQ0       RW     0         entries 0..3, entry j in bits 4j+3..4j
+0x0B   PROFILE_SEQ1       RW     0         entries 4..7
+0x0C   PROFILE_SEQ2       RW     0         entries 8..11
+0x0D   PROFILE_SEQ3       RW     0         entries 12..15
+0x10   TAP_ADDR           RW     0         3:0 slot, 7:4 profile, 8 channel
+0x11   TAP_WDATA_I        RW     0         tap to write, real
+0x12   TAP_WDATA_Q        RW     0         tap to write, imaginary
+0x13   TAP_CMD            WO     0         1 write tap, 2 read tap; reads as 0
+0x14   TAP_STATUS         RO     0         0 busy, 1 last command refused
+0x15   TAP_RDATA_I        RO     0         tap read back, real
+0x16   TAP_RDATA_Q        RO     0         tap read back, imaginary
+0x20   CH0_HG_CLIPS       RO     0         HG clips in ch0's last decision window
+0x21   CH0_LG_CLIPS       RO     0         LG clips in ch0's last decision window
+0x22   CH1_HG_CLIPS       RO     0         as 0x20 for ch1
+0x23   CH1_LG_CLIPS       RO     0         as 0x21 for ch1
+0x24   PATH_STATUS        RO     0         0 ch0 last decision, 1 ch1 last decision,
+                                           2 core ready
+0x25   CH0_SUBST          RO     0         ch0 HG samples replaced by LG, saturating
+0x26   CH1_SUBST          RO     0         as 0x25 for ch1
+====== ================== ====== ========= ============================================
+
+Registers 0x01 to 0x0D form the configuration. The status registers 0x20 to
+0x26 are copies that the core refreshes through the crossing every few
+``ring_clk`` cycles, so a value can be that many cycles old. They read as
+zero after a core reset until the core reports again.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+After any write to 0x01 to 0x0D, the ring node sends the whole configuration
+to the core in one handshake. A configuration captured by the core in cycle
+``c`` takes effect at the first chirp start at the input stage after ``c``, for
+every field. Each chirp is processed with the configuration in effect at its
+start, including its crossfade setting in the selector. Several writes
+between two chirp starts take effect together. After a core reset the first
+configuration to arrive takes effect at once.
+
+Tap access
+~~~~~~~~~~
+
+The host writes ``TAP_ADDR`` (and ``TAP_WDATA_I``/``_Q`` for a write) and then
+``TAP_CMD``. ``TAP_STATUS`` bit 0 is set from that write until the core
+reports the command done. A read's result is then in ``TAP_RDATA_I``/``_Q``.
+
+- A write goes to the store. If the profile is held in a tap set of that
+  channel and the slot is below ``TAPS``, the set's tap is overwritten too
+  (fraction bits cleared). An NLMS update landing on that tap in the same cycle
+  is lost. Later updates add to the written value.
+- The first write to a profile whose saved bit is clear first fills its other
+  15 slots with the default set, then writes the slot and sets the saved bit.
+- A read returns the live tap of a set that holds the profile (rounded to 16
+  bits), else the store word, or the default set for a profile never saved.
+- A command waits while the channel's store is busy with write-back or
+  prefetch, and from a swap until that swap's write-back and prefetch are
+  done. A write to the profile being saved therefore lands either before the
+  swap (in the set, which is then saved with it) or after the write-back (in
+  the store), and survives either way.
+- A profile written by the ring while it is being prefetched cannot occur,
+  because the command waits for the prefetch.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on
+``ring_clk``. Each also reaches the other domain through a synchronizer. The
+minimum length of each reset is 8 ``ring_clk`` cycles (320 ns), which covers
+the synchronizers in both directions.
+
+============== ====================================== =======================================
+Event          Core domain                            Ring domain
+============== ====================================== =======================================
+core reset     datapath, buffers' fill counts,        register file kept; tap and status
+alone          decision queue, tap sets, saved bits,  accesses refused (error) until the core
+               configuration and status cleared;      is up again; the whole configuration is
+               FFT outputs zero; ADC ignored          sent again when the reset ends
+ring reset     keeps running on its last              register file to reset values; ring
+alone          configuration; handshake ends          outputs zero; a tap command in flight
+               cleared                                is dropped; ring input ignored
+============== ====================================== =======================================
+
+After ``core_rst_n`` rises, the core takes the first configuration, loads the
+first profile of the sequence, reports ready, and accepts ADC samples from the
+next chirp start on the pins. Samples before that chirp start are ignored, so
+the first output is that chirp's first sample, ``L + C`` cycles later.
+
+After ``ring_rst_n`` rises, the node handles frames whose header arrives at
+the third rising edge of ``ring_clk`` after the rise or later. Words that
+arrive earlier are dropped.
+
+Where requests meet
+-------------------
+
+=========================================== ===============================================
+Case                                        Outcome
+=========================================== ===============================================
+configuration capture and chirp start in    the configuration waits for the next chirp
+the same core cycle                         start
+change of ``L`` with data in flight         older samples output only while
+                                            ``n + B_old < s``; their decisions discarded
+ring tap write and write-back of the same   the write survives (see Tap access)
+profile
+ring tap write and NLMS update on one tap   the ring write wins in that cycle
+in the same cycle
+ring tap command and prefetch               the command waits for the prefetch
+two host writes to ``TAP_CMD``              the second gets busy (3) and is dropped
+register write during a configuration       the register changes; the configuration is
+transfer                                    sent again after the transfer completes
+=========================================== ===============================================

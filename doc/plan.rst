@@ -1,0 +1,398 @@
+Pasig-RXC design plan
+=====================
+
+Pasig-RXC is the automatic-gain-switching receive combiner of a two-channel
+FMCW radar IF chip. Each receive channel reaches the chip through two
+attenuator paths, 24 dB apart, each with its own I/Q ADC. The high-gain path
+(HG) is used while it stays in range. The low-gain path (LG) is equalized to
+HG by an adaptive complex FIR and replaces it for chirps in which HG clips.
+The path is chosen once per chirp, after the whole chirp has been seen, so
+both paths are delayed by one chirp in SRAM buffers. A crossfade at the
+boundary keeps the phase continuous for Doppler processing.
+
+The block is one level, ``pasig_rxc``, laid out flat on sky130hd at 100 MHz.
+This document is the specification of its function, pipeline, memories,
+clocks, floorplan and budgets. The ports, registers, ring protocol and reset
+behaviour are specified in ``interface.rst``.
+
+Units
+-----
+
+Each channel has its own input stage, FIR, NLMS engine, two chirp buffers and
+selector. The tap store and the register ring are shared.
+
+=================== ====================== ==============================================
+Unit                Module                 Function
+=================== ====================== ==============================================
+input stage         ``rxc_input``          registers both paths at the pins, counts
+                                           clipped samples per chirp, makes the path
+                                           decision
+FIR                 ``rxc_fir``            complex FIR of ``TAPS`` taps on LG, output in
+                                           HG scale
+NLMS engine         ``rxc_nlms``           both tap sets, error, one tap update per
+                                           cycle, round robin
+reciprocal          ``rxc_recip``          approximate ``1/(P + eps)``
+chirp buffer        ``rxc_chirp_buffer``   delay line of the chirp length in two
+                                           512x32 SRAMs, one per path
+selector            ``rxc_selector``       decision queue, crossfade, clip
+                                           substitution, output formatting
+channel             ``rxc_channel``        the units of one channel
+tap store           ``rxc_tap_store``      two 256x32 SRAMs, save, restore and ring
+                                           access of tap profiles
+ring node           ``rxc_ring_node``      ring frames on ``ring_clk``
+register file       ``rxc_config``         registers, crossing to the core domain
+wrappers            ``rxc_sram_512x32``,   every SRAM, clock gate and synchronizer
+                    ``rxc_sram_256x32``,
+                    ``rxc_clock_gate``,
+                    ``rxc_sync``,
+                    ``rxc_reset_sync``
+=================== ====================== ==============================================
+
+``TAPS`` is the sizing parameter of the top, accepted from 4 to 10. It is set
+once from the first synthesis to the value whose cell count is nearest 90,000.
+``D_REF`` is ``TAPS / 2`` rounded down.
+
+Cycle convention
+----------------
+
+Every unit except the ring node runs on ``core_clk``. The datapath is free
+running: a sample slot passes every unit in every cycle, valid or not, and
+carries its flags with it. Cycle numbers below count rising edges of
+``core_clk``. A value "at cycle t" is a register output during cycle ``t``.
+
+The input stage registers the pins, so the LG sample on the pins in cycle
+``n`` is the input register ``lg(n+1)``, and likewise ``hg(n+1)``.
+
+Datapath
+--------
+
+Regressor and FIR
+~~~~~~~~~~~~~~~~~
+
+The regressor ``R(t)`` holds the last ``TAPS`` LG input registers:
+``R(t)[j] = lg(t - j)`` for ``j = 0 .. TAPS-1``. The FIR uses the active tap
+set as it is at cycle ``t``, ``W(t)[j]``, and computes
+
+``y(t) = sat16( (S + 512) >>> 10 )``, with
+``S = sum_j R(t)[j] * W(t)[j]``
+
+as a complex product, separately for the real and imaginary part:
+``Re S = sum (xr*wr - xi*wi)``, ``Im S = sum (xr*wi + xi*wr)``. The sum is
+exact, ``>>>`` is an arithmetic shift, and ``sat16`` clamps to -32768 ..
+32767. ``x`` is the 12-bit two's complement LG sample. ``w`` is the 16-bit
+two's complement tap with 10 fraction bits (range about +-32). ``y(t)`` is in
+HG LSBs and is ready at cycle ``t + 4``: two stages for the 12x16 products and
+two for the adder tree, rounding and saturation.
+
+The desired signal is the HG sample ``D_REF`` cycles older than the newest
+regressor entry: ``d(t) = hg(t - D_REF)``, sign-extended to 16 bits. The FIR
+therefore pairs with HG when it holds the nominal gain on tap ``D_REF``, and
+can absorb a path delay difference of either sign.
+
+Taps
+~~~~
+
+Each tap is held as a 24-bit two's complement accumulator per component, with
+18 fraction bits. The FIR uses bits 23..8. Loading a 16-bit value ``v`` sets the
+accumulator to ``v * 256``. Saving rounds to nearest: ``sat16((acc + 128) >>> 8)``.
+
+The default set has ``(NOMINAL_GAIN_I, NOMINAL_GAIN_Q)`` on tap ``D_REF`` and
+zero on every other tap and on store slots ``TAPS`` to 15.
+
+NLMS update
+~~~~~~~~~~~
+
+The round-robin index is ``k(t) = t mod TAPS``, from a counter that is
+cleared by the core reset. The sample that enters the FIR at cycle ``t``
+updates tap ``k(t)``.
+
+- Power of the window: ``P(t) = sum_j (Re R(t)[j]^2 + Im R(t)[j]^2)``, exact
+  and unsigned.
+- Floor: ``Pe(t) = P(t) + EPS``, with ``EPS`` the register ``POWER_FLOOR``.
+- Reciprocal, formed from the window four cycles older, ``Pe(t - 4)``: ``E``
+  is the position of its leading one, ``m8`` the eight bits below it (zeros
+  appended where ``E < 8``), and ``q9 = 512 - m8 - CORR[m8 >> 5]`` with
+  ``CORR = {14, 33, 42, 44, 40, 33, 22, 8}``. Then
+  ``1/Pe ~ q9 * 2^-(E+9)``. This is the subtract-and-correct divide of "CADE:
+  Configurable Approximate Divider" (section II.B for the mantissa subtraction
+  with its underflow correction, section II.C for the correction table
+  indexed by the leading mantissa bits). Here the dividend is one, so the
+  quotient mantissa is ``2 - m`` at half the scale. Each table entry is the
+  error of that approximation at the middle of its eighth of the mantissa
+  range, ``512 * m(1-m) / (2(1+m))``, rounded to nearest. The error left is
+  under 3%, and it only scales the step.
+- Step: ``mu = 2^-s`` with ``s = max(MU_SHIFT, S_MIN)``. ``S_MIN`` is 0 for
+  ``TAPS`` of 6 and more and 1 for ``TAPS`` of 4 and 5 (see Step bound).
+- Gradient factor, formed while the FIR runs: ``g = conj(R(t)[k(t)]) * q9``,
+  that is ``(xr * q9, -xi * q9)``, 21 bits a component.
+- Error: ``e(t) = sat16(d(t) - y(t))`` per component, ready at ``t + 5``.
+- Product: ``p = e * g`` as a complex product (38 bits a component).
+- Shift: ``sh = max(E + s - 9, 0)``, with the ``E`` of the same reciprocal,
+  and ``delta = p >>> sh`` (arithmetic, rounding toward minus infinity).
+- Accumulate: ``acc[k] = sat24(acc[k] + delta)`` at the end of cycle
+  ``t + 7``. The new value is used by the FIR from cycle ``t + 8``.
+
+The update is applied only when all of these hold, and is dropped otherwise:
+
+- the channel's adapt enable is set,
+- ``hg(t - D_REF)`` is valid and not overrange,
+- every ``lg(t - j)``, ``j = 0 .. TAPS-1``, is valid and not overrange,
+- no chirp start lies in ``lg(t - j)`` for ``j = 0 .. TAPS-2``, so the window
+  lies inside one chirp,
+- ``Pe(t) <= 2 * Pe(t - 4)``. A window whose power has more than doubled since
+  the reciprocal was formed would get a step that is too large, so its update
+  is dropped.
+
+Each update carries the tap set that produced ``y(t)``, and lands there even
+if a swap happened meanwhile (see Tap sets).
+
+Loop delay and step bound
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NLMS loop is counted from the cycle a sample enters the FIR (cycle ``t``,
+which is also the first cycle in which a tap written at the end of ``t - 1``
+is used) to the cycle its update is used, ``t + 8``. So ``D = 8``, against the
+limit of 10: FIR 4, error 1, complex product 2, accumulate 1. The reciprocal
+and the gradient factor run beside the FIR and are not in the loop. An
+assertion in ``rxc_nlms`` checks the count on every update.
+
+A delayed round-robin update is stable for a single tone only while
+``mu / TAPS < 2 sin(pi / (2(2D + 1)))``. With ``D = 8`` that is
+``mu < 0.1845 TAPS``.
+
+===== ============ ================= =======
+TAPS  bound on mu  largest 2^-s      S_MIN
+===== ============ ================= =======
+4     0.738        0.5               1
+5     0.923        0.5               1
+6     1.107        1                 0
+8     1.476        1                 0
+10    1.845        1                 0
+===== ============ ================= =======
+
+Input stage and path decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chirp starts in every cycle in which ``adc_chirp_start`` is high while the
+core accepts samples. Its decision window is its first ``L`` cycles, or fewer
+if the next chirp starts earlier. The input stage counts HG and LG samples
+that are valid with overrange set in the window. When the window closes, the
+decision is pushed to the selector's queue: LG if the HG count is above
+``CLIP_THRESHOLD``, else HG, unless the channel's path mode forces one. The
+entry also carries the crossfade setting in effect for that chirp. The two
+counts and the decision are reported in the status registers.
+
+Chirp buffers
+~~~~~~~~~~~~~
+
+Each path's buffer is a delay line of ``B`` cycles, written and read in every
+cycle. ``B = L`` for odd ``L`` and ``B = L - 1`` for even ``L``, with one
+register of padding after the read, so the delay is ``L`` either way. Sample
+``n`` of the buffer's own write count goes to macro ``n mod 2`` at address
+``(n div 2) mod 512``. As ``B`` is odd, one macro of the pair writes while the
+other reads in every cycle. The capacity is 1,023 cycles, enough for chirps of
+1,024 samples.
+
+========= ============================================================
+Path      32-bit word
+========= ============================================================
+HG        I (11:0), Q (23:12), HG valid (24), HG overrange (25),
+          LG valid (26), chirp start (27), zero (31:28)
+LG        ``y`` I (15:0), ``y`` Q (31:16)
+========= ============================================================
+
+The LG valid in the HG word is that of ``lg(t - D_REF)``, the LG sample of the
+same pin cycle as the HG sample.
+
+A word that the current delay line has not written is never output. The
+buffer masks read data (valid and chirp start) unless the word was written at
+or after the last clear. Clears come from the core reset and from every chirp
+start that changes ``L`` (even where ``B`` stays the same), and take effect
+with the write of that chirp's first sample. In terms of the input: a sample
+of input cycle ``n`` under the old length is still output only if
+``n + B_old < s``, where ``s`` is the input cycle of the first chirp start
+with the new length. The decision queue is flushed at the same write, so
+decisions of chirps whose starts are dropped never reach the selector.
+
+Selector
+~~~~~~~~
+
+At each unmasked stored chirp start, the selector pops the next decision.
+With an empty queue it takes HG and no crossfade. The chirp then goes out on
+its path. HG samples are sign-extended to 16 bits. LG samples are ``y``.
+
+- Crossfade: where the chirp's path differs from the previous chirp's, and
+  the crossfade is enabled with ``W = 2^XFADE_LOG2`` samples, sample ``i`` of
+  the chirp (``i = 0 .. W-1``) goes out as
+  ``old + (((new - old) * (i + 1) + W/2) >>> XFADE_LOG2)``, where ``old`` and
+  ``new`` are the values of the two paths for that sample and ``W/2`` is zero
+  for ``W = 1``. A window cut short by the next chirp start ends there.
+- Clipped HG: an HG sample whose stored overrange flag is set gets no weight.
+  In the crossfade window that sample goes out as the LG value. In a chirp sent
+  on HG, such a sample also goes out as the LG value, and is counted in the
+  channel's substitution count.
+- Output: ``fft_chN_valid`` is the stored HG valid and LG valid, unmasked.
+  ``fft_chN_chirp_start`` is the unmasked stored chirp start. Data and
+  ``fft_chN_path`` are zero in cycles without valid. ``fft_chN_path`` is the
+  chirp's path (1 for LG).
+
+After a core reset the previous path is HG.
+
+Latency
+~~~~~~~
+
+A sample on the ADC pins in cycle ``n`` is on the FFT pins in cycle
+``n + L + C``, for every sample, where ``L`` is the chirp length in effect
+for its chirp and ``C = 12 + D_REF`` (16 at ``TAPS`` = 8). The limit is 18.
+
+=================================================== ==============
+Segment                                             Cycles
+=================================================== ==============
+input register                                      1
+``D_REF``, the HG alignment that the FIR consumes   4 at TAPS = 8
+FIR pipeline                                        4
+buffer write register                               1
+buffer delay ``B`` and padding                      ``L``
+SRAM read (address register, macro, capture)        2
+selector (difference, product, round)               3
+output register                                     1
+total                                               ``L + 16``
+=================================================== ==============
+
+The HG path reaches its buffer through a delay line of ``D_REF + 4`` registers,
+so both buffers write the words of one pin cycle together.
+
+Tap sets and tap store
+----------------------
+
+Each channel holds two tap sets of 24-bit accumulators, the active set that
+the FIR uses and a shadow set. Each set carries a profile number, a valid bit
+and an adapted bit. The store keeps, per channel, 16 profiles of 16 slots in
+one 256x32 macro, address ``{profile, slot}``, word ``{Q, I}`` of 16 bits
+each. Each profile has a saved bit, cleared by the core reset. A profile
+whose saved bit is clear restores, and reads back, the default set.
+
+The profile sequence (``SEQ_LEN`` entries of ``PROFILE_SEQ``) assigns a profile
+to each chirp in turn, from entry 0 after a core reset. The position moves by
+one at each chirp and wraps to 0 at the end of the sequence, read at the time
+of the move.
+
+For chirp ``k`` with profile ``p(k)``, whose first sample enters the input
+register in cycle ``c``:
+
+1. Swap at cycle ``ts = c + D_REF``, when ``d(ts)`` is the chirp's first HG
+   sample. If ``p(k)`` differs from the active set's profile, the shadow set
+   (loaded with ``p(k)``) becomes active and the old active set drains. If it
+   is the same, nothing changes and adaptation continues.
+2. Write-back: eight cycles after the swap, when every update in flight has
+   landed, the drained set is written to the store if it was adapted, rounded
+   to 16 bits, and its profile's saved bit is set. The set is then invalid.
+3. Prefetch: the profile of chirp ``k + 1`` is read from the sequence now and
+   is fixed from here on. If it differs from ``p(k)``, it is loaded into the
+   shadow set (from the store, or the default set if not saved).
+
+The store macro serves one access a cycle. The order of work is write-back,
+prefetch, then a ring command. With chirp starts at least 64 cycles apart,
+write-back, prefetch and one ring command fit between swaps.
+
+After a core reset, the first configuration is applied at once, entry 0 of the
+sequence is loaded into the active set, and only then does the core start
+accepting samples, from the next chirp start on the pins.
+
+Ring access to the tap store is specified in ``interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+============ ================ ================================ =============================
+Clock        Port             Period                           Domain
+============ ================ ================================ =============================
+core_clk     ``core_clk``     10 ns                            every unit except the ring
+                                                               node and register file
+ring_clk     ``ring_clk``     40 ns, asynchronous to core_clk  ring node, register file
+shift        both ports       40 ns                            scan shift, each domain on
+                                                               its own clock
+============ ================ ================================ =============================
+
+- Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+  (``scan_en`` = 1, ``test_mode`` = 1).
+- Resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and
+  released through a two-flop synchronizer in their own domain, bypassed by
+  the pin in ``test_mode``. Each is also synchronized into the other domain.
+- Crossing: a request/acknowledge toggle handshake in each direction, each
+  toggle through a two-flop synchronizer, the data held by the sender until
+  the acknowledge returns. Either reset clears both ends of both handshakes.
+- Full scan with 16 chains: chains 0 to 14 on ``core_clk``, chain 15 on
+  ``ring_clk``. The scan ports stand in the RTL with the outputs tied low and
+  are stitched after placement. No chain ends on the first stage of a
+  synchronizer.
+- Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``rxc_clock_gate``,
+  test enable on ``scan_en``. Gated banks: each tap register, the register
+  file and the clip counters.
+
+Memories
+--------
+
+Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683 x 417 um) hold the chirp
+buffers, a pair per path per channel. Two
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (480 x 398 um) hold the tap store.
+Macro area is 2.66 mm2. Only port 0 is used, because its pins lie on the
+south and west edges. Port 1 is held deselected.
+
+The macros register their inputs on the rising edge and drive read data after
+the falling edge. The macro model drives unknown values from just after the
+next rising edge, so each ``dout0`` bit is captured at that rising edge by a
+flop at the pin. The capture flops are clocked in step with their macro, and
+only the write and address registers may be clocked later. The kit gives
+these macros a 25 C typical view only, so every SRAM timing figure is an
+estimate on that view, derated by 10%.
+
+Floorplan
+---------
+
+The outline is 1.6 times wider than tall, at a starting utilization of 56%,
+counted as synthesized cell area plus macro area over the core area at the
+floorplan, before scan, taps and buffers. With about 1.05 mm2 of cells the
+core is about 3,250 x 2,030 um and the die about 6.7 mm2, under the limit of
+7 mm2. The outline is fixed at RTL freeze.
+
+- Buffer wall, east of centre: two columns of four 32x512 macros, 60 um between
+  columns. Channel 0 owns the top two rows, channel 1 the bottom two. Within a
+  channel the two rows face each other across a 150 um inner channel, and the
+  outer rows sit flush with the core edge. The west column holds HG, the east
+  column LG.
+- West band: input registers along the west edge, then each channel's FIR and
+  NLMS engine (channel 0 north, channel 1 south). The tap store macros sit at
+  the north and south core edges next to the buffer wall, facing their
+  channel. The ring node is near its pins on the north edge.
+- East strip: selectors and output registers, beside the mouths of the inner
+  channels and the output pins.
+- Each macro's capture, write and address registers are placed at its pins
+  before global placement. The rest of each inner channel is kept free of
+  other logic by soft blockages.
+- Power: met1 rails, met4 vertical and met5 horizontal straps, met5 across the
+  SRAMs to their met4 supply stripes. Signals use met1 to met4.
+
+Timing budgets
+--------------
+
+At the slow corner (ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty) a
+stage has 8.0 ns for logic and wire after clock to output, setup, the scan
+multiplexer, the derate and the skew between gated and free branches.
+
+============================== ==========
+Item                           ns
+============================== ==========
+period                         10.0
+setup uncertainty              0.3
+clock to output and setup      0.9
+scan multiplexer               0.2
+5% derate on the path          0.4
+gated against free skew        0.2
+logic and wire                 8.0
+============================== ==========
+
+ADC inputs have 5.5 ns outside, which leaves about 4.2 ns to the first flop,
+so the input flops sit at the west edge. Outputs have 4.0 ns outside, which
+leaves about 5.7 ns from the output flop. Ring ports have 18 ns each way of
+40 ns. Hold is met at the fast corner with 50 ps of uncertainty.
