@@ -211,8 +211,10 @@ start that changes ``L`` (even where ``B`` stays the same), and take effect
 with the write of that chirp's first sample. In terms of the input: a sample
 of input cycle ``n`` under the old length is still output only if
 ``n + B_old < s``, where ``s`` is the input cycle of the first chirp start
-with the new length. The decision queue is flushed at the same write, so
-decisions of chirps whose starts are dropped never reach the selector.
+with the new length. The decision queue is flushed when the first word
+masked by that clear reaches the selector. Every chirp whose start is output
+has popped its decision by then, and the decisions of chirps whose starts are
+dropped never reach the selector.
 
 Selector
 ~~~~~~~~
