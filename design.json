@@ -7,7 +7,10 @@
     "rtl/rxc_clock_gate.sv",
     "rtl/rxc_sram_512x32.sv",
     "rtl/rxc_sram_256x32.sv",
+    "rtl/rxc_mul_cs.sv",
+    "rtl/rxc_csa_tree.sv",
     "rtl/rxc_recip.sv",
+    "rtl/rxc_tap_bank.sv",
     "rtl/rxc_nlms.sv",
     "rtl/rxc_fir.sv",
     "rtl/rxc_input.sv",
@@ -16,29 +19,70 @@
     "rtl/rxc_channel.sv",
     "rtl/rxc_tap_store.sv",
     "rtl/rxc_ring_node.sv",
+    "rtl/rxc_config_core.sv",
     "rtl/rxc_config.sv",
     "rtl/pasig_rxc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pasig_rxc_tb",
-    "files": ["tb/pasig_rxc_tb.sv"],
+    "files": [
+      "tb/pasig_rxc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["CADE: Configurable Approximate Divider"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CADE: Configurable Approximate Divider"
+    ]
+  }
 }

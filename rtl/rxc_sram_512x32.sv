@@ -9,7 +9,7 @@ module rxc_sram_512x32 (
 );
 
   // port 1 stays deselected with its clock tied low
-  sky130_sram_2kbyte_1rw1r_32x512_8 #(.VERBOSE(0)) u_macro (
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0  (clk),
     .csb0  (~enable),
     .web0  (~write),

@@ -1,0 +1,123 @@
+// One path's chirp delay line in a pair of 512x32 SRAMs, L cycles from write to read data.
+module rxc_chirp_buffer
+  import rxc_pkg::*;
+#(
+  parameter logic [31:0] FLAG_MASK = '0           // word bits cleared while the word is not live
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] wdata,                      // word for the write register
+  input  logic        clear,                      // wdata is the first word after a clear
+  input  logic [10:0] length,                     // L in force for wdata
+  output logic [31:0] rdata                       // word written L cycles earlier
+);
+
+  // WRITE SIDE
+  // Word n goes to macro n mod 2 at address (n div 2) mod 512, and the word
+  // n - B is read from the other macro in the same cycle.
+  logic [9:0] delay_next;                         // B, odd
+  logic [9:0] count;                              // n of the word in the write register
+  logic [9:0] count_next;
+  logic [9:0] source_next;
+  logic [31:0] word_q;
+  logic [1:0] write_q;
+  logic [1:0][8:0] address_q;
+  logic [9:0] delay_q;
+  logic pad_q;
+  logic [9:0] filled;                             // words written since the last clear
+
+  assign delay_next = 10'(length - {10'b0, ~length[0]});
+  assign count_next = count + 10'd1;
+  assign source_next = count_next - delay_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      word_q <= '0;
+      write_q <= 2'b01;
+      address_q <= '0;
+      delay_q <= 10'(MAX_CHIRP_LEN - 1);
+      pad_q <= 1'b1;
+      filled <= '0;
+    end else begin
+      count <= count_next;
+      word_q <= wdata;
+      write_q <= {count_next[0], ~count_next[0]};
+      address_q[0] <= source_next[0] ? count_next[9:1] : source_next[9:1];
+      address_q[1] <= source_next[0] ? source_next[9:1] : count_next[9:1];
+      delay_q <= delay_next;
+      pad_q <= ~length[0];
+      if (clear) begin
+        filled <= '0;
+      end else if (filled != '1) begin
+        filled <= filled + 10'd1;
+      end
+    end
+  end
+
+  // MACROS
+  logic [1:0][31:0] dout;
+
+  for (genvar b = 0; b < 2; b++) begin : bank
+    rxc_sram_512x32 u_sram (
+      .clk   (clk),
+      .enable(1'b1),
+      .write (write_q[b]),
+      .addr  (address_q[b]),
+      .wdata (word_q),
+      .rdata (dout[b])
+    );
+  end
+
+  // READ SIDE
+  // Each dout0 is captured at the rising edge after its read, before the
+  // macro model turns it unknown.
+  logic live_1;
+  logic pad_1;
+  logic bank_1;
+  logic [1:0][31:0] capture;
+  logic live_2;
+  logic pad_2;
+  logic bank_2;
+  logic [31:0] word_c;
+  logic [31:0] word_p;
+  logic live_p;
+  logic pad_p;
+  logic [31:0] word;
+  logic live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_1 <= 1'b0;
+      pad_1 <= 1'b0;
+      bank_1 <= 1'b0;
+      capture <= '0;
+      live_2 <= 1'b0;
+      pad_2 <= 1'b0;
+      bank_2 <= 1'b0;
+      word_p <= '0;
+      live_p <= 1'b0;
+      pad_p <= 1'b0;
+    end else begin
+      live_1 <= filled >= delay_q;
+      pad_1 <= pad_q;
+      bank_1 <= ~count[0];
+      capture <= dout;
+      live_2 <= live_1;
+      pad_2 <= pad_1;
+      bank_2 <= bank_1;
+      word_p <= word_c;
+      live_p <= live_2;
+      pad_p <= pad_2;
+    end
+  end
+
+  assign word_c = capture[bank_2];
+
+  // An even L adds the padding register. Where L changes, a read made under
+  // the old padding keeps its slot and a direct read that would collide is dropped.
+  assign word = pad_p ? word_p : word_c;
+  assign live = pad_p ? live_p : (live_2 & ~pad_2);
+  assign rdata = word & ~(FLAG_MASK & {32{~live}});
+
+endmodule

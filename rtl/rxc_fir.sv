@@ -1,0 +1,138 @@
+// Complex FIR on the LG samples, output in HG scale four cycles after the sample.
+module rxc_fir #(
+  parameter int TAPS = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [11:0]           lg_i,            // input register
+  input  logic [11:0]           lg_q,
+  input  logic [TAPS-1:0][31:0] taps,            // active set, {Q, I}
+  input  logic [3:0]            stamp_in,
+  output logic [TAPS-1:0][23:0] regressor,       // {Q, I} of lg(t - j)
+  output logic [31:0]           y,               // {Q, I}
+  output logic [3:0]            stamp_out
+);
+
+  // REGRESSOR
+  logic [TAPS-1:1][23:0] line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '0;
+    end else begin
+      line <= {line[TAPS-2:1], lg_q, lg_i};
+    end
+  end
+
+  assign regressor = {line, lg_q, lg_i};
+
+  // PRODUCTS
+  // Per tap: xr*wr, -xi*wi, xr*wi, xi*wr, each as sum and carry rows.
+  logic [TAPS-1:0][7:0][27:0] rows;
+  logic [TAPS-1:0][7:0][27:0] rows_q;
+
+  for (genvar j = 0; j < TAPS; j++) begin : tap
+    for (genvar m = 0; m < 4; m++) begin : term
+      rxc_mul_cs #(
+        .AW(12),
+        .BW(16),
+        .PW(28)
+      ) u_term (
+        .a     (regressor[j][12*(m%2)+:12]),
+        .b     (taps[j][16*((m/2)^(m%2))+:16]),
+        .negate(m == 1),
+        .sum   (rows[j][2*m]),
+        .carry (rows[j][2*m+1])
+      );
+    end
+  end
+
+  // TAP SUMS
+  logic [TAPS-1:0][27:0] real_part;
+  logic [TAPS-1:0][27:0] imag_part;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_q <= '0;
+      real_part <= '0;
+      imag_part <= '0;
+    end else begin
+      rows_q <= rows;
+      for (int j = 0; j < TAPS; j++) begin
+        real_part[j] <= rows_q[j][0] + rows_q[j][1] + rows_q[j][2] + rows_q[j][3];
+        imag_part[j] <= rows_q[j][4] + rows_q[j][5] + rows_q[j][6] + rows_q[j][7];
+      end
+    end
+  end
+
+  // ADDER TREE
+  // The rounding constant of the output enters here as one more row.
+  logic [TAPS:0][31:0] real_rows;
+  logic [TAPS:0][31:0] imag_rows;
+  logic [1:0][31:0] real_tree;
+  logic [1:0][31:0] imag_tree;
+  logic [1:0][31:0] real_tree_q;
+  logic [1:0][31:0] imag_tree_q;
+
+  always_comb begin
+    real_rows[TAPS] = 32'd512;
+    imag_rows[TAPS] = 32'd512;
+    for (int j = 0; j < TAPS; j++) begin
+      real_rows[j] = 32'($signed(real_part[j]));
+      imag_rows[j] = 32'($signed(imag_part[j]));
+    end
+  end
+
+  rxc_csa_tree #(
+    .ROWS (TAPS + 1),
+    .WIDTH(32)
+  ) u_real_tree (
+    .rows (real_rows),
+    .sum  (real_tree[0]),
+    .carry(real_tree[1])
+  );
+
+  rxc_csa_tree #(
+    .ROWS (TAPS + 1),
+    .WIDTH(32)
+  ) u_imag_tree (
+    .rows (imag_rows),
+    .sum  (imag_tree[0]),
+    .carry(imag_tree[1])
+  );
+
+  // ROUND AND SATURATE
+  function automatic logic [15:0] output_value(input logic [1:0][31:0] tree);
+    logic signed [31:0] total;
+    logic signed [21:0] scaled;
+
+    total = $signed(tree[0] + tree[1]);
+    scaled = 22'(total >>> 10);
+    if (scaled > 22'sd32767) begin
+      return 16'h7FFF;
+    end else if (scaled < -22'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return scaled[15:0];
+    end
+  endfunction
+
+  logic [3:1][3:0] stamp_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_tree_q <= '0;
+      imag_tree_q <= '0;
+      y <= '0;
+      stamp_line <= '0;
+      stamp_out <= '0;
+    end else begin
+      real_tree_q <= real_tree;
+      imag_tree_q <= imag_tree;
+      y <= {output_value(imag_tree_q), output_value(real_tree_q)};
+      stamp_line <= {stamp_line[2:1], stamp_in};
+      stamp_out <= stamp_line[3];
+    end
+  end
+
+endmodule
