@@ -1,0 +1,86 @@
+// Core ends of the crossings between the register file and the core.
+module rxc_config_core
+  import rxc_pkg::*;
+(
+  input  logic     clk,                     // core_clk
+  input  logic     rst_n,                   // core reset
+  input  logic     link_rst_n,              // either reset on core_clk
+
+  // FROM THE RING
+  input  logic     cfg_req,
+  input  cfg_t     cfg_data,
+  input  tap_cmd_t cmd_data,
+  output logic     cfg_ack,
+
+  // TO THE RING
+  output logic     status_req,
+  output status_t  status_data,
+  input  logic     status_ack,
+
+  // CORE
+  output cfg_t     cfg,
+  output logic     cfg_valid,               // a configuration has arrived since the core reset
+  output tap_cmd_t tap_cmd,
+  output logic     tap_new,                 // pulse: tap_cmd holds a new command
+  input  status_t  status
+);
+
+  // CONFIGURATION RECEIVE
+  logic req_seen;
+  logic take;
+
+  rxc_sync u_cfg_req (
+    .clk  (clk),
+    .rst_n(link_rst_n),
+    .d    (cfg_req),
+    .q    (req_seen)
+  );
+
+  assign take = req_seen != cfg_ack;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      cfg_ack <= 1'b0;
+      tap_cmd <= '0;
+      tap_new <= 1'b0;
+    end else begin
+      tap_new <= take && cmd_data.seq != tap_cmd.seq;
+      if (take) begin
+        cfg_ack <= req_seen;
+        tap_cmd <= cmd_data;
+      end
+    end
+  end
+
+  // kept through a ring reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+      cfg_valid <= 1'b0;
+    end else if (take) begin
+      cfg <= cfg_data;
+      cfg_valid <= 1'b1;
+    end
+  end
+
+  // STATUS SEND
+  logic ack_seen;
+
+  rxc_sync u_status_ack (
+    .clk  (clk),
+    .rst_n(link_rst_n),
+    .d    (status_ack),
+    .q    (ack_seen)
+  );
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      status_req <= 1'b0;
+      status_data <= '0;
+    end else if (ack_seen == status_req) begin
+      status_req <= ~status_req;
+      status_data <= status;
+    end
+  end
+
+endmodule
