@@ -160,9 +160,11 @@ module rxc_config
   end
 
   // REGISTER FILE
+  // The gate stays open in reset, so the registers take their reset values
+  // at a clock edge even where the reset was held from power-up with no edge.
   rxc_clock_gate u_gate (
     .clk        (clk),
-    .enable     (access_write),
+    .enable     (access_write | ~rst_n),
     .test_enable(scan_en),
     .gclk       (reg_clk)
   );

@@ -176,9 +176,10 @@ module rxc_input
   assign lg_clip = lg_valid & lg_ovr;
   assign close = open & (start | (position == chirp_length));
 
+  // open in reset, so reset values load without an edge
   rxc_clock_gate u_count_gate (
     .clk        (clk),
-    .enable     (start | open),
+    .enable     (start | open | ~rst_n),
     .test_enable(scan_en),
     .gclk       (count_clock)
   );

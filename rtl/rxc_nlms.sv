@@ -351,9 +351,10 @@ module rxc_nlms
       logic tap_clock;
       logic [47:0] value;
 
+      // open in reset, so reset values load without an edge
       rxc_clock_gate u_gate (
         .clk        (clk),
-        .enable     (write_hit[s][j] | update_hit[s][j]),
+        .enable     (write_hit[s][j] | update_hit[s][j] | ~rst_n),
         .test_enable(scan_en),
         .gclk       (tap_clock)
       );
