@@ -59,7 +59,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets_core",
+      "+test=resets_ring",
+      "+test=resets_sweep +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=chirp_length",
+      "+test=clipping",
+      "+test=taps",
+      "+test=short_chirps"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,46 @@
+// Top at four taps, under the name the testbench instantiates.
+module pasig_rxc_taps4 (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic [11:0] adc_ch0_hg_i,
+  input  logic [11:0] adc_ch0_hg_q,
+  input  logic        adc_ch0_hg_valid,
+  input  logic        adc_ch0_hg_ovr,
+  input  logic [11:0] adc_ch0_lg_i,
+  input  logic [11:0] adc_ch0_lg_q,
+  input  logic        adc_ch0_lg_valid,
+  input  logic        adc_ch0_lg_ovr,
+  input  logic [11:0] adc_ch1_hg_i,
+  input  logic [11:0] adc_ch1_hg_q,
+  input  logic        adc_ch1_hg_valid,
+  input  logic        adc_ch1_hg_ovr,
+  input  logic [11:0] adc_ch1_lg_i,
+  input  logic [11:0] adc_ch1_lg_q,
+  input  logic        adc_ch1_lg_valid,
+  input  logic        adc_ch1_lg_ovr,
+  input  logic        adc_chirp_start,
+  output logic [15:0] fft_ch0_i,
+  output logic [15:0] fft_ch0_q,
+  output logic        fft_ch0_valid,
+  output logic        fft_ch0_chirp_start,
+  output logic        fft_ch0_path,
+  output logic [15:0] fft_ch1_i,
+  output logic [15:0] fft_ch1_q,
+  output logic        fft_ch1_valid,
+  output logic        fft_ch1_chirp_start,
+  output logic        fft_ch1_path,
+  input  logic        ring_in_valid,
+  input  logic [15:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [15:0] ring_out_data,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  pasig_rxc #(.TAPS(4)) u_top (.*);
+
+endmodule
