@@ -47,14 +47,14 @@ in which valid is high. Every output is defined in every cycle: data and
 zero without ``ring_out_valid``. ``scan_out`` is tied low in the RTL and
 driven by the chains after scan insertion.
 
-The top has two parameters: ``TAPS`` (taps per equalizer) and ``NODE_ID``
+The top has two parameters: ``TAPS`` (taps per equalizer, default 9) and ``NODE_ID``
 (ring node address, default 1).
 
 ADC side
 --------
 
 A sample on the pins in cycle ``n`` appears on the FFT pins in cycle
-``n + L + C``, ``C = 12 + D_REF`` (16 at ``TAPS`` = 8), for every sample, as
+``n + L + C``, ``C = 12 + D_REF`` (16 at the built ``TAPS`` of 9), for every sample, as
 long as its chirp length ``L`` stays in force. Each channel's samples are
 processed independently. ``adc_chirp_start`` marks the first sample of a chirp
 for both channels.

@@ -37,10 +37,12 @@ chirp buffer        ``rxc_chirp_buffer``   delay line of the chirp length in two
 selector            ``rxc_selector``       decision queue, crossfade, clip
                                            substitution, output formatting
 channel             ``rxc_channel``        the units of one channel
+tap bank            ``rxc_tap_bank``       one channel's store controller
 tap store           ``rxc_tap_store``      two 256x32 SRAMs, save, restore and ring
                                            access of tap profiles
 ring node           ``rxc_ring_node``      ring frames on ``ring_clk``
-register file       ``rxc_config``         registers, crossing to the core domain
+register file       ``rxc_config``,        registers, crossing to the core domain
+                    ``rxc_config_core``
 wrappers            ``rxc_sram_512x32``,   every SRAM, clock gate and synchronizer
                     ``rxc_sram_256x32``,
                     ``rxc_clock_gate``,
@@ -48,9 +50,9 @@ wrappers            ``rxc_sram_512x32``,   every SRAM, clock gate and synchroniz
                     ``rxc_reset_sync``
 =================== ====================== ==============================================
 
-``TAPS`` is the sizing parameter of the top, accepted from 4 to 10. It is set
-once from the first synthesis to the value whose cell count is nearest 90,000.
-``D_REF`` is ``TAPS / 2`` rounded down.
+``TAPS`` is the sizing parameter of the top, accepted from 4 to 10. It was set
+once from the first synthesis to the value whose cell count is nearest 90,000,
+which is 9 (see ``runs/``). ``D_REF`` is ``TAPS / 2`` rounded down, so 4.
 
 Cycle convention
 ----------------
@@ -166,7 +168,9 @@ TAPS  bound on mu  largest 2^-s      S_MIN
 4     0.738        0.5               1
 5     0.923        0.5               1
 6     1.107        1                 0
+7     1.292        1                 0
 8     1.476        1                 0
+9     1.661        1                 0
 10    1.845        1                 0
 ===== ============ ================= =======
 
@@ -245,13 +249,13 @@ Latency
 
 A sample on the ADC pins in cycle ``n`` is on the FFT pins in cycle
 ``n + L + C``, for every sample, where ``L`` is the chirp length in effect
-for its chirp and ``C = 12 + D_REF`` (16 at ``TAPS`` = 8). The limit is 18.
+for its chirp and ``C = 12 + D_REF`` (16 at the built ``TAPS`` of 9). The limit is 18.
 
 =================================================== ==============
 Segment                                             Cycles
 =================================================== ==============
 input register                                      1
-``D_REF``, the HG alignment that the FIR consumes   4 at TAPS = 8
+``D_REF``, the HG alignment that the FIR consumes   4 at TAPS = 9
 FIR pipeline                                        4
 buffer write register                               1
 buffer delay ``B`` and padding                      ``L``

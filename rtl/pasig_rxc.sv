@@ -2,7 +2,7 @@
 module pasig_rxc
   import rxc_pkg::*;
 #(
-  parameter int TAPS = 8,
+  parameter int TAPS = 9,
   parameter int NODE_ID = 1
 ) (
   input  logic        core_clk,

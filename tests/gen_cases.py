@@ -9,7 +9,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-TAPS = 8
+TAPS = 9
 D_REF = TAPS // 2
 LATENCY_EXTRA = 12 + D_REF
 NODE_ID = 1
