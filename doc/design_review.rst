@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and reported faults with a failing case each. A second review of
+the plan followed with five more cases. The plan in ``plan.rst`` and
+``interface.rst`` contains every fix below. Each row names the testbench run
+(``+test=NAME`` of the top-level testbench), the unit test or the layout run
+that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a core reset or power-up, the buffers return up to 1,023 unwritten
+       words whose stored valid and chirp start reach the FFT pins.
+     - serious
+     - A fill mask per buffer, cleared by the core reset and by every change
+       of ``L``, holds valid and chirp start low until the word was written
+       after the clear.
+     - ``resets_core``, ``resets_sweep``, four-state check after reset
+   * - 2
+     - A change of ``L`` from 1,024 to 512 loses 47 samples, and from 512 to
+       1,024 sends 435 twice.
+     - serious
+     - The new ``L`` applies at the next chirp start, older words are masked,
+       and the interface states the idle gap (old ``L`` plus 18) that loses
+       nothing.
+     - ``chirp_length``
+   * - 3
+     - Chirp ``k`` clips on HG from sample 0 and the crossfade mixes the
+       clipped 2,047 into its first output.
+     - serious
+     - The window covers the first ``W`` samples of the new chirp, and a
+       clipped HG sample gets zero weight.
+     - ``clipping``
+   * - 4
+     - A chirp longer than ``L`` clips on HG only after the decision window,
+       and the clipped sample goes out.
+     - serious
+     - Decision over the first ``L`` samples; a later clipped HG sample in a
+       chirp on HG goes out from LG and is counted.
+     - ``clipping``
+   * - 5
+     - With every chirp on profile 0 the store is never read again, so host
+       writes to profile 0 never reach the FIR.
+     - serious
+     - Ring reads and writes of a profile held in a tap set go to the set and
+       the store. The first profile is loaded before the first chirp.
+     - ``taps``
+   * - 6
+     - A core reset leaves zero taps numbered as profile 0, which later
+       overwrite its saved taps; a sequence change after the prefetch saves
+       one profile's taps under another number.
+     - serious
+     - Each set carries its profile number and a valid bit; each profile a
+       saved bit cleared by reset; the profile is fixed at the prefetch; only
+       adapted sets are written back.
+     - ``taps``, ``resets_core``
+   * - 7
+     - With chirps back to back, updates still in the loop after a swap land
+       in the new profile.
+     - serious
+     - The swap is at ``ts = c + D_REF``; each update carries its set; the
+       write-back waits for the loop to drain; the new set adapts only on
+       windows inside the new chirp.
+     - ``taps``, ``resets_core``
+   * - 8
+     - A single tone at ``TAPS`` = 4, ``mu`` = 1 and loop delay 10 diverges.
+     - serious
+     - The step is a power of two, clamped in hardware below
+       ``2 sin(pi/(2(2D+1)))`` times ``TAPS`` for the built ``D`` = 8.
+     - unit test ``tests/unit`` (single tone at ``TAPS`` = 4, largest step)
+   * - 9
+     - Counted from the sample through the FIR, the planned loop has no
+       register to spare.
+     - serious
+     - The gradient factor is formed beside the FIR, so the loop is 8 cycles.
+     - assertion in ``rxc_nlms`` on every update, in every run
+   * - 10
+     - The SRAM read is timed on a 25 C view; a hot macro would miss by up to
+       2.8 ns.
+     - serious
+     - Capture flops at the pins, every SRAM figure marked as an estimate on
+       the typical view.
+     - sign-off timing report of the SRAM paths (first full layout)
+   * - 11
+     - A ring reset alone after one transfer makes the core load reset values;
+       tap accesses are accepted while the core is in reset.
+     - serious
+     - Each reset reaches the other domain and clears both ends of both
+       handshakes; core resources are refused while the core is not up; the
+       configuration is sent again after a core reset; minimum reset length
+       of 8 ``ring_clk`` cycles.
+     - ``resets_core``, ``resets_ring``, ``resets_sweep``
+   * - 12
+     - Saving a tap drops its 8 fraction bits.
+     - minor
+     - Round to nearest at the save.
+     - ``taps``, ``resets_core``
+   * - 13
+     - ``L`` = 16 at ``TAPS`` = 10 needs more store cycles than the chirp has;
+       chirps 500 cycles apart at ``L`` = 1,024 leave two decisions pending.
+     - minor
+     - Minimum ``L`` and chirp spacing of 64; a decision queue read at each
+       stored chirp start.
+     - ``short_chirps``
+   * - 14
+     - The stage budget of 9.3 ns left out uncertainty, scan and derate.
+     - minor
+     - Every stage is sized against 8.0 ns.
+     - placed timing at the slow corner (``runs/``)
+   * - 15
+     - A soft blockage pushes the ``dout0`` capture flops away from the SRAM,
+       for 50 to 73 fF against 27.6 fF.
+     - minor
+     - The capture, write and address registers are placed at the pins before
+       global placement, and only the rest of the channel is blocked.
+     - placement check and electrical report (``runs/``)
+   * - 16
+     - The 56% utilization was not defined.
+     - minor
+     - Synthesized cells plus macros over the core at the floorplan; both
+       figures are reported.
+     - floorplan check in CI
+   * - 17
+     - A flat level would take hours and more memory than the machine has.
+     - not accepted
+     - The layout tool took 80,000 cells to GDS in minutes here, and a
+       sign-off of this size fits in 48 GB when it runs alone.
+     - full-size flow in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The macros clocked 1.5 ns ahead of their capture flops lose their read
+       data before capture, while the timing view credits extra setup.
+     - serious
+     - Capture flops are clocked in step with their macro; only the write and
+       address registers may be clocked later.
+     - clock-tree check on the first routed layout (open until then)
+   * - 19
+     - A lagging reciprocal lets one strong burst move a tap by about the
+       whole nominal gain.
+     - serious
+     - An update whose window power ``Pe(t)`` exceeds twice ``Pe(t-4)`` is
+       dropped.
+     - ``clipping``
+   * - 20
+     - ``L`` from 512 to 256 with chirps at 0 and 400 leaves a stale decision
+       in the queue, and every later chirp uses its predecessor's.
+     - serious
+     - The queue is flushed when the first masked word reaches the selector,
+       so only the decisions of output chirps remain.
+     - ``chirp_length``
+   * - 21
+     - Writing one tap of an unsaved profile makes its other slots valid with
+       power-up contents.
+     - serious
+     - The first write fills the other 15 slots with the default set before
+       the saved bit is set; prefetch waits for the command.
+     - ``taps``
+   * - 22
+     - A chirp right after the core reset runs before its configuration and
+       taps arrive.
+     - serious
+     - The first configuration applies at once, and samples are ignored until
+       the first chirp start after the first profile is loaded.
+     - ``resets_core``

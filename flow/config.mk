@@ -1,0 +1,60 @@
+export DESIGN_NAME = pasig_rxc
+export DESIGN_NICKNAME = pasig_rxc
+export PLATFORM = sky130hd
+
+# The platform is a run-time copy that flow/platform.py writes from the kit.
+export PLATFORM_DIR = build/flow/platform/sky130hd
+MACRO_DIR = build/flow/platform/macros
+KIT_LIB = $(PDK_ROOT)/$(PDK)/libs.ref
+PDK_ROOT ?= /opt/pdk
+PDK ?= sky130A
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
+
+export NUM_CORES = 6
+
+# SYNTHESIS
+# Synthesis runs ahead of the flow, which only reads its netlist.
+export SYNTH_NETLIST_FILES = build/flow/synth/pasig_rxc.v
+export SDC_FILE = constraints/func.sdc
+
+# The flow leaves scan_en free of case analysis so that shift paths are
+# repaired too. Sign-off holds it in each mode.
+export SCAN_FREE = 1
+
+# LIBRARIES AND CORNERS
+# The SRAMs have a typical view only, which both corners take.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_LIB)/sky130_sram_macros/gds/$(sram).gds)
+export RCX_RULES = $(PLATFORM_DIR)/rcx_max.rules
+export DONT_USE_CELLS = $(shell sed -e 's/\#.*//' flow/dont_use.txt | awk 'NF { print $$1 }')
+
+# FLOORPLAN
+# From the synthesis at TAPS = 9: 967,271 um2 of cells and 2,657,733 um2 of
+# SRAMs at 56% utilization, 1.6 times wider than tall, 10 um to the die edge.
+export CORE_AREA = 10 10 3228.3 2021.4
+export DIE_AREA = 0 0 3238.3 2031.4
+
+hook = $(wildcard $(1))
+export FOOTPRINT_TCL = $(call hook,flow/floorplan.tcl)
+export POST_FLOORPLAN_TCL = $(call hook,flow/scan_replace.tcl)
+export IO_CONSTRAINTS = $(call hook,flow/pins.tcl)
+export MACRO_PLACEMENT_TCL = $(call hook,flow/macros.tcl)
+export PDN_TCL = $(or $(call hook,flow/pdn.tcl),$(PLATFORM_DIR)/pdn.tcl)
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(call hook,flow/place_sram_regs.tcl)
+export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
+export PLACE_DENSITY = 0.50
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# MARGINS
+export HOLD_SLACK_MARGIN = 0.15

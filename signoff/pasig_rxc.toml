@@ -1,0 +1,123 @@
+include = "signoff/pasig_rxc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/pasig_rxc.v"
+def = "build/flow/pasig_rxc_final.def"
+gds = "build/flow/pasig_rxc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The specification budgets the functional ports in func mode. Shift mode
+# keeps the same budgets, and the test, clock and reset ports have the same
+# driver and load as the others.
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# MACROS
+# The layout uses run-time copies of the kit's LEFs with an antenna gate area
+# on every input pin, which the kit's abstracts leave out.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/platform/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/platform/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; they are held to the SDC's design limit of 0.75 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_req", "u_config_core.cfg_ack", "u_config_core.status_req", "u_config.status_ack"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg_data", "u_config.cmd_data", "u_config_core.status_data"]
+reason = "held by the sender until the acknowledge returns, and taken when the synchronized request toggles"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
