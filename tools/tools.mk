@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS := 6
+
+# LAYOUT
+# The stock flow runs on the router in place of openroad; it takes the same
+# command line, Tcl and flow variables.
+PNR_TOOL := $(shell command -v laypnr)
+PNR_THREADS := 6
+
+# SIMULATION AND EQUIVALENCE
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# The placed DEF for sign-off is written from the flow's database.
+PNR_RUN = $(PNR_TOOL) -no_init -threads $(PNR_THREADS) -exit
