@@ -99,7 +99,8 @@ for a write to ``TAP_CMD`` while a tap command is still running.
 
 The core is up, as the ring node sees it, from the time the core has received
 its configuration after a core reset and reported itself ready, until the
-next assertion of ``core_rst_n``.
+next assertion of ``core_rst_n``. A ring reset alone leaves it up, and the
+status copies read zero after it until the core reports again.
 
 Registers
 ---------

@@ -709,7 +709,6 @@ class RxcModel:
 
     def ring_reset(self) -> None:
         self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
-        self.core_up = False
         for address in self.status_copy:
             self.status_copy[address] = 0
         self.tap_busy = False
