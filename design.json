@@ -66,7 +66,11 @@
       "+test=chirp_length",
       "+test=clipping",
       "+test=taps",
-      "+test=short_chirps"
+      "+test=short_chirps",
+      "+test=saturation",
+      "+test=profiles",
+      "+test=multipliers",
+      "+test=resets_alone +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

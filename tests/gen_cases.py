@@ -168,6 +168,7 @@ class Run:
         self.stim = Stimulus(cycles, seed)
         self.rng = np.random.default_rng(seed + 1000)
         self.measure_rate = measure_rate
+        self.ring_pulse = True           # the ring reset pulses with the core reset before the first edge
         self.actions = defaultdict(list)
         self.ops = []
         self.ring_free = 0
@@ -482,7 +483,7 @@ class Run:
                 skip[channel, max(first, 0):min(last + 1, self.cycles)] = 1
         with open(os.path.join(CASES, self.name + ".hdr.hex"), "w") as f:
             f.write(header)
-            f.write(f"{self.cycles:x}\n{len(self.ops):x}\n{int(self.measure_rate):x}\n0\n")
+            f.write(f"{self.cycles:x}\n{len(self.ops):x}\n{int(self.measure_rate):x}\n{int(not self.ring_pulse):x}\n")
         with open(os.path.join(CASES, self.name + ".adc.hex"), "w") as f:
             f.write(header)
             lines = []
@@ -991,6 +992,233 @@ def short_chirps():
         chirp(r, s + 500 * k, 500, amplitudes=(STRONG if k == 1 else NORMAL, STRONG if k == 2 else NORMAL))
     tail = drained(s + 1500, 500, 1024)
     read_status(r, tail)
+    return finish(r)
+
+
+def arrival_cycle(r, start):
+    """Core cycle in which the data word of a frame that starts at a cycle reaches the node."""
+    return cycle_at(r.data_arrival_ps(start))
+
+
+def command_start(r, cycle, residue, frames=3):
+    """The first cycle from which a tap command, sent after a number of frames, has its TAP_CMD data
+    word arrive in a cycle of a given residue modulo TAPS."""
+    start = max(cycle, r.ring_free)
+    while arrival_cycle(r, start + frames * FRAME_CYCLES) % TAPS != residue:
+        start += 1
+    return start
+
+
+def quiet_phase(r, channel, start, length, running, amplitude=900):
+    """LG of constant magnitude and random phase, zero at the pin cycles whose sample the NLMS update
+    would take as its regressor entry, so every update adds exactly zero. HG is random and in range."""
+    n = np.arange(start, start + length)
+    rng = r.rng
+    lg = amplitude * np.exp(2j * np.pi * rng.uniform(0, 1, length))
+    lg[(n - (running - 1)) % TAPS == 0] = 0
+    hg = rng.integers(-1500, 1500, length) + 1j * rng.integers(-1500, 1500, length)
+    r.stim.place(channel, start, hg, lg)
+
+
+@run
+def saturation():
+    """Taps driven beyond +32 and -32 in both components on both channels, then ring writes to a tap of
+    the active set at every phase of the round robin while every update adds zero, so that one write
+    meets an update on the same tap in the same cycle whichever cycle the command lands in."""
+    r = Run("saturation", 30000, seed=91)
+    length = 512
+    t = r.power_up([(CHIRP_LEN, length), (MU_SHIFT, 0), (POWER_FLOOR, 64), (XFADE, 0),
+                    (CTRL, 0x0003 | (2 << 2) | (2 << 4)), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x20)])
+    s = t + FIRST_CHIRP_LAG
+
+    # white LG with HG at 64 times it and 45 degrees off, so each component of the tap wants about 45
+    for k in range(2):
+        base = s + length * k
+        r.stim.chirp_marker(base)
+        for channel in range(2):
+            weight = 45.0 * (1 + 1j) * (1 if (k + channel) % 2 == 0 else -1)
+            lg = r.rng.integers(-20, 21, length) + 1j * r.rng.integers(-20, 21, length)
+            r.stim.place(channel, base, weight * lg, lg)
+        if k == 0:
+            # profile 1 from the third chirp on, with a unit default tap
+            r.write(base + 100, NOMINAL_GAIN_I, 1024)
+            r.write(r.ring_free, SEQ_LEN, 0)
+            r.write(r.ring_free, PROFILE_SEQ0, 0x0001)
+        # the drained profile is read back from the store while the next one adapts
+        for channel in range(2):
+            r.tap_command(base + length + 100, channel, 2 * k, D_REF, TAP_READ)
+    s += 2 * length
+
+    # ring writes meeting updates; the output around each landing is not compared
+    cursor = s + 40
+    slot = 2
+    for residue in range(2 * TAPS):
+        channel = residue // TAPS
+        # keep each command clear of the chirp starts, where the store is busy with the prefetch check
+        while True:
+            cursor = command_start(r, cursor, residue % TAPS)
+            offset = (cursor + 3 * FRAME_CYCLES - s) % length
+            if 30 < offset < length - 120:
+                break
+            cursor += 20
+        real, imag = (int(v) for v in r.rng.integers(-1024, 1024, 2))
+        issued = r.tap_command(cursor, channel, 1, slot, TAP_WRITE, real=real, imag=imag, check_status=False)
+        r.no_check(channel, issued + length + LATENCY_EXTRA - 10, issued + length + LATENCY_EXTRA + 100)
+        r.tap_command(r.ring_free, channel, 1, slot, TAP_READ)
+        cursor = r.ring_free
+    chirps = (r.ring_free - s) // length + 2
+    for k in range(chirps):
+        r.stim.chirp_marker(s + length * k)
+        for channel in range(2):
+            quiet_phase(r, channel, s + length * k, length, t)
+    tail = drained(s + length * (chirps - 1), length, length)
+    for channel in range(2):
+        for profile in (0, 2):
+            r.tap_command(tail, channel, profile, D_REF, TAP_READ)
+        r.tap_command(r.ring_free, channel, 1, slot, TAP_READ)
+    return finish(r)
+
+
+@run
+def profiles():
+    """All sixteen sequence entries with repeats, so that a write-back is not followed by a prefetch, both
+    channels adapting with channel 1's write-backs read back, and a sequence, clip threshold and default
+    gain changed just after a chirp start, which must wait for the next chirp start."""
+    r = Run("profiles", 20000, seed=101)
+    length = 256
+    sequence = [0, 1, 1, 2, 3, 3, 3, 4, 8, 9, 9, 10, 11, 12, 12, 13]
+    words = [sum(sequence[4 * n + j] << (4 * j) for j in range(4)) for n in range(4)]
+    t = r.power_up([(CHIRP_LEN, length), (MU_SHIFT, 3), (CLIP_THRESHOLD, 5), (SEQ_LEN, 15),
+                    (CTRL, 0x0003 | (2 << 2))] + [(PROFILE_SEQ[n], words[n]) for n in range(4)])
+    for address in [SEQ_LEN] + PROFILE_SEQ:
+        r.read(r.ring_free, address)
+    s = t + FIRST_CHIRP_LAG
+    chirps = 32
+    # entry 4 becomes 5 in the fourth chirp, which shows from the second pass on
+    changed = list(sequence)
+    changed[4] = 5
+    used = [(sequence if k < 16 else changed)[k % 16] for k in range(chirps)]
+
+    def write_now(cycle, address, value):
+        if r.ring_free > cycle:
+            raise ValueError(f"profiles: ring busy at {cycle}")
+        r.write(cycle, address, value, deadline=cycle + 1)
+
+    # Each change below reaches the core after the chirp start whatever the crossing takes, so it waits
+    # for the next start. With the crossing as built it lands before the prefetch of the next profile,
+    # which follows the first write-back of profile 1, and before the decision window closes.
+    for k in range(chirps):
+        base = s + length * k
+        chirp(r, base, length, amplitudes=(NORMAL, STRONG if k % 4 == 2 else NORMAL))
+        if k == 3:
+            write_now(base + 1, PROFILE_SEQ[1], sum(changed[4 + j] << (4 * j) for j in range(4)))
+            r.read(r.ring_free, PROFILE_SEQ[1])
+        elif k == 7:
+            # three clips on channel 1 against a threshold of 5, lowered to 1 after the start
+            clip_hg(r, 1, [base + 10, base + 60, base + 200])
+            write_now(base + 1, CLIP_THRESHOLD, 1)
+        elif k == 9:
+            write_now(base + 1, NOMINAL_GAIN_I, 12000)
+            r.tap_command(r.ring_free, 0, 15, D_REF, TAP_READ)
+        elif k == 12:
+            read_status(r, base + 1)
+        elif k + 1 not in (3, 7, 9, 12) and r.ring_free <= base + 60:
+            # a profile of channel 1 that is not active in this chirp
+            others = [p for p in used[max(0, k - 4):k] if p != used[k]]
+            if others:
+                r.tap_command(base + 60, 1, others[-1], D_REF if k % 2 else (k % TAPS), TAP_READ)
+    tail = drained(s + length * (chirps - 1), length, length)
+    read_status(r, tail)
+    for channel in range(2):
+        for profile in sorted(set(used)):
+            r.tap_command(r.ring_free, channel, profile, D_REF, TAP_READ)
+    return finish(r)
+
+
+@run
+def multipliers():
+    """Random taps written over the ring into four profiles, each pair bit for bit complementary, and
+    full-scale random LG sent out on LG with adaptation off, so every FIR multiplier sees every Booth digit
+    of the sample against both values of every tap bit."""
+    r = Run("multipliers", 40000, seed=111)
+    length = 256
+    t = r.power_up([(CHIRP_LEN, length), (CTRL, 2 << 2), (CLIP_THRESHOLD, 0), (SEQ_LEN, 3),
+                    (PROFILE_SEQ0, 0x4321)])
+    cursor = t + 20
+    for channel in range(2):
+        for pair in range(2):
+            exponents = r.rng.permutation(np.arange(7, 7 + TAPS))
+            taps = [(int(r.rng.integers(-(1 << e), 1 << e)), int(r.rng.integers(-(1 << e), 1 << e)))
+                    for e in exponents]
+            for complement in range(2):
+                profile = 1 + 2 * pair + complement
+                for slot, (real, imag) in enumerate(taps):
+                    if complement:
+                        real, imag = ~real, ~imag
+                    r.tap_command(cursor, channel, profile, slot, TAP_WRITE, real=real, imag=imag,
+                                  check_status=False)
+                    cursor = r.ring_free
+    for profile in range(1, 5):
+        r.tap_command(cursor, 1, profile, 3, TAP_READ)
+        cursor = r.ring_free
+
+    # channel 1 is automatic and goes to LG on clips at the start of every chirp
+    s = cursor + 100
+    chirps = 8
+    for k in range(chirps):
+        base = s + length * k
+        r.stim.chirp_marker(base)
+        for channel in range(2):
+            lg = r.rng.integers(-2048, 2048, length) + 1j * r.rng.integers(-2048, 2048, length)
+            hg = r.rng.integers(-2048, 2048, length) + 1j * r.rng.integers(-2048, 2048, length)
+            r.stim.place(channel, base, hg, lg)
+        clip_hg(r, 1, range(base, base + 3))
+    tail = drained(s + length * (chirps - 1), length, length)
+    read_status(r, tail)
+    read_substitutions(r, tail)
+    return finish(r)
+
+
+@run
+def resets_alone():
+    """The ring domain runs from its start state until the ring reset alone, while the core, reset only at
+    power-on, may take whatever the ring sends; the core reset alone then leaves both domains defined.
+    Then each reset alone again in mid-traffic."""
+    r = Run("resets_alone", 20000, seed=121)
+    r.ring_pulse = False
+    r.reset(2, core=False, ring=True)
+    r.wait_edges(r.ring_free, core=False, ring=True, edges=2)
+    for address in (ID, CTRL, CHIRP_LEN, SEQ_LEN):
+        r.read(r.ring_free, address)
+    for address, value in ((CHIRP_LEN, 256), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x10), (CLIP_THRESHOLD, 1)):
+        r.write(r.ring_free, address, value)
+    first, running, release_ps = r.reset(r.ring_free + 20, core=True, ring=False, offset_ps=7700)
+    r.poll_ready(running + 120)
+    read_status(r, r.ring_free)
+    s = max(r.ring_free + 20, running + FIRST_CHIRP_LAG)
+    for k in range(6):
+        chirp(r, s + 256 * k, 256, amplitudes=(STRONG if k == 2 else NORMAL, STRONG if k == 4 else NORMAL))
+    # each read is of the profile that the chirp has just drained
+    r.tap_command(s + 256 * 3 + 20, 0, 0, D_REF, TAP_READ)
+    r.tap_command(max(r.ring_free, s + 256 * 4 + 20), 1, 1, D_REF, TAP_READ)
+
+    # ring reset in the fifth chirp; the core keeps its configuration
+    at = max(r.ring_free, s + 256 * 4 + 60)
+    r.reset(at, core=False, ring=True, offset_ps=8900)
+    r.wait_edges(r.ring_free, core=False, ring=True, edges=2)
+    r.read(r.ring_free, CHIRP_LEN)
+    r.poll_ready(r.ring_free + 40)
+    tail = drained(s + 256 * 5, 256, 256)
+    read_status(r, tail)
+
+    # core reset in mid-chirp with the reset values in the register file
+    s = r.ring_free + 100
+    chirp(r, s, 512)
+    first, running, release_ps = r.reset(s + 300, core=True, ring=False, offset_ps=6900)
+    r.poll_ready(running + 120)
+    again = max(r.ring_free + 20, running + FIRST_CHIRP_LAG)
+    chirp(r, again, 1024, amplitudes=(NORMAL, STRONG))
+    read_status(r, drained(again, 1024, 1024))
     return finish(r)
 
 
