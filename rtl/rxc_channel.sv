@@ -229,7 +229,7 @@ module rxc_channel
     .rst_n (rst_n),
     .wdata ({4'b0, hg_word}),
     .clear (clear),
-    .length(length_next),
+    .length(chirp_length),
     .rdata (hg_read)
   );
 
@@ -238,7 +238,7 @@ module rxc_channel
     .rst_n (rst_n),
     .wdata (y),
     .clear (clear),
-    .length(length_next),
+    .length(chirp_length),
     .rdata (lg_read)
   );
 

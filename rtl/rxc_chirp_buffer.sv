@@ -8,27 +8,30 @@ module rxc_chirp_buffer
   input  logic        rst_n,
   input  logic [31:0] wdata,                      // word for the write register
   input  logic        clear,                      // wdata is the first word after a clear
-  input  logic [10:0] length,                     // L in force for wdata
+  input  logic [10:0] length,                     // L from wdata on, taken with clear
   output logic [31:0] rdata                       // word written L cycles earlier
 );
 
   // WRITE SIDE
   // Word n goes to macro n mod 2 at address (n div 2) mod 512, and the word
   // n - B is read from the other macro in the same cycle.
-  logic [9:0] delay_next;                         // B, odd
+  logic [9:1] delay_new;                          // B of the new length above bit 0, which is always set
   logic [9:0] count;                              // n of the word in the write register
   logic [9:0] count_next;
   logic [9:0] source_next;
   logic [31:0] word_q;
   logic [1:0] write_q;
   logic [1:0][8:0] address_q;
-  logic [9:0] delay_q;
+  logic [9:1] delay_q;                            // B in force above bit 0
   logic pad_q;
   logic [9:0] filled;                             // words written since the last clear
 
-  assign delay_next = 10'(length - {10'b0, ~length[0]});
+  // The read address always uses the B in force. The word read in the cycle
+  // of a clear is never live, so it may still come from the old B, and the
+  // clear stays out of the address path.
+  assign delay_new = 9'((length - 11'd1) >> 1);
   assign count_next = count + 10'd1;
-  assign source_next = count_next - delay_next;
+  assign source_next = count_next - {delay_q, 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,7 +39,7 @@ module rxc_chirp_buffer
       word_q <= '0;
       write_q <= 2'b01;
       address_q <= '0;
-      delay_q <= 10'(MAX_CHIRP_LEN - 1);
+      delay_q <= 9'((MAX_CHIRP_LEN - 1) >> 1);
       pad_q <= 1'b1;
       filled <= '0;
     end else begin
@@ -45,9 +48,9 @@ module rxc_chirp_buffer
       write_q <= {count_next[0], ~count_next[0]};
       address_q[0] <= source_next[0] ? count_next[9:1] : source_next[9:1];
       address_q[1] <= source_next[0] ? source_next[9:1] : count_next[9:1];
-      delay_q <= delay_next;
-      pad_q <= ~length[0];
       if (clear) begin
+        delay_q <= delay_new;
+        pad_q <= ~length[0];
         filled <= '0;
       end else if (filled != '1) begin
         filled <= filled + 10'd1;
@@ -99,7 +102,7 @@ module rxc_chirp_buffer
       live_p <= 1'b0;
       pad_p <= 1'b0;
     end else begin
-      live_1 <= filled >= delay_q;
+      live_1 <= filled >= {delay_q, 1'b1};
       pad_1 <= pad_q;
       bank_1 <= ~count[0];
       capture <= dout;

@@ -71,8 +71,6 @@ module rxc_fir #(
   logic [TAPS:0][31:0] imag_rows;
   logic [1:0][31:0] real_tree;
   logic [1:0][31:0] imag_tree;
-  logic [1:0][31:0] real_tree_q;
-  logic [1:0][31:0] imag_tree_q;
 
   always_comb begin
     real_rows[TAPS] = 32'd512;
@@ -101,13 +99,33 @@ module rxc_fir #(
     .carry(imag_tree[1])
   );
 
+  // LOW BITS
+  // Bits 9..0 of the two rows are added here and only their carry is kept,
+  // which takes that part of the final add out of the output stage.
+  logic [1:0][31:10] real_high_q;
+  logic [1:0][31:10] imag_high_q;
+  logic real_carry_q;
+  logic imag_carry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_high_q <= '0;
+      imag_high_q <= '0;
+      real_carry_q <= 1'b0;
+      imag_carry_q <= 1'b0;
+    end else begin
+      real_high_q <= {real_tree[1][31:10], real_tree[0][31:10]};
+      imag_high_q <= {imag_tree[1][31:10], imag_tree[0][31:10]};
+      real_carry_q <= 1'(({1'b0, real_tree[0][9:0]} + {1'b0, real_tree[1][9:0]}) >> 10);
+      imag_carry_q <= 1'(({1'b0, imag_tree[0][9:0]} + {1'b0, imag_tree[1][9:0]}) >> 10);
+    end
+  end
+
   // ROUND AND SATURATE
-  function automatic logic [15:0] output_value(input logic [1:0][31:0] tree);
-    logic signed [31:0] total;
+  function automatic logic [15:0] output_value(input logic [1:0][31:10] high, input logic carry);
     logic signed [21:0] scaled;
 
-    total = $signed(tree[0] + tree[1]);
-    scaled = 22'(total >>> 10);
+    scaled = $signed(high[0] + high[1] + 22'(carry));
     if (scaled > 22'sd32767) begin
       return 16'h7FFF;
     end else if (scaled < -22'sd32768) begin
@@ -121,15 +139,11 @@ module rxc_fir #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      real_tree_q <= '0;
-      imag_tree_q <= '0;
       y <= '0;
       stamp_line <= '0;
       stamp_out <= '0;
     end else begin
-      real_tree_q <= real_tree;
-      imag_tree_q <= imag_tree;
-      y <= {output_value(imag_tree_q), output_value(real_tree_q)};
+      y <= {output_value(imag_high_q, imag_carry_q), output_value(real_high_q, real_carry_q)};
       stamp_line <= {stamp_line[2:1], stamp_in};
       stamp_out <= stamp_line[3];
     end

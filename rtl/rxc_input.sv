@@ -85,25 +85,39 @@ module rxc_input
   end
 
   // ACCEPTANCE
+  // The sample words are gated by copies of accept that are registered a cycle
+  // ahead, beside the pin registers, so the gating starts from a flop with a
+  // small load.
   logic accepting;
   logic accept;
+  logic accept_hg;
+  logic accept_lg_i;
+  logic accept_lg_q;
+  logic admit;
 
   assign accept = accepting | (pin_start & ready_q);
+  assign admit = accept | (adc_chirp_start & ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepting <= 1'b0;
+      accept_hg <= 1'b0;
+      accept_lg_i <= 1'b0;
+      accept_lg_q <= 1'b0;
     end else begin
       accepting <= accept;
+      accept_hg <= admit;
+      accept_lg_i <= admit;
+      accept_lg_q <= admit;
     end
   end
 
-  assign hg_i = accept ? pin_hg_i : '0;
-  assign hg_q = accept ? pin_hg_q : '0;
+  assign hg_i = accept_hg ? pin_hg_i : '0;
+  assign hg_q = accept_hg ? pin_hg_q : '0;
   assign hg_valid = accept & pin_hg_valid;
   assign hg_ovr = accept & pin_hg_ovr;
-  assign lg_i = accept ? pin_lg_i : '0;
-  assign lg_q = accept ? pin_lg_q : '0;
+  assign lg_i = accept_lg_i ? pin_lg_i : '0;
+  assign lg_q = accept_lg_q ? pin_lg_q : '0;
   assign lg_valid = accept & pin_lg_valid;
   assign lg_ovr = accept & pin_lg_ovr;
   assign start = accept & pin_start;

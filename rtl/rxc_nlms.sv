@@ -54,18 +54,21 @@ module rxc_nlms
     end
   endfunction
 
+  // The range check and clamp read a copy of the product sign, which takes
+  // them off the fan-out of the sign into the shifter.
   function automatic logic [23:0] accumulate(input logic [23:0] tap, input logic [37:0] product,
-                                             input logic [5:0] shift);
+                                             input logic sign, input logic [5:0] shift,
+                                             input logic [37:24] reach);
     logic [24:0] delta;
     logic beyond;
     logic signed [25:0] total;
 
     delta = 25'($signed(product) >>> shift);
     // range check on the product itself, so it runs beside the shifter
-    beyond = |((product ^ {38{product[37]}}) & ({38{1'b1}} << (6'd24 + shift)));
+    beyond = |((product[37:24] ^ {14{sign}}) & reach);
     total = 26'($signed(tap)) + 26'($signed(delta));
     if (beyond) begin
-      return product[37] ? 24'h800000 : 24'h7FFFFF;
+      return sign ? 24'h800000 : 24'h7FFFFF;
     end else if (total > 26'sd8388607) begin
       return 24'h7FFFFF;
     end else if (total < -26'sd8388608) begin
@@ -106,11 +109,16 @@ module rxc_nlms
   // SWAP
   assign chirp_swap = start_line[D_REF];
 
+  // One copy of the set select per tap drives that tap's multiplexers into the FIR.
+  logic [TAPS-1:0] tap_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_set <= 1'b0;
+      tap_set <= '0;
     end else if (start_line[D_REF-1] & swap_armed) begin
       active_set <= ~active_set;
+      tap_set <= ~tap_set;
     end
   end
 
@@ -233,16 +241,24 @@ module rxc_nlms
     .quotient(quotient)
   );
 
-  logic [7:4][5:0] shift;                         // max(E + s - 9, 0)
+  logic [6:4][5:0] shift;                         // max(E + s - 9, 0)
   logic [6:0] exponent_sum;
+  logic [1:0][5:0] amount;                        // shift in cycle t + 7, one copy per component
+  logic [37:24] reach;                            // product bits that must match its sign
 
   assign exponent_sum = 7'(exponent) + 7'(step[3]);
 
+  // The shifter copies and the range mask are registered from the shift a
+  // cycle ahead, to keep the decode and its fan-out out of the accumulate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= '0;
+      amount <= '0;
+      reach <= '1;
     end else begin
-      shift <= {shift[6:4], (exponent_sum > 7'd9) ? 6'(exponent_sum - 7'd9) : 6'd0};
+      shift <= {shift[5:4], (exponent_sum > 7'd9) ? 6'(exponent_sum - 7'd9) : 6'd0};
+      amount <= {shift[6], shift[6]};
+      reach <= {14{1'b1}} << shift[6];
     end
   end
 
@@ -296,6 +312,8 @@ module rxc_nlms
   logic [7:0][37:0] product_rows;
   logic [7:0][37:0] product_rows_q;
   logic [75:0] product;                           // {Im, Re} in cycle t + 7
+  logic [1:0] product_sign;                       // copies of bits 75 and 37
+  logic [1:0][37:0] product_sum;
 
   for (genvar m = 0; m < 4; m++) begin : term
     rxc_mul_cs #(
@@ -311,14 +329,18 @@ module rxc_nlms
     );
   end
 
+  assign product_sum[0] = product_rows_q[0] + product_rows_q[1] + product_rows_q[2] + product_rows_q[3];
+  assign product_sum[1] = product_rows_q[4] + product_rows_q[5] + product_rows_q[6] + product_rows_q[7];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_rows_q <= '0;
       product <= '0;
+      product_sign <= '0;
     end else begin
       product_rows_q <= product_rows;
-      product <= {product_rows_q[4] + product_rows_q[5] + product_rows_q[6] + product_rows_q[7],
-                  product_rows_q[0] + product_rows_q[1] + product_rows_q[2] + product_rows_q[3]};
+      product <= product_sum;
+      product_sign <= {product_sum[1][37], product_sum[0][37]};
     end
   end
 
@@ -396,8 +418,8 @@ module rxc_nlms
   end
 
   // ACCUMULATE
-  assign update = {accumulate(current[47:24], product[75:38], shift[7]),
-                   accumulate(current[23:0], product[37:0], shift[7])};
+  assign update = {accumulate(current[47:24], product[75:38], product_sign[1], amount[1], reach),
+                   accumulate(current[23:0], product[37:0], product_sign[0], amount[0], reach)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,7 +432,7 @@ module rxc_nlms
   // ACTIVE SET
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
-      taps[j] = active_set ? {bank[1][j][47:32], bank[1][j][23:8]} : {bank[0][j][47:32], bank[0][j][23:8]};
+      taps[j] = tap_set[j] ? {bank[1][j][47:32], bank[1][j][23:8]} : {bank[0][j][47:32], bank[0][j][23:8]};
     end
   end
 

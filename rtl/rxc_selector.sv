@@ -179,7 +179,7 @@ module rxc_selector (
   logic [3:0][23:0] product_rows;
   logic [3:0][23:0] product_rows_2;
   logic [1:0][15:0] base_2;
-  logic [2:0] log_2;
+  logic [1:0][2:0] log_2;                         // one copy per component
   logic valid_2;
   logic chirp_2;
   logic path_2;
@@ -209,7 +209,7 @@ module rxc_selector (
     end else begin
       product_rows_2 <= product_rows;
       base_2 <= base_1;
-      log_2 <= log_1;
+      log_2 <= {log_1, log_1};
       valid_2 <= valid_1;
       chirp_2 <= chirp_1;
       path_2 <= path_1;
@@ -234,7 +234,7 @@ module rxc_selector (
       path_3 <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        scaled_3[c] <= 18'($signed({product_rows_2[2*c] + product_rows_2[2*c+1], 1'b0}) >>> log_2);
+        scaled_3[c] <= 18'($signed({product_rows_2[2*c] + product_rows_2[2*c+1], 1'b0}) >>> log_2[c]);
       end
       base_3 <= base_2;
       valid_3 <= valid_2;

@@ -60,13 +60,16 @@ module rxc_tap_bank
   logic [3:0]  seq_last;
   logic [63:0] profile_seq;
   logic [31:0] gain;                        // default tap, {Q, I}
+  logic        take_settings;
+
+  assign take_settings = !ready || chirp_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_last <= 4'd0;
       profile_seq <= 64'd0;
       gain <= 32'd0;
-    end else if (!ready || chirp_in) begin
+    end else if (take_settings) begin
       seq_last <= cfg_seq_last;
       profile_seq <= cfg_profile_seq;
       gain <= cfg_gain;
@@ -104,7 +107,7 @@ module rxc_tap_bank
   logic       drained;
   logic       drain_set;
   logic [3:0] next_entry;
-  logic [3:0] next_profile;
+  logic [3:0] next_profile;                 // profile at next_entry, registered
   logic [1:0] hit;
   logic       job_end;
 
@@ -124,7 +127,6 @@ module rxc_tap_bank
   assign drained = drain == 4'd0;
   assign drain_set = ~active_set;
   assign next_entry = (entry >= seq_last) ? 4'd0 : entry + 4'd1;
-  assign next_profile = profile_seq[4 * next_entry +: 4];
   assign hit[0] = set_valid[0] && set_profile[0] == cmd_profile;
   assign hit[1] = set_valid[1] && set_profile[1] == cmd_profile;
   assign job_end = busy && !issuing && stage_valid == 4'd0;
@@ -230,6 +232,27 @@ module rxc_tap_bank
       if (job_end && job_kind == JOB_LOAD) begin
         ready <= 1'b1;
       end
+    end
+  end
+
+  // NEXT PROFILE
+  // Formed a cycle ahead from the values that entry and the sequence take
+  // next, so the fetch decode starts from a register.
+  logic [3:0]  entry_after;
+  logic [3:0]  seq_last_after;
+  logic [63:0] profile_seq_after;
+  logic [3:0]  entry_following;
+
+  assign entry_after = fetch_take ? next_entry : entry;
+  assign seq_last_after = take_settings ? cfg_seq_last : seq_last;
+  assign profile_seq_after = take_settings ? cfg_profile_seq : profile_seq;
+  assign entry_following = (entry_after >= seq_last_after) ? 4'd0 : entry_after + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_profile <= 4'd0;
+    end else begin
+      next_profile <= profile_seq_after[4 * entry_following +: 4];
     end
   end
 
