@@ -7,20 +7,14 @@ seed=${2:-1}
 work=build/fourstate
 mkdir -p $work
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-
-# Quiet copies of the SRAM models, which otherwise print every access.
-for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
-  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $macros/$macro.v > $work/$macro.v
-done
 
 {
   echo "+define+FUNCTIONAL"
   echo "+define+UNIT_DELAY="
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
-  echo "$work/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-  echo "$work/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  echo "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "rtl/rxc_pkg.sv"
   ls rtl/*.sv | grep -v rxc_pkg.sv
   echo "tb/pasig_rxc_tb.sv"

@@ -11,6 +11,7 @@ PNR_THREADS := 6
 
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
+FOURSTATE_RUN := bash tools/sim_fourstate.sh
 EQUIV_TOOL := eqcheck
 
 # The placed DEF for sign-off is written from the flow's database.
