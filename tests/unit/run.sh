@@ -12,7 +12,7 @@ python3 tests/unit/gen_unit.py $work/tests/cases
 
 # The testbench instantiates the wrapper in place of the default top.
 sed 's/^  pasig_rxc dut (/  pasig_rxc_taps4 dut (/' tb/pasig_rxc_tb.sv > $work/pasig_rxc_tb.sv
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j 3 \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j 3 \
   --top-module pasig_rxc_tb -Mdir $work/obj \
   $cells/primitives.v $cells/sky130_fd_sc_hd.v tb/models/*.v \
   rtl/rxc_pkg.sv $(ls rtl/*.sv | grep -v rxc_pkg.sv) tests/unit/pasig_rxc_taps4.sv $work/pasig_rxc_tb.sv \
