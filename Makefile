@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all platform synth outline floorplan place def early test ci clean FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-sram-clock check-sram-clock-routed signoff picture early test ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -101,11 +101,23 @@ $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,))
-$(eval $(call stage,3_5_place_dp,3_4_place_resized,,do-3_place do-3_place.sdc))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/padding.tcl,do-3_place do-3_place.sdc))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
 place: $(RESULTS)/3_5_place_dp.odb
+
+# CLOCK TREE, ROUTING AND FINISHING
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/post_global_route.tcl,))
+$(eval $(call stage,5_2_route,5_1_grt,,))
+$(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+cts: $(RESULTS)/4_1_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_3_fillcell.odb
+final: $(RESULTS)/6_1_fill.odb
 
 # PLACED DEF
 PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
@@ -113,23 +125,205 @@ PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
 $(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
-def: $(PLACED_DEF)
+# FINAL DEF AND GDS
+# Sign-off reads a DEF that the router writes from its own database.
+FINAL_DEF := $(BUILD)/$(DESIGN)_final.def
+FINAL_GDS := $(BUILD)/$(DESIGN).gds
+LAYOUT_REPORTS := $(BUILD)/reports
+ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base
+ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
+
+# Timing views for the checks below, both corners with the SRAMs' typical one
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib)
+CHECK_ENV = SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	SETRC=$(PLATFORM_OUT)/sky130hd/setRC.tcl RCX_RULES=$(PLATFORM_OUT)/sky130hd/rcx_max.rules
+
+$(FINAL_DEF): $(RESULTS)/6_1_fill.odb
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_final_def.log 2>&1
+
+def: $(PLACED_DEF) $(FINAL_DEF)
+
+$(LAYOUT_REPORTS)/layout_checks.txt: $(RESULTS)/6_1_fill.odb
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(LAYOUT_REPORTS) SDC=constraints/func.sdc \
+	  $(PNR_RUN) scripts/layout_reports.tcl > $(LAYOUT_REPORTS)/layout_reports.log 2>&1
+
+# The flow's GDS has its pins on datatype 16 only; the checks want them on 20
+# too, or wires seem to stop short of them.
+$(FINAL_GDS): $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-gds
+	$(PYTHON) scripts/pin_datatype.py $(RESULTS)/6_final.gds $@
+
+gds: $(FINAL_GDS)
+
+# LAYOUT CHECKS
+check-route: $(LAYOUT_REPORTS)/layout_checks.txt
+	$(PYTHON) scripts/check_route.py --reports $(LAYOUT_REPORTS) --flow-reports $(ORFS_REPORTS) \
+	  --logs $(ORFS_LOGS) --pending signoff/pending
+
+# The tree is checked on placement estimates as soon as it stands, and on
+# extracted wires once routed.
+check-sram-clock: $(RESULTS)/4_1_cts.odb
+	$(CHECK_ENV) RCX_RULES= ODB_FILE=$(RESULTS)/4_cts.odb SDC=$(RESULTS)/4_cts.sdc $(PNR_RUN) scripts/check_sram_clock.tcl
+
+check-sram-clock-routed: $(RESULTS)/6_1_fill.odb
+	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc $(PNR_RUN) scripts/check_sram_clock.tcl
+
+# PICTURES
+# The layout, and the global router's demand with its overflow marked.
+picture: $(FINAL_DEF)
+	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
+	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide runs/congestion.png \
+	  --overflow $(ORFS_REPORTS)/congestion.rpt --def $(FINAL_DEF)
+
+# SIGN-OFF
+# The sign-off command, then the project's own checks of what it does not
+# measure; a failure of either fails the target.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) verify check-sram-clock-routed || status=1; \
+	exit $$status
 
 # CHECKS
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
 test:
 	$(PYTHON) -m pytest -q model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
-	@if [ -f tests/unit/run.sh ]; then bash tests/unit/run.sh; else echo "tests/unit/run.sh: none yet"; fi
-	@if ls tests/unit/test_*.py >/dev/null 2>&1; then $(PYTHON) -m pytest -q tests/unit; fi
+	bash tests/unit/run.sh
+	@# four-state runs, in which the NLMS loop assertion is checked too
+	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
 
 ci: test
 	$(MAKE) place
 	$(MAKE) early
-	@test -f scripts/check_floorplan.py || { echo "scripts/check_floorplan.py is missing"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
+	$(MAKE) final
+	$(MAKE) check-route check-sram-clock-routed
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)
+
+# VERIFICATION OF THE LAYOUT
+# Each check reads the newest database of the flow and fails where it cannot
+# run. verify-selftest feeds each one a bad input, on which it must fail.
+VERIFY_DIR := build/checks
+VERIFY_THREADS := 4
+VERIFY_STAGES := 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
+VERIFY_ODB = $(lastword $(wildcard $(foreach stage,$(VERIFY_STAGES),$(RESULTS)/$(stage).odb)))
+VERIFY_SDC = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).sdc)))
+VERIFY_NETLIST := $(VERIFY_DIR)/netlist/$(DESIGN).v
+VERIFY_PNR = $(PNR_TOOL) -no_init -threads $(VERIFY_THREADS) -exit
+VERIFY_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach sram,$(SRAMS),$(abspath $(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib))
+STITCH_LOG := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/3_3_place_gp.log
+RC_DIR := $(VERIFY_DIR)/rc
+RC_ENV = LIB_FILES="$(VERIFY_LIBS)" PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) \
+	SDC_FILE=$(abspath $(VERIFY_SDC)) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS)
+
+.PHONY: verify verify-netlist scan-chains reset-outputs equiv rc-extract rc-correlation layer-rc \
+	wns-correlation verify-selftest
+
+verify: scan-chains reset-outputs equiv rc-correlation wns-correlation
+
+# NETLIST
+# Written again only when the flow's database is newer. It has no rule of the
+# flow as a prerequisite, so that no check starts a layout run.
+verify-netlist:
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	@mkdir -p $(dir $(VERIFY_NETLIST))
+	@if [ ! -f $(VERIFY_NETLIST) ] || [ $(VERIFY_ODB) -nt $(VERIFY_NETLIST) ] \
+		|| [ "$$(cat $(VERIFY_NETLIST).source 2>/dev/null)" != "$(VERIFY_ODB)" ]; then \
+		ODB_FILE=$(VERIFY_ODB) NETLIST_FILE=$(VERIFY_NETLIST).new $(VERIFY_PNR) scripts/write_netlist.tcl \
+			> $(VERIFY_DIR)/netlist/write.log 2>&1 || { tail $(VERIFY_DIR)/netlist/write.log; exit 1; }; \
+		mv $(VERIFY_NETLIST).new $(VERIFY_NETLIST); echo $(VERIFY_ODB) > $(VERIFY_NETLIST).source; fi
+	@echo "$(VERIFY_NETLIST) from $(VERIFY_ODB)"
+
+# SCAN SHIFT
+scan-chains: verify-netlist
+	@mkdir -p $(VERIFY_DIR)/scan
+	$(PYTHON) scripts/scan_chains.py $(VERIFY_NETLIST) --flow-log $(STITCH_LOG) --out $(VERIFY_DIR)/scan/chains.json
+	$(PYTHON) scripts/scan_shift.py $(VERIFY_NETLIST) --chains $(VERIFY_DIR)/scan/chains.json \
+		--work $(VERIFY_DIR)/scan/sim --threads $(VERIFY_THREADS)
+
+# CONTROL OUTPUTS FROM RESET
+# The synthesized netlist is taken as it stands, so that no check starts synthesis.
+reset-outputs: verify-netlist
+	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) is missing"; exit 1; }
+	tools/reset_outputs.sh rtl $(VERIFY_DIR)/reset/rtl
+	tools/reset_outputs.sh $(NETLIST) $(VERIFY_DIR)/reset/synth
+	tools/reset_outputs.sh $(VERIFY_NETLIST) $(VERIFY_DIR)/reset/layout
+
+# EQUIVALENCE
+equiv: verify-netlist
+	EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv.sh $(VERIFY_NETLIST) $(VERIFY_DIR)/equiv
+
+# FLOW CORRELATION
+# A placed database is routed in a scratch copy; a routed one is extracted as
+# it stands. Both are extracted with the kit's calibre maximum rules.
+rc-extract:
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	@mkdir -p $(RC_DIR)
+	$(RC_ENV) ODB_FILE=$(abspath $(VERIFY_ODB)) RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_max.rules) \
+		$(VERIFY_PNR) scripts/route_extract.tcl > $(RC_DIR)/route_extract.log 2>&1 \
+		|| { tail $(RC_DIR)/route_extract.log; exit 1; }
+
+rc-correlation: rc-extract
+	$(PYTHON) scripts/rc_correlation.py --estimate $(RC_DIR)/estimate.spef --extracted $(RC_DIR)/extracted.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation.json
+
+# The global-route figure is the flow's own once it has routed, else the scratch one.
+GRT_METRICS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/5_1_grt.json
+wns-correlation:
+	$(PYTHON) scripts/wns_correlation.py --global-route \
+		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing.txt) --signoff 'build/signoff/*/report.json'
+
+# LAYER RC FIT
+# The fitted values set the flow's wire estimate; the extraction rules stay
+# the kit's.
+layer-rc: rc-extract
+	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) $(VERIFY_PNR) scripts/layer_lengths.tcl > $(RC_DIR)/lengths.log 2>&1 \
+		|| { tail $(RC_DIR)/lengths.log; exit 1; }
+	$(PYTHON) scripts/layer_rc_fit.py --extracted $(RC_DIR)/extracted.spef --def $(RC_DIR)/routed.def --lengths $(RC_DIR) \
+		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(RC_DIR)/layer_rc.tcl --summary $(RC_DIR)/layer_rc.json
+	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) LAYER_RC=$(abspath $(RC_DIR)/layer_rc.tcl) \
+		$(VERIFY_PNR) scripts/estimate_layer_rc.tcl > $(RC_DIR)/estimate_fitted.log 2>&1 \
+		|| { tail $(RC_DIR)/estimate_fitted.log; exit 1; }
+	-$(PYTHON) scripts/rc_correlation.py --estimate $(RC_DIR)/estimate_fitted.spef --extracted $(RC_DIR)/extracted.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fitted.json
+
+# BAD INPUTS
+# Every check above must fail on these: two scan links swapped, an unreset
+# output register, a gate changed in the netlist, missing and far-off reports.
+SELFTEST_DIR := $(VERIFY_DIR)/selftest
+expect_fail = @if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; \
+	else tail -3 $(SELFTEST_DIR)/$(2).log; echo "$(2): failed as it must"; fi
+
+verify-selftest: verify-netlist
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) scripts/scan_chains.py $(VERIFY_NETLIST) --out $(SELFTEST_DIR)/chains.json > /dev/null
+	$(PYTHON) scripts/swap_scan_links.py $(VERIFY_NETLIST) --chains $(SELFTEST_DIR)/chains.json --out $(SELFTEST_DIR)/swapped.v
+	$(call expect_fail,$(PYTHON) scripts/scan_chains.py $(SELFTEST_DIR)/swapped.v --flow-log $(STITCH_LOG) \
+		--out $(SELFTEST_DIR)/swapped.json,scan-structure)
+	$(call expect_fail,$(PYTHON) scripts/scan_shift.py $(SELFTEST_DIR)/swapped.v --chains $(SELFTEST_DIR)/swapped.json \
+		--work $(SELFTEST_DIR)/scan --threads $(VERIFY_THREADS),scan-shift)
+	$(call expect_fail,tools/reset_outputs.sh unreset $(SELFTEST_DIR)/unreset,reset-outputs)
+	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(VERIFY_NETLIST) > $(SELFTEST_DIR)/changed.v
+	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv.sh $(SELFTEST_DIR)/changed.v $(SELFTEST_DIR)/equiv,equiv)
+	$(call expect_fail,$(PYTHON) scripts/rc_correlation.py --estimate $(SELFTEST_DIR)/none.spef \
+		--extracted $(RC_DIR)/extracted.spef --def $(RC_DIR)/routed.def,rc-correlation)
+	$(call expect_fail,$(PYTHON) scripts/layer_rc_fit.py --extracted $(SELFTEST_DIR)/none.spef --def $(RC_DIR)/routed.def \
+		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(SELFTEST_DIR)/layer_rc.tcl \
+		--summary $(SELFTEST_DIR)/layer_rc.json,layer-rc)
+	echo 'wns_ns -0.1' > $(SELFTEST_DIR)/grt_timing.txt
+	mkdir -p $(SELFTEST_DIR)/signoff/far && echo '{"figures": {"setup_slack_ns": 0.5}}' > $(SELFTEST_DIR)/signoff/far/report.json
+	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
+		--signoff '$(SELFTEST_DIR)/signoff/*/report.json',wns-far)
+	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
+		--signoff '$(SELFTEST_DIR)/none/*/report.json',wns-missing)

@@ -52,9 +52,27 @@ export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
+export PRE_DETAIL_PLACE_TCL = $(call hook,flow/padding.tcl)
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the SDC is read against the
+# built tree.
+export PRE_CTS_TCL = $(call hook,flow/cts.tcl)
+export POST_CTS_TCL = $(call hook,flow/post_cts.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = constraints/func.sdc
+export CTS_ARGS = -max_skew 0.15 -sink_clustering_size 24 -sink_clustering_max_diameter 80
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(call hook,flow/post_global_route.tcl)
+
+# Antennas are repaired with a margin in POST_GLOBAL_ROUTE_TCL in place of
+# the stock pass.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # MARGINS
 export HOLD_SLACK_MARGIN = 0.15

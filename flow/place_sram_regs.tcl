@@ -8,6 +8,12 @@ proc is_repeater { inst } {
   return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# A capture register with an enable has a mux or an and-or gate in front of
+# its data pin.
+proc is_enable_gate { inst } {
+  return [regexp {__(mux2i?|a22oi?|o22ai?|a21oi?|o21ai?)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -19,8 +25,9 @@ proc driver_of { net } {
 
 # REGISTERS AT EACH SRAM PIN
 # A register reaches the pin directly or through buffers and inverters
-# only: capture registers from dout0, write and address registers into
-# din0, addr0, wmask0, csb0 and web0.
+# only (capture registers also through an enable gate at the pin): capture registers
+# from dout0, write and address registers into din0, addr0, wmask0, csb0
+# and web0.
 proc pin_registers { macro } {
   set found {}
   foreach iterm [$macro getITerms] {
@@ -46,7 +53,7 @@ proc pin_registers { macro } {
             }
             if { [is_register $inst] && [[$load getMTerm] getName] == "D" } {
               lappend found [list $inst $pin_x]
-            } elseif { [is_repeater $inst] } {
+            } elseif { [is_repeater $inst] || ($depth == 0 && [is_enable_gate $inst]) } {
               foreach out [$inst getITerms] {
                 if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
                   lappend next [$out getNet]

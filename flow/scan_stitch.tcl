@@ -146,6 +146,34 @@ foreach chain $chains {
   lappend ordered $chain
 }
 
+# The tie that held a scan output low in the RTL is left without a load. It
+# and its net are removed, since the net keeps the port's name and a netlist
+# written from the layout would give that name a second driver.
+proc remove_dead_tie { net } {
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set driving 0
+    foreach other [$tie getITerms] {
+      if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+        incr driving
+      }
+    }
+    if { [regexp {__conb_[0-9]+$} [[$tie getMaster] getName]] && $driving == 0 } {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # STITCH
 set index 0
 foreach chain $ordered {
@@ -158,8 +186,10 @@ foreach chain $ordered {
     set previous [[$inst findITerm Q] getNet]
   }
   set sink [port_net $block "scan_out\[$index\]"]
+  set old_net [$sink getNet]
   $sink disconnect
   $sink connect $previous
+  remove_dead_tie $old_net
   utl::info FLW 65 [format "Chain %2d: %5d registers on %s." $index [llength $chain] [lindex $chain 0 1]]
   incr index
 }

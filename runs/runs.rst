@@ -3,11 +3,19 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner
 (setup) and the fast corner (hold), in ns. Each run has its record beside
-this file.
+this file. From r03 on, slack is the router's own (placement estimates at the
+clock tree, global routes at global route, its extraction once routed; r05 gives sign-off's), the
+area counts standard cells after the step, and overflow is the global
+router's, in tracks.
 
 === ============================= ================= ======= ======= ====== ========= ===== ================
 Run Change                        Stage reached     WNS     TNS     Hold   Overflow  DRC   Cell area um2
 === ============================= ================= ======= ======= ====== ========= ===== ================
 r01 trial synthesis, TAPS 4-10    synthesis         —       —       —      —         —     968,049 (TAPS 9)
 r02 first placement at TAPS 9     detailed place    -0.91   -12.49  0.00   —         —     967,271 synth.
+r03 SRAM clock groups             clock tree        +0.43   0.00    0.15   —         —     1,265,898
+r04 layer cuts, gap without cut   global route      +0.23   0.00    —      1,792→29  —     —
+r05 first routed layout           sign-off          +0.61   0.00    0.11   191       0     1,313,217
+r06 SRAM registers, slew, ties    routed            +0.37   0.00    0.12   166       0     1,320,480
+r07 wire correlation of r05     extraction        —       —       —      —         —     —
 === ============================= ================= ======= ======= ====== ========= ===== ================
