@@ -93,7 +93,7 @@ First review
      - serious
      - Capture flops at the pins, every SRAM figure marked as an estimate on
        the typical view.
-     - sign-off timing report of the SRAM paths (first full layout)
+     - sign-off timing of the SRAM paths, runs r05 and r08
    * - 11
      - A ring reset alone after one transfer makes the core load reset values;
        tap accesses are accepted while the core is in reset.
@@ -119,20 +119,21 @@ First review
      - The stage budget of 9.3 ns left out uncertainty, scan and derate.
      - minor
      - Every stage is sized against 8.0 ns.
-     - placed timing at the slow corner (``runs/``)
+     - placed timing at the slow corner, runs r02 and r08
    * - 15
      - A soft blockage pushes the ``dout0`` capture flops away from the SRAM,
        for 50 to 73 fF against 27.6 fF.
      - minor
      - The capture, write and address registers are placed at the pins before
        global placement, and only the rest of the channel is blocked.
-     - placement check and electrical report (``runs/``)
+     - SRAM register placement and sign-off's electrical check, runs r03,
+       r06 and r08
    * - 16
      - The 56% utilization was not defined.
      - minor
      - Synthesized cells plus macros over the core at the floorplan; both
        figures are reported.
-     - floorplan check in CI
+     - floorplan check in CI (``scripts/check_floorplan.py``)
    * - 17
      - A flat level would take hours and more memory than the machine has.
      - not accepted
@@ -158,14 +159,14 @@ Second review
      - serious
      - Capture flops are clocked in step with their macro; only the write and
        address registers may be clocked later.
-     - clock-tree check on the first routed layout (open until then)
+     - ``scripts/check_sram_clock.tcl`` on the routed layout, runs r03 and r06
    * - 19
      - A lagging reciprocal lets one strong burst move a tap by about the
        whole nominal gain.
      - serious
      - An update whose window power ``Pe(t)`` exceeds twice ``Pe(t-4)`` is
        dropped.
-     - ``clipping``
+     - ``clipping``, which fails with the check taken out
    * - 20
      - ``L`` from 512 to 256 with chirps at 0 and 400 leaves a stale decision
        in the queue, and every later chirp uses its predecessor's.

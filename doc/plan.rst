@@ -336,6 +336,20 @@ shift        both ports       40 ns                            scan shift, each 
   test enable on ``scan_en``. Gated banks: each tap register, the register
   file and the clip counters.
 
+Clock tree
+~~~~~~~~~~
+
+The tree for ``core_clk`` is built with a skew bound of 150 ps, after each
+SRAM has been given a small tree of its own at its pin edge: ``clk0`` on a
+leaf of its own, the ``dout0`` capture registers on leaves of up to eight
+sinks that arrive in step with it, and the write and address registers one
+buffer stage later. The main tree balances the root of each group as one
+sink. A capture register may trail its macro by at most 0.1 ns, and a write
+or address register may never lead it by more, which
+``scripts/check_sram_clock.tcl`` checks at both corners on the routed
+layout. The port registers and the gated and free branches are balanced by
+the main tree.
+
 Memories
 --------
 
