@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-sram-clock check-sram-clock-routed signoff picture early test ci clean FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture early test ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -199,13 +199,16 @@ test:
 	@# four-state runs, in which the NLMS loop assertion is checked too
 	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
 
-ci: test
-	$(MAKE) place
-	$(MAKE) early
+check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
-	$(MAKE) final
-	$(MAKE) check-route check-sram-clock-routed
-	$(MAKE) equiv
+
+CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv
+
+ci:
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
+
+print-ci-steps:
+	@echo $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)
