@@ -1,10 +1,14 @@
 include = "signoff/pasig_rxc.limits.toml"
 design = "design.json"
 
+# A trial layout in another build folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pasig_rxc.v"
-def = "build/flow/pasig_rxc_final.def"
-gds = "build/flow/pasig_rxc.gds"
+synth = "$flow/synth/pasig_rxc.v"
+def = "$flow/pasig_rxc_final.def"
+gds = "$flow/pasig_rxc.gds"
 
 # MODES
 [[mode]]
