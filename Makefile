@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture early test ci clean FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -32,7 +32,7 @@ PLATFORM_OUT := $(BUILD)/platform
 PLATFORM_DONE := $(PLATFORM_OUT)/sky130hd/GENERATED.txt
 
 $(STAMPS)/platform.sum: FORCE
-	$(call digest,flow/platform.py,$(PDK_ROOT) $(PDK) $(FLOW_HOME))
+	$(call digest,flow/platform.py $(wildcard flow/layer_rc.tcl),$(PDK_ROOT) $(PDK) $(FLOW_HOME))
 
 $(PLATFORM_DONE): $(STAMPS)/platform.sum
 	$(PYTHON) flow/platform.py $(PLATFORM_OUT)
@@ -177,6 +177,12 @@ picture: $(FINAL_DEF)
 	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide runs/congestion.png \
 	  --overflow $(ORFS_REPORTS)/congestion.rpt --def $(FINAL_DEF)
 
+# SUPPLY FEED POINTS
+# met5 is the top metal, so the chip's grid can meet the block's straps only
+# at the core's west and east edges, and sign-off feeds them there.
+power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --out signoff/power_sources.toml
+
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not
 # measure; a failure of either fails the target.
@@ -230,7 +236,7 @@ RC_DIR := $(VERIFY_DIR)/rc
 RC_ENV = LIB_FILES="$(VERIFY_LIBS)" PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) \
 	SDC_FILE=$(abspath $(VERIFY_SDC)) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS)
 
-.PHONY: verify verify-netlist scan-chains reset-outputs equiv rc-extract rc-correlation layer-rc \
+.PHONY: verify verify-netlist scan-chains reset-outputs equiv rc-extract rc-correlation layer-rc layer-rc-update \
 	wns-correlation verify-selftest
 
 verify: scan-chains reset-outputs equiv rc-correlation wns-correlation
@@ -294,12 +300,21 @@ layer-rc: rc-extract
 	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) $(VERIFY_PNR) scripts/layer_lengths.tcl > $(RC_DIR)/lengths.log 2>&1 \
 		|| { tail $(RC_DIR)/lengths.log; exit 1; }
 	$(PYTHON) scripts/layer_rc_fit.py --extracted $(RC_DIR)/extracted.spef --def $(RC_DIR)/routed.def --lengths $(RC_DIR) \
-		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(RC_DIR)/layer_rc.tcl --summary $(RC_DIR)/layer_rc.json
+		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(RC_DIR)/layer_rc.tcl --summary $(RC_DIR)/layer_rc.json \
+		--data $(RC_DIR)/layer_rc_data.csv.gz --source "the extraction of $(VERIFY_ODB) with the kit's maximum rules"
 	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) LAYER_RC=$(abspath $(RC_DIR)/layer_rc.tcl) \
 		$(VERIFY_PNR) scripts/estimate_layer_rc.tcl > $(RC_DIR)/estimate_fitted.log 2>&1 \
 		|| { tail $(RC_DIR)/estimate_fitted.log; exit 1; }
 	-$(PYTHON) scripts/rc_correlation.py --estimate $(RC_DIR)/estimate_fitted.spef --extracted $(RC_DIR)/extracted.spef \
 		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fitted.json
+
+# The flow's estimate takes the fit from flow/layer_rc.tcl, written here with
+# its data from the last fit. It changes the global-route estimate of the slow
+# corner only.
+layer-rc-update: layer-rc
+	cp $(RC_DIR)/layer_rc.tcl flow/layer_rc.tcl
+	cp $(RC_DIR)/layer_rc_data.csv.gz flow/layer_rc_data.csv.gz
+	cp $(RC_DIR)/layer_rc.json flow/layer_rc.json
 
 # BAD INPUTS
 # Every check above must fail on these: two scan links swapped, an unreset

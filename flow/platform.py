@@ -11,6 +11,7 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / os.environ.get("PDK", "sky1
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 STOCK = FLOW / "platforms" / "sky130hd"
 RULES = PDK / "libs.tech" / "openlane"
+FITTED = Path(__file__).resolve().parent / "layer_rc.tcl"
 SRAMS = PDK / "libs.ref" / "sky130_sram_macros"
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
@@ -74,6 +75,12 @@ def write_set_rc(path, slow, fast, stock):
     for corner in ("slow", "fast"):
         lines += [f"  set_wire_rc -corner {corner} -signal -layer met1", f"  set_wire_rc -corner {corner} -clock -layer met3"]
     lines += ["} else {", "  set_wire_rc -signal -layer met1", "  set_wire_rc -clock -layer met3", "}", ""]
+    if FITTED.exists():
+        lines += ["# FITTED LAYERS",
+                  "# The slow corner's met1 to met4 as fitted to this block's extraction. They",
+                  "# come after the wire values, so that placement keeps the figures above and",
+                  "# the global-route estimate takes the fit.",
+                  f"source {FITTED}", ""]
     path.write_text("\n".join(lines))
 
 
