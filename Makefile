@@ -186,9 +186,12 @@ power-sources: $(FINAL_DEF)
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not
 # measure; a failure of either fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) verify check-sram-clock-routed || status=1; \
 	exit $$status
 

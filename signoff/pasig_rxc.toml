@@ -1,4 +1,7 @@
-include = "signoff/pasig_rxc.limits.toml"
+# met5 is the top metal, so the chip's grid meets the block's straps at the
+# core's west and east edges only, and the supplies are fed there
+# (signoff/power_sources.toml, written by make power-sources).
+include = ["signoff/pasig_rxc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # A trial layout in another build folder is judged with -D flow=FOLDER.
