@@ -41,51 +41,41 @@ and not yet enforced by the flow.
 Reached
 -------
 
-The figures come from run r05, whose final database was written at 23:09
-on 23 December (``6_1_fill.odb``, SHA-256 beginning ``f983e96e``). Synthesis is
-the run of 22:58 that this layout was built from, timed at the slow corner.
-The layout figures are the worst slack in ns over both corners.
+The figures come from run r10, built with ``make final`` from commit
+``1cbffad``. Synthesis is timed at the slow corner. The layout figures are
+the worst slack in ns over both corners, from the flow's metrics of each
+stage. Sign-off is its electrical and slack run on the same layout.
 
 =========================== ======= ====== ========================================
 Stage                       Setup   Hold   Source
 =========================== ======= ====== ========================================
 synthesis                   -2.10   --     synthesis report ``wns.txt``
-global placement            0.201   0.175  ``3_3_place_gp.json``
-placement repair            -0.016  0.122  ``3_4_place_resized.json``
-detailed placement          0.093   0.125  ``3_5_place_dp.json``
-CTS, after repair           0.43    0.15   ``4_1_cts.log`` (worst slack lines)
-global route, after repair  0.336   0.150  ``5_1_grt.json``
-final report                0.506   0.083  ``6_report.json``
-sign-off                    0.613   0.108  sign-off timing reports ``setup.rpt`` and
-                                           ``hold.rpt`` (func mode, slow and fast
-                                           corner), run of 23:11
+global placement            -6.231  0.168  ``3_3_place_gp.json``
+placement repair            -0.566  0.117  ``3_4_place_resized.json``
+detailed placement          -0.179  0.121  ``3_5_place_dp.json``
+CTS, after repair           0.23    0.15   ``4_1_cts.log`` (worst slack lines)
+global route, after repair  0.123   0.150  ``5_1_grt.json``
+final report                0.240   0.095  ``6_report.json``
+sign-off                    0.282   0.104  sign-off ``report.json``, func and shift
 =========================== ======= ====== ========================================
 
 We read the following from this run:
 
-- The global route keeps 0.036 ns over the 0.3 ns setup margin.
-- Hold falls by 0.067 ns from global route to the final report. The 0.15 ns
-  margin covers it, and 0.083 ns stays.
-- ``4_1_cts.json`` holds the slack before the repair that follows the tree
-  (-1.67 ns setup, -3.82 ns hold). The log's worst slack lines are taken
-  instead.
-- The figures of our own global route of the same database (slow corner
-  alone, platform wire values) are 0.299 ns setup, against the flow's 0.336.
-- Sign-off reads 0.277 ns more setup slack than the global route, inside the
-  0.3 ns limit with 0.023 ns to spare, and 0.025 ns more hold slack than the
-  final report. Both figures come from the sign-off run of 23:11 on this
-  layout's final DEF, read from its timing reports while the run was still
-  going. Its ``report.json`` was not yet written.
+- Detailed placement misses its setup margin by 0.179 ns. The repair after
+  the tree recovers it, with the clocks propagated.
+- The global route keeps 0.123 ns, short of its 0.3 ns margin. The margin
+  guards against a global route that reads more slack than sign-off, and
+  here it reads 0.159 ns less, so sign-off passes.
+- Hold falls by 0.055 ns from global route to the final report. The 0.15 ns
+  margin covers it.
+- Sign-off reads 0.042 ns more setup slack than the router's final report
+  and 0.009 ns more hold slack.
 
 Open
 ----
 
-- The sign-off run had not written its ``report.json``, so ``make
-  wns-correlation`` still failed on a missing figure. It is to be run again
-  once the report exists.
 - The setup margin of 0.3 ns at CTS and global route is not a setting of the
-  flow.
+  flow, and run r10 does not keep it at global route.
 - The wire-capacitance estimate at global route is within 10% of extraction
-  for 64% of the nets over 200 um, against a target of 90%. The route stage's
-  margin rests on extraction and is not affected. See the run record on the
-  wire correlation.
+  for 74% of the nets over 200 um, against a target of 90% (run r10). The
+  route stage's margin rests on extraction and is not affected.

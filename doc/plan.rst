@@ -392,6 +392,9 @@ core is about 3,250 x 2,030 um and the die about 6.7 mm2, under the limit of
   other logic by soft blockages.
 - Power: met1 rails, met4 vertical and met5 horizontal straps, met5 across the
   SRAMs to their met4 supply stripes. Signals use met1 to met4.
+- Supply feed: met5 is the top metal, so the chip's grid meets the block's
+  met5 straps at the core's west and east edges only. The IR drop is judged
+  with each strap fed at both of its ends, and no other point.
 
 Timing budgets
 --------------

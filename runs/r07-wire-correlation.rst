@@ -70,3 +70,8 @@ Not checked
 - The fast corner was not fitted. Its values stay the platform's, from the
   calibre minimum rules.
 - The clock nets were not compared, since the estimate prices the tree apart.
+
+Run 10 corrects the reading above. Fitted on the routed lengths themselves,
+one figure a layer still places only 60% of the long nets within 10%, so the
+spread comes from the capacitance per um, which follows the neighbouring
+wires, more than from the lengths.

@@ -20,4 +20,5 @@ r06 SRAM registers, slew, ties    routed            +0.37   0.00    0.12   166  
 r07 wire correlation of r05     extraction        —       —       —      —         —     —
 r08 sign-off of run 6 layout     sign-off          +0.46   0.00    0.11   166       0     1,259,880
 r09 slew margin after grt       el. and slack     +0.41   0.00    0.11   —         —     —
+r10 test_mode slew, fitted RC   el., slack, IR    +0.28   0.00    0.10   295       0     1,242,126
 === ============================= ================= ======= ======= ====== ========= ===== ================

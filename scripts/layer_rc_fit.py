@@ -111,6 +111,27 @@ def main():
         print('FAIL: no positive fit for %s' % ', '.join(bad))
         return 1
 
+    # LONG NETS
+    # What one figure a layer can reach on the nets over 200 um: with the
+    # global-route lengths that the flow sees, and with the routed lengths
+    # themselves, each fitted to those nets alone.
+    long_rows = [index for index, row in enumerate(rows) if sum(row[layer] for layer in LAYERS) > 200.0]
+    long_nets = {'nets': len(long_rows)}
+    if len(long_rows) >= 100:
+        target = numpy.array([capacitance[index] for index in long_rows])
+        per_um = target / numpy.array([sum(rows[index][layer] for layer in LAYERS) for index in long_rows])
+        long_nets['c_ff_per_routed_um_p10_p50_p90'] = [round(float(value), 4)
+                                                       for value in numpy.percentile(per_um, [10, 50, 90])]
+        for label, source in (('global_route', cap_rows), ('routed', rows)):
+            matrix = numpy.array([[source[index][layer] for layer in LAYERS] for index in long_rows])
+            solution = numpy.linalg.lstsq(matrix, target, rcond=None)[0]
+            ratio = matrix @ solution / target
+            long_nets['within_10pct_' + label] = round(float(numpy.mean(numpy.abs(ratio - 1.0) <= 0.1)), 4)
+        print('nets over 200 um: %d, C per routed um %s fF (10%%, 50%%, 90%%); best share within 10%% with '
+              'one figure a layer: %.1f%% on global-route lengths, %.1f%% on routed lengths'
+              % (len(long_rows), long_nets['c_ff_per_routed_um_p10_p50_p90'],
+                 long_nets['within_10pct_global_route'] * 100, long_nets['within_10pct_routed'] * 100))
+
     # OUTPUT
     # Liberty units of the session: pF and kohm, per um.
     platform = platform_values(args.platform_rc)
@@ -136,6 +157,7 @@ def main():
         lines.append('  set_layer_rc -corner slow -layer %s -capacitance %.5e -resistance %.5e'
                      % (layer, cap_ff * 1e-3, res_ohm * 1e-3))
     summary['capacitance_lengths'] = 'global route' if args.lengths else 'detailed route'
+    summary['long_nets'] = long_nets
     for cut in used_cuts:
         summary['vias'][cut] = {'r_ohm': round(res_fit[cut], 4)}
         if cut in cap_fit:
