@@ -35,7 +35,9 @@ python3 - "$netlist" "$work/net/pasig_rxc.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r',\s*scan_out\)\s*;', ');', text, count=1)
-text, outputs = re.subn(r'\n\s*output\s+\[15:0\]\s+scan_out\s*;', '', text)
+# Hold buffers can drive a scan output directly, so the port stays as an
+# unread wire.
+text, outputs = re.subn(r'\n(\s*)output\s+\[15:0\]\s+scan_out\s*;', r'\n\1wire [15:0] scan_out;', text)
 text = re.sub(r'\n\s*assign\s+scan_out\[\d+\]\s*=[^;]*;', '', text)
 if ports != 1 or outputs != 1:
     sys.exit('FAIL: scan_out not found in the netlist header')
