@@ -93,7 +93,7 @@ First review
      - serious
      - Capture flops at the pins, every SRAM figure marked as an estimate on
        the typical view.
-     - sign-off timing of the SRAM paths, runs r05 and r08
+     - sign-off timing of the SRAM paths, runs r05, r08 and r11
    * - 11
      - A ring reset alone after one transfer makes the core load reset values;
        tap accesses are accepted while the core is in reset.
@@ -119,7 +119,7 @@ First review
      - The stage budget of 9.3 ns left out uncertainty, scan and derate.
      - minor
      - Every stage is sized against 8.0 ns.
-     - placed timing at the slow corner, runs r02 and r08
+     - placed timing at the slow corner, runs r02 and r08; sign-off, run r11
    * - 15
      - A soft blockage pushes the ``dout0`` capture flops away from the SRAM,
        for 50 to 73 fF against 27.6 fF.
@@ -127,7 +127,7 @@ First review
      - The capture, write and address registers are placed at the pins before
        global placement, and only the rest of the channel is blocked.
      - SRAM register placement and sign-off's electrical check, runs r03,
-       r06 and r08
+       r06, r08 and r11
    * - 16
      - The 56% utilization was not defined.
      - minor
@@ -159,7 +159,7 @@ Second review
      - serious
      - Capture flops are clocked in step with their macro; only the write and
        address registers may be clocked later.
-     - ``scripts/check_sram_clock.tcl`` on the routed layout, runs r03 and r06
+     - ``scripts/check_sram_clock.tcl`` on the routed layout, runs r03, r06 and r11
    * - 19
      - A lagging reciprocal lets one strong burst move a tap by about the
        whole nominal gain.

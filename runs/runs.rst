@@ -17,8 +17,9 @@ r03 SRAM clock groups             clock tree        +0.43   0.00    0.15   —  
 r04 layer cuts, gap without cut   global route      +0.23   0.00    —      1,792→29  —     —
 r05 first routed layout           sign-off          +0.61   0.00    0.11   191       0     1,313,217
 r06 SRAM registers, slew, ties    routed            +0.37   0.00    0.12   166       0     1,320,480
-r07 wire correlation of r05     extraction        —       —       —      —         —     —
-r08 sign-off of run 6 layout     sign-off          +0.46   0.00    0.11   166       0     1,259,880
-r09 slew margin after grt       el. and slack     +0.41   0.00    0.11   —         —     —
-r10 test_mode slew, fitted RC   el., slack, IR    +0.28   0.00    0.10   295       0     1,242,126
+r07 wire correlation of r05       extraction        —       —       —      —         —     —
+r08 sign-off of run 6 layout      sign-off          +0.46   0.00    0.11   166       0     1,259,880
+r09 slew margin after grt         el. and slack     +0.41   0.00    0.11   —         —     —
+r10 test_mode slew, fitted RC     el., slack, IR    +0.28   0.00    0.10   295       0     1,242,125
+r11 sign-off of run 10 layout     sign-off          +0.28   0.00    0.10   295       0     1,242,125
 === ============================= ================= ======= ======= ====== ========= ===== ================
