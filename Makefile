@@ -100,7 +100,7 @@ $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_fl
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
-$(eval $(call stage,3_4_place_resized,3_3_place_gp,))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/padding.tcl,do-3_place do-3_place.sdc))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -348,3 +348,6 @@ verify-selftest: verify-netlist
 		--signoff '$(SELFTEST_DIR)/signoff/*/report.json',wns-far)
 	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
 		--signoff '$(SELFTEST_DIR)/none/*/report.json',wns-missing)
+
+# HAND-OFF VIEWS
+-include handoff.mk

@@ -2,9 +2,11 @@ export DESIGN_NAME = pasig_rxc
 export DESIGN_NICKNAME = pasig_rxc
 export PLATFORM = sky130hd
 
-# The platform is a run-time copy that flow/platform.py writes from the kit.
-export PLATFORM_DIR = build/flow/platform/sky130hd
-MACRO_DIR = build/flow/platform/macros
+# The platform is a run-time copy that flow/platform.py writes from the kit,
+# in the build folder that make is given (BUILD, build/flow by default).
+FLOW_BUILD = $(or $(BUILD),build/flow)
+export PLATFORM_DIR = $(FLOW_BUILD)/platform/sky130hd
+MACRO_DIR = $(FLOW_BUILD)/platform/macros
 KIT_LIB = $(PDK_ROOT)/$(PDK)/libs.ref
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
@@ -15,7 +17,7 @@ export NUM_CORES = 6
 
 # SYNTHESIS
 # Synthesis runs ahead of the flow, which only reads its netlist.
-export SYNTH_NETLIST_FILES = build/flow/synth/pasig_rxc.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pasig_rxc.v
 export SDC_FILE = constraints/func.sdc
 
 # The flow leaves scan_en free of case analysis so that shift paths are
@@ -49,6 +51,8 @@ export PDN_TCL = $(or $(call hook,flow/pdn.tcl),$(PLATFORM_DIR)/pdn.tcl)
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(call hook,flow/place_sram_regs.tcl)
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
+export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
+export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
 export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
