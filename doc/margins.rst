@@ -33,10 +33,13 @@ route       0.0    0.0   Extracted with the kit's calibre rules, as sign-off doe
 sign-off    0.0    0.0   The constraints hold every budget.
 =========== ====== ===== ==============================================================
 
-The flow repairs hold with a margin of 0.15 ns (``HOLD_SLACK_MARGIN``) after
-the tree and after global routing, as above. Its setup repair runs with no
-margin at every stage, so the 0.3 ns at CTS and global route is checked here
-and not yet enforced by the flow.
+Both margins are settings of the flow (``SETUP_SLACK_MARGIN`` and
+``HOLD_SLACK_MARGIN`` in ``flow/config.mk``). The setup and hold repairs
+after the tree and after global routing aim at them. The setup margin stays
+at 0.3 ns, although the global route read less slack than sign-off in every
+layout so far (0.159 ns less in run r10). A smaller figure would rest on
+the one path that happened to be worst, and the repair reaches 0.3 ns for
+about 4% more cell area (run r13).
 
 Reached
 -------

@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
 export PLACE_DENSITY = 0.50
+# Cells swell where the placer's trial routes pass 85% of capacity, so that
+# detours leave no overflow in the datapath's densest bins.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export TNS_END_PERCENT = 100
 
 export PRE_DETAIL_PLACE_TCL = $(call hook,flow/padding.tcl)
@@ -72,6 +75,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
+
 export POST_GLOBAL_ROUTE_TCL = $(call hook,flow/post_global_route.tcl)
 
 # Antennas are repaired with a margin in POST_GLOBAL_ROUTE_TCL in place of
@@ -79,4 +83,7 @@ export POST_GLOBAL_ROUTE_TCL = $(call hook,flow/post_global_route.tcl)
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # MARGINS
+# The setup and hold repairs after the tree and after global routing aim at
+# the stage margins of doc/margins.rst.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15

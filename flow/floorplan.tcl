@@ -84,3 +84,8 @@ set core_h [ord::dbu_to_microns [$core_box dy]]
 utl::info FLW 2 [format "Core %.2f x %.2f um at (%.2f, %.2f), %d rows, aspect %.3f." \
   $core_w $core_h [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]] \
   [llength [$block getRows]] [expr { $core_w / $core_h }]]
+
+# DON'T-USE CELLS
+# The stock floorplan step resizes cells before any later step reads the
+# list, and sized one or2 down to or2_0 in run r10, so the list is set here.
+set_dont_use $::env(DONT_USE_CELLS)

@@ -273,3 +273,37 @@ foreach upper $walls {
   }
 }
 utl::info FLW 52 "Placed [dict size $placed] SRAM registers and $blockages soft blockages."
+
+# GAP BETWEEN THE CHANNELS
+# The two channels' blocks turn their pin-free edges to each other, and the
+# gap between them carries the wires that cross the wall. Logic placed there
+# in run r10 took 280 of its 295 tracks of overflow, so the gap is blocked
+# across both columns. The blockage is soft because the gap's rows hold tap
+# cells.
+set gaps [dict create]
+foreach upper $walls {
+  foreach lower $walls {
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    if { [$upper getOrient] != "MX" || [$lower getOrient] != "R0"
+         || [$upper_box xMin] != [$lower_box xMin]
+         || [$lower_box yMax] >= [$upper_box yMin]
+         || [$upper_box yMin] - [$lower_box yMax] > [ord::microns_to_dbu 100] } {
+      continue
+    }
+    set key [list [$lower_box yMax] [$upper_box yMin]]
+    set span [list [$lower_box xMin] [$lower_box xMax]]
+    if { [dict exists $gaps $key] } {
+      lassign [dict get $gaps $key] x0 x1
+      set span [list [expr { min($x0, [lindex $span 0]) }] [expr { max($x1, [lindex $span 1]) }]]
+    }
+    dict set gaps $key $span
+  }
+}
+dict for {key span} $gaps {
+  lassign $key y0 y1
+  lassign $span x0 x1
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  utl::info FLW 53 [format "Soft blockage over the gap (%.2f, %.2f) - (%.2f, %.2f)." \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
