@@ -16,6 +16,8 @@ def main():
     parser.add_argument('--tolerance', type=float, default=0.10)
     parser.add_argument('--target', type=float, default=0.90)
     parser.add_argument('--out', help='summary to write (JSON)')
+    parser.add_argument('--label', default='', help='what is compared, for the printed lines')
+    parser.add_argument('--report-only', action='store_true', help='print the figures without judging them')
     args = parser.parse_args()
 
     for path in (args.estimate, args.extracted, args.def_file):
@@ -49,15 +51,20 @@ def main():
                'ratio_p10': round(ratios[len(ratios) // 10], 4),
                'ratio_p90': round(ratios[len(ratios) * 9 // 10], 4),
                'min_length_um': args.min_length, 'tolerance': args.tolerance, 'target': args.target,
-               'estimate': args.estimate, 'extracted': args.extracted}
+               'estimate': args.estimate, 'extracted': args.extracted, 'label': args.label}
     if args.out:
         json.dump(summary, open(args.out, 'w'), indent=1)
+    if args.label:
+        print(args.label)
     print('nets over %.0f um: %d, compared %d, without a figure %d'
           % (args.min_length, len(long_nets), len(compared), len(missing)))
     print('estimate / extraction of wire capacitance: median %.3f, 10%% %.3f, 90%% %.3f'
           % (median, summary['ratio_p10'], summary['ratio_p90']))
     print('within %.0f%%: %d (%.1f%%), under %d, over %d, target %.0f%%'
           % (args.tolerance * 100, within, share * 100, under, over, args.target * 100))
+    if args.report_only:
+        print('not judged')
+        return 0
     if missing:
         print('FAIL: %d long nets lack an estimate or an extraction, %s first' % (len(missing), missing[0]))
         return 1

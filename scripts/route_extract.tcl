@@ -1,6 +1,15 @@
 # LOAD
+# Both corners are loaded, as in the flow, because the router's estimate of the
+# same routes changes with the number of corners in the session.
+if { ![info exists ::env(FAST_LIB_FILES)] || $::env(FAST_LIB_FILES) eq "" } {
+  error "FAST_LIB_FILES is not set; the flow's estimate needs both corners"
+}
+define_corners slow fast
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
@@ -23,7 +32,9 @@ puts "routed nets at start: $routed"
 
 # GLOBAL ROUTE
 # A placed database is routed here with the platform's layer set-up; a routed
-# one keeps its wires and only has its guides read again.
+# one keeps its wires and only has its guides read again. With two corners the
+# estimate is written once a corner, as estimate_slow.spef and estimate_fast.spef.
+file delete -force $out/estimate_slow.spef $out/estimate_fast.spef
 if { $routed == 0 } {
   set ::env(MIN_ROUTING_LAYER) met1
   set ::env(MIN_CLK_ROUTING_LAYER) met1
@@ -35,6 +46,11 @@ if { $routed == 0 } {
   estimate_parasitics -placement -spef_file $out/estimate.spef
   set routed -1
 }
+foreach corner {slow fast} {
+  if { ![file exists $out/estimate_$corner.spef] } {
+    error "no estimate was written for the $corner corner"
+  }
+}
 
 # GLOBAL ROUTE TIMING
 set report [open $out/estimate_timing.txt w]
@@ -45,6 +61,11 @@ puts $report "estimate [expr { $routed >= 0 ? {global_route} : {placement} }]"
 close $report
 report_checks -path_delay max -fields {slew cap} -digits 3 > $out/estimate_paths.txt
 
+# PLACEMENT ESTIMATE
+# The same nets priced from the cell positions alone, as placement and the
+# tree see them.
+estimate_parasitics -placement -spef_file $out/placement.spef
+
 # DETAILED ROUTE
 if { $routed == 0 } {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
@@ -53,6 +74,12 @@ if { $routed == 0 } {
 write_db $out/routed.odb
 
 # EXTRACTION
+# The maximum rules are those of the slow corner; the minimum rules, those of
+# the fast corner, are extracted as well for its own comparison.
 extract_parasitics -ext_model_file $::env(RULES_FILE)
 write_spef $out/extracted.spef
+if { [info exists ::env(FAST_RULES_FILE)] && $::env(FAST_RULES_FILE) ne "" } {
+  extract_parasitics -ext_model_file $::env(FAST_RULES_FILE)
+  write_spef $out/extracted_fast.spef
+}
 write_def $out/routed.def
