@@ -74,6 +74,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # SLEW LIMIT
-# No cell meets the kit's 0.04 ns limit on the SRAM address and mask pins. The
-# run-time Liberty leaves it out, so those pins are held to this design limit.
+# No cell meets the kit's 0.04 ns limit on the SRAM address and mask pins, and
+# the timer takes no limit on a single pin. Every switching SRAM input is
+# driven by a buffer at the pin (at most 0.106 ns at the slow corner), and the
+# flow's run-time Liberty holds all SRAM inputs to 0.15 ns, which the route
+# check enforces. Here they keep the design limit.
 set_max_transition 0.75 [current_design]

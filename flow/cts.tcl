@@ -117,7 +117,7 @@ foreach macro [$block getInsts] {
   set clock_iterm [$macro findITerm clk0]
   set clock_net [$clock_iterm getNet]
   set capture [sram_registers $macro [get_fanout -from [get_pins $name/dout0*] -endpoints_only -levels 6]]
-  set feeding [sram_registers $macro [get_fanin -startpoints_only -levels 3 \
+  set feeding [sram_registers $macro [get_fanin -startpoints_only -levels 5 \
     -to [get_pins "$name/din0* $name/addr0* $name/wmask0* $name/csb0 $name/web0"]]]
   set capture_sinks {}
   set write_sinks {}

@@ -15,6 +15,11 @@ FITTED = Path(__file__).resolve().parent / "layer_rc.tcl"
 SRAMS = PDK / "libs.ref" / "sky130_sram_macros"
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
+# A buf_4 at each switching SRAM input gave at most 0.106 ns at the slow
+# corner (run r13). The kit's views are characterized to 0.04 ns, which no
+# cell meets, so the inputs are held as close to that as the drivers allow.
+SRAM_SLEW = "0.15"
+
 # li1 and met1 to met5, as the rules number them
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 ANTENNA_GATE_AREA = 0.06
@@ -77,9 +82,8 @@ def write_set_rc(path, slow, fast, stock):
     lines += ["} else {", "  set_wire_rc -signal -layer met1", "  set_wire_rc -clock -layer met3", "}", ""]
     if FITTED.exists():
         lines += ["# FITTED LAYERS",
-                  "# The slow corner's met1 to met4 as fitted to this block's extraction. They",
-                  "# come after the wire values, so that placement keeps the figures above and",
-                  "# the global-route estimate takes the fit.",
+                  "# met1 to met4 and the placement wires of both corners, as fitted to this",
+                  "# block's extraction, in place of the kit's values above.",
                   f"source {FITTED}", ""]
     path.write_text("\n".join(lines))
 
@@ -91,7 +95,8 @@ def copy_platform(target):
     for corner in ("min", "nom", "max"):
         shutil.copyfile(RULES / f"rules.openrcx.sky130A.{corner}.calibre", target / f"rcx_{corner}.rules")
 
-    # The stock rules file is empty, so extraction takes the kit's worst-case rules.
+    # The stock patterns file gives way to the kit's worst-case rules, so that
+    # a step that asks for it extracts as the slow corner of sign-off does.
     shutil.copyfile(RULES / "rules.openrcx.sky130A.max.calibre", target / "rcx_patterns.rules")
 
     slow = layer_values(read_rules(target / "rcx_max.rules"))
@@ -122,11 +127,13 @@ def antenna_lef(source, target):
 
 
 def open_liberty(source, target):
-    """Drops the 0.04 ns max_transition of the address and mask buses; the SDC sets their limit instead."""
+    """Holds every SRAM input to 0.15 ns, in place of the kit's 0.04 ns on the address and mask buses."""
     text = source.read_text()
-    pattern = re.compile(r"(bus\((?:addr|wmask)\d\)\{[^{}]*?)\n\s*max_transition\s*:\s*0\.04\s*;")
-    text, count = pattern.subn(r"\1", text)
-    if count == 0 or re.search(r"max_transition\s*:\s*0\.04\s*;", text):
+    pattern = re.compile(r"(bus\((?:addr|wmask)\d\)\{[^{}]*?\n\s*max_transition\s*:\s*)0\.04(\s*;)")
+    text, replaced = pattern.subn(r"\g<1>%s\2" % SRAM_SLEW, text)
+    inputs = re.compile(r"((?:bus\(din0\)|pin\((?:csb0|csb1|web0)\))\{[^{}]*?direction\s*:\s*input\s*;)")
+    text, added = inputs.subn(r"\1\n        max_transition : %s;" % SRAM_SLEW, text)
+    if replaced == 0 or added == 0 or re.search(r"max_transition\s*:\s*0\.04\s*;", text):
         sys.exit(f"platform: the pin slew limits of {source} are not where they were expected")
     target.write_text(f"/* {STAMP.format(source=source)} */\n" + text)
 

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--flow-reports", type=Path, required=True, help="the flow's reports folder")
     parser.add_argument("--logs", type=Path, required=True, help="the flow's logs folder")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--sram-slew-limit", type=float, default=0.15, help="ns, as the run-time Liberty sets it")
     args = parser.parse_args()
 
     faults = []
@@ -62,6 +63,14 @@ def main():
             faults.append(f"{checks_file}: no count of {what} ({key} {value})")
         elif int(value) > 0:
             faults.append(f"{value} {what}")
+
+    # SRAM INPUT SLEW
+    value = checks.get("sram_input_slew_ns")
+    try:
+        if float(value) > args.sram_slew_limit:
+            faults.append(f"SRAM input slew {float(value):.3f} ns over {args.sram_slew_limit} ns")
+    except (TypeError, ValueError):
+        faults.append(f"{checks_file}: no sram_input_slew_ns")
 
     # CONSTRAINTS
     setup_file = args.reports / "check_setup.rpt"

@@ -68,7 +68,7 @@ foreach name $macros {
     dict set capture [get_full_name $inst] $inst
   }
   set feeding {}
-  foreach pin [get_fanin -to [get_pins -quiet "$name/din0* $name/addr0* $name/wmask0* $name/csb0 $name/web0"] -startpoints_only -levels 3] {
+  foreach pin [get_fanin -to [get_pins -quiet "$name/din0* $name/addr0* $name/wmask0* $name/csb0 $name/web0"] -startpoints_only -levels 5] {
     if { [get_property $pin direction] == "input" && ![get_property $pin is_register_clock] } {
       continue
     }

@@ -95,10 +95,19 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 with_output_to_variable tns_text { report_tns -max -digits 4 }
-report_failing_paths -format tsv -bits -file $reports/failing_setup.tsv
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/hold_ends.rpt
 report_checks -path_delay max -digits 3 > $reports/setup_path.rpt
+
+# SRAM INPUT SLEW
+# The worst edge at any SRAM input, which the run-time Liberty holds to
+# 0.15 ns.
+set sram_slew 0.0
+foreach inst [get_cells -hierarchical *u_macro] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set sram_slew [expr { max($sram_slew, [get_property $pin slew_max]) }]
+  }
+}
 
 set out [open $reports/layout_checks.txt w]
 puts $out "illegal_macros $bad_macros"
@@ -108,4 +117,5 @@ puts $out "antenna_violations $antennas"
 puts $out [format "setup_wns_ns %.4f" [sta::time_sta_ui $setup]]
 puts $out [format "hold_wns_ns %.4f" [sta::time_sta_ui $hold]]
 puts $out "setup_tns_ns [lindex [regexp -inline {[-0-9.]+} $tns_text] 0]"
+puts $out [format "sram_input_slew_ns %.4f" $sram_slew]
 close $out
