@@ -183,13 +183,17 @@ picture: $(FINAL_DEF)
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --out signoff/power_sources.toml
 
+# HAND-OFF VIEWS
+include handoff.mk
+
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not
-# measure; a failure of either fails the target.
+# measure; a failure of either fails the target. Sign-off compares the
+# committed LEF and timing models with those built here, so they come first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) verify check-sram-clock-routed || status=1; \
@@ -278,42 +282,69 @@ equiv: verify-netlist
 
 # FLOW CORRELATION
 # A placed database is routed in a scratch copy; a routed one is extracted as
-# it stands. Both are extracted with the kit's calibre maximum rules.
+# it stands. Both are extracted with the kit's calibre maximum rules for the
+# slow corner and minimum rules for the fast one. The sessions load both
+# corners, as the flow does, since the estimate changes with their number.
+RC_FAST_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(foreach sram,$(SRAMS),$(abspath $(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib))
+RC_CORNERS = FAST_LIB_FILES="$(RC_FAST_LIBS)" FAST_RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_min.rules)
+
 rc-extract:
 	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
 	@mkdir -p $(RC_DIR)
-	$(RC_ENV) ODB_FILE=$(abspath $(VERIFY_ODB)) RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_max.rules) \
+	$(RC_ENV) $(RC_CORNERS) ODB_FILE=$(abspath $(VERIFY_ODB)) RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_max.rules) \
 		$(VERIFY_PNR) scripts/route_extract.tcl > $(RC_DIR)/route_extract.log 2>&1 \
 		|| { tail $(RC_DIR)/route_extract.log; exit 1; }
 
+# The slow corner's global-route estimate is judged. The fast corner and the
+# placement estimate of the same nets are reported beside it.
 rc-correlation: rc-extract
-	$(PYTHON) scripts/rc_correlation.py --estimate $(RC_DIR)/estimate.spef --extracted $(RC_DIR)/extracted.spef \
+	$(PYTHON) scripts/rc_correlation.py --report-only --label "placement estimate, slow corner" \
+		--estimate $(RC_DIR)/placement_slow.spef --extracted $(RC_DIR)/extracted.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_placement.json
+	$(PYTHON) scripts/rc_correlation.py --report-only --label "global-route estimate, fast corner" \
+		--estimate $(RC_DIR)/estimate_fast.spef --extracted $(RC_DIR)/extracted_fast.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fast.json
+	$(PYTHON) scripts/rc_correlation.py --label "global-route estimate, slow corner" \
+		--estimate $(RC_DIR)/estimate_slow.spef --extracted $(RC_DIR)/extracted.spef \
 		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation.json
 
 # The global-route figure is the flow's own once it has routed, else the scratch one.
+# Sign-off's figure comes from the run that read this layout's DEF, which
+# must be newer than the routed database.
 GRT_METRICS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/5_1_grt.json
 wns-correlation:
 	$(PYTHON) scripts/wns_correlation.py --global-route \
-		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing.txt) --signoff 'build/signoff/*/report.json'
+		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing.txt) --signoff 'build/signoff/*/report.json' \
+		--def $(FINAL_DEF) --database $(RESULTS)/6_final.odb --out $(VERIFY_DIR)/wns/correlation.json
 
 # LAYER RC FIT
-# The fitted values set the flow's wire estimate; the extraction rules stay
-# the kit's.
+# The fitted values set the flow's wire estimates at placement and global
+# route; the extraction rules stay the kit's. Both corners are fitted, and
+# the placement wires as well.
 layer-rc: rc-extract
-	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) $(VERIFY_PNR) scripts/layer_lengths.tcl > $(RC_DIR)/lengths.log 2>&1 \
-		|| { tail $(RC_DIR)/lengths.log; exit 1; }
-	$(PYTHON) scripts/layer_rc_fit.py --extracted $(RC_DIR)/extracted.spef --def $(RC_DIR)/routed.def --lengths $(RC_DIR) \
+	$(RC_ENV) $(RC_CORNERS) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) $(VERIFY_PNR) scripts/layer_lengths.tcl \
+		> $(RC_DIR)/lengths.log 2>&1 || { tail $(RC_DIR)/lengths.log; exit 1; }
+	$(PYTHON) scripts/layer_rc_fit.py --extracted $(RC_DIR)/extracted.spef --fast-extracted $(RC_DIR)/extracted_fast.spef \
+		--def $(RC_DIR)/routed.def --lengths $(RC_DIR) --placement \
 		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(RC_DIR)/layer_rc.tcl --summary $(RC_DIR)/layer_rc.json \
-		--data $(RC_DIR)/layer_rc_data.csv.gz --source "the extraction of $(VERIFY_ODB) with the kit's maximum rules"
-	$(RC_ENV) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) LAYER_RC=$(abspath $(RC_DIR)/layer_rc.tcl) \
+		--data $(RC_DIR)/layer_rc_data.csv.gz \
+		--source "the extraction of $(VERIFY_ODB) with the kit's maximum and minimum rules"
+	$(RC_ENV) $(RC_CORNERS) ODB_FILE=$(abspath $(RC_DIR)/routed.odb) LAYER_RC=$(abspath $(RC_DIR)/layer_rc.tcl) \
 		$(VERIFY_PNR) scripts/estimate_layer_rc.tcl > $(RC_DIR)/estimate_fitted.log 2>&1 \
 		|| { tail $(RC_DIR)/estimate_fitted.log; exit 1; }
-	-$(PYTHON) scripts/rc_correlation.py --estimate $(RC_DIR)/estimate_fitted.spef --extracted $(RC_DIR)/extracted.spef \
+	$(PYTHON) scripts/rc_correlation.py --report-only --label "fitted values, placement estimate, slow corner" \
+		--estimate $(RC_DIR)/placement_fitted_slow.spef --extracted $(RC_DIR)/extracted.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fitted_placement.json
+	$(PYTHON) scripts/rc_correlation.py --report-only --label "fitted values, global-route estimate, fast corner" \
+		--estimate $(RC_DIR)/estimate_fitted_fast.spef --extracted $(RC_DIR)/extracted_fast.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fitted_fast.json
+	$(PYTHON) scripts/rc_correlation.py --report-only --label "fitted values, global-route estimate, slow corner" \
+		--estimate $(RC_DIR)/estimate_fitted_slow.spef --extracted $(RC_DIR)/extracted.spef \
 		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fitted.json
 
-# The flow's estimate takes the fit from flow/layer_rc.tcl, written here with
-# its data from the last fit. It changes the global-route estimate of the slow
-# corner only.
+# flow/layer_rc.tcl is written here with its data from the last fit. The
+# platform's setRC.tcl sources it after the kit's values.
 layer-rc-update: layer-rc
 	cp $(RC_DIR)/layer_rc.tcl flow/layer_rc.tcl
 	cp $(RC_DIR)/layer_rc_data.csv.gz flow/layer_rc_data.csv.gz
@@ -342,12 +373,29 @@ verify-selftest: verify-netlist
 	$(call expect_fail,$(PYTHON) scripts/layer_rc_fit.py --extracted $(SELFTEST_DIR)/none.spef --def $(RC_DIR)/routed.def \
 		--platform-rc $(PLATFORM_OUT)/sky130hd/setRC.tcl --tcl $(SELFTEST_DIR)/layer_rc.tcl \
 		--summary $(SELFTEST_DIR)/layer_rc.json,layer-rc)
+	@test -f $(LAYOUT_REPORTS)/layout_checks.txt || { echo "FAIL: run make check-route first"; exit 1; }
+	rm -rf $(SELFTEST_DIR)/route && cp -r $(LAYOUT_REPORTS) $(SELFTEST_DIR)/route
+	sed -i 's/^sram_input_slew_ns .*/sram_input_slew_ns 0.3000/' $(SELFTEST_DIR)/route/layout_checks.txt
+	$(call expect_fail,$(PYTHON) scripts/check_route.py --reports $(SELFTEST_DIR)/route --flow-reports $(ORFS_REPORTS) \
+		--logs $(ORFS_LOGS) --pending signoff/pending,route-sram-slew)
 	echo 'wns_ns -0.1' > $(SELFTEST_DIR)/grt_timing.txt
-	mkdir -p $(SELFTEST_DIR)/signoff/far && echo '{"figures": {"setup_slack_ns": 0.5}}' > $(SELFTEST_DIR)/signoff/far/report.json
+	echo 'layout' > $(SELFTEST_DIR)/layout.def && touch $(SELFTEST_DIR)/layout.odb
+	mkdir -p $(SELFTEST_DIR)/signoff/far $(SELFTEST_DIR)/signoff/other $(SELFTEST_DIR)/signoff/stale
+	echo '{"figures": {"setup_slack_ns": 0.5}, "inputs": {"$(SELFTEST_DIR)/layout.def": "'$$(sha256sum $(SELFTEST_DIR)/layout.def | cut -c1-64)'"}}' \
+		> $(SELFTEST_DIR)/signoff/far/report.json
 	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
-		--signoff '$(SELFTEST_DIR)/signoff/*/report.json',wns-far)
+		--signoff '$(SELFTEST_DIR)/signoff/far/report.json' --def $(SELFTEST_DIR)/layout.def \
+		--database $(SELFTEST_DIR)/layout.odb,wns-far)
+	echo '{"figures": {"setup_slack_ns": -0.1}, "inputs": {"$(SELFTEST_DIR)/layout.def": "0"}}' \
+		> $(SELFTEST_DIR)/signoff/other/report.json
 	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
-		--signoff '$(SELFTEST_DIR)/none/*/report.json',wns-missing)
-
-# HAND-OFF VIEWS
--include handoff.mk
+		--signoff '$(SELFTEST_DIR)/signoff/other/report.json' --def $(SELFTEST_DIR)/layout.def \
+		--database $(SELFTEST_DIR)/layout.odb,wns-other-layout)
+	sed 's/0.5/-0.1/' $(SELFTEST_DIR)/signoff/far/report.json > $(SELFTEST_DIR)/signoff/stale/report.json
+	touch -d '2000-01-01' $(SELFTEST_DIR)/signoff/stale/report.json
+	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
+		--signoff '$(SELFTEST_DIR)/signoff/stale/report.json' --def $(SELFTEST_DIR)/layout.def \
+		--database $(SELFTEST_DIR)/layout.odb,wns-stale)
+	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
+		--signoff '$(SELFTEST_DIR)/none/*/report.json' --def $(SELFTEST_DIR)/layout.def \
+		--database $(SELFTEST_DIR)/layout.odb,wns-missing)

@@ -103,7 +103,7 @@ lef = "build/flow/platform/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; they are held to the SDC's design limit of 0.75 ns"
+reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; every switching SRAM input is driven by a buffer at its pin (at most 0.106 ns at ss_100C_1v60), the flow's run-time Liberty and make check-route hold all SRAM inputs to 0.15 ns, and since the timer takes no slew limit on a single pin the SDC holds them to its design limit of 0.75 ns"
 
 # CROSSINGS
 [[crossing]]
@@ -128,3 +128,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those built from this layout.
+[[rebuilt]]
+committed = "views/pasig_rxc.lef"
+built = "build/handoff/pasig_rxc.lef"
+
+[[rebuilt]]
+committed = "views/pasig_rxc_ss_100C_1v60.lib"
+built = "build/handoff/pasig_rxc_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/pasig_rxc_ff_n40C_1v95.lib"
+built = "build/handoff/pasig_rxc_ff_n40C_1v95.lib"
