@@ -215,7 +215,7 @@ test:
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
 
-CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv
+CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv check-views
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
