@@ -109,7 +109,7 @@ place: $(RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl flow/post_global_route.tcl,))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl tools/grt_estimate.tcl flow/post_global_route.tcl,))
 $(eval $(call stage,5_2_route,5_1_grt,,))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
@@ -188,7 +188,8 @@ include handoff.mk
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not
-# measure; a failure of either fails the target. Sign-off compares the
+# measure; a failure of either fails the target, and every own check runs
+# even where one before it fails. Sign-off compares the
 # committed LEF and timing models with those built here, so they come first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -196,7 +197,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) verify check-sram-clock-routed || status=1; \
+	$(MAKE) -k verify check-sram-clock-routed || status=1; \
 	exit $$status
 
 # CHECKS

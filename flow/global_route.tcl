@@ -9,3 +9,8 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
+
+# WIRE ESTIMATE
+# From global routing on, wires are priced from the kit's maximum
+# extraction rules, as the routed stage extracts them (run r16).
+source [file join [file dirname [info script]] .. tools grt_estimate.tcl]

@@ -30,6 +30,14 @@ set block [ord::get_db_block]
 set routed [routed_nets $block]
 puts "routed nets at start: $routed"
 
+# PLACEMENT ESTIMATE
+# The same nets priced from the cell positions alone, as placement and the
+# tree see them, with the fitted values.
+estimate_parasitics -placement -spef_file $out/placement.spef
+
+# The flow's estimate from global routing on.
+source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
+
 # GLOBAL ROUTE
 # A placed database is routed here with the platform's layer set-up; a routed
 # one keeps its wires and only has its guides read again. With two corners the
@@ -60,11 +68,6 @@ puts $report "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 4]"
 puts $report "estimate [expr { $routed >= 0 ? {global_route} : {placement} }]"
 close $report
 report_checks -path_delay max -fields {slew cap} -digits 3 > $out/estimate_paths.txt
-
-# PLACEMENT ESTIMATE
-# The same nets priced from the cell positions alone, as placement and the
-# tree see them.
-estimate_parasitics -placement -spef_file $out/placement.spef
 
 # DETAILED ROUTE
 if { $routed == 0 } {
