@@ -388,8 +388,23 @@ def check_scan(design, outputs, result):
 
     scan_cells = {name for name, c in components.items() if re.search(r"__se?df[a-z]+_\d+$", c["master"])}
     result.check(len(scan_cells) > 0, f"scan: {len(scan_cells)} scan flip-flops")
-    plain = [name for name, c in components.items() if re.search(r"__e?df[a-z]+_\d+$", c["master"])]
+    # A spare flop for metal-only fixes has every input on a tie cell and
+    # drives nothing, so it holds no state of the design and needs no scan.
+    def is_spare_flop(inst):
+        pins = [(pin, net) for (owner, pin), net in pin_net.items() if owner == inst]
+        inputs = [net for pin, net in pins if pin != "Q" and pin != "Q_N"]
+        tied = inputs and all(
+            drivers.get(net) and components.get(drivers[net][0], {}).get("master", "").endswith("__conb_1")
+            for net in inputs)
+        driven = any(loads.get(net) or any(owner == "PIN" for owner, _ in nets.get(net, []))
+                     for pin, net in pins if pin in ("Q", "Q_N"))
+        return bool(tied) and not driven
+
+    flops = [name for name, c in components.items() if re.search(r"__e?df[a-z]+_\d+$", c["master"])]
+    spares = [name for name in flops if is_spare_flop(name)]
+    plain = [name for name in flops if name not in spares]
     result.check(not plain, f"scan: {len(plain)} flip-flops without a scan twin" + (f" ({plain[:3]})" if plain else ""))
+    result.check(True, f"scan: {len(spares)} spare flip-flops left out, every input tied and no load")
 
     seen, chains = set(), {}
     for index in range(CHAINS):
