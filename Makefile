@@ -11,6 +11,8 @@ CONFIG := signoff/$(DESIGN).toml
 
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
+# The scripts that the recipes call read the kit's path from the environment.
+export PDK_ROOT PDK
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
