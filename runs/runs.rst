@@ -22,4 +22,9 @@ r08 sign-off of run 6 layout      sign-off          +0.46   0.00    0.11   166  
 r09 slew margin after grt         el. and slack     +0.41   0.00    0.11   —         —     —
 r10 test_mode slew, fitted RC     el., slack, IR    +0.28   0.00    0.10   295       0     1,242,125
 r11 sign-off of run 10 layout     sign-off          +0.28   0.00    0.10   295       0     1,242,125
+r12 wire estimate, both corners   routed, slack     +0.44   0.00    0.12   439       0     —
+r13 gap, margins, placer target   routed            +0.65   0.00    0.08   1         0     1,329,460
+r14 SRAM input buffers, spares    el. and slack     +0.50   0.00    0.14   21        0     —
+r15 sign-off of commit 2befda9    sign-off          +0.70   0.00    0.11   6         0     1,338,830
+r16 estimate from rules, release  sign-off          +0.78   0.00    0.10   4         0     1,321,780
 === ============================= ================= ======= ======= ====== ========= ===== ================
