@@ -1,0 +1,358 @@
+Pasig-RXC chip integration
+==========================
+
+``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
+ten SRAM macros, about 89,000 standard cells (89,016 synthesized, run r16),
+two clocks and one supply pair. It is the first block of the chip's sky130
+flow, and the technology set-up it was built with is described in
+"Pasig-RXC technology set-up". The layout of record is release 1.0, built
+from an empty build folder at commit ``d146184`` in run r16, which passed
+the whole sign-off (SIGNOFF PASS, 30 checks, modes func and shift at the
+slow, typical and fast corners).
+
+Every figure below names the run that produced it. Positions are in um from
+the lower left corner of the die.
+
+Hand-off views
+--------------
+
+The chip should take the block from the views that ``make handoff`` builds
+from the layout of record (in ``build/handoff`` by default), and from
+nothing else in the build folder:
+
+- GDS, merged with the SRAMs' own GDS
+- LEF abstract, with the antenna figures of every pin
+- Liberty models at ss_100C_1v60 and ff_n40C_1v95, in func mode
+- Verilog netlist, with and without supply pins
+- SPEF at the slow corner (maximum RC) and at the fast corner (minimum RC)
+- stand-alone SDC for func and shift, with the clock tree's arrival written
+  as numbers for each corner
+- cell lists
+- the flow correlation figures
+- a manifest with the SHA-256 of every file
+
+The Liberty models cover func mode only. Scan shift is timed at chip level
+with the netlist, the SPEF and the shift SDC.
+
+Using the views:
+
+- The hand-off SDC files create the clocks ideal. A chip timing the
+  block's netlist with its SPEF must add ``set_propagated_clock`` on the
+  block's clocks, as the flow and sign-off do once the tree is built.
+- Each Liberty model is written in a session that loads its corner alone,
+  with the hand-off SDC read without its ``set_driving_cell`` line, so that
+  no arc carries the slow library's driver. ``make check-views`` times each
+  model in a top that holds it once and compares its port slacks with flat
+  timing of the netlist at the same corner, within 0.05 ns.
+- The LEF abstract obstructs li1 to met4 over the whole outline (see
+  Layers and keep-outs). The LEF and both Liberty models are also committed
+  under ``views/``, and sign-off compares them with a fresh build of the
+  same layout.
+
+Outline and pins
+----------------
+
+The die is (0, 0) to (3238.3, 2031.4) and the core (10.12, 5.44) to
+(3228.28, 2020.96), 3,218.16 x 2,015.52 um. The outline, the macros and the
+pins have not moved since run r10; ``make check-views`` compares the LEF's
+pins with the pin script on the release layout. Signal pins
+are 1.0 x 0.3 um on met3 at the west and east edges and 0.3 x 1.0 um on met2
+at the north and south edges, with their centres 0.5 um inside the die edge.
+Within a group the bits run with increasing coordinate in port order, most
+significant bit first. The pins sit on routing tracks, so a single step can
+differ from the nominal pitch by up to 0.5 um.
+
+===== ================================================ ===== ===== ======== ====================
+Edge  Ports                                            Layer Count Pitch um Centres um
+===== ================================================ ===== ===== ======== ====================
+west  ``adc_ch0_*`` (hg_i, hg_q, hg_valid, hg_ovr,     met3  52    10       y 1262.42 to 1772.42
+      lg_i, lg_q, lg_valid, lg_ovr)
+west  ``adc_chirp_start``, ``core_clk``,               met3  3     10       y 1003.34 to 1023.06
+      ``core_rst_n``
+west  ``adc_ch1_*``, as channel 0                      met3  52    10       y 254.66 to 764.66
+east  ``fft_ch0_*`` (i, q, valid, chirp_start, path)   met3  35    6.8      y 1409.30 to 1640.50
+east  ``fft_ch1_*``, as channel 0                      met3  35    6.8      y 381.14 to 612.34
+north ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, met2  36    10       x 378.81 to 728.87
+      ``ring_in_data``, ``ring_out_valid``,
+      ``ring_out_data``
+south ``scan_en``, ``test_mode``, then ``scan_in[n]``  met2  34    30       x 58.65 to 1048.57
+      and ``scan_out[n]`` alternating, chain 0 west
+===== ================================================ ===== ===== ======== ====================
+
+Each FFT group faces the mouth of its channel's inner channel in the SRAM
+wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
+2401 to 3084, and the two tap-store SRAMs at x 1117 to 1597 on the north and
+south core edges.
+
+Every input port meets a buffer before any logic (run r16). Sign-off drove
+every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
+10 fF, so a weaker chip driver or a longer wire at an output must be timed
+with the hand-off models.
+
+Layers and keep-outs
+--------------------
+
+- Signals are routed on met1 to met4, and the clock tree on met3 and met4.
+  No signal uses met5 (run r16, 0 nets above met4).
+- met1 to met4 carry the block's wiring over the whole core, together with
+  its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
+- met5 carries only the supply straps described below.
+
+The LEF abstract obstructs li1 to met4 over the whole outline, so the chip
+routes nothing over the block on those layers. On met5 the abstract holds
+only the VDD and VSS straps, and a chip router will see the 12.0 um between
+neighbouring straps as free. The coupling of a chip wire there to the
+block's met4 wiring was never part of the block's analysis. We keep chip
+signals out of these gaps, and any chip wire that does cross the block on
+met5 must be timed at chip level together with the block's SPEF.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. Each is a pin of 74 met5 straps,
+1.6 um wide at a pitch of 27.2 um, running from x 10.12 to x 3228.28, which
+are the core's west and east edges. The VDD straps are centred at
+y = 32.64 + 27.2 k and the VSS straps at y = 19.04 + 27.2 k (k = 0 to 73), so
+a VDD and a VSS strap alternate every 13.6 um. Inside the block, met5 drops to
+met4 straps and to the SRAMs' own met4 supply stripes, and met4 to the met1
+rails.
+
+met5 is the top metal, so the chip's grid can meet the straps only at their
+ends. The chip must feed every strap at both ends, at x 10.12 and x 3228.28,
+by continuing it on met5 at its own y across the 10 um margin to the die
+edge and taking it down to the chip grid outside the block. The margin holds
+no met5 of the block. The straps of the two rails alternate too closely for
+a single met5 bus along an edge.
+
+IR drop
+~~~~~~~
+
+Sign-off judged the static drop with ideal supplies at the 148 strap ends of
+each rail (``signoff/power_sources.toml``, written by ``make power-sources``),
+on the power of the workload run at the typical corner.
+
+=================================== ======================= =====
+Figure                              Value                   Run
+=================================== ======================= =====
+power, workload at tt_025C_1v80     303.9 mW                r16
+worst drop, VDD                     0.72% (13.0 mV)         r16
+worst drop, VSS                     0.68% (12.3 mV)         r16
+limit, per rail                     2%                      r16
+=================================== ======================= =====
+
+The worst drop sits at the tap-store SRAMs, near x 1357, which is about
+1,360 um from the west feed and 1,880 um from the east feed. Drops add down
+the hierarchy, so the chip's own drop up to the strap ends must stay within
+1.28% on VDD and 1.32% on VSS for the total at the block's worst point to
+stay within 2%. These figures hold only when both ends of every strap are
+fed. Feeding one edge or a subset of straps was not analysed. Power and IR
+drop take 8 mW for every SRAM and leave out glitch power.
+
+Clocks
+------
+
+=========== ======= ================= ================= =========
+Clock       Pin     Function mode     Shift mode        Registers
+=========== ======= ================= ================= =========
+core_clk    west    10 ns (100 MHz)   40 ns (25 MHz)    13,439
+ring_clk    north   40 ns (25 MHz)    40 ns (25 MHz)    620
+=========== ======= ================= ================= =========
+
+The two clocks are asynchronous to each other.
+
+The insertion delay below is the arrival of the rising edge at the
+registers' clock pins, measured from the block's clock pin with a ``buf_4``
+driving it, in func mode on sign-off's extraction of the release layout
+(run r16), with the helper that sign-off counts port budgets by. The ten
+SRAM clock pins are not in these figures.
+
+=========== ============== ========= ========= =========
+Clock       Corner         Minimum   Mean      Maximum
+=========== ============== ========= ========= =========
+core_clk    ss_100C_1v60   3.809 ns  4.179 ns  4.663 ns
+core_clk    tt_025C_1v80   2.170 ns  2.342 ns  2.628 ns
+core_clk    ff_n40C_1v95   1.457 ns  1.569 ns  1.744 ns
+ring_clk    ss_100C_1v60   2.225 ns  2.247 ns  2.307 ns
+ring_clk    tt_025C_1v80   1.227 ns  1.252 ns  1.283 ns
+ring_clk    ff_n40C_1v95   0.818 ns  0.841 ns  0.855 ns
+=========== ============== ========= ========= =========
+
+The spread of core_clk (0.854 ns at ss) includes the planned delay of every
+SRAM's write and address registers behind their macro. At every corner the
+latest registers are the write and address registers of a tap-store SRAM,
+and the earliest are capture registers of a chirp-buffer SRAM. The worst
+clock slew is 102 ps at the typical corner (run r16). The SDC sets no slew
+limit on the clock paths, so the tree is held only to the design limit of
+0.75 ns.
+
+The port budgets count from the mean arrival. They hold as given for a chip
+register whose clock arrives as late, counted from the block's clock pin, as
+the mean at the same corner. Any other skew between the chip's registers
+and the block must be timed with the hand-off views.
+
+Port budgets
+------------
+
+The time outside the block is counted from the mean clock arrival above. A
+maximum input delay is the time the chip may take after that edge, and a
+maximum output delay is the time the chip needs before the next edge. Every
+minimum is 0 ns. The slack is the worst over the group's ports, timed on
+sign-off's extraction of the release layout (run r16), setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
+
+================ ============================ ====== ======== =============== ============== ==========
+Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
+
+================ ============================ ====== ======== =============== ============== ==========
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.950 ns      +0.118 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +3.601 ns      +0.303 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.737 ns     +0.429 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.386 ns     +0.444 ns
+scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +2.669 ns,     +0.149 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.669
+scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +3.116 ns,     +0.252 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.116
+================ ============================ ====== ======== =============== ============== ==========
+
+Chain 15 takes 16 ns outside in both modes, which is 40% of the ring_clk
+period. In shift mode the other ports keep their function-mode budgets. The
+crossings between the two clocks lie inside the block, where they are
+bounded at one core_clk period with no hold check.
+
+The reset pins are bounded at 5.0 ns from the pin to the synchronizers
+inside the block, with no hold or removal check at the pin. Their assertion
+and release need no timing relation to either clock.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer on its own clock,
+and each also reaches the other domain through a synchronizer. Each reset
+must be held low for at least 8 ``ring_clk`` cycles (320 ns). Both clocks
+must run while a reset is released, because every release passes a two-flop
+synchronizer.
+
+At power-up both resets are held low while both clocks start, and they can
+be released in either order, since a reset of either domain alone is
+allowed. After ``core_rst_n`` rises the core takes the first
+configuration from the register file, loads the first profile of the
+sequence and reports itself ready (``PATH_STATUS`` bit 2). It accepts ADC
+samples from the next ``adc_chirp_start`` on, and ignores earlier samples, so
+the first output is that chirp's first sample L + 16 cycles later. After
+``ring_rst_n`` rises the ring node handles frames whose header arrives at the
+third rising edge of ``ring_clk`` after the rise or later.
+
+The effect of a reset of one domain alone is given in "Pasig-RXC
+interface", section Resets, and in short:
+
+============== ========================================= ==========================================
+Reset          Core domain                               Ring domain
+============== ========================================= ==========================================
+core alone     Datapath, buffers, decision queue, tap    The register file is kept. Tap and status
+               sets, saved profiles, configuration and   accesses return error until the core is
+               status are cleared. FFT outputs are       up, and the whole configuration is sent
+               zero and the ADC pins are ignored.        again when the reset ends.
+ring alone     The core keeps running on its last        The register file returns to its reset
+               configuration, and its handshake ends     values, the ring outputs are zero, a tap
+               are cleared.                              command in flight is dropped and the ring
+                                                         input is ignored.
+============== ========================================= ==========================================
+
+In shift mode ``test_mode`` takes the resets from the pins past the
+synchronizers, and the tester holds both resets high while it shifts.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched after placement. The chain
+lengths below come from the scan-shift check of run r16, which shifted every
+chain of the routed netlist as stitched. Each chain has an even number of
+inverting links, so data leaves a chain as it went in.
+
+======== ========== ========= =================================
+Chains   Clock      Flops     Pins
+======== ========== ========= =================================
+0        core_clk   895       ``scan_in[0]``, ``scan_out[0]``
+1 to 14  core_clk   896 each  ``scan_in[n]``, ``scan_out[n]``
+15       ring_clk   620       ``scan_in[15]``, ``scan_out[15]``
+======== ========== ========= =================================
+
+There are 14,059 scan flops in all. The 129 flops of the spare cells are on
+no chain (see Spare cells). The 39 clock gates take ``scan_en`` as
+their test enable, so they are open while the chains shift.
+
+====== ============ ============== ===================================================
+Mode   ``scan_en``  ``test_mode``  Clocks
+====== ============ ============== ===================================================
+func   0            0              core_clk 10 ns, ring_clk 40 ns
+shift  1            1              both 40 ns (25 MHz), each chain on its own clock,
+                                   both resets held high
+====== ============ ============== ===================================================
+
+Capture with ``test_mode`` high and ``scan_en`` low is not a mode of the
+sign-off, so its timing has not been checked, and no fault coverage has been
+computed.
+
+SRAM timing
+-----------
+
+The kit gives the two SRAM macros a typical view only (1.8 V, 25 C). Both
+sign-off corners use that view, with the macros' own delays derated by 10%
+(0.90 early, 1.10 late). Every slack on a path to or from an SRAM, in the
+sign-off and in the hand-off Liberty models, is therefore an estimate. The
+capture registers sit at each macro's pins and are clocked in step with it,
+to keep margin on the read path. No hot or slow view exists to prove that
+margin.
+
+Spare cells
+-----------
+
+For metal-only fixes the layout carries 129 spare-cell clusters, spread
+over the standard-cell area in proportion to the logic placed around them
+and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
+``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2`` and a ``dfrtp``
+flop, with every input on a ``conb_1`` tie cell of its own: 1,161 spare
+gates and 129 tie cells, named ``spare_<cluster>_<n>``. All but the flops
+are dont_touch in the flow. The spares are not counted in the 89,016
+synthesized cells. No metal-only fix has been tried on them.
+
+Metal fill
+----------
+
+The block carries no metal fill. The layout holds filler cells but no fill
+shapes on any metal layer. The DRC of run r16 ran the kit's KLayout deck
+without its density rules, so the chip's fill and its density
+check must cover the block's whole area.
+
+What was run and what was not
+-----------------------------
+
+Run on the layout of record:
+
+- the whole sign-off in run r16 (electrical, slack, IR, LVS, DRC and the
+  other checks, 30 passed)
+- scan shift through all 16 chains, unknown control outputs after reset on
+  the RTL, the synthesized and the routed netlist, the equivalence of the
+  routed netlist with the RTL, and the SRAM clock check at both corners
+  (run r16)
+- the hand-off views' cross-check: ports, pin sides and the timing models
+  against flat timing at both corners (run r16)
+- the global-route WNS against sign-off (0.151 ns apart, inside 0.3 ns,
+  run r16)
+
+Not run or not met:
+
+- density rules and Magic's DRC rules
+- DRC and LVS inside the SRAMs, which are black boxes to both
+- SRAM timing at any view but the typical one
+- current density on the supply straps
+- IR drop with anything but both ends of every strap fed
+- timing of scan capture, and fault coverage
+- the wire-capacitance correlation, 82.4% of the long nets within 10%
+  against a target of 90% (run r16), which is listed in
+  ``signoff/pending``. It bears on the flow's estimate only, and sign-off
+  rests on extraction.
+- zero global-route overflow: 4 tracks on 4 gcell edges went into detailed
+  routing, which ended with no violation (run r16, ``signoff/pending``)
+- metal-only fixes on the spare cells

@@ -1,0 +1,268 @@
+Pasig-RXC technology set-up
+===========================
+
+``pasig_rxc`` is laid out with the stock OpenROAD flow's sky130hd platform,
+the sky130A kit's ``sky130_fd_sc_hd`` cells and its two SRAM macros. The flow
+never reads the stock platform as installed. ``flow/platform.py`` writes a
+run-time copy of it into the build folder (``BUILD/platform``, so
+``build/flow/platform`` for the layout of record) and changes it in the few
+places listed below. This copy, with the don't-use list and the fitted layer
+values, is the technology set-up that the chip takes over as its baseline.
+
+The copy is written again whenever ``flow/platform.py``,
+``flow/layer_rc.tcl``, the kit's path or the flow's path changes, and every
+stage from synthesis on then runs again. The rewritten files begin with a
+line that names their sources, and ``sky130hd/GENERATED.txt`` marks the
+folder.
+
+Contents
+--------
+
+================================================ ====================================== =============================
+File in ``BUILD/platform``                       Source                                 Change
+================================================ ====================================== =============================
+``sky130hd/`` (every other file)                 the stock sky130hd platform            none
+``sky130hd/rcx_{min,nom,max}.rules``             the kit's calibre extraction rules,    added
+                                                 minimum, nominal and maximum
+``sky130hd/rcx_patterns.rules``                  the kit's maximum calibre rules        replaces the stock rules
+``sky130hd/setRC.tcl``                           the kit's calibre rules, then          rewritten
+                                                 ``flow/layer_rc.tcl``
+``macros/sky130_sram_*.lef``                     the kit's SRAM LEFs                    antenna gate areas added
+``macros/sky130_sram_*_TT_1p8V_25C.lib``         the kit's SRAM Liberty views           every input held to 0.15 ns
+================================================ ====================================== =============================
+
+The standard-cell Liberty views (``ss_100C_1v60`` and ``ff_n40C_1v95``) and
+the SRAMs' GDS are read from the kit as they stand.
+
+The script stops with an error when a layer's tables are missing from the
+kit's rules, when it finds fewer than 40 input pins in an SRAM LEF, or when
+the SRAM slew limits are not where it expects them, so a kit release that
+moves any of these stops the build instead of passing unnoticed.
+
+Changes to the kit
+------------------
+
+Extraction rules
+~~~~~~~~~~~~~~~~
+
+The kit's calibre rules are copied in for all three corners, and the flow
+extracts with the maximum rules (``RCX_RULES`` is ``rcx_max.rules``). These
+are the rules of sign-off's slow corner, so the routed stage needs no timing
+margin for a difference in extraction. The stock ``rcx_patterns.rules`` is
+overwritten with the same maximum rules, so that a step which asks for the
+stock name also gets the worst case.
+
+Layer values
+~~~~~~~~~~~~
+
+The stock ``setRC.tcl`` has one set of layer values, correlated on other
+designs, for every corner. The generated one gives each corner its own,
+computed from the kit's maximum rules for the slow corner and its minimum
+rules for the fast corner. A layer's resistance is that of the
+rules' resistance table, and its capacitance is that of a minimum-width wire
+with a neighbour one free track away on each side, over the substrate. The
+via resistances and the choice of met1 for signal and met3 for clock
+estimates are kept from the stock file.
+
+====== =============== =============== =============== =========== =========== ===========
+Layer  C stock fF/um   C slow fF/um    C fast fF/um    R stock     R slow      R fast
+                                                       ohm/um      ohm/um      ohm/um
+====== =============== =============== =============== =========== =========== ===========
+li1    0.1499          0.1223          0.1037          71.76       90.98       51.14
+met1   0.1724          0.1903          0.1561          0.8929      1.6647      0.9367
+met2   0.1362          0.1884          0.1542          0.8929      1.6647      0.9367
+met3   0.2150          0.1768          0.1550          0.1567      0.2322      0.1270
+met4   0.1481          0.1771          0.1563          0.1567      0.2322      0.1270
+met5   0.1541          0.1084          0.0929          0.01781     0.02416     0.01436
+====== =============== =============== =============== =========== =========== ===========
+
+At the slow corner the resistance rises on every layer, by 86% on met1 and
+met2, and the capacitance rises on met1, met2 and met4 and falls on li1,
+met3 and met5. The fitted values described below then set the placement
+and clock-tree estimates at both corners. From global routing on the flow
+prices wires from the kit's maximum extraction rules instead.
+
+SRAM antenna gate areas
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM abstracts carry no antenna data, so the router would not
+count a macro input as a gate, and a net whose only load is a macro input
+would go unchecked. The copies
+add ``ANTENNAGATEAREA 0.06`` (um2) to every signal input pin, 59 pins on
+``sky130_sram_2kbyte_1rw1r_32x512_8`` and 57 on
+``sky130_sram_1kbyte_1rw1r_32x256_8``. A small area is the cautious choice,
+because the antenna ratio grows as the gate area shrinks. The antenna repair
+after global routing covers these nets with a 30% margin, and sign-off reads
+the same copies. In run r16 no net broke an antenna rule.
+
+SRAM slew limits
+~~~~~~~~~~~~~~~~
+
+The kit's SRAM Liberty views set a ``max_transition`` of 0.04 ns on the
+``addr0``, ``addr1`` and ``wmask0`` buses, which no cell of the library
+meets, and none on the other inputs. The copies hold every input of the
+macros (address, mask, data in, chip select and write enable) to 0.15 ns
+instead, so that the flow's repairs keep those pins near the range over
+which the views are characterized. The flow puts a ``buf_4`` at each of the
+420 switching SRAM inputs, placed at the pin (``flow/sram_inputs.tcl``);
+146 tied inputs keep their tie. ``make check-route`` fails above 0.15 ns.
+The timer takes no slew limit on a single pin, so the SDC holds the pins
+only to the design limit of 0.75 ns, and sign-off lists them as macro pins
+held to the SDC's limit, with this reason. The worst slew on them was
+0.102 ns at ss_100C_1v60 in the flow's final report of run r16.
+
+Corners
+-------
+
+======== =============================== =============== ==============================
+Corner   Standard cells                  Extraction      SRAMs
+======== =============================== =============== ==============================
+slow     ``ss_100C_1v60``                maximum rules   typical view, derated by 10%
+fast     ``ff_n40C_1v95``                minimum rules   typical view, derated by 10%
+======== =============================== =============== ==============================
+
+The kit has a 25 C typical view of the SRAMs only. The SDC derates the
+macros' own delays to 0.90 early and 1.10 late, so every SRAM path figure is
+an estimate. Sign-off also times the typical corner (``tt_025C_1v80`` with
+the nominal rules), on which it judges power and clock slew.
+
+Don't-use cells
+---------------
+
+``flow/dont_use.txt`` holds one pattern a line with its reason. Synthesis
+reads it as its don't-use list and the layout flow as ``DONT_USE_CELLS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pattern
+     - Reason
+   * - ``sky130_fd_sc_hd__probe_p_8``, ``sky130_fd_sc_hd__probec_p_8``
+     - probe points, with metal on every layer that blocks routing
+   * - ``sky130_fd_sc_hd__lpflow_*``
+     - cells for switched or second supplies, and the block has one supply
+   * - ``sky130_fd_sc_hd__macro_sparecell``
+     - spare-cell cluster for metal fixes, not a logic cell
+   * - ``sky130_fd_sc_hd__ebufn_*``, ``sky130_fd_sc_hd__einvn_*``,
+       ``sky130_fd_sc_hd__einvp_*``
+     - three-state drivers, and no net of the design has more than one
+       driver
+   * - ``sky130_fd_sc_hd__dlx*``, ``sky130_fd_sc_hd__dlr*``
+     - latches, which the RTL never describes, so one would be a synthesis
+       fault
+   * - ``sky130_fd_sc_hd__*_0``
+     - drive strength 0 is too weak for the wire loads of a die over 6 mm2
+       at the slow corner
+
+The clock gates of the design are ``sky130_fd_sc_hd__sdlclkp`` cells, which
+no pattern of the list matches.
+
+The stock flow's floorplan step repairs timing before it reads the list.
+In the layout of run r10 that repair sized one gate down to
+``sky130_fd_sc_hd__or2_0``, so ``flow/floorplan.tcl`` now sets the list at
+its end, and the release layout (run r16) holds no cell of the list. A flow
+that takes over this set-up should set the list before its first repair.
+
+The spare cells are single cells of the library (``flow/spares.tcl``), not
+the kit's ``macro_sparecell``, which stays on the list: 129 clusters of
+two ``inv_2``, two ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2``
+and a ``dfrtp`` flop, with their inputs on a ``conb_1`` of their own.
+
+Fitted layer values
+-------------------
+
+The flow's wire estimate at placement and at the clock tree has one
+capacitance and one resistance for horizontal and one for vertical wires.
+``flow/layer_rc.tcl`` sets them for each corner, fitted to this block's own
+extraction with the kit's maximum rules (slow corner) and minimum rules
+(fast corner); ``flow/layer_rc.json`` holds the summary and
+``flow/layer_rc_data.csv.gz`` the data, one row a net with its length on
+each layer at global route and after routing, its vias, and its extracted
+capacitance and resistance. The values in ``flow/`` were fitted to the
+extraction of the layout of run r10, over 48,289 signal nets of 20 um and
+more, with clock nets left out.
+
+======== ================= ================= ================= =================
+Corner   C horizontal      C vertical        R horizontal      R vertical
+         fF/um             fF/um             ohm/um            ohm/um
+======== ================= ================= ================= =================
+slow     0.2200            0.2021            1.5205            1.5242
+fast     0.1744            0.1592            1.0733            1.1418
+======== ================= ================= ================= =================
+
+The file also sets one value a layer for met1 to met4 at each corner, fitted
+against the lengths of the global routes. These served the global-route
+estimate up to run r15 and are overridden from global routing on since run
+r16 (next section).
+
+Estimate from global routing on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A global route runs from gcell to gcell, 6.9 um apart, so with one value a
+layer it priced the nets under 5 um at 2.4 times their extraction and those
+of 10 to 20 um at 1.4 times, and the global route read 0.306 ns less setup
+slack than sign-off (run r15). The flow therefore prices wires from the
+kit's maximum extraction rules from global routing on
+(``tools/grt_estimate.tcl``), which brings the median of estimate over
+extraction within 3% at every net length. The router reads one rules file a
+session, for both corners, so the fast corner is priced from the maximum
+rules as well, about 26% above its own extraction. The routed stage of the
+stock flow does the same: its final report times both corners on one
+extraction with the maximum rules.
+
+Refitting
+~~~~~~~~~
+
+``make layer-rc`` fits the values again on the newest database of the flow
+in ``BUILD``. A routed database is extracted as it stands, and a placed one
+is first routed in a scratch copy. Both are extracted with the kit's maximum
+and minimum rules. The target writes ``layer_rc.tcl``, ``layer_rc.json`` and
+``layer_rc_data.csv.gz`` to ``build/checks/rc/`` and then estimates the same
+nets again with the new values, to give the correlation that the fit would
+reach (``correlation_fitted.json``). Nothing in ``flow/`` changes.
+
+``make layer-rc-update`` runs the same fit and copies the three files into
+``flow/``. That changes the set-up, so the next build writes the platform
+again and reruns every stage from synthesis on, and the new values must be
+committed together with the layout they produce.
+
+A refit is worth its rebuild after a change that moves the wiring as a
+whole, such as the outline, the utilization, the routing layers or a new
+kit release. The values in ``flow/`` were fitted on the layout of run r10
+(run r12) and have not been refitted since.
+
+Flow correlation
+----------------
+
+Two figures tell how far the flow's view of the layout can be trusted ahead
+of extraction. ``make rc-correlation`` compares the global-route capacitance
+estimate of every net over 200 um with its extraction by the kit's maximum
+rules, and ``make wns-correlation`` compares the setup WNS at global route
+with that of sign-off.
+
+=================================================== ========================== ======= =====
+Figure                                              Value                      Target  Run
+=================================================== ========================== ======= =====
+long nets within 10%, global-route estimate, slow   82.4% (5,492 of 6,666)     90%     r16
+long nets within 10%, global-route estimate, fast   4.8%, maximum rules                r16
+long nets within 10%, placement estimate, slow      56.4%                              r16
+estimate over extraction, slow, median              0.992                              r16
+estimate over extraction, slow, 10% and 90% points  0.904, 1.092                       r16
+global-route WNS                                    +0.628 ns                          r16
+sign-off WNS                                        +0.779 ns                          r16
+global-route WNS against sign-off WNS               0.151 ns                   0.3 ns  r16
+same, on the layout of commit 2befda9               0.306 ns (0.397, 0.703)    0.3 ns  r15
+=================================================== ========================== ======= =====
+
+The long nets are the 6,666 signal nets over 200 um of the release layout.
+
+The capacitance target is missed. The estimate from the extraction rules is
+close in the median, but it still prices the sparsest long nets high and
+the densest low, since a net's coupling follows the wiring around it, which
+the global routes do not show. Four methods were tried (runs r12, r13, r15
+and r16), and the item stands in ``signoff/pending``. The routed stage and
+sign-off rest on extraction and are not affected.
+
+The global route reads 0.151 ns less setup slack than sign-off, inside the
+0.3 ns limit.
