@@ -111,10 +111,38 @@ place: $(RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
-$(eval $(call stage,5_1_grt,4_1_cts,flow/global_route.tcl tools/grt_estimate.tcl flow/post_global_route.tcl,))
+
+# GLOBAL ROUTE
+# The stock step routes, in a session of the slow corner. Each corner is then
+# repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
+# limits at the slow corner, hold at the fast one, setup again at the slow
+# one, and a last look at hold at the fast one. Each writes its slack to
+# the flow's reports. Only the last step writes 5_1_grt.odb, so a stop midway
+# leaves no database that looks finished.
+GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
+	flow/padding.tcl constraints/func.sdc constraints/common.sdc
+# corner, step, name, database read, database written
+grt_session = GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
+	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
+	|| { tail -20 $(ORFS_LOGS)/$(3).log; exit 1; }
+
+$(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
+	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
+	rm -f $@
+	$(ORFS) do-5_1_grt CORNERS=slow
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
+	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
+	$(call grt_session,fast,hold,5_1_3_hold,5_1_2_setup.odb,5_1_3_hold.odb)
+	$(call grt_session,slow,check,5_1_4_check,5_1_3_hold.odb,5_1_4_check.odb)
+	$(call grt_session,fast,report,5_1_5_report,5_1_4_check.odb,)
+	@cat $(foreach name,5_1_2_setup 5_1_3_hold 5_1_4_check 5_1_5_report,$(ORFS_REPORTS)/$(name).txt)
+	cp $(RESULTS)/5_1_4_check.odb $@
+
 $(eval $(call stage,5_2_route,5_1_grt,,))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
-$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call stage,6_1_fill,5_3_fillcell,flow/final_corners.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(RESULTS)/4_1_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -139,7 +167,8 @@ ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib)
 CHECK_ENV = SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
 	FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
-	SETRC=$(PLATFORM_OUT)/sky130hd/setRC.tcl RCX_RULES=$(PLATFORM_OUT)/sky130hd/rcx_max.rules
+	SETRC=$(PLATFORM_OUT)/sky130hd/setRC.tcl RCX_RULES=$(PLATFORM_OUT)/sky130hd/rcx_max.rules \
+	RCX_FAST_RULES=$(PLATFORM_OUT)/sky130hd/rcx_min.rules
 
 $(FINAL_DEF): $(RESULTS)/6_1_fill.odb
 	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_final_def.log 2>&1
@@ -170,14 +199,16 @@ check-sram-clock: $(RESULTS)/4_1_cts.odb
 	$(CHECK_ENV) RCX_RULES= ODB_FILE=$(RESULTS)/4_cts.odb SDC=$(RESULTS)/4_cts.sdc $(PNR_RUN) scripts/check_sram_clock.tcl
 
 check-sram-clock-routed: $(RESULTS)/6_1_fill.odb
-	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc $(PNR_RUN) scripts/check_sram_clock.tcl
+	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF_DIR=$(LAYOUT_REPORTS)/sram_clock_spef \
+	  $(PNR_RUN) scripts/check_sram_clock.tcl
 
 # PICTURES
-# The layout, and the global router's demand with its overflow marked.
+# The layout, and the global router's demand with its overflow marked, as the
+# last repair session after global routing leaves them.
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
 	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide runs/congestion.png \
-	  --overflow $(ORFS_REPORTS)/congestion.rpt --def $(FINAL_DEF)
+	  --overflow $(ORFS_REPORTS)/congestion_5_1_4_check.rpt --def $(FINAL_DEF)
 
 # SUPPLY FEED POINTS
 # met5 is the top metal, so the chip's grid can meet the block's straps only
@@ -286,11 +317,15 @@ equiv: verify-netlist
 # FLOW CORRELATION
 # A placed database is routed in a scratch copy; a routed one is extracted as
 # it stands. Both are extracted with the kit's calibre maximum rules for the
-# slow corner and minimum rules for the fast one. The sessions load both
-# corners, as the flow does, since the estimate changes with their number.
+# slow corner and minimum rules for the fast one. The placement estimate is
+# made in a session of both corners, as the flow's placement makes it; the
+# global-route estimate of each corner in a session of that corner alone,
+# with its own rules, as the flow's sessions after global routing make it.
 RC_FAST_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(foreach sram,$(SRAMS),$(abspath $(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib))
 RC_CORNERS = FAST_LIB_FILES="$(RC_FAST_LIBS)" FAST_RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_min.rules)
+RC_CORNER_LIBS_slow = $(VERIFY_LIBS)
+RC_CORNER_LIBS_fast = $(RC_FAST_LIBS)
 
 rc-extract:
 	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
@@ -298,27 +333,37 @@ rc-extract:
 	$(RC_ENV) $(RC_CORNERS) ODB_FILE=$(abspath $(VERIFY_ODB)) RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_max.rules) \
 		$(VERIFY_PNR) scripts/route_extract.tcl > $(RC_DIR)/route_extract.log 2>&1 \
 		|| { tail $(RC_DIR)/route_extract.log; exit 1; }
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(RC_CORNER_LIBS_slow)"; else libs="$(RC_CORNER_LIBS_fast)"; fi; \
+		CORNER=$$corner LIB_FILES="$$libs" SCAN_FREE=1 SDC_FILE=constraints/func.sdc ODB_FILE=$(abspath $(RC_DIR)/routed.odb) \
+		PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS) \
+		$(VERIFY_PNR) scripts/route_estimate.tcl > $(RC_DIR)/route_estimate_$$corner.log 2>&1 \
+		|| { tail $(RC_DIR)/route_estimate_$$corner.log; exit 1; }; \
+	done
 
-# The slow corner's global-route estimate is judged. The fast corner and the
-# placement estimate of the same nets are reported beside it.
+# Each corner's global-route estimate is judged against its own extraction,
+# and both must reach the target; the placement estimate is reported beside
+# them.
 rc-correlation: rc-extract
 	$(PYTHON) scripts/rc_correlation.py --report-only --label "placement estimate, slow corner" \
 		--estimate $(RC_DIR)/placement_slow.spef --extracted $(RC_DIR)/extracted.spef \
 		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_placement.json
-	$(PYTHON) scripts/rc_correlation.py --report-only --label "global-route estimate, fast corner" \
-		--estimate $(RC_DIR)/estimate_fast.spef --extracted $(RC_DIR)/extracted_fast.spef \
-		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fast.json
+	status=0; \
 	$(PYTHON) scripts/rc_correlation.py --label "global-route estimate, slow corner" \
 		--estimate $(RC_DIR)/estimate_slow.spef --extracted $(RC_DIR)/extracted.spef \
-		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation.json
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation.json || status=1; \
+	$(PYTHON) scripts/rc_correlation.py --label "global-route estimate, fast corner" \
+		--estimate $(RC_DIR)/estimate_fast.spef --extracted $(RC_DIR)/extracted_fast.spef \
+		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fast.json || status=1; \
+	exit $$status
 
 # The global-route figure is the flow's own once it has routed, else the scratch one.
 # Sign-off's figure comes from the run that read this layout's DEF, which
 # must be newer than the routed database.
-GRT_METRICS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/5_1_grt.json
+GRT_METRICS := $(ORFS_REPORTS)/5_1_4_check.txt
 wns-correlation:
 	$(PYTHON) scripts/wns_correlation.py --global-route \
-		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing.txt) --signoff 'build/signoff/*/report.json' \
+		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing_slow.txt) --signoff 'build/signoff/*/report.json' \
 		--def $(FINAL_DEF) --database $(RESULTS)/6_final.odb --out $(VERIFY_DIR)/wns/correlation.json
 
 # LAYER RC FIT

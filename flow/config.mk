@@ -76,11 +76,16 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
 
-export POST_GLOBAL_ROUTE_TCL = $(call hook,flow/post_global_route.tcl)
-
-# Antennas are repaired with a margin in POST_GLOBAL_ROUTE_TCL in place of
+# The stock step only routes. Each corner is then timed and repaired in a
+# session of its own (flow/grt_corner.tcl, called by the Makefile), which
+# also repairs antennas with a margin (flow/post_global_route.tcl) in place of
 # the stock pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# FINAL REPORT
+# Each corner is timed on its own extraction, as sign-off times it.
+export PRE_FINAL_REPORT_TCL = $(call hook,flow/final_corners.tcl)
 
 # MARGINS
 # The setup and hold repairs after the tree and after global routing aim at

@@ -11,6 +11,6 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 
 # WIRE ESTIMATE
-# From global routing on, wires are priced from the kit's maximum
-# extraction rules, as the routed stage extracts them (run r16).
+# From global routing on, wires are priced from the kit's extraction rules of
+# the session's one corner, as the routed stage extracts them (runs r16, r17).
 source [file join [file dirname [info script]] .. tools grt_estimate.tcl]

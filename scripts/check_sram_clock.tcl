@@ -19,7 +19,9 @@ read_sdc $::env(SDC)
 source $::env(SETRC)
 set_propagated_clock [all_clocks]
 if { [info exists ::env(RCX_RULES)] && $::env(RCX_RULES) != "" } {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  # Each corner is extracted with its own rules, as sign-off does.
+  source [file join [file dirname [info script]] extract_corners.tcl]
+  extract_corners $::env(RCX_RULES) $::env(RCX_FAST_RULES) $::env(SPEF_DIR)
 } else {
   estimate_parasitics -placement
 }

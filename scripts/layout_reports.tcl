@@ -91,7 +91,9 @@ if { [catch { check_antennas -report_file $reports/antennas.rpt } antennas] } {
 }
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Each corner is extracted with its own rules, as sign-off does.
+source [file join [file dirname [info script]] extract_corners.tcl]
+extract_corners $::env(RCX_RULES) $::env(RCX_FAST_RULES) $reports/spef
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 with_output_to_variable tns_text { report_tns -max -digits 4 }

@@ -1,6 +1,7 @@
 # LOAD
-# Both corners are loaded, as in the flow, because the router's estimate of the
-# same routes changes with the number of corners in the session.
+# Both corners are loaded, as the flow's placement loads them, because the
+# router's estimate of the same wires changes with the number of corners in
+# the session.
 if { ![info exists ::env(FAST_LIB_FILES)] || $::env(FAST_LIB_FILES) eq "" } {
   error "FAST_LIB_FILES is not set; the flow's estimate needs both corners"
 }
@@ -35,39 +36,18 @@ puts "routed nets at start: $routed"
 # tree see them, with the fitted values.
 estimate_parasitics -placement -spef_file $out/placement.spef
 
-# The flow's estimate from global routing on.
-source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
-
 # GLOBAL ROUTE
 # A placed database is routed here with the platform's layer set-up; a routed
-# one keeps its wires and only has its guides read again. With two corners the
-# estimate is written once a corner, as estimate_slow.spef and estimate_fast.spef.
-file delete -force $out/estimate_slow.spef $out/estimate_fast.spef
+# one keeps its wires and its guides. The global-route estimate of each corner
+# is made from the guides in a session of that corner alone
+# (scripts/route_estimate.tcl), as the flow makes it.
 if { $routed == 0 } {
   set ::env(MIN_ROUTING_LAYER) met1
   set ::env(MIN_CLK_ROUTING_LAYER) met1
   set ::env(MAX_ROUTING_LAYER) met4
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -congestion_report_file $out/congestion.rpt -allow_congestion
-  estimate_parasitics -global_routing -spef_file $out/estimate.spef
-} elseif { [catch { estimate_parasitics -global_routing -spef_file $out/estimate.spef }] } {
-  estimate_parasitics -placement -spef_file $out/estimate.spef
-  set routed -1
 }
-foreach corner {slow fast} {
-  if { ![file exists $out/estimate_$corner.spef] } {
-    error "no estimate was written for the $corner corner"
-  }
-}
-
-# GLOBAL ROUTE TIMING
-set report [open $out/estimate_timing.txt w]
-puts $report "wns_ns [sta::format_time [sta::worst_slack_cmd max] 4]"
-puts $report "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 4]"
-puts $report "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 4]"
-puts $report "estimate [expr { $routed >= 0 ? {global_route} : {placement} }]"
-close $report
-report_checks -path_delay max -fields {slew cap} -digits 3 > $out/estimate_paths.txt
 
 # DETAILED ROUTE
 if { $routed == 0 } {
