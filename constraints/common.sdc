@@ -74,9 +74,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # SLEW LIMIT
-# No cell meets the kit's 0.04 ns limit on the SRAM address and mask pins, and
-# the timer takes no limit on a single pin. Every switching SRAM input is
-# driven by a buffer at the pin (at most 0.106 ns at the slow corner), and the
-# flow's run-time Liberty holds all SRAM inputs to 0.15 ns, which the route
-# check enforces. Here they keep the design limit.
+# The flow's run-time Liberty removes the kit's 0.04 ns limit on the SRAM
+# address and mask pins, which no buffer meets at the slow corner, and adds
+# 0.15 ns on every SRAM input, which the route check enforces; every
+# switching SRAM input is driven by a buffer at the pin. The timer takes no
+# limit on a single pin, so here they keep the design limit.
 set_max_transition 0.75 [current_design]

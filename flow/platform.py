@@ -15,9 +15,20 @@ FITTED = Path(__file__).resolve().parent / "layer_rc.tcl"
 SRAMS = PDK / "libs.ref" / "sky130_sram_macros"
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
-# A buf_4 at each switching SRAM input gave at most 0.106 ns at the slow
-# corner (run r13). The kit's views are characterized to 0.04 ns, which no
-# cell meets, so the inputs are held as close to that as the drivers allow.
+# SRAM SLEW LIMITS
+# The set-up only tightens or removes a limit of the kit. The kit's SRAM
+# views put 0.04 ns on the address and mask buses and nothing on the other
+# inputs (the library's default of 0.5 ns). The 0.04 ns is removed, since no
+# buffer of the library meets it at the slow corner, where the flow and
+# sign-off judge limits: the strongest, buf_16, alone at the bare pin
+# (6.89 fF) with an ideal input edge, gives 0.046 ns rising and 0.041 ns
+# falling at ss_100C_1v60, and buf_12 0.043 ns rising. Only the 16-drive
+# inverters meet it there (inv_16 0.030 ns, clkinv_16 0.024 ns, bare pin).
+# A limit of 0.15 ns is added on every input instead, tighter than the
+# design limit of 0.75 ns; a buf_4 at each switching input gives at most
+# 0.106 ns (run r13). The kit's limits are checked against KIT_SRAM_LIMITS
+# before anything is removed, and the build stops if they differ.
+KIT_SRAM_LIMITS = {"addr0": "0.04", "addr1": "0.04", "wmask0": "0.04"}
 SRAM_SLEW = "0.15"
 
 # li1 and met1 to met5, as the rules number them
@@ -126,15 +137,53 @@ def antenna_lef(source, target):
     target.write_text("\n".join(out) + "\n")
 
 
+def liberty_groups(text):
+    """The cell's own pin and bus groups: (name, start of body, end of body), nested pins left out."""
+    found = []
+    for match in re.finditer(r"\b(?:bus|pin)\(([\w\[\]:]+)\)\s*\{", text):
+        if found and match.start() < found[-1][2]:
+            continue
+        depth, end = 1, match.end()
+        while depth:
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        found.append((match.group(1), match.end(), end - 1))
+    return found
+
+
+def group_head(text, start, end):
+    """A group's own attributes, up to its first nested group."""
+    nested = text.find("{", start, end)
+    return text[start:end if nested < 0 else text.rfind("\n", start, nested)]
+
+
 def open_liberty(source, target):
-    """Holds every SRAM input to 0.15 ns, in place of the kit's 0.04 ns on the address and mask buses."""
+    """Removes the kit's SRAM slew limits (KIT_SRAM_LIMITS) and adds SRAM_SLEW on every input."""
     text = source.read_text()
-    pattern = re.compile(r"(bus\((?:addr|wmask)\d\)\{[^{}]*?\n\s*max_transition\s*:\s*)0\.04(\s*;)")
-    text, replaced = pattern.subn(r"\g<1>%s\2" % SRAM_SLEW, text)
-    inputs = re.compile(r"((?:bus\(din0\)|pin\((?:csb0|csb1|web0)\))\{[^{}]*?direction\s*:\s*input\s*;)")
-    text, added = inputs.subn(r"\1\n        max_transition : %s;" % SRAM_SLEW, text)
-    if replaced == 0 or added == 0 or re.search(r"max_transition\s*:\s*0\.04\s*;", text):
-        sys.exit(f"platform: the pin slew limits of {source} are not where they were expected")
+    kit = {}
+    inputs = []
+    for name, start, end in liberty_groups(text):
+        head = group_head(text, start, end)
+        direction = re.search(r"direction\s*:\s*(\w+)", head)
+        if direction is None:
+            sys.exit(f"platform: {name} of {source} has no direction")
+        for value in re.findall(r"max_transition\s*:\s*([\d.]+)", text[start:end]):
+            if name in kit or direction.group(1) != "input":
+                sys.exit(f"platform: {source} has a slew limit on {name} that the set-up does not expect")
+            kit[name] = value
+        if direction.group(1) == "input":
+            inputs.append((name, start, end))
+    if kit != KIT_SRAM_LIMITS:
+        sys.exit(f"platform: the slew limits of {source} are {kit}, not the {KIT_SRAM_LIMITS} that the set-up removes")
+    for name, start, end in reversed(inputs):
+        head = group_head(text, start, end)
+        new_head = re.sub(r"\n[ \t]*max_transition\s*:\s*[\d.]+\s*;[ \t]*", "", head)
+        new_head = re.sub(r"(direction\s*:\s*input\s*;)", r"\1\n        max_transition : %s;" % SRAM_SLEW, new_head, count=1)
+        text = text[:start] + new_head + text[start + len(head):]
+    limits = [re.findall(r"max_transition\s*:\s*([\d.]+)", group_head(text, start, end))
+              for _, start, end in liberty_groups(text)]
+    if sum(len(found) for found in limits) != len(inputs) or any(v != SRAM_SLEW for found in limits for v in found):
+        sys.exit(f"platform: the copy of {source} does not hold every input to {SRAM_SLEW} ns alone")
     target.write_text(f"/* {STAMP.format(source=source)} */\n" + text)
 
 

@@ -103,7 +103,7 @@ lef = "build/flow/platform/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; every switching SRAM input is driven by a buffer at its pin (at most 0.106 ns at ss_100C_1v60), the flow's run-time Liberty and make check-route hold all SRAM inputs to 0.15 ns, and since the timer takes no slew limit on a single pin the SDC holds them to its design limit of 0.75 ns"
+reason = "the kit's 0.04 ns slew limit on the SRAM address and mask pins is removed, since no buffer of the library meets it at ss_100C_1v60 (buf_16 alone at the bare pin gives 0.046 ns rising); a 0.15 ns limit, tighter than the design limit of 0.75 ns, is added on every SRAM input in the flow's run-time Liberty and held by make check-route, with a buffer at each switching input; the timer takes no slew limit on a single pin, so the SDC holds these pins to its design limit"
 
 # CROSSINGS
 [[crossing]]

@@ -22,3 +22,7 @@ cd $work
 # SEED=N starts the design from a random state instead of zeros.
 ./obj/Vpasig_rxc_tb +test=converge ${SEED:+"+verilator+rand+reset+2" "+verilator+seed+$SEED"} +period_ns=10 | tee run.log
 grep -q '^BENCH PASS$' run.log
+
+# The run-time SRAM Liberty: kit limits that the set-up does not expect stop it.
+cd $root
+python3 tests/unit/platform_limits.py
