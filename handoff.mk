@@ -131,7 +131,7 @@ $(HANDOFF_CELLS) $(HANDOFF_DONT_USE) &: $(HANDOFF_POWER_NETLIST) flow/dont_use.t
 $(HANDOFF_CORRELATION): $(HANDOFF_ODB) FORCE
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/handoff_correlation.py --database $(HANDOFF_ODB) --rc $(RC_DIR)/correlation.json \
-	  --wns $(WNS_CORRELATION) --out $(HANDOFF_WORK)/correlation.json
+	  --rc-fast $(RC_DIR)/correlation_fast.json --wns $(WNS_CORRELATION) --out $(HANDOFF_WORK)/correlation.json
 	cmp -s $(HANDOFF_WORK)/correlation.json $@ || cp $(HANDOFF_WORK)/correlation.json $@
 
 # MANIFEST

@@ -27,7 +27,8 @@ def load(path, database, make_target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--database', required=True)
-    parser.add_argument('--rc', required=True, help='wire capacitance correlation (JSON)')
+    parser.add_argument('--rc', required=True, help='wire capacitance correlation, slow corner (JSON)')
+    parser.add_argument('--rc-fast', required=True, help='wire capacitance correlation, fast corner (JSON)')
     parser.add_argument('--wns', required=True, help='global-route against sign-off WNS (JSON)')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
@@ -35,9 +36,11 @@ def main():
     if not os.path.isfile(args.database):
         fail('%s is missing' % args.database)
     rc = load(args.rc, args.database, 'rc-correlation')
+    rc_fast = load(args.rc_fast, args.database, 'rc-correlation')
     wns = load(args.wns, args.database, 'wns-correlation')
-    if 'share_within' not in rc:
-        fail('%s gives no share_within' % args.rc)
+    for path, figures in ((args.rc, rc), (args.rc_fast, rc_fast)):
+        if 'share_within' not in figures:
+            fail('%s gives no share_within' % path)
     for key in ('global_route_wns_ns', 'signoff_wns_ns'):
         if key not in wns:
             fail('%s gives no %s' % (args.wns, key))
@@ -50,6 +53,13 @@ def main():
             'target': rc.get('target'),
             'nets_compared': rc.get('compared'),
             'figures': rc,
+        },
+        'wire_capacitance_fast': {
+            'share_within': rc_fast['share_within'],
+            'tolerance': rc_fast.get('tolerance'),
+            'target': rc_fast.get('target'),
+            'nets_compared': rc_fast.get('compared'),
+            'figures': rc_fast,
         },
         'global_route_wns': {
             'global_route_wns_ns': wns['global_route_wns_ns'],
