@@ -278,7 +278,7 @@ RC_ENV = LIB_FILES="$(VERIFY_LIBS)" PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky13
 	SDC_FILE=$(abspath $(VERIFY_SDC)) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS)
 
 .PHONY: verify verify-netlist scan-chains reset-outputs equiv rc-extract rc-correlation layer-rc layer-rc-update \
-	wns-correlation verify-selftest
+	wns-correlation verify-selftest crowding-probe
 
 verify: scan-chains reset-outputs equiv rc-correlation wns-correlation
 
@@ -397,6 +397,17 @@ layer-rc-update: layer-rc
 	cp $(RC_DIR)/layer_rc.tcl flow/layer_rc.tcl
 	cp $(RC_DIR)/layer_rc_data.csv.gz flow/layer_rc_data.csv.gz
 	cp $(RC_DIR)/layer_rc.json flow/layer_rc.json
+
+# DENSITY SCALING
+# The router's scaling between a lone and a crowded wire, probed on the
+# newest database at the slow corner (run r18): whether it changes the
+# estimate under the kit's rules, as the flow prices global routes, and under
+# the fitted layer values.
+crowding-probe:
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	ODB_FILE=$(abspath $(VERIFY_ODB)) LIB_FILES="$(VERIFY_LIBS)" SDC_FILE=constraints/func.sdc \
+	  PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) LAYER_RC=flow/layer_rc.tcl THREADS=$(VERIFY_THREADS) \
+	  bash tools/crowding_probe.sh $(VERIFY_DIR)/crowding
 
 # BAD INPUTS
 # Every check above must fail on these: two scan links swapped, an unreset
