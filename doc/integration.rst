@@ -2,13 +2,16 @@ Pasig-RXC chip integration
 ==========================
 
 ``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
-ten SRAM macros, about 89,000 standard cells (89,016 synthesized, run r16),
+ten SRAM macros, about 89,000 standard cells (89,016 synthesized, run r20),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.0, built
-from an empty build folder at commit ``d146184`` in run r16, which passed
-the whole sign-off (SIGNOFF PASS, 30 checks, modes func and shift at the
-slow, typical and fast corners).
+"Pasig-RXC technology set-up". The layout of record is release 1.1, built
+from an empty build folder at commit ``0014aab`` in run r20, which passed
+the whole sign-off (SIGNOFF PASS, 29 checks, modes func and shift at the
+slow, typical and fast corners; the lock check, not applicable in that
+clone, passed in the project's checkout). Release 1.0 (commit ``d146184``,
+run r16) is replaced by it; the outline, macros, pins and grid are the
+same.
 
 Every figure below names the run that produced it. Positions are in um from
 the lower left corner of the die.
@@ -84,7 +87,9 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 2401 to 3084, and the two tap-store SRAMs at x 1117 to 1597 on the north and
 south core edges.
 
-Every input port meets a buffer before any logic (run r16). Sign-off drove
+Every input port drives one cell before any logic, a buffer, an inverter
+or a hold delay cell, besides antenna diodes (run r20, from the hand-off
+netlist). Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
 with the hand-off models.
@@ -93,7 +98,7 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r16, 0 nets above met4).
+  No signal uses met5 (run r20, 0 um of wire above met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -134,10 +139,10 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     303.9 mW                r16
-worst drop, VDD                     0.72% (13.0 mV)         r16
-worst drop, VSS                     0.68% (12.3 mV)         r16
-limit, per rail                     2%                      r16
+power, workload at tt_025C_1v80     303.6 mW                r20
+worst drop, VDD                     0.72% (13.0 mV)         r20
+worst drop, VSS                     0.68% (12.3 mV)         r20
+limit, per rail                     2%                      r20
 =================================== ======================= =====
 
 The worst drop sits at the tap-store SRAMs, near x 1357, which is about
@@ -163,25 +168,25 @@ The two clocks are asynchronous to each other.
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
 driving it, in func mode on sign-off's extraction of the release layout
-(run r16), with the helper that sign-off counts port budgets by. The ten
+(run r20), with the helper that sign-off counts port budgets by. The ten
 SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.809 ns  4.179 ns  4.663 ns
-core_clk    tt_025C_1v80   2.170 ns  2.342 ns  2.628 ns
-core_clk    ff_n40C_1v95   1.457 ns  1.569 ns  1.744 ns
-ring_clk    ss_100C_1v60   2.225 ns  2.247 ns  2.307 ns
-ring_clk    tt_025C_1v80   1.227 ns  1.252 ns  1.283 ns
-ring_clk    ff_n40C_1v95   0.818 ns  0.841 ns  0.855 ns
+core_clk    ss_100C_1v60   3.824 ns  4.185 ns  4.684 ns
+core_clk    tt_025C_1v80   2.182 ns  2.346 ns  2.632 ns
+core_clk    ff_n40C_1v95   1.468 ns  1.572 ns  1.747 ns
+ring_clk    ss_100C_1v60   2.237 ns  2.258 ns  2.313 ns
+ring_clk    tt_025C_1v80   1.232 ns  1.257 ns  1.285 ns
+ring_clk    ff_n40C_1v95   0.819 ns  0.844 ns  0.858 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.854 ns at ss) includes the planned delay of every
+The spread of core_clk (0.860 ns at ss) includes the planned delay of every
 SRAM's write and address registers behind their macro. At every corner the
 latest registers are the write and address registers of a tap-store SRAM,
 and the earliest are capture registers of a chirp-buffer SRAM. The worst
-clock slew is 102 ps at the typical corner (run r16). The SDC sets no slew
+clock slew is 103 ps at the typical corner (run r20). The SDC sets no slew
 limit on the clock paths, so the tree is held only to the design limit of
 0.75 ns.
 
@@ -197,22 +202,28 @@ The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
 minimum is 0 ns. The slack is the worst over the group's ports, timed on
-sign-off's extraction of the release layout (run r16), setup at
+sign-off's extraction of the release layout (run r20), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
 Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
 
 ================ ============================ ====== ======== =============== ============== ==========
-ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.950 ns      +0.118 ns
-FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +3.601 ns      +0.303 ns
-ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.737 ns     +0.429 ns
-ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.386 ns     +0.444 ns
-scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +2.669 ns,     +0.149 ns
-                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.669
-scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +3.116 ns,     +0.252 ns
-                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.116
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.886 ns      +0.118 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +4.274 ns      +0.270 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.693 ns     +0.430 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.512 ns     +0.449 ns
+scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +2.721 ns,     +0.149 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.721
+scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +3.033 ns,     +0.250 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.033
 ================ ============================ ====== ======== =============== ============== ==========
+
+The ADC hold figure is sign-off's own (its worst hold path but one starts
+at ``adc_ch0_lg_q[2]``); a session of the fast corner with the same
+extraction and the helper reads +0.134 ns there. The other figures come
+from such sessions, one a corner, and sign-off's reports show only its
+worst paths.
 
 Chain 15 takes 16 ns outside in both modes, which is 40% of the ring_clk
 period. In shift mode the other ports keep their function-mode budgets. The
@@ -266,7 +277,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r16, which shifted every
+lengths below come from the scan-shift check of run r20, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
@@ -321,7 +332,7 @@ Metal fill
 ----------
 
 The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r16 ran the kit's KLayout deck
+shapes on any metal layer. The DRC of run r20 ran the kit's KLayout deck
 without its density rules, so the chip's fill and its density
 check must cover the block's whole area.
 
@@ -330,16 +341,16 @@ What was run and what was not
 
 Run on the layout of record:
 
-- the whole sign-off in run r16 (electrical, slack, IR, LVS, DRC and the
-  other checks, 30 passed)
+- the whole sign-off in run r20 (electrical, slack, IR, LVS, DRC and the
+  other checks, 29 passed; the lock check in the project's checkout)
 - scan shift through all 16 chains, unknown control outputs after reset on
   the RTL, the synthesized and the routed netlist, the equivalence of the
-  routed netlist with the RTL, and the SRAM clock check at both corners
-  (run r16)
+  routed netlist with the RTL, and the SRAM clock check at both corners,
+  each extracted with its own rules (run r20)
 - the hand-off views' cross-check: ports, pin sides and the timing models
-  against flat timing at both corners (run r16)
-- the global-route WNS against sign-off (0.151 ns apart, inside 0.3 ns,
-  run r16)
+  against flat timing at both corners (run r20)
+- the global-route WNS against sign-off (0.119 ns apart, inside 0.3 ns,
+  run r20)
 
 Not run or not met:
 
@@ -349,10 +360,11 @@ Not run or not met:
 - current density on the supply straps
 - IR drop with anything but both ends of every strap fed
 - timing of scan capture, and fault coverage
-- the wire-capacitance correlation, 82.4% of the long nets within 10%
-  against a target of 90% (run r16), which is listed in
-  ``signoff/pending``. It bears on the flow's estimate only, and sign-off
-  rests on extraction.
-- zero global-route overflow: 4 tracks on 4 gcell edges went into detailed
-  routing, which ended with no violation (run r16, ``signoff/pending``)
+- the wire-capacitance correlation, 82.5% of the long nets within 10% at
+  the slow corner and 81.6% at the fast corner, against a target of 90%
+  at each (run r20), which is listed in ``signoff/pending``. It bears on
+  the flow's estimate only, and sign-off rests on extraction.
+- zero global-route overflow: 10 tracks on 10 gcell edges went into
+  detailed routing, which ended with no violation (run r20,
+  ``signoff/pending``)
 - metal-only fixes on the spare cells

@@ -28,8 +28,11 @@ global      0.3    0.15  The global-route estimate against extraction. 0.3 ns is
 route                    limit on global-route WNS against sign-off WNS, so a layout
                          that keeps it passes sign-off while that limit holds. 0.15 ns
                          covers the change of short hold paths in detailed routing.
-route       0.0    0.0   Extracted with the kit's calibre rules, as sign-off does. A
-                         margin here is set only if the first sign-off differs.
+route       0.0    0.02  Each corner extracted with its own rules, as sign-off does.
+                         The router's minimum-rules extraction reads 0.020 ns more
+                         hold than sign-off's (run r17), so a final report that
+                         shows hold under 0.02 ns misses sign-off. The routed stage
+                         makes no repair; the margin is a reading rule for its report.
 sign-off    0.0    0.0   The constraints hold every budget.
 =========== ====== ===== ==============================================================
 
@@ -48,46 +51,54 @@ Placement and the clock tree estimate wires from the placed pins with
 per-um values fitted to this block's extraction, for each corner
 (``flow/layer_rc.tcl``, from ``make layer-rc``): one horizontal and one
 vertical value, against the kit's maximum rules at the slow corner and
-minimum rules at the fast one. On the release layout this estimate puts
+minimum rules at the fast one. On the release 1.0 layout this estimate put
 56.4% of the nets over 200 um within 10% of extraction (run r16); with the
 kit's values the placement estimate of run r10 placed 35.7% (run r12).
 
-From global routing on, the flow prices wires from the kit's maximum
-extraction rules (``tools/grt_estimate.tcl``), as the routed stage extracts
-them. The per-layer values priced the global routes of nets under 5 um at
+From global routing on, each corner is timed and repaired in a session of
+its own (``flow/grt_corner.tcl``), with its wires priced from its own
+extraction rules (``tools/grt_estimate.tcl``): the slow corner from the
+maximum rules for setup, the fast corner from the minimum rules for hold.
+The per-layer values had priced the global routes of nets under 5 um at
 2.4 times their extraction, and the global route read 0.306 ns less setup
-slack than sign-off, over the 0.3 ns limit (run r15). With the rules the
-estimate is within 3% of extraction in the median at every net length, and
-places 82.4% of the nets over 200 um within 10% at the slow corner
-(run r16). The router reads one rules file a session, so the fast corner is
-priced from the maximum rules too, 26% above its own extraction in the
-median: the same as the routed stage, whose final report prices both
-corners from one extraction with the maximum rules. Hold at global route is
-thus read on more wire than sign-off finds; on the release layout the
-router's final report read +0.130 ns and sign-off +0.100 ns, and the
-0.15 ns hold margin at global route covers the difference.
+slack than sign-off, over the 0.3 ns limit (run r15). From the rules the
+estimate is within 3% of extraction in the median at every net length. With
+both corners in one session, as in release 1.0, the router read the
+maximum rules for both, and the fast corner's estimate lay 25% over its
+extraction; in a session of its own it lies 1% under it (run r17). On the
+release 1.1 layout 82.5% of the long nets are within 10% at the slow corner
+and 81.6% at the fast corner (run r20).
+
+The final report extracts each corner with its own rules
+(``flow/final_corners.tcl``). In release 1.0 it read one maximum-rules
+extraction for both corners, and hold fell from +0.130 ns there to +0.100
+ns at sign-off; now it falls from +0.137 to +0.116 ns, and the remaining
+0.020 ns is the difference between the router's extraction and sign-off's
+on the same layout (run r17).
 
 Reached
 -------
 
-The figures come from the release run r16, built from an empty build folder
-with ``make signoff`` at commit ``d146184``. Synthesis is timed at the slow
-corner. The layout figures are the worst slack in ns over both corners, from
-the flow's metrics of each stage. Sign-off is the whole run on the same
-layout.
+The figures come from the release run r20, built from an empty build folder
+with ``make signoff`` at commit ``0014aab``. Synthesis is timed at the slow
+corner. Up to the clock tree the figures are the worst slack in ns over both
+corners, from the flow's metrics of each stage; from global routing on,
+setup is the slow corner's session and hold the fast corner's. Sign-off is
+the whole run on the same layout.
 
-=========================== ======= ====== ========================================
+=========================== ======= ====== ==================================================
 Stage                       Setup   Hold   Source
-=========================== ======= ====== ========================================
+=========================== ======= ====== ==================================================
 synthesis                   -2.10   --     synthesis report ``wns.txt``
 global placement            -6.219  0.093  ``3_3_place_gp.json``
 placement repair            -3.421  0.093  ``3_4_place_resized.json``
 detailed placement          -1.610  0.094  ``3_5_place_dp.json``
 CTS, after repair           0.48    0.15   ``4_1_cts.log`` (worst slack lines)
-global route, after repair  0.628   0.150  ``5_1_grt.json``
-final report                0.659   0.130  ``6_report.json``
-sign-off                    0.779   0.100  sign-off ``report.json``, func and shift
-=========================== ======= ====== ========================================
+global route, routed only   0.472   0.101  ``5_1_2_setup.txt``, ``5_1_3_hold.txt`` (before)
+global route, after repair  0.642   0.153  ``5_1_4_check.txt``, ``5_1_5_report.txt``
+final report                0.594   0.137  ``6_report.json``
+sign-off                    0.761   0.116  sign-off ``report.json``, func and shift
+=========================== ======= ====== ==================================================
 
 We read the following from this run:
 
@@ -96,17 +107,21 @@ We read the following from this run:
   in fixed. The repair after the tree, with the clocks propagated, recovers
   it and ends at +0.48 ns.
 - CTS and global route keep their 0.3 ns setup margin and their 0.15 ns
-  hold margin.
-- Hold falls by 0.020 ns from global route to the final report and by
-  another 0.030 ns to sign-off, which prices the fast corner from its own
-  minimum rules. The 0.15 ns margin covers both. Over the builds of run r13
-  the fall to the final report reached 0.135 ns.
-- Sign-off reads 0.151 ns more setup slack than the global route, inside
-  the 0.3 ns limit, where the layout of run r15 read 0.306 ns more.
+  hold margin. The hold repair at the fast corner took hold from +0.101 to
+  +0.153 ns with 209 cells, and the slow corner's setup stood at +0.561 ns
+  before and after it.
+- Hold falls by 0.016 ns from global route to the final report and by
+  another 0.020 ns to sign-off, the route stage's measured margin. In
+  release 1.0, whose sessions priced the fast corner from the maximum
+  rules, the falls were 0.020 and 0.030 ns.
+- Sign-off reads 0.119 ns more setup slack than the global route, inside
+  the 0.3 ns limit (0.151 ns in release 1.0).
 
 Open
 ----
 
 - The wire-capacitance estimate at global route is within 10% of extraction
-  for 82.4% of the nets over 200 um, against a target of 90% (run r16). The
-  route stage's margin rests on extraction and is not affected.
+  for 82.5% of the nets over 200 um at the slow corner and 81.6% at the fast
+  corner, against a target of 90% (run r20). The router's scaling between a
+  lone and a crowded wire does not act on the estimate from the rules (run
+  r18). The route stage's margin rests on extraction and is not affected.

@@ -28,7 +28,8 @@ File in ``BUILD/platform``                       Source                         
 ``sky130hd/setRC.tcl``                           the kit's calibre rules, then          rewritten
                                                  ``flow/layer_rc.tcl``
 ``macros/sky130_sram_*.lef``                     the kit's SRAM LEFs                    antenna gate areas added
-``macros/sky130_sram_*_TT_1p8V_25C.lib``         the kit's SRAM Liberty views           every input held to 0.15 ns
+``macros/sky130_sram_*_TT_1p8V_25C.lib``         the kit's SRAM Liberty views           0.04 ns limit removed, 0.15 ns
+                                                                                        added on every input
 ================================================ ====================================== =============================
 
 The standard-cell Liberty views (``ss_100C_1v60`` and ``ff_n40C_1v95``) and
@@ -45,12 +46,13 @@ Changes to the kit
 Extraction rules
 ~~~~~~~~~~~~~~~~
 
-The kit's calibre rules are copied in for all three corners, and the flow
-extracts with the maximum rules (``RCX_RULES`` is ``rcx_max.rules``). These
-are the rules of sign-off's slow corner, so the routed stage needs no timing
-margin for a difference in extraction. The stock ``rcx_patterns.rules`` is
-overwritten with the same maximum rules, so that a step which asks for the
-stock name also gets the worst case.
+The kit's calibre rules are copied in for all three corners. The final
+report extracts the slow corner with the maximum rules and the fast corner
+with the minimum rules (``flow/final_corners.tcl``), as sign-off's slow and
+fast corners do; the route check and the SRAM clock check do the same. The
+stock ``rcx_patterns.rules`` is overwritten with the maximum rules, so that a
+step which asks for the stock name (the platform's ``RCX_RULES``, which the
+final report reads) gets the slow corner's rules.
 
 Layer values
 ~~~~~~~~~~~~
@@ -80,7 +82,7 @@ At the slow corner the resistance rises on every layer, by 86% on met1 and
 met2, and the capacitance rises on met1, met2 and met4 and falls on li1,
 met3 and met5. The fitted values described below then set the placement
 and clock-tree estimates at both corners. From global routing on the flow
-prices wires from the kit's maximum extraction rules instead.
+prices each corner's wires from that corner's extraction rules instead.
 
 SRAM antenna gate areas
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,23 +95,43 @@ add ``ANTENNAGATEAREA 0.06`` (um2) to every signal input pin, 59 pins on
 ``sky130_sram_1kbyte_1rw1r_32x256_8``. A small area is the cautious choice,
 because the antenna ratio grows as the gate area shrinks. The antenna repair
 after global routing covers these nets with a 30% margin, and sign-off reads
-the same copies. In run r16 no net broke an antenna rule.
+the same copies. In run r20 (release 1.1) no net broke an antenna rule.
 
 SRAM slew limits
 ~~~~~~~~~~~~~~~~
 
-The kit's SRAM Liberty views set a ``max_transition`` of 0.04 ns on the
-``addr0``, ``addr1`` and ``wmask0`` buses, which no cell of the library
-meets, and none on the other inputs. The copies hold every input of the
-macros (address, mask, data in, chip select and write enable) to 0.15 ns
-instead, so that the flow's repairs keep those pins near the range over
-which the views are characterized. The flow puts a ``buf_4`` at each of the
-420 switching SRAM inputs, placed at the pin (``flow/sram_inputs.tcl``);
+The set-up only tightens or removes a limit of the kit. The kit's SRAM
+Liberty views set a ``max_transition`` of 0.04 ns on the ``addr0``,
+``addr1`` and ``wmask0`` buses and none on the other inputs, which then
+take the library's default of 0.5 ns. The copies remove the 0.04 ns limit
+and add a limit of 0.15 ns on every input of the macros (address, mask,
+data in, chip select, write enable and the two clocks), which is tighter
+than the design limit of 0.75 ns.
+
+The 0.04 ns limit is removed because no buffer of the library meets it at
+the slow corner, where the flow and sign-off judge limits. The strongest
+buffer, ``buf_16``, driving nothing but the pin (6.89 fF) from an ideal
+input edge, gives 0.046 ns rising and 0.041 ns falling at ss_100C_1v60, and
+``buf_12`` gives 0.043 ns rising; any wire adds to that. Only the 16-drive
+inverters meet it at a bare pin (``inv_16`` 0.030 ns, ``clkinv_16``
+0.024 ns). They were not used: each of the 420 switching inputs would need
+one at its pin, with its input inverted upstream. The views' setup and hold
+tables of these pins are flat over their range (0.103 and -0.056 ns at
+every slew up to 0.04 ns), so the timer reads their edge values above it.
+
+``flow/platform.py`` reads every pin and bus of the kit's views first and
+stops unless their limits are exactly 0.04 ns on those three buses, so a
+kit release that changes them stops the build; ``make test`` feeds it a
+changed, an added and a missing limit, on each of which it stops
+(``tests/unit/platform_limits.py``). The flow puts a ``buf_4`` at each of
+the 420 switching SRAM inputs, placed at the pin (``flow/sram_inputs.tcl``);
 146 tied inputs keep their tie. ``make check-route`` fails above 0.15 ns.
 The timer takes no slew limit on a single pin, so the SDC holds the pins
-only to the design limit of 0.75 ns, and sign-off lists them as macro pins
-held to the SDC's limit, with this reason. The worst slew on them was
-0.102 ns at ss_100C_1v60 in the flow's final report of run r16.
+only to the design limit of 0.75 ns, and sign-off, which reads the kit's
+views, lists the three buses as macro pins held to the SDC's limit, with
+this reason. The worst slew on the SRAM inputs of the release layout is
+0.092 ns at sign-off's slow corner and 0.105 ns in the route check (run
+r20).
 
 Corners
 -------
@@ -161,7 +183,7 @@ no pattern of the list matches.
 The stock flow's floorplan step repairs timing before it reads the list.
 In the layout of run r10 that repair sized one gate down to
 ``sky130_fd_sc_hd__or2_0``, so ``flow/floorplan.tcl`` now sets the list at
-its end, and the release layout (run r16) holds no cell of the list. A flow
+its end, and the release layout (run r20) holds no cell of the list. A flow
 that takes over this set-up should set the list before its first repair.
 
 The spare cells are single cells of the library (``flow/spares.tcl``), not
@@ -203,13 +225,19 @@ A global route runs from gcell to gcell, 6.9 um apart, so with one value a
 layer it priced the nets under 5 um at 2.4 times their extraction and those
 of 10 to 20 um at 1.4 times, and the global route read 0.306 ns less setup
 slack than sign-off (run r15). The flow therefore prices wires from the
-kit's maximum extraction rules from global routing on
-(``tools/grt_estimate.tcl``), which brings the median of estimate over
-extraction within 3% at every net length. The router reads one rules file a
-session, for both corners, so the fast corner is priced from the maximum
-rules as well, about 26% above its own extraction. The routed stage of the
-stock flow does the same: its final report times both corners on one
-extraction with the maximum rules.
+kit's extraction rules from global routing on (``tools/grt_estimate.tcl``),
+which brings the median of estimate over extraction within 3% at every net
+length. The router reads one rules file a session, for every corner in it,
+so each corner is timed and repaired in a session of its own
+(``flow/grt_corner.tcl``): the slow corner on the maximum rules, the fast
+corner on the minimum rules. In release 1.0 both corners shared one session
+and the maximum rules, and the fast corner's estimate lay 25% over its
+extraction (runs r16, r17).
+
+The router's scaling between a lone and a crowded wire changes the
+estimate from layer values but not the estimate from the rules, even in a
+session of one corner, and it says nothing about it (run r18, ``make
+crowding-probe``).
 
 Refitting
 ~~~~~~~~~
@@ -236,33 +264,43 @@ Flow correlation
 ----------------
 
 Two figures tell how far the flow's view of the layout can be trusted ahead
-of extraction. ``make rc-correlation`` compares the global-route capacitance
-estimate of every net over 200 um with its extraction by the kit's maximum
-rules, and ``make wns-correlation`` compares the setup WNS at global route
+of extraction. ``make rc-correlation`` compares each corner's global-route
+capacitance estimate of every net over 200 um, made as the flow makes it in
+a session of that corner, with that corner's extraction (maximum rules at
+the slow corner, minimum rules at the fast one), and fails below 90% at
+either. ``make wns-correlation`` compares the setup WNS at global route
 with that of sign-off.
 
 =================================================== ========================== ======= =====
 Figure                                              Value                      Target  Run
 =================================================== ========================== ======= =====
-long nets within 10%, global-route estimate, slow   82.4% (5,492 of 6,666)     90%     r16
-long nets within 10%, global-route estimate, fast   4.8%, maximum rules                r16
-long nets within 10%, placement estimate, slow      56.4%                              r16
-estimate over extraction, slow, median              0.992                              r16
-estimate over extraction, slow, 10% and 90% points  0.904, 1.092                       r16
-global-route WNS                                    +0.628 ns                          r16
-sign-off WNS                                        +0.779 ns                          r16
-global-route WNS against sign-off WNS               0.151 ns                   0.3 ns  r16
+long nets within 10%, global-route estimate, slow   82.5% (5,492 of 6,655)     90%     r20
+long nets within 10%, global-route estimate, fast   81.6% (5,433 of 6,655)     90%     r20
+long nets within 10%, placement estimate, slow      56.4%                              r20
+estimate over extraction, slow, median              0.990                              r20
+estimate over extraction, slow, 10% and 90% points  0.903, 1.090                       r20
+estimate over extraction, fast, median              0.989                              r20
+estimate over extraction, fast, 10% and 90% points  0.898, 1.089                       r20
+same, fast, release 1.0 (maximum rules)             1.252, 4.8% within 10%             r16
+global-route WNS                                    +0.642 ns                          r20
+sign-off WNS                                        +0.761 ns                          r20
+global-route WNS against sign-off WNS               0.119 ns                   0.3 ns  r20
+same, release 1.0                                   0.151 ns (0.628, 0.779)    0.3 ns  r16
 same, on the layout of commit 2befda9               0.306 ns (0.397, 0.703)    0.3 ns  r15
 =================================================== ========================== ======= =====
 
-The long nets are the 6,666 signal nets over 200 um of the release layout.
+The long nets are the 6,655 signal nets over 200 um of the release 1.1
+layout.
 
-The capacitance target is missed. The estimate from the extraction rules is
-close in the median, but it still prices the sparsest long nets high and
-the densest low, since a net's coupling follows the wiring around it, which
-the global routes do not show. Four methods were tried (runs r12, r13, r15
-and r16), and the item stands in ``signoff/pending``. The routed stage and
+The capacitance target is missed at both corners. The estimate from the
+extraction rules is close in the median, but it still prices the sparsest
+long nets high and the densest low, since a net's coupling follows the
+wiring around it, which the global routes do not show. Five methods were
+tried (runs r12, r13, r15, r16 and r17; the best slow-corner figure, 82.7%,
+came from the rules read from placement on in run r12, which was not
+taken), and a sixth, the router's density scaling, does not act on the
+estimate from the rules (run r18). The item stands in ``signoff/pending``. The routed stage and
 sign-off rest on extraction and are not affected.
 
-The global route reads 0.151 ns less setup slack than sign-off, inside the
+The global route reads 0.119 ns less setup slack than sign-off, inside the
 0.3 ns limit.

@@ -1,5 +1,5 @@
 Run 17: each corner timed and repaired in a session of its own
-=============================================================
+==============================================================
 
 Cause
 -----

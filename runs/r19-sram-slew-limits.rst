@@ -1,5 +1,5 @@
 Run 19: the SRAM slew limits as a removal and an addition
-========================================================
+=========================================================
 
 Cause
 -----

@@ -27,7 +27,8 @@ r13 gap, margins, placer target   routed            +0.65   0.00    0.08   1    
 r14 SRAM input buffers, spares    el. and slack     +0.50   0.00    0.14   21        0     —
 r15 sign-off of commit 2befda9    sign-off          +0.70   0.00    0.11   6         0     1,338,830
 r16 estimate from rules, release  sign-off          +0.78   0.00    0.10   4         0     1,321,780
-r17 each corner its own session  el. and slack     +0.76   0.00    0.12   10        0     1,319,134
+r17 each corner its own session   el. and slack     +0.76   0.00    0.12   10        0     1,319,134
 r18 density scaling, probed       estimate          —       —       —      —         —     —
 r19 SRAM limits removed, added    routed            +0.59   0.00    0.14   10        0     1,319,134
+r20 release 1.1                   sign-off          +0.76   0.00    0.12   10        0     1,319,134
 === ============================= ================= ======= ======= ====== ========= ===== ================
