@@ -65,7 +65,7 @@ module rxc_config
   localparam logic [1:0] STATUS_ERROR = 2'd2;
   localparam logic [1:0] STATUS_BUSY = 2'd3;
 
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   // REGISTERS
   cfg_t        settings;

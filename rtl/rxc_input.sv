@@ -225,6 +225,7 @@ module rxc_input
     case (chirp_mode)
       2'd1: path = 1'b0;
       2'd2: path = 1'b1;
+      2'd3: path = decision_path;
       default: path = hg_count > chirp_threshold;
     endcase
   end
