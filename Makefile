@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 eco eco-netlists eco-paths eco-checks FORCE
 all: place
 
 # CONTENT STAMPS
@@ -155,13 +155,126 @@ PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
 $(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
+# RELEASE 1.1
+# Release 1.2 is release 1.1 with a change of function in metal alone. Its
+# start is the release 1.1 layout, built again by the flow from the files of
+# its commit, in a folder of its own. Its DEF must have the digest of the
+# release record.
+BASE_COMMIT := 0014aab
+BASE_DEF_SHA256 := 6f90726a7238d37a396c8aaac75d8a8978125af1316c424ad94de4dbcb26dc52
+BASE_SOURCE := build/release-1.1
+BASE_FLOW := $(BASE_SOURCE)/build/flow
+BASE_DEF := $(BASE_FLOW)/$(DESIGN)_final.def
+BASE_RESULTS := $(BASE_FLOW)/orfs/results/sky130hd/$(DESIGN)/base
+
+$(BASE_DEF):
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	$(MAKE) -C $(BASE_SOURCE) final def gds
+
+release-1.1: $(BASE_DEF)
+
+# start DEF, digest
+check_start = sum=$$(sha256sum $(1) | cut -c1-64); \
+	if [ "$$sum" != "$(2)" ]; then echo "FAIL: $(1) has SHA-256 $$sum, not release 1.1's $(2)"; exit 1; fi; \
+	echo "$(1): SHA-256 $$sum, release 1.1"
+
+# METAL-ONLY REVISION
+# The change runs on release 1.1's routed database in a flow variant of its
+# own. The reports and logs of the stages before it are release 1.1's, so
+# the checks of the routed layout find them beside the revision's own.
+ECO_CHANGE := eco/revision2.tcl
+ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/eco
+ECO_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/eco
+ECO_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/eco
+
+$(STAMPS)/eco.sum: FORCE $(STAMPS)/platform.sum
+	$(call digest,flow/eco.tcl $(ECO_CHANGE) flow/final_corners.tcl $(STAGE_COMMON) $(STAMPS)/platform.sum,$(BASE_COMMIT) $(BASE_DEF_SHA256))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum | $(BASE_DEF) $(PLATFORM_DONE)
+	@$(call check_start,$(BASE_DEF),$(BASE_DEF_SHA256))
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(dir $(ECO_REPORTS)) $(dir $(ECO_LOGS))
+	cp -r $(BASE_FLOW)/orfs/reports/sky130hd/$(DESIGN)/base $(ECO_REPORTS)
+	cp -r $(BASE_FLOW)/orfs/logs/sky130hd/$(DESIGN)/base $(ECO_LOGS)
+	rm -f $(ECO_LOGS)/6_*.log $(ECO_REPORTS)/6_*
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/route.guide $(ECO_RESULTS)/
+	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/6_0_eco.txt ECO_DRC=$(ECO_REPORTS)/6_0_eco_drc.rpt ECO_POINTS=$(ECO_REPORTS)/6_0_eco_points.tcl \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { rm -f $@; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report || { rm -f $@; exit 1; }
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+# CHECKS OF THE REVISION
+# Against release 1.1, only the registers listed in eco/revision2.differences
+# may have another next state, and against the synthesis of the current RTL
+# none. The touched paths are timed at both corners on both layouts, and the
+# masks are compared layer by layer.
+ECO_CHECK_DIR := build/checks/eco
+BASE_NETLIST := $(ECO_CHECK_DIR)/release-1.1.v
+BASE_GDS := $(BASE_FLOW)/$(DESIGN).gds
+ECO_GDS := $(BUILD)/$(DESIGN).gds
+CORNER_LIBS_slow = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+CORNER_LIBS_fast = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+CORNER_SPEF_slow := 6_final.spef
+CORNER_SPEF_fast := 6_final_fast.spef
+
+$(BASE_NETLIST): $(BASE_DEF)
+	@mkdir -p $(ECO_CHECK_DIR)
+	ODB_FILE=$(BASE_RESULTS)/6_final.odb NETLIST_FILE=$@ $(VERIFY_PNR) scripts/write_netlist.tcl > $(ECO_CHECK_DIR)/write.log 2>&1
+
+eco-netlists: $(BASE_NETLIST) $(ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory LAYOUT=release verify-netlist
+	status=0; \
+	EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(BASE_NETLIST) $(VERIFY_NETLIST) $(ECO_CHECK_DIR)/release-1.1 \
+	  eco/revision2.differences || status=1; \
+	EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(NETLIST) $(VERIFY_NETLIST) $(ECO_CHECK_DIR)/synthesis - || status=1; \
+	exit $$status
+
+eco-paths: $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	for layout in base eco; do \
+	  if [ $$layout = base ]; then results=$(BASE_RESULTS); else results=$(ECO_RESULTS); fi; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; spef=$(CORNER_SPEF_slow); \
+	    else libs="$(CORNER_LIBS_fast)"; spef=$(CORNER_SPEF_fast); fi; \
+	    CORNER=$$corner LIBS="$$libs" ODB_FILE=$$results/6_final.odb SDC=constraints/func.sdc SPEF=$$results/$$spef \
+	      ECO_POINTS=$(ECO_REPORTS)/6_0_eco_points.tcl REPORT=$(ECO_CHECK_DIR)/paths_$${layout}_$$corner.txt \
+	      $(VERIFY_PNR) scripts/eco_paths.tcl > $(ECO_CHECK_DIR)/paths_$${layout}_$$corner.log 2>&1 \
+	      || { tail $(ECO_CHECK_DIR)/paths_$${layout}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/eco_paths.py --before $(ECO_CHECK_DIR)/paths_base_slow.txt $(ECO_CHECK_DIR)/paths_base_fast.txt \
+	  --after $(ECO_CHECK_DIR)/paths_eco_slow.txt $(ECO_CHECK_DIR)/paths_eco_fast.txt --out $(ECO_CHECK_DIR)/paths.txt
+
+eco-checks: eco-netlists eco-paths
+
+# JUDGED LAYOUT
+# Sign-off, the layout checks and the hand-off read the release layout
+# (LAYOUT=release). LAYOUT=full reads a full layout of the current RTL from
+# the stages above, which is not the release.
+LAYOUT ?= release
+ifeq ($(LAYOUT),full)
+LAYOUT_VARIANT := base
+LAYOUT_DIR := $(BUILD)/full
+else ifeq ($(LAYOUT),release)
+LAYOUT_VARIANT := eco
+LAYOUT_DIR := $(BUILD)
+else
+$(error LAYOUT is release or full, not $(LAYOUT))
+endif
+LAYOUT_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
+ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
+ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
+LAYOUT_DONE := $(LAYOUT_RESULTS)/6_1_fill.odb
+
 # FINAL DEF AND GDS
 # Sign-off reads a DEF that the router writes from its own database.
-FINAL_DEF := $(BUILD)/$(DESIGN)_final.def
-FINAL_GDS := $(BUILD)/$(DESIGN).gds
-LAYOUT_REPORTS := $(BUILD)/reports
-ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base
-ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
+FINAL_DEF := $(LAYOUT_DIR)/$(DESIGN)_final.def
+FINAL_GDS := $(LAYOUT_DIR)/$(DESIGN).gds
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 # Timing views for the checks below, both corners with the SRAMs' typical one
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib)
@@ -170,21 +283,22 @@ CHECK_ENV = SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1
 	SETRC=$(PLATFORM_OUT)/sky130hd/setRC.tcl RCX_RULES=$(PLATFORM_OUT)/sky130hd/rcx_max.rules \
 	RCX_FAST_RULES=$(PLATFORM_OUT)/sky130hd/rcx_min.rules
 
-$(FINAL_DEF): $(RESULTS)/6_1_fill.odb
-	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_final_def.log 2>&1
+$(FINAL_DEF): $(LAYOUT_DONE)
+	@mkdir -p $(LAYOUT_DIR)
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT_DIR)/write_final_def.log 2>&1
 
-def: $(PLACED_DEF) $(FINAL_DEF)
+def: $(FINAL_DEF)
 
-$(LAYOUT_REPORTS)/layout_checks.txt: $(RESULTS)/6_1_fill.odb
+$(LAYOUT_REPORTS)/layout_checks.txt: $(LAYOUT_DONE)
 	@mkdir -p $(LAYOUT_REPORTS)
-	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(LAYOUT_REPORTS) SDC=constraints/func.sdc \
+	$(CHECK_ENV) ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb REPORT_DIR=$(LAYOUT_REPORTS) SDC=constraints/func.sdc \
 	  $(PNR_RUN) scripts/layout_reports.tcl > $(LAYOUT_REPORTS)/layout_reports.log 2>&1
 
 # The flow's GDS has its pins on datatype 16 only; the checks want them on 20
 # too, or wires seem to stop short of them.
-$(FINAL_GDS): $(RESULTS)/6_1_fill.odb
-	$(ORFS) do-gds
-	$(PYTHON) scripts/pin_datatype.py $(RESULTS)/6_final.gds $@
+$(FINAL_GDS): $(LAYOUT_DONE)
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-gds
+	$(PYTHON) scripts/pin_datatype.py $(LAYOUT_RESULTS)/6_final.gds $@
 
 gds: $(FINAL_GDS)
 
@@ -198,8 +312,8 @@ check-route: $(LAYOUT_REPORTS)/layout_checks.txt
 check-sram-clock: $(RESULTS)/4_1_cts.odb
 	$(CHECK_ENV) RCX_RULES= ODB_FILE=$(RESULTS)/4_cts.odb SDC=$(RESULTS)/4_cts.sdc $(PNR_RUN) scripts/check_sram_clock.tcl
 
-check-sram-clock-routed: $(RESULTS)/6_1_fill.odb
-	$(CHECK_ENV) ODB_FILE=$(RESULTS)/6_final.odb SDC=$(RESULTS)/6_final.sdc SPEF_DIR=$(LAYOUT_REPORTS)/sram_clock_spef \
+check-sram-clock-routed: $(LAYOUT_DONE)
+	$(CHECK_ENV) ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC=$(LAYOUT_RESULTS)/6_final.sdc SPEF_DIR=$(LAYOUT_REPORTS)/sram_clock_spef \
 	  $(PNR_RUN) scripts/check_sram_clock.tcl
 
 # PICTURES
@@ -207,7 +321,7 @@ check-sram-clock-routed: $(RESULTS)/6_1_fill.odb
 # last repair session after global routing leaves them.
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
-	$(PYTHON) scripts/congestion_map.py $(RESULTS)/route.guide runs/congestion.png \
+	$(PYTHON) scripts/congestion_map.py $(LAYOUT_RESULTS)/route.guide runs/congestion.png \
 	  --overflow $(ORFS_REPORTS)/congestion_5_1_4_check.rpt --def $(FINAL_DEF)
 
 # SUPPLY FEED POINTS
@@ -266,13 +380,13 @@ clean:
 VERIFY_DIR := build/checks
 VERIFY_THREADS := 4
 VERIFY_STAGES := 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
-VERIFY_ODB = $(lastword $(wildcard $(foreach stage,$(VERIFY_STAGES),$(RESULTS)/$(stage).odb)))
-VERIFY_SDC = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).sdc)))
+VERIFY_ODB = $(lastword $(wildcard $(foreach stage,$(VERIFY_STAGES),$(LAYOUT_RESULTS)/$(stage).odb)))
+VERIFY_SDC = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(LAYOUT_RESULTS)/$(stage).sdc)))
 VERIFY_NETLIST := $(VERIFY_DIR)/netlist/$(DESIGN).v
 VERIFY_PNR = $(PNR_TOOL) -no_init -threads $(VERIFY_THREADS) -exit
 VERIFY_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach sram,$(SRAMS),$(abspath $(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib))
-STITCH_LOG := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base/3_3_place_gp.log
+STITCH_LOG := $(ORFS_LOGS)/3_3_place_gp.log
 RC_DIR := $(VERIFY_DIR)/rc
 RC_ENV = LIB_FILES="$(VERIFY_LIBS)" PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) \
 	SDC_FILE=$(abspath $(VERIFY_SDC)) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS)
@@ -286,7 +400,7 @@ verify: scan-chains reset-outputs equiv rc-correlation wns-correlation
 # Written again only when the flow's database is newer. It has no rule of the
 # flow as a prerequisite, so that no check starts a layout run.
 verify-netlist:
-	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(LAYOUT_RESULTS)"; exit 1; }
 	@mkdir -p $(dir $(VERIFY_NETLIST))
 	@if [ ! -f $(VERIFY_NETLIST) ] || [ $(VERIFY_ODB) -nt $(VERIFY_NETLIST) ] \
 		|| [ "$$(cat $(VERIFY_NETLIST).source 2>/dev/null)" != "$(VERIFY_ODB)" ]; then \
@@ -328,7 +442,7 @@ RC_CORNER_LIBS_slow = $(VERIFY_LIBS)
 RC_CORNER_LIBS_fast = $(RC_FAST_LIBS)
 
 rc-extract:
-	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(LAYOUT_RESULTS)"; exit 1; }
 	@mkdir -p $(RC_DIR)
 	$(RC_ENV) $(RC_CORNERS) ODB_FILE=$(abspath $(VERIFY_ODB)) RULES_FILE=$(abspath $(PLATFORM_OUT)/sky130hd/rcx_max.rules) \
 		$(VERIFY_PNR) scripts/route_extract.tcl > $(RC_DIR)/route_extract.log 2>&1 \
@@ -364,7 +478,7 @@ GRT_METRICS := $(ORFS_REPORTS)/5_1_4_check.txt
 wns-correlation:
 	$(PYTHON) scripts/wns_correlation.py --global-route \
 		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing_slow.txt) --signoff 'build/signoff/*/report.json' \
-		--def $(FINAL_DEF) --database $(RESULTS)/6_final.odb --out $(VERIFY_DIR)/wns/correlation.json
+		--def $(FINAL_DEF) --database $(LAYOUT_RESULTS)/6_final.odb --out $(VERIFY_DIR)/wns/correlation.json
 
 # LAYER RC FIT
 # The fitted values set the flow's wire estimates at placement and global
@@ -404,7 +518,7 @@ layer-rc-update: layer-rc
 # estimate under the kit's rules, as the flow prices global routes, and under
 # the fitted layer values.
 crowding-probe:
-	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(RESULTS)"; exit 1; }
+	@test -n "$(VERIFY_ODB)" || { echo "FAIL: no placed or routed database under $(LAYOUT_RESULTS)"; exit 1; }
 	ODB_FILE=$(abspath $(VERIFY_ODB)) LIB_FILES="$(VERIFY_LIBS)" SDC_FILE=constraints/func.sdc \
 	  PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) LAYER_RC=flow/layer_rc.tcl THREADS=$(VERIFY_THREADS) \
 	  bash tools/crowding_probe.sh $(VERIFY_DIR)/crowding

@@ -3,7 +3,7 @@
 # rule of the flow is a prerequisite, so that no view starts a layout run.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_ODB = $(RESULTS)/6_final.odb
+HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_THREADS := 4
 HANDOFF_PNR = $(PNR_TOOL) -no_init -threads $(HANDOFF_THREADS) -exit
 STA_TOOL ?= sta
