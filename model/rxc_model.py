@@ -5,6 +5,7 @@ LOOP_DELAY = 8
 RECIP_LAG = 4
 MIN_CHIRP_LEN = 64
 MAX_CHIRP_LEN = 1024
+REVISION = 2
 PROFILES = 16
 SLOTS = 16
 RECIPROCAL_CORRECTION = (14, 33, 42, 44, 40, 33, 22, 8)
@@ -423,6 +424,8 @@ class Channel:
             path = HG
         elif mode == 2:
             path = LG
+        elif mode == 3:
+            path = self.path
         else:
             path = LG if self.window_hg > cfg.clip_threshold else HG
         self.decisions.append((path, cfg.fade_enable, cfg.fade_log2))
@@ -558,7 +561,7 @@ class RxcModel:
         self.step_floor = step_floor(taps)
         self.window_mask = (1 << taps) - 1
         self.start_mask = (1 << (taps - 1)) - 1
-        self.identity = 0x5200 | (taps << 4) | 1
+        self.identity = 0x5200 | (taps << 4) | REVISION
         self.cycle = 0
 
         # ring side

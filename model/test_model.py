@@ -212,6 +212,73 @@ def test_crossfade_hand_values():
     assert model.read_reg(0x25) == (1, 1)
 
 
+# PATH DECISION
+def path_chirps(model, plan):
+    """One chirp of 64 samples every 100 cycles for each (CTRL, ch0 clips, ch1 clips) of the plan. The
+    HG clips come first in the chirp, and CTRL reaches the core before the chirp start."""
+    results = []
+    for ctrl, clips0, clips1 in plan:
+        model.write_reg(0x01, ctrl)
+        model.deliver_config()
+        base = model.cycle + 2
+
+        def stimulus(n):
+            index = n - base
+            return pins(hg=(100, 0, 1, int(0 <= index < clips0)), lg=(6, 0, 1, 0),
+                        hg1=(-100, 0, 1, int(0 <= index < clips1)), lg1=(-6, 0, 1, 0),
+                        start=int(index == 0))
+        outputs = run(model, stimulus, 100)
+        first = next(n for n, out in enumerate(outputs) if out["ch"][0]["chirp_start"])
+        model.refresh_status()
+        results.append({
+            "status": model.read_reg(0x24)[1] & 3,
+            "clips": (model.read_reg(0x20)[1], model.read_reg(0x22)[1]),
+            "flags": [out["ch"][channel]["path"] for out in outputs for channel in range(2)
+                      if out["ch"][channel]["chirp_start"]],
+            "ch0": [out["ch"][0]["i"] for out in outputs[first:first + 10]]})
+    return results
+
+
+def test_path_hold_keeps_last_decision():
+    model = configured(8, r01=0x000C, r02=64, r03=0x000B, r06=2)
+    results = path_chirps(model, [
+        (0x000C, 5, 5),     # ch0 holds HG from reset, ch1 automatic
+        (0x0030, 5, 0),     # ch0 automatic, ch1 holds LG
+        (0x003C, 0, 0),     # both hold LG
+        (0x0034, 0, 5),     # ch0 forced HG, ch1 holds LG
+        (0x001C, 5, 5),     # ch0 holds HG after a forced decision, ch1 forced HG
+        (0x002C, 9, 0),     # ch0 holds HG, ch1 forced LG
+        (0x0000, 0, 0),     # both automatic
+        (0x003C, 5, 5),     # both hold HG after an automatic decision
+    ])
+    assert [result["status"] for result in results] == [0b10, 0b11, 0b11, 0b10, 0b00, 0b10, 0b00, 0b00]
+    assert [result["clips"] for result in results] == \
+        [(5, 5), (5, 0), (0, 0), (0, 5), (5, 5), (9, 0), (0, 0), (5, 5)]
+    assert [result["flags"] for result in results] == \
+        [[0, 1], [1, 1], [1, 1], [0, 1], [0, 0], [0, 1], [0, 0], [0, 0]]
+
+
+def test_path_hold_after_core_reset_is_high_gain():
+    model = configured(8, r01=0x0000, r02=64, r06=2)
+    assert path_chirps(model, [(0x0000, 5, 5)])[0]["status"] == 0b11
+    model.core_reset()
+    model.write_reg(0x01, 0x003C)
+    model.deliver_config()
+    run(model, lambda n: pins(), 60)
+    result = path_chirps(model, [(0x003C, 5, 5)])[0]
+    assert (result["status"], result["clips"], result["flags"]) == (0b00, (5, 5), [0, 0])
+
+
+def test_path_hold_has_no_crossfade():
+    model = configured(8, r01=0x0000, r02=64, r03=0x000B, r06=2)
+    decided, held = (result["ch0"] for result in path_chirps(model, [(0x0000, 0, 0), (0x000C, 0, 0)]))
+    assert decided == held == [100] * 10
+    fading, held = (result["ch0"] for result in path_chirps(model, [(0x0000, 3, 0), (0x000C, 0, 0)]))
+    lg = fading[0]
+    assert fading[:3] == [lg] * 3 and len(set(fading[3:8])) > 1 and fading[8:] == [lg] * 2
+    assert held == [lg] * 10
+
+
 # TAP STORE
 def test_ring_write_and_read_of_live_profile():
     model = configured(8, r01=0x0000)
@@ -275,7 +342,7 @@ def test_alternating_profiles_write_back_rounded():
 
 def test_register_file_rules():
     model = RxcModel(10)
-    assert model.read_reg(0x00) == (1, 0x52A1)
+    assert model.read_reg(0x00) == (1, 0x52A2)
     assert [model.read_reg(address)[1] for address in (1, 2, 3, 4, 5, 7)] == \
         [3, 1024, 14, 4, 1024, 16229]
     assert model.write_reg(0x00, 1) == 2
@@ -286,6 +353,14 @@ def test_register_file_rules():
     assert model.read_reg(0x02) == (1, 0x7FF)
     model.ring_reset()
     assert model.read_reg(0x02) == (1, 1024)
+
+
+@pytest.mark.parametrize("taps", [4, 8, 10])
+def test_identity_carries_taps_and_revision(taps):
+    model = RxcModel(taps)
+    status, value = model.read_reg(0x00)
+    assert status == 1
+    assert (value >> 8, (value >> 4) & 0xF, value & 0xF) == (0x52, taps, 2)
 
 
 def test_not_ready_before_configuration():
