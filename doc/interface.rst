@@ -111,10 +111,10 @@ write.
 ====== ================== ====== ========= ============================================
 Addr   Name               Access Reset     Fields
 ====== ================== ====== ========= ============================================
-0x00   ID                 RO     0x52xx    15:8 0x52, 7:4 TAPS, 3:0 revision 1
+0x00   ID                 RO     0x52xx    15:8 0x52, 7:4 TAPS, 3:0 revision 2
 0x01   CTRL               RW     0x0003    0 ch0 adapt enable, 1 ch1 adapt enable,
                                            3:2 ch0 path mode, 5:4 ch1 path mode
-                                           (0 and 3 automatic, 1 HG, 2 LG)
+                                           (0 automatic, 1 HG, 2 LG, 3 hold)
 0x02   CHIRP_LEN          RW     1024      10:0 L, used clamped to 64 .. 1024
 0x03   XFADE              RW     0x000E    2:0 XFADE_LOG2 (used clamped to 6),
                                            3 crossfade enable
@@ -150,6 +150,13 @@ Registers 0x01 to 0x0D form the configuration. The status registers 0x20 to
 0x26 are copies that the core refreshes through the crossing every few
 ``ring_clk`` cycles, so a value can be that many cycles old. They read as
 zero after a core reset until the core reports again.
+
+A channel in path mode 3 (hold) keeps, for each chirp, the path of its last
+decision, which is the one that ``PATH_STATUS`` shows once the previous
+decision window has closed. The clip counts do not change it, and after a
+core reset it is HG. The clip counters and their status registers count as
+in the other modes, and a chirp on the same path as the one before it has no
+crossfade. The host can thus freeze the path without reading it first.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

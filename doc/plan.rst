@@ -181,10 +181,18 @@ A chirp starts in every cycle in which ``adc_chirp_start`` is high while the
 core accepts samples. Its decision window is its first ``L`` cycles, or fewer
 if the next chirp starts earlier. The input stage counts HG and LG samples
 that are valid with overrange set in the window. When the window closes, the
-decision is pushed to the selector's queue: LG if the HG count is above
-``CLIP_THRESHOLD``, else HG, unless the channel's path mode forces one. The
-entry also carries the crossfade setting in effect for that chirp. The two
-counts and the decision are reported in the status registers.
+decision is pushed to the selector's queue. The channel's path mode in
+effect for the chirp sets it:
+
+- Automatic (0): LG if the HG count is above ``CLIP_THRESHOLD``, else HG.
+- Forced (1 for HG, 2 for LG): that path, whatever the counts.
+- Hold (3): the channel's previous decision, HG after a core reset. The back
+  end uses it to keep the path fixed through a calibration sequence, since
+  it need not read the path first and race the next chirp start.
+
+The entry also carries the crossfade setting in effect for that chirp. The
+two counts and the decision are reported in the status registers in every
+mode.
 
 Chirp buffers
 ~~~~~~~~~~~~~
