@@ -4,7 +4,9 @@ Verification notes
 The top-level testbench is written from the specification and compares
 every FFT output bit and every returned ring frame with the expected files
 that ``tests/gen_cases.py`` writes from the reference model. Its twelve runs
-take about 9 s in the sign-off's simulator. ``make test`` also runs them in
+take about 9 s in the sign-off's simulator. Twelve is the most that sign-off
+takes, so path hold is tested in a section of its own at the end of
+``clipping`` rather than in a run of its own. ``make test`` also runs them in
 the four-state simulator, where the NLMS loop assertion in ``rxc_nlms`` is
 evaluated on every update.
 
@@ -36,6 +38,10 @@ Checks that were tried on broken inputs
 
 - The burst case of ``clipping`` fails with the power-doubling check of the
   NLMS update taken out, and so does ``workload``.
+- The path hold case of ``clipping`` fails where path mode 3 is decided as
+  automatic, with 1,324 and 1,067 output mismatches on the two channels and
+  wrong status reads. On the ID register of revision 1, ``clipping`` and the
+  three reset runs that read ID fail.
 - The four-tap unit test (``tests/unit``) diverges without the step clamp.
 - The loop assertion fires on a copy whose FIR is one stage shorter.
 - The floorplan, route, SRAM clock, scan, four-state, equivalence and

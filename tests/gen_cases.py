@@ -839,7 +839,8 @@ def chirp_length():
 @run
 def clipping():
     """Clipped HG in the crossfade window and beyond L, a late chirp start, the clip threshold, forced
-    paths, crossfade settings, and a strong burst that the power-doubling check must discard."""
+    paths, crossfade settings, a strong burst that the power-doubling check must discard, and path hold
+    from a core reset, after each kind of decision and left for the other modes."""
     r = Run("clipping", 16000, seed=61)
     t = r.power_up([(CHIRP_LEN, 256)])
     s = t + FIRST_CHIRP_LAG
@@ -873,9 +874,10 @@ def clipping():
     s += 700
 
     # crossfade widths: 1, 8, 64 (the value 7 is used as 6) and off, across path changes
-    for k, (xfade, mode) in enumerate(((0x8, 0x2), (0xB, 0x1), (0xF, 0x2), (0x3, 0x1), (0xC, 0x0))):
+    steps = ((0x8, 2, 1), (0xB, 1, 2), (0xF, 2, 1), (0x3, 1, 2), (0xC, 0, 0))
+    for k, (xfade, mode0, mode1) in enumerate(steps):
         r.write(s - 150, XFADE, xfade)
-        r.write(r.ring_free, CTRL, 0x0003 | (mode << 2) | ((3 - mode) << 4))
+        r.write(r.ring_free, CTRL, 0x0003 | (mode0 << 2) | (mode1 << 4))
         chirp(r, s, 256, amplitudes=(NORMAL, STRONG if k % 2 else NORMAL))
         clip_hg(r, 0, [s + 2, s + 100])
         s += 400
@@ -901,6 +903,42 @@ def clipping():
     tail = drained(s, 256, 256)
     read_status(r, tail)
     read_substitutions(r, tail)
+
+    # path hold from reset: ch0 decides LG, then a core reset with ch0 set to hold
+    s = r.ring_free + 150
+    r.write(s - 150, CLIP_THRESHOLD, 3)
+    chirp(r, s, 256)
+    clip_hg(r, 0, range(s + 10, s + 70, 10))
+    r.write(s + 20, CTRL, 0x0003 | (3 << 2) | (2 << 4))
+    read_status(r, s + 256 + 100)
+    first, running, release_ps = r.reset(drained(s, 256, 256), core=True, ring=False, offset_ps=7100)
+    r.poll_ready(running + 120)
+    r.read(r.ring_free, ID)
+
+    # path modes and HG clips of both channels, chirp by chirp
+    plan = [
+        (3, 2, 8, 0),       # ch0 holds HG from reset over the threshold, ch1 forced LG
+        (3, 3, 5, 0),       # ch0 holds HG, ch1 holds LG after a forced decision
+        (0, 3, 4, 2),       # ch0 automatic to LG, ch1 holds LG under the threshold
+        (3, 1, 0, 7),       # ch0 holds LG after an automatic decision, ch1 forced HG
+        (1, 3, 0, 9),       # ch0 forced HG, ch1 holds HG after a forced decision
+        (3, 0, 6, 5),       # ch0 holds HG after a forced decision, ch1 automatic to LG
+        (2, 3, 0, 0),       # ch0 forced LG, ch1 holds LG after an automatic decision
+        (0, 0, 0, 0),       # both automatic to HG
+        (3, 1, 7, 0),       # ch0 holds HG after an automatic decision, ch1 forced HG
+    ]
+    s = max(r.ring_free + 20, running + FIRST_CHIRP_LAG)
+    for k, (mode0, mode1, clips0, clips1) in enumerate(plan):
+        base = s + 300 * k
+        chirp(r, base, 256)
+        clip_hg(r, 0, range(base + 3, base + 3 + 20 * clips0, 20))
+        clip_hg(r, 1, range(base + 7, base + 7 + 20 * clips1, 20))
+        r.stim.pins[k % 2]["lg_o"][base + 100:base + 102] = 1
+        if k + 1 < len(plan):
+            next0, next1 = plan[k + 1][:2]
+            r.write(base + 20, CTRL, 0x0003 | (next0 << 2) | (next1 << 4))
+        read_status(r, base + 256 + 100)
+    read_substitutions(r, r.ring_free)
     return finish(r)
 
 
