@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 eco eco-netlists eco-paths eco-checks FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 eco eco-netlists eco-paths eco-masks eco-checks eco-selftest FORCE
 all: place
 
 # CONTENT STAMPS
@@ -185,9 +185,10 @@ check_start = sum=$$(sha256sum $(1) | cut -c1-64); \
 # own. The reports and logs of the stages before it are release 1.1's, so
 # the checks of the routed layout find them beside the revision's own.
 ECO_CHANGE := eco/revision2.tcl
-ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/eco
-ECO_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/eco
-ECO_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/eco
+ECO_VARIANT := eco
+ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(ECO_VARIANT)
 
 $(STAMPS)/eco.sum: FORCE $(STAMPS)/platform.sum
 	$(call digest,flow/eco.tcl $(ECO_CHANGE) flow/final_corners.tcl $(STAGE_COMMON) $(STAMPS)/platform.sum,$(BASE_COMMIT) $(BASE_DEF_SHA256))
@@ -203,7 +204,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum | $(BASE_DEF) $(PLATFORM_DONE)
 	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$@ \
 	  ECO_REPORT=$(ECO_REPORTS)/6_0_eco.txt ECO_DRC=$(ECO_REPORTS)/6_0_eco_drc.rpt ECO_POINTS=$(ECO_REPORTS)/6_0_eco_points.tcl \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { rm -f $@; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report || { rm -f $@; exit 1; }
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report || { rm -f $@; exit 1; }
 
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
@@ -249,7 +250,40 @@ eco-paths: $(ECO_RESULTS)/6_1_fill.odb
 	$(PYTHON) scripts/eco_paths.py --before $(ECO_CHECK_DIR)/paths_base_slow.txt $(ECO_CHECK_DIR)/paths_base_fast.txt \
 	  --after $(ECO_CHECK_DIR)/paths_eco_slow.txt $(ECO_CHECK_DIR)/paths_eco_fast.txt --out $(ECO_CHECK_DIR)/paths.txt
 
-eco-checks: eco-netlists eco-paths
+# Masks: li1 and every layer under it must be release 1.1's, and so must the
+# metal and via layers that the change does not need. Vias are cells of the
+# top in the GDS, so their instances may change.
+ECO_HELD_LAYERS := via2,met3,via3,met4,via4,met5
+
+eco-masks: $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@test -s $(BASE_GDS) || { echo "FAIL: $(BASE_GDS) is missing; run make release-1.1"; exit 1; }
+	@test ! $(ECO_RESULTS)/6_final.odb -nt $(ECO_GDS) || { echo "FAIL: $(ECO_GDS) is older than the revision; run make gds"; exit 1; }
+	$(PYTHON) scripts/mask_compare.py $(BASE_GDS) $(ECO_GDS) --allow-metal-instances --held $(ECO_HELD_LAYERS) \
+	  --out $(ECO_CHECK_DIR)/masks.txt --json $(ECO_CHECK_DIR)/masks.json
+
+eco-checks: eco-netlists eco-paths eco-masks
+
+# Each check of the revision must fail on a bad input: the revision stage on
+# a start with one cell moved by a site, release 1.1 against the change with
+# no difference allowed, and the masks of release 1.1 against a copy with one
+# cell moved by a site.
+ECO_SELFTEST_DIR := $(ECO_CHECK_DIR)/selftest
+
+eco-selftest: $(BASE_NETLIST) $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_SELFTEST_DIR) $(SELFTEST_DIR)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("\nCOMPONENTS"); match = re.compile(r"\+ PLACED \( (\d+) ").search(text, start); \
+	  sys.stdout.write(text[:match.start(1)] + str(int(match.group(1)) + 460) + text[match.end(1):])' \
+	  $(BASE_DEF) > $(ECO_SELFTEST_DIR)/moved_cell.def
+	$(call expect_fail,$(MAKE) --no-print-directory eco BASE_DEF=$(ECO_SELFTEST_DIR)/moved_cell.def ECO_VARIANT=eco_selftest,eco-start)
+	rm -rf $(ORFS_HOME)/*/sky130hd/$(DESIGN)/eco_selftest
+	$(MAKE) --no-print-directory LAYOUT=release verify-netlist
+	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(BASE_NETLIST) $(VERIFY_NETLIST) \
+	  $(ECO_SELFTEST_DIR)/netlists -,eco-netlists)
+	$(PYTHON) scripts/mask_compare_bad.py $(BASE_GDS) $(ECO_SELFTEST_DIR)/moved_cell.gds
+	$(call expect_fail,$(PYTHON) scripts/mask_compare.py $(BASE_GDS) $(ECO_SELFTEST_DIR)/moved_cell.gds \
+	  --allow-metal-instances --held $(ECO_HELD_LAYERS) --out $(ECO_SELFTEST_DIR)/masks.txt,eco-masks)
 
 # JUDGED LAYOUT
 # Sign-off, the layout checks and the hand-off read the release layout
@@ -260,7 +294,7 @@ ifeq ($(LAYOUT),full)
 LAYOUT_VARIANT := base
 LAYOUT_DIR := $(BUILD)/full
 else ifeq ($(LAYOUT),release)
-LAYOUT_VARIANT := eco
+LAYOUT_VARIANT := $(ECO_VARIANT)
 LAYOUT_DIR := $(BUILD)
 else
 $(error LAYOUT is release or full, not $(LAYOUT))

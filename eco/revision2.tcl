@@ -9,10 +9,6 @@ foreach channel {0 1} {
   eco_drive hold$channel $flop D next
 }
 
-# REVISION 2
-# A read of ID (address 0) loads the ring node's second data word with bit 0
-# cleared and bit 1 set. The netlist has the address decode (_137401_, high
-# for address 0) and the read strobe (_093413_, read_due and read_done).
 set bit0 {u_ring_node.second_data[0]$_DFF_PP0_}
 set bit1 {u_ring_node.second_data[1]$_DFF_PP0_}
 eco_gate revision nand2 id_read_n [list A @_137401_/Y B @_093413_/X]

@@ -72,6 +72,7 @@ set cell_masters {
   buf sky130_fd_sc_hd__buf_2
 }
 set ties [dict create]
+set tie_cells [dict create]
 set places [dict create]
 set cluster_cells [dict create]
 foreach inst [$block getInsts] {
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { $master == "sky130_fd_sc_hd__conb_1" } {
     dict set ties $cluster [[$inst findITerm LO] getNet]
+    dict set tie_cells $cluster $inst
     dict set places $cluster [centre $inst]
     continue
   }
@@ -128,7 +130,7 @@ foreach patch $patches {
   }
   foreach gate [dict get $gates $patch] {
     foreach {pin reference} [lindex $gate 2] {
-      if { $reference ni $outputs && $reference != "LOW" } {
+      if { $reference ni $outputs && $reference ni {LOW HIGH} } {
         dict set resolved $reference [start_net $reference]
       }
     }
@@ -216,14 +218,43 @@ foreach patch $patches {
   foreach gate [dict get $gates $patch] {
     lassign $gate cell output pins
     set master [dict get $cell_masters $cell]
-    set inst {}
-    foreach name $free {
-      if { [[[$block findInst $name] getMaster] getName] == $master } {
-        set inst [$block findInst $name]
-        set free [lsearch -all -inline -not -exact $free $name]
-        break
+    # The free cell of the type nearest the cells that the gate joins.
+    set joined {}
+    foreach {pin reference} $pins {
+      if { [dict exists $resolved $reference] } {
+        foreach iterm [[dict get $resolved $reference] getITerms] {
+          if { [$iterm isOutputSignal] } {
+            lappend joined [$iterm getInst]
+          }
+        }
       }
     }
+    if { [dict exists $drives $patch] } {
+      foreach drive [dict get $drives $patch] {
+        if { [lindex $drive 2] == $output } {
+          lappend joined [find_inst [lindex $drive 0]]
+        }
+      }
+    }
+    set inst {}
+    set best_cost {}
+    foreach name $free {
+      set candidate [$block findInst $name]
+      if { [[$candidate getMaster] getName] != $master } {
+        continue
+      }
+      lassign [centre $candidate] x y
+      set cost 0
+      foreach cell $joined {
+        lassign [centre $cell] cell_x cell_y
+        incr cost [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+      }
+      if { $inst == {} || $cost < $best_cost } {
+        set inst $candidate
+        set best_cost $cost
+      }
+    }
+    set free [lsearch -all -inline -not -exact $free [$inst getName]]
     $inst setDoNotTouch 0
     set net [odb::dbNet_create $block "eco_${patch}_$output"]
     dict set outputs $output $net
@@ -233,7 +264,11 @@ foreach patch $patches {
 
   foreach entry $placed {
     lassign $entry inst pins net
-    set out_pin [expr { [[$inst getMaster] getName] == "sky130_fd_sc_hd__mux2_2" ? "X" : "Y" }]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set out_pin [[$iterm getMTerm] getName]
+      }
+    }
     [$inst findITerm $out_pin] connect $net
     dict set touched [$net getName] $net
     note "  [$inst getName]/$out_pin drives [$net getName]"
@@ -243,7 +278,16 @@ foreach patch $patches {
         note "  [$inst getName]/$pin stays on tie net [$tie getName]"
         continue
       }
-      if { [dict exists $outputs $reference] } {
+      if { $reference == "HIGH" } {
+        set tie_cell [dict get $tie_cells $cluster]
+        set target [[$tie_cell findITerm HI] getNet]
+        if { $target == "NULL" } {
+          set target [odb::dbNet_create $block "eco_${patch}_high"]
+          $tie_cell setDoNotTouch 0
+          [$tie_cell findITerm HI] connect $target
+          note "  [$tie_cell getName]/HI drives [$target getName]"
+        }
+      } elseif { [dict exists $outputs $reference] } {
         set target [dict get $outputs $reference]
       } else {
         set target [dict get $resolved $reference]
