@@ -255,7 +255,7 @@ eco-paths: $(ECO_RESULTS)/6_1_fill.odb
 # top in the GDS, so their instances may change.
 ECO_HELD_LAYERS := via2,met3,via3,met4,via4,met5
 
-eco-masks: $(ECO_RESULTS)/6_1_fill.odb
+eco-masks: $(ECO_GDS) | $(BASE_DEF)
 	@mkdir -p $(ECO_CHECK_DIR)
 	@test -s $(BASE_GDS) || { echo "FAIL: $(BASE_GDS) is missing; run make release-1.1"; exit 1; }
 	@test ! $(ECO_RESULTS)/6_final.odb -nt $(ECO_GDS) || { echo "FAIL: $(ECO_GDS) is older than the revision; run make gds"; exit 1; }
@@ -397,7 +397,7 @@ test:
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
 
-CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv check-views
+CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv eco-checks eco-selftest check-views
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done

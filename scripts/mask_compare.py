@@ -159,10 +159,14 @@ def child_keys(cell):
     return collections.Counter(instance_key(instance) for instance in cell.each_inst())
 
 
-def cells_with_base(layout):
-    """Names of cells whose own shapes or subcells hold geometry on a base layer."""
+def cells_with_devices(layout):
+    """Names of cells whose own shapes or subcells hold geometry on a base layer under li1.
+
+    The li1-to-met1 via holds li1 and mcon alone. Its instances may move in a metal
+    revision, and the li1 mask is held by the layer compare."""
     base_indexes = [index for index in layout.layer_indexes()
-                    if layer_group(layout.get_info(index).layer, layout.get_info(index).datatype) == "base"]
+                    if layer_group(layout.get_info(index).layer, layout.get_info(index).datatype) == "base"
+                    and layout.get_info(index).layer != 67]
     names = set()
     for cell_index in layout.each_cell_bottom_up():
         cell = layout.cell(cell_index)
@@ -441,13 +445,13 @@ def compare(arguments, result):
     old = trees[0].children[arguments.top]
     new = trees[1].children[arguments.top]
     moves, removed, added = pair_moves(old - new, new - old)
-    base_cells = cells_with_base(reference[0]) | cells_with_base(revision[0])
+    device_cells = cells_with_devices(reference[0]) | cells_with_devices(revision[0])
     listed = arguments.list_instances
     instances = {
         "reference": sum(old.values()), "revision": sum(new.values()),
         "moved_count": len(moves), "removed_count": sum(removed.values()), "added_count": sum(added.values()),
         "moved": ["%s -> (%.3f, %.3f)%s" % (key_text(a, dbu), b[4] * dbu, b[5] * dbu,
-                                             " base layers" if a[0] in base_cells else "")
+                                             " device layers" if a[0] in device_cells else "")
                   for a, b in moves[:listed]],
         "removed": [key_text(key, dbu) for key in list(removed.elements())[:listed]],
         "added": [key_text(key, dbu) for key in list(added.elements())[:listed]],
@@ -516,10 +520,10 @@ def compare(arguments, result):
     if listed_held:
         failures.append("held layers changed: " + ", ".join(listed_held))
     differing = [key[0] for key in list(removed.elements()) + list(added.elements())] + [a[0] for a, b in moves]
-    base_differing = sum(1 for name in differing if name in base_cells)
-    metal_differing = len(differing) - base_differing
-    if base_differing:
-        failures.append(f"{base_differing} instances of cells with base layers were moved, added or removed")
+    device_differing = sum(1 for name in differing if name in device_cells)
+    metal_differing = len(differing) - device_differing
+    if device_differing:
+        failures.append(f"{device_differing} instances of cells with device layers were moved, added or removed")
     if metal_differing and not arguments.allow_metal_instances:
         failures.append(f"{metal_differing} instances of metal-only cells were moved, added or removed")
     runtime["total"] = time.monotonic() - started
@@ -536,7 +540,7 @@ def main():
     parser.add_argument("--held", action="append", default=[],
                         help="further layers that must not change, by name (met1, met1.pin) or as 68/20")
     parser.add_argument("--allow-metal-instances", action="store_true",
-                        help="accept added, removed or moved instances of cells without base layers (vias)")
+                        help="accept added, removed or moved instances of cells with no layer under li1 (vias)")
     parser.add_argument("--lyp", default=str(DEFAULT_LYP), help="KLayout layer properties that name the layers")
     parser.add_argument("--threads", type=int, default=MAX_THREADS, help="threads of the XOR, at most 8")
     parser.add_argument("--list-instances", type=int, default=50, help="instances listed per kind")
