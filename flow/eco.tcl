@@ -201,6 +201,26 @@ foreach patch $patches {
   note "patch $patch on cluster [lindex $best 0] at ([microns $x], [microns $y]) um"
 }
 
+# LENGTHS AT THE START
+proc wire_length { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  return [$wire getLength]
+}
+
+set start_lengths [dict create]
+foreach net [concat [dict values $resolved] [dict values $ties]] {
+  dict set start_lengths [$net getName] [wire_length $net]
+}
+dict for {patch entries} $drives {
+  foreach drive $entries {
+    set net [[find_iterm [lindex $drive 0] [lindex $drive 1]] getNet]
+    dict set start_lengths [$net getName] [wire_length $net]
+  }
+}
+
 # EDITS
 # The router's incremental mode follows every connection made from here on.
 global_route -start_incremental
@@ -361,15 +381,17 @@ if { ![design_is_routed] } {
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # LENGTHS
-note "routed lengths of the touched nets"
+# A net that gained a branch grew by the branch's length.
+note "routed lengths of the touched nets, and at the start"
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
-  set length 0
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    set length [$wire getLength]
+  set length [wire_length $net]
+  if { [dict exists $start_lengths $name] } {
+    set before [dict get $start_lengths $name]
+    note "  $name [microns $length] um, [microns $before] um at the start, [llength [$net getITerms]] pins"
+  } else {
+    note "  $name [microns $length] um, new, [llength [$net getITerms]] pins"
   }
-  note "  $name [microns $length] um, [llength [$net getITerms]] pins"
 }
 close $report
 write_db $::env(ECO_OUT)
