@@ -351,12 +351,14 @@ check-sram-clock-routed: $(LAYOUT_DONE)
 	  $(PNR_RUN) scripts/check_sram_clock.tcl
 
 # PICTURES
-# The layout, and the global router's demand with its overflow marked, as the
-# last repair session after global routing leaves them.
+# The layout, the global router's demand with its overflow marked, as the
+# last repair session after global routing leaves them, and the spare
+# clusters with those that the revision used.
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
 	$(PYTHON) scripts/congestion_map.py $(LAYOUT_RESULTS)/route.guide runs/congestion.png \
 	  --overflow $(ORFS_REPORTS)/congestion_5_1_4_check.rpt --def $(FINAL_DEF)
+	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) doc/spares.png --change-report $(ECO_REPORTS)/6_0_eco.txt --width 640
 
 # SUPPLY FEED POINTS
 # met5 is the top metal, so the chip's grid can meet the block's straps only
