@@ -226,7 +226,7 @@ $(BASE_NETLIST): $(BASE_DEF)
 	@mkdir -p $(ECO_CHECK_DIR)
 	ODB_FILE=$(BASE_RESULTS)/6_final.odb NETLIST_FILE=$@ $(VERIFY_PNR) scripts/write_netlist.tcl > $(ECO_CHECK_DIR)/write.log 2>&1
 
-eco-netlists: $(BASE_NETLIST) $(ECO_RESULTS)/6_1_fill.odb
+eco-netlists: $(BASE_NETLIST) $(NETLIST) $(ECO_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory LAYOUT=release verify-netlist
 	status=0; \
 	EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(BASE_NETLIST) $(VERIFY_NETLIST) $(ECO_CHECK_DIR)/release-1.1 \
@@ -373,11 +373,13 @@ include handoff.mk
 # The sign-off command, then the project's own checks of what it does not
 # measure; a failure of either fails the target, and every own check runs
 # even where one before it fails. Sign-off compares the
-# committed LEF and timing models with those built here, so they come first.
+# committed LEF and timing models with those built here, so they come first,
+# and its equivalence check compares the layout with a synthesis of the RTL,
+# which the release layout does not otherwise need.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k verify check-sram-clock-routed || status=1; \
