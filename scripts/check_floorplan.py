@@ -36,6 +36,10 @@ HALO = 10.0
 GCELL = 6.9
 TOP_EDGE_WINDOW = (0.8, 1.5)
 CHAINS = 16
+# Repair can string ten buffers or more between a chain's last flop and its
+# scan output (chain 14 of a full layout of revision 2), so nets are followed
+# through up to 32 repeaters.
+REPEATER_DEPTH = 32
 SCAN_EN_FANOUT = 32
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 PIN_SIDES = [
@@ -354,7 +358,7 @@ def check_scan(design, outputs, result):
     def forward(net, depth=0):
         found = []
         for inst, pin in loads.get(net, []):
-            if is_repeater(inst) and depth < 8:
+            if is_repeater(inst) and depth < REPEATER_DEPTH:
                 out = next((pin_net.get((inst, o)) for o in ("X", "Y") if (inst, o) in pin_net), None)
                 if out:
                     found += forward(out, depth + 1)
@@ -365,7 +369,7 @@ def check_scan(design, outputs, result):
     def reaches_port(net, depth=0):
         ports = {inst_pin[1] for inst_pin in nets.get(net, []) if inst_pin[0] == "PIN"}
         for inst, pin in loads.get(net, []):
-            if is_repeater(inst) and depth < 8:
+            if is_repeater(inst) and depth < REPEATER_DEPTH:
                 out = next((pin_net.get((inst, o)) for o in ("X", "Y") if (inst, o) in pin_net), None)
                 if out:
                     ports |= reaches_port(out, depth + 1)
