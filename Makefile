@@ -73,6 +73,8 @@ outline: $(NETLIST)
 # Each stage is one step of the stock flow and leaves its database in RESULTS.
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/base
+FLOW_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base
+FLOW_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(ORFS_HOME) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(PNR_THREADS)
 STAGE_COMMON := flow/config.mk tools/tools.mk
@@ -124,7 +126,7 @@ GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl flow/grt_corner.tcl f
 # corner, step, name, database read, database written
 grt_session = GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
-	|| { tail -20 $(ORFS_LOGS)/$(3).log; exit 1; }
+	|| { tail -20 $(FLOW_LOGS)/$(3).log; exit 1; }
 
 $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
 	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS))
@@ -137,7 +139,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	$(call grt_session,fast,hold,5_1_3_hold,5_1_2_setup.odb,5_1_3_hold.odb)
 	$(call grt_session,slow,check,5_1_4_check,5_1_3_hold.odb,5_1_4_check.odb)
 	$(call grt_session,fast,report,5_1_5_report,5_1_4_check.odb,)
-	@cat $(foreach name,5_1_2_setup 5_1_3_hold 5_1_4_check 5_1_5_report,$(ORFS_REPORTS)/$(name).txt)
+	@cat $(foreach name,5_1_2_setup 5_1_3_hold 5_1_4_check 5_1_5_report,$(FLOW_REPORTS)/$(name).txt)
 	cp $(RESULTS)/5_1_4_check.odb $@
 
 $(eval $(call stage,5_2_route,5_1_grt,,))
