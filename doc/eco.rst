@@ -102,7 +102,9 @@ and pin that it connects or disconnects:
 4. Removes the wires of every net that lost a pin, which is routed again
    whole. A net that only gained a pin keeps its wires and gets a branch.
 5. Ends incremental global routing with the new wiring on met1 and met2,
-   then runs detailed routing, which routes the touched nets alone.
+   then runs detailed routing of the touched nets. The router may move a
+   neighbour's wiring to make room (two nets on met1 and met2 in revision
+   2).
 6. Writes the routed length of every touched net.
 
 What must not change:

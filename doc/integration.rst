@@ -5,13 +5,32 @@ Pasig-RXC chip integration
 ten SRAM macros, about 89,000 standard cells (89,016 synthesized, run r20),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.1, built
-from an empty build folder at commit ``0014aab`` in run r20, which passed
-the whole sign-off (SIGNOFF PASS, 29 checks, modes func and shift at the
-slow, typical and fast corners; the lock check, not applicable in that
-clone, passed in the project's checkout). Release 1.0 (commit ``d146184``,
-run r16) is replaced by it; the outline, macros, pins and grid are the
-same.
+"Pasig-RXC technology set-up". The layout of record is release 1.2, built
+from an empty build folder at commit ``c19c14c`` in run r22, which passed
+the whole sign-off (SIGNOFF PASS, 31 checks, modes func and shift at the
+slow, typical and fast corners). Release 1.2 is release 1.1 (commit
+``0014aab``, run r20) with a change of function made in metal and vias
+alone on its spare cells. The outline, macros, pins, grid, clock tree and
+every cell are those of release 1.1, and so are the masks of li1 and every
+layer under it and of via2 to met5. Release 1.1 views should be replaced
+by release 1.2 views.
+
+Changed registers
+-----------------
+
+Release 1.2 changes two registers, as ``doc/interface.rst`` gives them:
+
+======= ======= ================================ ================================
+Address Name    Release 1.1                      Release 1.2
+======= ======= ================================ ================================
+0x00    ID      revision 1 (0x5291 with TAPS 9)  revision 2 (0x5292 with TAPS 9)
+0x01    CTRL    path mode 3 is automatic, as 0   path mode 3 holds the channel's
+                                                 last decision (HG after a core
+                                                 reset)
+======= ======= ================================ ================================
+
+Software that wrote 3 for automatic must write 0. Every other register,
+port, timing arc and budget is unchanged.
 
 Every figure below names the run that produced it. Positions are in um from
 the lower left corner of the die.
@@ -88,7 +107,7 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 south core edges.
 
 Every input port drives one cell before any logic, a buffer, an inverter
-or a hold delay cell, besides antenna diodes (run r20, from the hand-off
+or a hold delay cell, besides antenna diodes (run r22, from the hand-off
 netlist). Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
@@ -98,7 +117,7 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r20, 0 um of wire above met4).
+  No signal uses met5 (run r22, 0 um of wire above met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -139,10 +158,10 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     303.6 mW                r20
-worst drop, VDD                     0.72% (13.0 mV)         r20
-worst drop, VSS                     0.68% (12.3 mV)         r20
-limit, per rail                     2%                      r20
+power, workload at tt_025C_1v80     303.6 mW                r22
+worst drop, VDD                     0.72% (13.0 mV)         r22
+worst drop, VSS                     0.68% (12.3 mV)         r22
+limit, per rail                     2%                      r22
 =================================== ======================= =====
 
 The worst drop sits at the tap-store SRAMs, near x 1357, which is about
@@ -168,25 +187,25 @@ The two clocks are asynchronous to each other.
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
 driving it, in func mode on sign-off's extraction of the release layout
-(run r20), with the helper that sign-off counts port budgets by. The ten
+(run r22), with the helper that sign-off counts port budgets by. The ten
 SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.824 ns  4.185 ns  4.684 ns
-core_clk    tt_025C_1v80   2.182 ns  2.346 ns  2.632 ns
+core_clk    ss_100C_1v60   3.824 ns  4.185 ns  4.686 ns
+core_clk    tt_025C_1v80   2.182 ns  2.346 ns  2.633 ns
 core_clk    ff_n40C_1v95   1.468 ns  1.572 ns  1.747 ns
 ring_clk    ss_100C_1v60   2.237 ns  2.258 ns  2.313 ns
 ring_clk    tt_025C_1v80   1.232 ns  1.257 ns  1.285 ns
 ring_clk    ff_n40C_1v95   0.819 ns  0.844 ns  0.858 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.860 ns at ss) includes the planned delay of every
+The spread of core_clk (0.862 ns at ss) includes the planned delay of every
 SRAM's write and address registers behind their macro. At every corner the
 latest registers are the write and address registers of a tap-store SRAM,
 and the earliest are capture registers of a chirp-buffer SRAM. The worst
-clock slew is 103 ps at the typical corner (run r20). The SDC sets no slew
+clock slew is 103 ps at the typical corner (run r22). The SDC sets no slew
 limit on the clock paths, so the tree is held only to the design limit of
 0.75 ns.
 
@@ -202,7 +221,7 @@ The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
 minimum is 0 ns. The slack is the worst over the group's ports, timed on
-sign-off's extraction of the release layout (run r20), setup at
+sign-off's extraction of the release layout (run r22), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
@@ -277,7 +296,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r20, which shifted every
+lengths below come from the scan-shift check of run r22, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
@@ -326,13 +345,15 @@ and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
 flop, with every input on a ``conb_1`` tie cell of its own: 1,161 spare
 gates and 129 tie cells, named ``spare_<cluster>_<n>``. All but the flops
 are dont_touch in the flow. The spares are not counted in the 89,016
-synthesized cells. No metal-only fix has been tried on them.
+synthesized cells. Release 1.2 used 8 gates of clusters 64, 109 and 111
+for revision 2, and 126 clusters are untouched; ``doc/eco.rst`` has the
+map and what the spares can and cannot do.
 
 Metal fill
 ----------
 
 The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r20 ran the kit's KLayout deck
+shapes on any metal layer. The DRC of run r22 ran the kit's KLayout deck
 without its density rules, so the chip's fill and its density
 check must cover the block's whole area.
 
@@ -341,16 +362,20 @@ What was run and what was not
 
 Run on the layout of record:
 
-- the whole sign-off in run r20 (electrical, slack, IR, LVS, DRC and the
-  other checks, 29 passed; the lock check in the project's checkout)
+- the whole sign-off in run r22 (electrical, slack, IR, LVS, DRC, the
+  frozen check against release 1.1, the lock and the other checks, 31
+  passed)
 - scan shift through all 16 chains, unknown control outputs after reset on
   the RTL, the synthesized and the routed netlist, the equivalence of the
   routed netlist with the RTL, and the SRAM clock check at both corners,
-  each extracted with its own rules (run r20)
+  each extracted with its own rules (run r22)
 - the hand-off views' cross-check: ports, pin sides and the timing models
-  against flat timing at both corners (run r20)
+  against flat timing at both corners (run r22)
+- the revision's checks against release 1.1: the netlist differences, the
+  touched paths at both corners and the mask comparison (run r22,
+  ``doc/eco.rst``)
 - the global-route WNS against sign-off (0.119 ns apart, inside 0.3 ns,
-  run r20)
+  run r22, with release 1.1's global routes)
 
 Not run or not met:
 
@@ -361,10 +386,9 @@ Not run or not met:
 - IR drop with anything but both ends of every strap fed
 - timing of scan capture, and fault coverage
 - the wire-capacitance correlation, 82.5% of the long nets within 10% at
-  the slow corner and 81.6% at the fast corner, against a target of 90%
-  at each (run r20), which is listed in ``signoff/pending``. It bears on
+  the slow corner and 81.7% at the fast corner, against a target of 90%
+  at each (run r22), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
 - zero global-route overflow: 10 tracks on 10 gcell edges went into
-  detailed routing, which ended with no violation (run r20,
-  ``signoff/pending``)
-- metal-only fixes on the spare cells
+  detailed routing of release 1.1, which ended with no violation (run r20,
+  ``signoff/pending``); release 1.2 keeps those routes

@@ -31,4 +31,6 @@ r17 each corner its own session   el. and slack     +0.76   0.00    0.12   10   
 r18 density scaling, probed       estimate          —       —       —      —         —     —
 r19 SRAM limits removed, added    routed            +0.59   0.00    0.14   10        0     1,319,134
 r20 release 1.1                   sign-off          +0.76   0.00    0.12   10        0     1,319,134
+r21 revision 2 on the spares      sign-off          +0.76   0.00    0.12   10        0     1,319,134
+r22 release 1.2                   sign-off          +0.76   0.00    0.12   10        0     1,319,134
 === ============================= ================= ======= ======= ====== ========= ===== ================

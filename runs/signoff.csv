@@ -7,11 +7,11 @@ pasig_rxc,core_area_um2,6.48627e+06
 pasig_rxc,die_area_um2,6.57828e+06
 pasig_rxc,excepted_endpoints,1282
 pasig_rxc,exceptions,12
-pasig_rxc,hold_slack_ns,0.116408
+pasig_rxc,hold_slack_ns,0.115876
 pasig_rxc,max_delays_ns,15
 pasig_rxc,period_ns,10
-pasig_rxc,power_mw,303.619
+pasig_rxc,power_mw,303.62
 pasig_rxc,setup_slack_ns,0.760591
-pasig_rxc,synth_cells,89016
+pasig_rxc,synth_cells,88279
 pasig_rxc,timed_endpoints,70774
-pasig_rxc,wire_length_um,6.09501e+06
+pasig_rxc,wire_length_um,6.09634e+06
