@@ -17,6 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
+.PHONY: power-breakdown power-selftest
 .PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 eco eco-netlists eco-paths eco-masks eco-checks eco-selftest FORCE
 all: place
 
@@ -414,6 +415,23 @@ print-ci-steps:
 clean:
 	rm -rf $(BUILD)
 
+# WORKLOAD POWER BREAKDOWN
+# Sign-off's workload power of a signed-off layout, recomputed from its
+# folder and split by group, unit, clock gate and clock-tree level. The
+# recomputed total must be within 1% of sign-off's.
+POWER_SIGNOFF ?= build/signoff/full
+POWER_DIR := build/checks/power
+
+power-breakdown:
+	@test -f $(POWER_SIGNOFF)/report.json || { echo "FAIL: no sign-off report in $(POWER_SIGNOFF)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF)) OUT_DIR=$(abspath $(POWER_DIR)) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > $(POWER_DIR)/breakdown.log 2>&1 \
+	  || { tail $(POWER_DIR)/breakdown.log; exit 1; }
+	$(PYTHON) scripts/power_tables.py $(POWER_DIR) $(POWER_SIGNOFF) --json $(POWER_DIR)/figures.json > $(POWER_DIR)/tables.txt \
+	  || { cat $(POWER_DIR)/tables.txt; exit 1; }
+	@head -20 $(POWER_DIR)/tables.txt
+
 # VERIFICATION OF THE LAYOUT
 # Each check reads the newest database of the flow and fails where it cannot
 # run. verify-selftest feeds each one a bad input, on which it must fail.
@@ -569,6 +587,16 @@ crowding-probe:
 SELFTEST_DIR := $(VERIFY_DIR)/selftest
 expect_fail = @if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; \
 	else tail -3 $(SELFTEST_DIR)/$(2).log; echo "$(2): failed as it must"; fi
+
+# The breakdown must fail against a sign-off figure 5% higher than its own.
+power-selftest:
+	@test -f $(POWER_DIR)/figures.json || { echo "FAIL: run make power-breakdown first"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["power_mw"] *= 1.05; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(POWER_SIGNOFF)/report.json $(SELFTEST_DIR)/power_report.json
+	$(call expect_fail,$(PYTHON) scripts/power_tables.py $(POWER_DIR) $(POWER_SIGNOFF) \
+	  --report $(SELFTEST_DIR)/power_report.json,power-breakdown)
 
 verify-selftest: verify-netlist
 	@mkdir -p $(SELFTEST_DIR)
