@@ -51,17 +51,14 @@ module rxc_fir #(
   logic [TAPS-1:0][27:0] real_part;
   logic [TAPS-1:0][27:0] imag_part;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rows_q <= '0;
-      real_part <= '0;
-      imag_part <= '0;
-    end else begin
-      rows_q <= rows;
-      for (int j = 0; j < TAPS; j++) begin
-        real_part[j] <= rows_q[j][0] + rows_q[j][1] + rows_q[j][2] + rows_q[j][3];
-        imag_part[j] <= rows_q[j][4] + rows_q[j][5] + rows_q[j][6] + rows_q[j][7];
-      end
+  // The pipeline from rows_q to y has no reset, to save clock power. It is
+  // loaded in every cycle and holds no state, so four edges in or after reset
+  // flush it, and the flags of the HG word and the NLMS window mask y until then.
+  always_ff @(posedge clk) begin
+    rows_q <= rows;
+    for (int j = 0; j < TAPS; j++) begin
+      real_part[j] <= rows_q[j][0] + rows_q[j][1] + rows_q[j][2] + rows_q[j][3];
+      imag_part[j] <= rows_q[j][4] + rows_q[j][5] + rows_q[j][6] + rows_q[j][7];
     end
   end
 
@@ -107,18 +104,11 @@ module rxc_fir #(
   logic real_carry_q;
   logic imag_carry_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      real_high_q <= '0;
-      imag_high_q <= '0;
-      real_carry_q <= 1'b0;
-      imag_carry_q <= 1'b0;
-    end else begin
-      real_high_q <= {real_tree[1][31:10], real_tree[0][31:10]};
-      imag_high_q <= {imag_tree[1][31:10], imag_tree[0][31:10]};
-      real_carry_q <= 1'(({1'b0, real_tree[0][9:0]} + {1'b0, real_tree[1][9:0]}) >> 10);
-      imag_carry_q <= 1'(({1'b0, imag_tree[0][9:0]} + {1'b0, imag_tree[1][9:0]}) >> 10);
-    end
+  always_ff @(posedge clk) begin
+    real_high_q <= {real_tree[1][31:10], real_tree[0][31:10]};
+    imag_high_q <= {imag_tree[1][31:10], imag_tree[0][31:10]};
+    real_carry_q <= 1'(({1'b0, real_tree[0][9:0]} + {1'b0, real_tree[1][9:0]}) >> 10);
+    imag_carry_q <= 1'(({1'b0, imag_tree[0][9:0]} + {1'b0, imag_tree[1][9:0]}) >> 10);
   end
 
   // ROUND AND SATURATE
@@ -135,15 +125,18 @@ module rxc_fir #(
     end
   endfunction
 
+  always_ff @(posedge clk) begin
+    y <= {output_value(imag_high_q, imag_carry_q), output_value(real_high_q, real_carry_q)};
+  end
+
+  // STAMP
   logic [3:1][3:0] stamp_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y <= '0;
       stamp_line <= '0;
       stamp_out <= '0;
     end else begin
-      y <= {output_value(imag_high_q, imag_carry_q), output_value(real_high_q, real_carry_q)};
       stamp_line <= {stamp_line[2:1], stamp_in};
       stamp_out <= stamp_line[3];
     end
