@@ -86,6 +86,13 @@ two's complement tap with 10 fraction bits (range about +-32). ``y(t)`` is in
 HG LSBs and is ready at cycle ``t + 4``: two stages for the 12x16 products and
 two for the adder tree, rounding and saturation.
 
+The four FIR stages after the regressor have no reset, which saves clock
+power on about 2,640 registers a channel. They are loaded in every cycle and
+hold nothing across samples. The regressor and the taps are zero in reset, so
+a reset with the clock running flushes them, and where the clock stops in
+reset the first four ``y`` after it go only into buffer words whose flags are
+clear and into errors that no update reads.
+
 The desired signal is the HG sample ``D_REF`` cycles older than the newest
 regressor entry: ``d(t) = hg(t - D_REF)``, sign-extended to 16 bits. The FIR
 therefore pairs with HG when it holds the nominal gain on tap ``D_REF``, and

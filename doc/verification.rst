@@ -13,17 +13,13 @@ evaluated on every update.
 Surviving mutants
 -----------------
 
-The sign-off's mutation check catches 27 of 30 mutants over all modules and
+The sign-off's mutation check catches 28 of 30 mutants over all modules and
 passes its bar. Each survivor was built as a broken copy of the RTL, and every
 run passed on it. None can change an output, for these reasons.
 
 ============================================ ==============================================
 Mutant                                       Why no input shows it
 ============================================ ==============================================
-``rxc_fir``: ``y`` loses its reset           ``y`` is loaded in every cycle, and all that
-                                             reads it (the buffer write register and the
-                                             NLMS pipeline) is held in reset, which lasts
-                                             at least 32 core cycles.
 ``rxc_tap_bank``: ``set_valid[drain_set]``   A drained set is valid whenever a save is
 stuck at 1 in the save                       due, because a save follows only an armed
                                              swap of the set that was active.
