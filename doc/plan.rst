@@ -342,7 +342,52 @@ shift        both ports       40 ns                            scan shift, each 
   synchronizer.
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``rxc_clock_gate``,
   test enable on ``scan_en``. Gated banks: each tap register, the register
-  file and the clip counters.
+  file, the clip counters and the banks under Clock gates below.
+
+Clock gates
+~~~~~~~~~~~
+
+Each clocked sky130 scan flop draws about 4.7 uW from its clock pin alone in
+the workload, whatever its data does. A bank that holds its value in most
+cycles therefore takes its clock through a gate whose enable is the one
+condition under which the bank loads. The register keeps its asynchronous
+reset, and every enable also holds the gate open while that reset is
+asserted, so the reset value loads at an edge too. A gate costs about as
+much as two clocked flops, so banks under about eight flops stay on the free
+clock. The registers of an SRAM pin (address, write data and read capture)
+stay on the free clock as well, since the flow's SRAM clock groups take only
+registers on the macro's own clock net.
+
+In each row below the enable is the condition under which the bank loaded
+before, so the bank holds the same value in every cycle.
+
+=================== ======================================== ====== ================================ ==========================================
+Module              Registers                                Flops  Enable                           Why it is exact
+=================== ======================================== ====== ================================ ==========================================
+``rxc_config_core`` ``cfg``, ``cfg_valid``                   153    ``take``                         both loaded only on ``take``
+``rxc_config_core`` ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
+                                                                                                     its own for the link reset
+``rxc_config_core`` ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
+                                                                                                     ``status_req``, so still held until the
+                                                                                                     acknowledge returns
+``rxc_selector``    ``entry``                                128    ``stored & ~flush``              the one write of the queue, which a flush
+                                                                                                     overrides
+``rxc_tap_bank``    ``seq_last``, ``profile_seq``, ``gain``  100    ``take_settings``                loaded only on ``take_settings``
+``rxc_tap_store``   ``cmd_wdata``                            32     ``accept != 0``                  loaded only on an accepted command
+``rxc_tap_store``   ``result``                               32     ``running`` and                  the body keeps the priority of bank 0
+                                                                    ``result_valid != 0``
+``rxc_nlms``        ``set_rdata``                            32     ``set_read``                     loaded only on ``set_read``
+``rxc_input``       ``chirp_adapt``, ``chirp_mode``,         48     ``!accepting | start``           the settings follow the configuration
+                    ``chirp_length``, ``chirp_fade``,                                                until the first accepted chirp start,
+                    ``chirp_mu``, ``chirp_floor``,                                                   then load at each start
+                    ``chirp_threshold``
+``rxc_input``       ``decision_path``, ``decision_fade``,    26     ``close``                        loaded only when the clip window
+                    ``hg_clips``, ``lg_clips``                                                       closes, while ``decision_push`` keeps
+                                                                                                     the free clock
+=================== ======================================== ====== ================================ ==========================================
+
+The selector, tap bank, NLMS engine and input stage stand once per channel,
+so these gates hold 1,041 flops in all.
 
 Clock tree
 ~~~~~~~~~~

@@ -246,6 +246,7 @@ module rxc_channel
   rxc_selector u_selector (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push           (decision_push),
     .push_path      (decision_path),
     .push_fade      (decision_fade),

@@ -5,6 +5,7 @@ module rxc_config_core
   input  logic     clk,                     // core_clk
   input  logic     rst_n,                   // core reset
   input  logic     link_rst_n,              // either reset on core_clk
+  input  logic     scan_en,
 
   // FROM THE RING
   input  logic     cfg_req,
@@ -41,23 +42,48 @@ module rxc_config_core
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       cfg_ack <= 1'b0;
-      tap_cmd <= '0;
       tap_new <= 1'b0;
     end else begin
       tap_new <= take && cmd_data.seq != tap_cmd.seq;
       if (take) begin
         cfg_ack <= req_seen;
-        tap_cmd <= cmd_data;
       end
     end
   end
 
+  // Each gate below stays open in its own reset, so the registers behind it
+  // take their reset values at a clock edge as well.
+  logic command_clock;
+  logic settings_clock;
+
+  rxc_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (take | ~link_rst_n),
+    .test_enable(scan_en),
+    .gclk       (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      tap_cmd <= '0;
+    end else begin
+      tap_cmd <= cmd_data;
+    end
+  end
+
   // kept through a ring reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxc_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (take | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg <= '0;
       cfg_valid <= 1'b0;
-    end else if (take) begin
+    end else begin
       cfg <= cfg_data;
       cfg_valid <= 1'b1;
     end
@@ -73,12 +99,32 @@ module rxc_config_core
     .q    (ack_seen)
   );
 
+  logic send;
+  logic status_clock;
+
+  assign send = ack_seen == status_req;
+
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       status_req <= 1'b0;
-      status_data <= '0;
-    end else if (ack_seen == status_req) begin
+    end else if (send) begin
       status_req <= ~status_req;
+    end
+  end
+
+  // The gate opens only on the edge that toggles status_req, so the data
+  // stays held until the ring acknowledges it.
+  rxc_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (send | ~link_rst_n),
+    .test_enable(scan_en),
+    .gclk       (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      status_data <= '0;
+    end else begin
       status_data <= status;
     end
   end

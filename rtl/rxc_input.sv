@@ -155,7 +155,17 @@ module rxc_input
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clock;
+
+  // open in reset, so reset values load without an edge
+  rxc_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (!accepting | start | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       chirp_adapt <= 1'b0;
       chirp_mode <= '0;
@@ -164,7 +174,7 @@ module rxc_input
       chirp_mu <= '0;
       chirp_floor <= '0;
       chirp_threshold <= '0;
-    end else if (!accepting || start) begin
+    end else begin
       chirp_adapt <= chirp_adapt_next;
       chirp_mode <= mode_next;
       chirp_length <= length_next;
@@ -230,21 +240,34 @@ module rxc_input
     endcase
   end
 
+  logic decision_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_push <= 1'b0;
+    end else begin
+      decision_push <= close;
+    end
+  end
+
+  rxc_clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (close | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock or negedge rst_n) begin
+    if (!rst_n) begin
       decision_path <= 1'b0;
       decision_fade <= 3'd7;
       hg_clips <= '0;
       lg_clips <= '0;
     end else begin
-      decision_push <= close;
-      if (close) begin
-        decision_path <= path;
-        decision_fade <= chirp_fade;
-        hg_clips <= hg_count;
-        lg_clips <= lg_count;
-      end
+      decision_path <= path;
+      decision_fade <= chirp_fade;
+      hg_clips <= hg_count;
+      lg_clips <= lg_count;
     end
   end
 

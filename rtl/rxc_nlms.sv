@@ -450,10 +450,19 @@ module rxc_nlms
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  rxc_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (set_read | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       set_rdata <= '0;
-    end else if (set_read) begin
+    end else begin
       set_rdata <= {round16(reading[47:24]), round16(reading[23:0])};
     end
   end

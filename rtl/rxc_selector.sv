@@ -2,6 +2,7 @@
 module rxc_selector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // decisions
   input  logic        push,
@@ -45,7 +46,6 @@ module rxc_selector (
   // Empty pops give HG without crossfade.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       filled <= '0;
@@ -55,13 +55,30 @@ module rxc_selector (
       filled <= '0;
     end else begin
       if (stored) begin
-        entry[write_pointer] <= {push_path, push_fade};
         write_pointer <= write_pointer + 5'd1;
       end
       if (taken) begin
         read_pointer <= read_pointer + 5'd1;
       end
       filled <= filled + 6'(stored) - 6'(taken);
+    end
+  end
+
+  logic entry_clock;
+
+  // open in reset, so reset values load without an edge
+  rxc_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     ((stored & ~flush) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else begin
+      entry[write_pointer] <= {push_path, push_fade};
     end
   end
 

@@ -6,6 +6,7 @@ module rxc_tap_bank
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_first,            // sequence entry 0 as received
   input  logic [3:0]  cfg_seq_last,         // configuration one cycle old
@@ -61,15 +62,24 @@ module rxc_tap_bank
   logic [63:0] profile_seq;
   logic [31:0] gain;                        // default tap, {Q, I}
   logic        take_settings;
+  logic        settings_clock;
 
   assign take_settings = !ready || chirp_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset, so reset values load without an edge
+  rxc_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (take_settings | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       seq_last <= 4'd0;
       profile_seq <= 64'd0;
       gain <= 32'd0;
-    end else if (take_settings) begin
+    end else begin
       seq_last <= cfg_seq_last;
       profile_seq <= cfg_profile_seq;
       gain <= cfg_gain;

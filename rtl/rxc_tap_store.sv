@@ -7,6 +7,7 @@ module rxc_tap_store
   input  logic            clk,
   input  logic            rst_n,            // core reset
   input  logic            link_rst_n,       // either reset on core_clk
+  input  logic            scan_en,
   input  logic            cfg_valid,
   input  logic [3:0]      cfg_seq_last,
   input  logic [63:0]     cfg_profile_seq,
@@ -75,7 +76,6 @@ module rxc_tap_store
       pending <= 1'b0;
       running <= 1'b0;
       tap_seq <= 1'b0;
-      result <= 32'd0;
     end else begin
       if (tap_new) begin
         pending <= 1'b1;
@@ -90,18 +90,39 @@ module rxc_tap_store
       if (running && done != 2'b00) begin
         tap_seq <= tap_cmd.seq;
       end
-      if (running && result_valid[0]) begin
-        result <= result_data[0];
-      end else if (running && result_valid[1]) begin
-        result <= result_data[1];
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both gates stay open in reset, so reset values load without an edge.
+  logic result_clock;
+  logic wdata_clock;
+
+  rxc_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     ((running && result_valid != 2'b00) | ~link_rst_n),
+    .test_enable(scan_en),
+    .gclk       (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      result <= 32'd0;
+    end else begin
+      result <= result_valid[0] ? result_data[0] : result_data[1];
+    end
+  end
+
+  rxc_clock_gate u_wdata_gate (
+    .clk        (clk),
+    .enable     ((accept != 2'b00) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock or negedge rst_n) begin
     if (!rst_n) begin
       cmd_wdata <= 32'd0;
-    end else if (accept != 2'b00) begin
+    end else begin
       cmd_wdata <= {tap_cmd.wdata_q, tap_cmd.wdata_i};
     end
   end
@@ -122,6 +143,7 @@ module rxc_tap_store
   ) u_bank0 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_first      (cfg_profile_seq[3:0]),
     .cfg_seq_last   (seq_last),
@@ -176,6 +198,7 @@ module rxc_tap_store
   ) u_bank1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_first      (cfg_profile_seq[3:0]),
     .cfg_seq_last   (seq_last),
