@@ -361,33 +361,44 @@ registers on the macro's own clock net.
 In each row below the enable is the condition under which the bank loaded
 before, so the bank holds the same value in every cycle.
 
-=================== ======================================== ====== ================================ ==========================================
-Module              Registers                                Flops  Enable                           Why it is exact
-=================== ======================================== ====== ================================ ==========================================
-``rxc_config_core`` ``cfg``, ``cfg_valid``                   153    ``take``                         both loaded only on ``take``
-``rxc_config_core`` ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
-                                                                                                     its own for the link reset
-``rxc_config_core`` ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
-                                                                                                     ``status_req``, so still held until the
-                                                                                                     acknowledge returns
-``rxc_selector``    ``entry``                                128    ``stored & ~flush``              the one write of the queue, which a flush
-                                                                                                     overrides
-``rxc_tap_bank``    ``seq_last``, ``profile_seq``, ``gain``  100    ``take_settings``                loaded only on ``take_settings``
-``rxc_tap_store``   ``cmd_wdata``                            32     ``accept != 0``                  loaded only on an accepted command
-``rxc_tap_store``   ``result``                               32     ``running`` and                  the body keeps the priority of bank 0
-                                                                    ``result_valid != 0``
-``rxc_nlms``        ``set_rdata``                            32     ``set_read``                     loaded only on ``set_read``
-``rxc_input``       ``chirp_adapt``, ``chirp_mode``,         48     ``!accepting | start``           the settings follow the configuration
-                    ``chirp_length``, ``chirp_fade``,                                                until the first accepted chirp start,
-                    ``chirp_mu``, ``chirp_floor``,                                                   then load at each start
-                    ``chirp_threshold``
-``rxc_input``       ``decision_path``, ``decision_fade``,    26     ``close``                        loaded only when the clip window
-                    ``hg_clips``, ``lg_clips``                                                       closes, while ``decision_push`` keeps
-                                                                                                     the free clock
-=================== ======================================== ====== ================================ ==========================================
+==================== ======================================== ====== ================================ ==========================================
+Module               Registers                                Flops  Enable                           Why it is exact
+==================== ======================================== ====== ================================ ==========================================
+``rxc_config_core``  ``cfg``, ``cfg_valid``                   153    ``take``                         both loaded only on ``take``
+``rxc_config_core``  ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
+                                                                                                      its own for the link reset
+``rxc_config_core``  ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
+                                                                                                      ``status_req``, so still held until the
+                                                                                                      acknowledge returns
+``rxc_selector``     ``entry``                                128    ``stored & ~flush``              the one write of the queue, which a flush
+                                                                                                      overrides
+``rxc_tap_bank``     ``seq_last``, ``profile_seq``, ``gain``  100    ``take_settings``                loaded only on ``take_settings``
+``rxc_tap_store``    ``cmd_wdata``                            32     ``accept != 0``                  loaded only on an accepted command
+``rxc_tap_store``    ``result``                               32     ``running`` and                  the body keeps the priority of bank 0
+                                                                     ``result_valid != 0``
+``rxc_nlms``         ``set_rdata``                            32     ``set_read``                     loaded only on ``set_read``
+``rxc_input``        ``chirp_adapt``, ``chirp_mode``,         48     ``!accepting | start``           the settings follow the configuration
+                     ``chirp_length``, ``chirp_fade``,                                                until the first accepted chirp start, then
+                     ``chirp_mu``, ``chirp_floor``,                                                   load at each start
+                     ``chirp_threshold``
+``rxc_input``        ``decision_path``, ``decision_fade``,    26     ``close``                        loaded only when the clip window closes,
+                     ``hg_clips``, ``lg_clips``                                                       while ``decision_push`` keeps the free
+                                                                                                      clock
+``rxc_selector``     ``subst``                                16     ``valid && !path && hg_ovr`` and the former count condition
+                                                                     ``subst != '1``
+``rxc_nlms``         ``active_set``, ``tap_set``              10     ``start_line[D_REF-1]`` and      the former swap condition
+                                                                     ``swap_armed``
+``rxc_channel``      ``length``                               11     ``hg_word[27]``                  took ``chirp_length`` at a chirp start and
+                                                                                                      held its own value otherwise
+``rxc_tap_bank``     ``saved``                                16     ``mark_saved``                   the one write of the profile flags
+``rxc_chirp_buffer`` ``delay_q``, ``pad_q``                   10     ``clear``                        loaded only on ``clear``
+``rxc_chirp_buffer`` ``filled``                               10     ``clear`` or ``filled != '1``    the former count condition, so the count
+                                                                                                      rests from saturation to the next clear
+==================== ======================================== ====== ================================ ==========================================
 
-The selector, tap bank, NLMS engine and input stage stand once per channel,
-so these gates hold 1,041 flops in all.
+The selector, tap bank, NLMS engine, input stage and channel stand once per
+channel, and the chirp buffer twice, so these 31 gates hold 1,227 flops in
+all.
 
 Clock tree
 ~~~~~~~~~~

@@ -191,6 +191,7 @@ module rxc_channel
   logic clear_pad_2;
   logic clear_pad_3;
   logic flush;
+  logic length_clock;
 
   assign clear = hg_word[27] & (chirp_length != length);
   assign length_next = hg_word[27] ? chirp_length : length;
@@ -200,7 +201,6 @@ module rxc_channel
   // so a chirp whose start was still read keeps its decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length <= 11'(MAX_CHIRP_LEN);
       clear_1 <= 1'b0;
       clear_2 <= 1'b0;
       clear_pad_1 <= 1'b0;
@@ -208,13 +208,28 @@ module rxc_channel
       clear_pad_3 <= 1'b0;
       flush <= 1'b0;
     end else begin
-      length <= length_next;
       clear_1 <= clear;
       clear_2 <= clear_1;
       clear_pad_1 <= clear & ~length_next[0];
       clear_pad_2 <= clear_pad_1;
       clear_pad_3 <= clear_pad_2;
       flush <= (clear_2 & ~clear_pad_2) | clear_pad_3;
+    end
+  end
+
+  // open in reset, so the reset value loads without an edge
+  rxc_clock_gate u_length_gate (
+    .clk        (clk),
+    .enable     (hg_word[27] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (length_clock)
+  );
+
+  always_ff @(posedge length_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= 11'(MAX_CHIRP_LEN);
+    end else begin
+      length <= chirp_length;
     end
   end
 
@@ -225,21 +240,23 @@ module rxc_channel
   rxc_chirp_buffer #(
     .FLAG_MASK(32'h0D00_0000)
   ) u_hg_buffer (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .wdata ({4'b0, hg_word}),
-    .clear (clear),
-    .length(chirp_length),
-    .rdata (hg_read)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .wdata  ({4'b0, hg_word}),
+    .clear  (clear),
+    .length (chirp_length),
+    .rdata  (hg_read)
   );
 
   rxc_chirp_buffer u_lg_buffer (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .wdata (y),
-    .clear (clear),
-    .length(chirp_length),
-    .rdata (lg_read)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .wdata  (y),
+    .clear  (clear),
+    .length (chirp_length),
+    .rdata  (lg_read)
   );
 
   // SELECTOR

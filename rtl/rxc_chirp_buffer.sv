@@ -6,6 +6,7 @@ module rxc_chirp_buffer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] wdata,                      // word for the write register
   input  logic        clear,                      // wdata is the first word after a clear
   input  logic [10:0] length,                     // L from wdata on, taken with clear
@@ -25,6 +26,8 @@ module rxc_chirp_buffer
   logic [9:1] delay_q;                            // B in force above bit 0
   logic pad_q;
   logic [9:0] filled;                             // words written since the last clear
+  logic delay_clock;
+  logic filled_clock;
 
   // The read address always uses the B in force. The word read in the cycle
   // of a clear is never live, so it may still come from the old B, and the
@@ -39,22 +42,48 @@ module rxc_chirp_buffer
       word_q <= '0;
       write_q <= 2'b01;
       address_q <= '0;
-      delay_q <= 9'((MAX_CHIRP_LEN - 1) >> 1);
-      pad_q <= 1'b1;
-      filled <= '0;
     end else begin
       count <= count_next;
       word_q <= wdata;
       write_q <= {count_next[0], ~count_next[0]};
       address_q[0] <= source_next[0] ? count_next[9:1] : source_next[9:1];
       address_q[1] <= source_next[0] ? source_next[9:1] : count_next[9:1];
-      if (clear) begin
-        delay_q <= delay_new;
-        pad_q <= ~length[0];
-        filled <= '0;
-      end else if (filled != '1) begin
-        filled <= filled + 10'd1;
-      end
+    end
+  end
+
+  // Both gates stay open in reset, so reset values load without an edge.
+  // The fill count stops once it saturates, until the next clear.
+  rxc_clock_gate u_delay_gate (
+    .clk        (clk),
+    .enable     (clear | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= 9'((MAX_CHIRP_LEN - 1) >> 1);
+      pad_q <= 1'b1;
+    end else begin
+      delay_q <= delay_new;
+      pad_q <= ~length[0];
+    end
+  end
+
+  rxc_clock_gate u_filled_gate (
+    .clk        (clk),
+    .enable     (clear | (filled != '1) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (filled_clock)
+  );
+
+  always_ff @(posedge filled_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else if (clear) begin
+      filled <= '0;
+    end else begin
+      filled <= filled + 10'd1;
     end
   end
 

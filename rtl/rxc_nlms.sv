@@ -111,12 +111,20 @@ module rxc_nlms
 
   // One copy of the set select per tap drives that tap's multiplexers into the FIR.
   logic [TAPS-1:0] tap_set;
+  logic swap_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxc_clock_gate u_swap_gate (
+    .clk        (clk),
+    .enable     ((start_line[D_REF-1] & swap_armed) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (swap_clock)
+  );
+
+  always_ff @(posedge swap_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_set <= 1'b0;
       tap_set <= '0;
-    end else if (start_line[D_REF-1] & swap_armed) begin
+    end else begin
       active_set <= ~active_set;
       tap_set <= ~tap_set;
     end

@@ -183,10 +183,19 @@ module rxc_selector (
   end
 
   // SUBSTITUTION COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic subst_clock;
+
+  rxc_clock_gate u_subst_gate (
+    .clk        (clk),
+    .enable     ((valid && !path && hg_ovr && (subst != '1)) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (subst_clock)
+  );
+
+  always_ff @(posedge subst_clock or negedge rst_n) begin
     if (!rst_n) begin
       subst <= '0;
-    end else if (valid && !path && hg_ovr && (subst != '1)) begin
+    end else begin
       subst <= subst + 16'd1;
     end
   end

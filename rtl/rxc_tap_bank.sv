@@ -217,7 +217,6 @@ module rxc_tap_bank
       set_profile <= '0;
       set_valid <= 2'b00;
       set_adapted <= 2'b00;
-      saved <= 16'd0;
       entry <= 4'd0;
       ready <= 1'b0;
     end else begin
@@ -233,15 +232,29 @@ module rxc_tap_bank
       if (job_end && job_kind == JOB_SAVE) begin
         set_valid[job_set] <= 1'b0;
       end
-      if (mark_saved) begin
-        saved[start_profile] <= 1'b1;
-      end
       if (fetch_take) begin
         entry <= next_entry;
       end
       if (job_end && job_kind == JOB_LOAD) begin
         ready <= 1'b1;
       end
+    end
+  end
+
+  logic saved_clock;
+
+  rxc_clock_gate u_saved_gate (
+    .clk        (clk),
+    .enable     (mark_saved | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (saved_clock)
+  );
+
+  always_ff @(posedge saved_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saved <= 16'd0;
+    end else begin
+      saved[start_profile] <= 1'b1;
     end
   end
 
