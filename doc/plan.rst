@@ -400,6 +400,33 @@ The selector, tap bank, NLMS engine, input stage and channel stand once per
 channel, and the chirp buffer twice, so these 31 gates hold 1,227 flops in
 all.
 
+Four more banks were loaded in every cycle with a value that differs only
+now and then. Each takes an enable from a one-flop flag that marks the
+cycles in which the loaded value can differ, and in every other cycle the
+load would have taken the value the bank already holds. The flags
+``weighted_2``, ``weighted_3``, ``cfg_new`` and ``chirp_new`` are new flops
+on the free clock, reset with the bank they serve.
+
+==================== ======================================== ====== ================================ ==========================================
+Module               Registers                                Flops  Enable                           Why it is exact
+==================== ======================================== ====== ================================ ==========================================
+``rxc_selector``     ``product_rows_2``                       92     ``weight_1 != 0`` or             a zero weight gives zero rows, and
+                                                                     ``weighted_2``                   ``weighted_2`` marks the cycle after a
+                                                                                                      non-zero weight, so the rows take the zero
+                                                                                                      once and then hold it
+``rxc_selector``     ``scaled_3``                             34     ``weighted_2`` or ``weighted_3`` zero rows give a zero term, so the same
+                                                                                                      holds one stage on
+``rxc_tap_store``    ``seq_last``, ``profile_seq``, ``gain``  100    ``cfg_new``                      a copy of ``cfg`` one cycle old, and
+                                                                                                      ``cfg_new`` marks the cycle after ``cfg``
+                                                                                                      loaded
+``rxc_nlms``         ``floor_q``                              16     ``floor_new``                    a copy of ``chirp_floor`` one cycle old,
+                                                                                                      and the input stage's ``chirp_new`` marks
+                                                                                                      the cycle after its settings loaded
+==================== ======================================== ====== ================================ ==========================================
+
+These 7 gates hold 384 flops, so the gates added to the 39 of release 1.2
+hold 1,611 flops in all.
+
 Clock tree
 ~~~~~~~~~~
 

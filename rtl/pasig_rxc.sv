@@ -167,6 +167,7 @@ module pasig_rxc
   // CORE END OF THE CROSSING
   cfg_t     cfg;
   logic     cfg_valid;
+  logic     cfg_new;
   tap_cmd_t tap_cmd;
   logic     tap_new;
   status_t  status;
@@ -185,6 +186,7 @@ module pasig_rxc
     .status_ack (status_ack),
     .cfg        (cfg),
     .cfg_valid  (cfg_valid),
+    .cfg_new    (cfg_new),
     .tap_cmd    (tap_cmd),
     .tap_new    (tap_new),
     .status     (status)
@@ -212,6 +214,7 @@ module pasig_rxc
     .link_rst_n     (link_reset_core_n),
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
+    .cfg_new        (cfg_new),
     .cfg_seq_last   (cfg.seq_last),
     .cfg_profile_seq(cfg.profile_seq),
     .cfg_gain       ({cfg.gain_q, cfg.gain_i}),

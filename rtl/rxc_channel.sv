@@ -67,6 +67,7 @@ module rxc_channel
   logic [3:0] chirp_mu;
   logic [15:0] chirp_floor;
   logic [10:0] chirp_length;
+  logic chirp_new;
   logic decision_push;
   logic decision_path;
   logic [2:0] decision_fade;
@@ -101,6 +102,7 @@ module rxc_channel
     .chirp_mu       (chirp_mu),
     .chirp_floor    (chirp_floor),
     .chirp_length   (chirp_length),
+    .chirp_new      (chirp_new),
     .decision_push  (decision_push),
     .decision_path  (decision_path),
     .decision_fade  (decision_fade),
@@ -167,6 +169,7 @@ module rxc_channel
     .adapt      (chirp_adapt),
     .mu_shift   (chirp_mu),
     .power_floor(chirp_floor),
+    .floor_new  (chirp_new),
     .taps       (taps),
     .swap_armed (swap_armed),
     .active_set (active_set),

@@ -37,6 +37,7 @@ module rxc_input
   output logic [3:0]   chirp_mu,
   output logic [15:0]  chirp_floor,
   output logic [10:0]  chirp_length,         // L, clamped
+  output logic         chirp_new,            // pulse: the settings loaded at the last edge
 
   // decision
   output logic         decision_push,
@@ -155,12 +156,23 @@ module rxc_input
     end
   end
 
+  logic take_settings;
   logic settings_clock;
+
+  assign take_settings = !accepting | start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chirp_new <= 1'b0;
+    end else begin
+      chirp_new <= take_settings;
+    end
+  end
 
   // open in reset, so reset values load without an edge
   rxc_clock_gate u_settings_gate (
     .clk        (clk),
-    .enable     (!accepting | start | ~rst_n),
+    .enable     (take_settings | ~rst_n),
     .test_enable(scan_en),
     .gclk       (settings_clock)
   );

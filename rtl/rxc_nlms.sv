@@ -23,6 +23,7 @@ module rxc_nlms
   input  logic                  adapt,
   input  logic [3:0]            mu_shift,
   input  logic [15:0]           power_floor,
+  input  logic                  floor_new,       // pulse: power_floor may have changed at the last edge
 
   // tap sets
   output logic [TAPS-1:0][31:0] taps,            // active set, {Q, I} bits 23..8
@@ -211,13 +212,13 @@ module rxc_nlms
   logic [PW-1:0] partial;                         // window power less its oldest sample
   logic [PW-1:0] power;                           // Pe(t) in cycle t + 3
   logic [RECIP_LAG:1][PW-1:0] history;            // Pe(t - n) in cycle t + 3
+  logic floor_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_rows_q <= '0;
       entering <= '0;
       leaving <= '0;
-      floor_q <= '0;
       partial <= '0;
       power <= '0;
       history <= '0;
@@ -225,10 +226,25 @@ module rxc_nlms
       square_rows_q <= square_rows;
       entering <= square_rows_q[0] + square_rows_q[1] + square_rows_q[2] + square_rows_q[3];
       leaving <= square_rows_q[4] + square_rows_q[5] + square_rows_q[6] + square_rows_q[7];
-      floor_q <= power_floor;
       partial <= partial + PW'(entering) - PW'(leaving);
       power <= partial + PW'(entering) + PW'(floor_q);
       history <= {history[RECIP_LAG-1:1], power};
+    end
+  end
+
+  // a load in any other cycle would take the value it already holds
+  rxc_clock_gate u_floor_gate (
+    .clk        (clk),
+    .enable     (floor_new | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (floor_clock)
+  );
+
+  always_ff @(posedge floor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_q <= '0;
+    end else begin
+      floor_q <= power_floor;
     end
   end
 

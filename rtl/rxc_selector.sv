@@ -209,6 +209,8 @@ module rxc_selector (
   logic valid_2;
   logic chirp_2;
   logic path_2;
+  logic weighted_2;                               // product_rows_2 may be non-zero
+  logic product_clock;
 
   for (genvar c = 0; c < 2; c++) begin : term
     rxc_mul_cs #(
@@ -226,19 +228,37 @@ module rxc_selector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_rows_2 <= '0;
       base_2 <= '0;
       log_2 <= '0;
       valid_2 <= 1'b0;
       chirp_2 <= 1'b0;
       path_2 <= 1'b0;
+      weighted_2 <= 1'b0;
     end else begin
-      product_rows_2 <= product_rows;
       base_2 <= base_1;
       log_2 <= {log_1, log_1};
       valid_2 <= valid_1;
       chirp_2 <= chirp_1;
       path_2 <= path_1;
+      weighted_2 <= weight_1 != '0;
+    end
+  end
+
+  // A zero weight gives zero product rows, and zero rows give a zero scaled
+  // term. Each stage therefore loads while its input may be non-zero and one
+  // cycle after, and otherwise keeps the zero it holds.
+  rxc_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     ((weight_1 != '0) | weighted_2 | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (product_clock)
+  );
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      product_rows_2 <= '0;
+    end else begin
+      product_rows_2 <= product_rows;
     end
   end
 
@@ -250,22 +270,39 @@ module rxc_selector (
   logic valid_3;
   logic chirp_3;
   logic path_3;
+  logic weighted_3;                               // scaled_3 may be non-zero
+  logic scaled_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxc_clock_gate u_scaled_gate (
+    .clk        (clk),
+    .enable     (weighted_2 | weighted_3 | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (scaled_clock)
+  );
+
+  always_ff @(posedge scaled_clock or negedge rst_n) begin
     if (!rst_n) begin
       scaled_3 <= '0;
-      base_3 <= '0;
-      valid_3 <= 1'b0;
-      chirp_3 <= 1'b0;
-      path_3 <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         scaled_3[c] <= 18'($signed({product_rows_2[2*c] + product_rows_2[2*c+1], 1'b0}) >>> log_2[c]);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_3 <= '0;
+      valid_3 <= 1'b0;
+      chirp_3 <= 1'b0;
+      path_3 <= 1'b0;
+      weighted_3 <= 1'b0;
+    end else begin
       base_3 <= base_2;
       valid_3 <= valid_2;
       chirp_3 <= chirp_2;
       path_3 <= path_2;
+      weighted_3 <= weighted_2;
     end
   end
 

@@ -9,6 +9,7 @@ module rxc_tap_store
   input  logic            link_rst_n,       // either reset on core_clk
   input  logic            scan_en,
   input  logic            cfg_valid,
+  input  logic            cfg_new,          // pulse: the configuration changed at the last edge
   input  logic [3:0]      cfg_seq_last,
   input  logic [63:0]     cfg_profile_seq,
   input  logic [31:0]     cfg_gain,         // default tap, {Q, I}
@@ -41,8 +42,17 @@ module rxc_tap_store
   logic [3:0]  seq_last;
   logic [63:0] profile_seq;
   logic [31:0] gain;
+  logic        copy_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a load in any other cycle would take the value it already holds
+  rxc_clock_gate u_copy_gate (
+    .clk        (clk),
+    .enable     (cfg_new | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
     if (!rst_n) begin
       seq_last <= 4'd0;
       profile_seq <= 64'd0;
