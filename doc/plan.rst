@@ -392,13 +392,13 @@ Module               Registers                                Flops  Enable     
                                                                                                       held its own value otherwise
 ``rxc_tap_bank``     ``saved``                                16     ``mark_saved``                   the one write of the profile flags
 ``rxc_chirp_buffer`` ``delay_q``, ``pad_q``                   10     ``clear``                        loaded only on ``clear``
-``rxc_chirp_buffer`` ``filled``                               10     ``clear`` or ``filled != '1``    the former count condition, so the count
-                                                                                                      rests from saturation to the next clear
 ==================== ======================================== ====== ================================ ==========================================
 
 The selector, tap bank, NLMS engine, input stage and channel stand once per
-channel, and the chirp buffer twice, so these 31 gates hold 1,227 flops in
-all.
+channel, and the chirp buffer twice, so these 27 gates hold 1,187 flops in
+all. The fill count of a chirp buffer stays on the free clock, since
+synthesis keeps one count for both buffers of a channel, which a gate in
+each buffer would split in two.
 
 Four more banks were loaded in every cycle with a value that differs only
 now and then. Each takes an enable from a one-flop flag that marks the
@@ -424,8 +424,8 @@ Module               Registers                                Flops  Enable     
                                                                                                       the cycle after its settings loaded
 ==================== ======================================== ====== ================================ ==========================================
 
-These 7 gates hold 384 flops, so the gates added to the 39 of release 1.2
-hold 1,611 flops in all.
+These 7 gates hold 384 flops, so the 34 gates added to the 39 of release 1.2
+hold 1,571 flops in all.
 
 Clock tree
 ~~~~~~~~~~

@@ -27,7 +27,6 @@ module rxc_chirp_buffer
   logic pad_q;
   logic [9:0] filled;                             // words written since the last clear
   logic delay_clock;
-  logic filled_clock;
 
   // The read address always uses the B in force. The word read in the cycle
   // of a clear is never live, so it may still come from the old B, and the
@@ -42,17 +41,22 @@ module rxc_chirp_buffer
       word_q <= '0;
       write_q <= 2'b01;
       address_q <= '0;
+      filled <= '0;
     end else begin
       count <= count_next;
       word_q <= wdata;
       write_q <= {count_next[0], ~count_next[0]};
       address_q[0] <= source_next[0] ? count_next[9:1] : source_next[9:1];
       address_q[1] <= source_next[0] ? source_next[9:1] : count_next[9:1];
+      if (clear) begin
+        filled <= '0;
+      end else if (filled != '1) begin
+        filled <= filled + 10'd1;
+      end
     end
   end
 
-  // Both gates stay open in reset, so reset values load without an edge.
-  // The fill count stops once it saturates, until the next clear.
+  // open in reset, so reset values load without an edge
   rxc_clock_gate u_delay_gate (
     .clk        (clk),
     .enable     (clear | ~rst_n),
@@ -67,23 +71,6 @@ module rxc_chirp_buffer
     end else begin
       delay_q <= delay_new;
       pad_q <= ~length[0];
-    end
-  end
-
-  rxc_clock_gate u_filled_gate (
-    .clk        (clk),
-    .enable     (clear | (filled != '1) | ~rst_n),
-    .test_enable(scan_en),
-    .gclk       (filled_clock)
-  );
-
-  always_ff @(posedge filled_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      filled <= '0;
-    end else if (clear) begin
-      filled <= '0;
-    end else begin
-      filled <= filled + 10'd1;
     end
   end
 
