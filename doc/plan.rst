@@ -349,7 +349,90 @@ shift        both ports       40 ns                            scan shift, each 
   synchronizer.
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``rxc_clock_gate``,
   test enable on ``scan_en``. Gated banks: each tap register, the register
-  file and the clip counters.
+  file, the clip counters and the banks under Clock gates below.
+
+Clock gates
+~~~~~~~~~~~
+
+Each clocked sky130 scan flop draws about 4.7 uW from its clock pin alone in
+the workload, whatever its data does. A bank that holds its value in most
+cycles therefore takes its clock through a gate whose enable is the one
+condition under which the bank loads. The register keeps its asynchronous
+reset, and every enable also holds the gate open while that reset is
+asserted, so the reset value loads at an edge too. A gate costs about as
+much as two clocked flops, so banks under about eight flops stay on the free
+clock. The registers of an SRAM pin (address, write data and read capture)
+stay on the free clock as well, since the flow's SRAM clock groups take only
+registers on the macro's own clock net.
+
+In each row below the enable is the condition under which the bank loaded
+before, so the bank holds the same value in every cycle.
+
+==================== ======================================== ====== ================================ ==========================================
+Module               Registers                                Flops  Enable                           Why it is exact
+==================== ======================================== ====== ================================ ==========================================
+``rxc_config_core``  ``cfg``, ``cfg_valid``                   153    ``take``                         both loaded only on ``take``
+``rxc_config_core``  ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
+                                                                                                      its own for the link reset
+``rxc_config_core``  ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
+                                                                                                      ``status_req``, so still held until the
+                                                                                                      acknowledge returns
+``rxc_selector``     ``entry``                                128    ``stored & ~flush``              the one write of the queue, which a flush
+                                                                                                      overrides
+``rxc_tap_bank``     ``seq_last``, ``profile_seq``, ``gain``  100    ``take_settings``                loaded only on ``take_settings``
+``rxc_tap_store``    ``cmd_wdata``                            32     ``accept != 0``                  loaded only on an accepted command
+``rxc_tap_store``    ``result``                               32     ``running`` and                  the body keeps the priority of bank 0
+                                                                     ``result_valid != 0``
+``rxc_nlms``         ``set_rdata``                            32     ``set_read``                     loaded only on ``set_read``
+``rxc_input``        ``chirp_adapt``, ``chirp_mode``,         48     ``!accepting | start``           the settings follow the configuration
+                     ``chirp_length``, ``chirp_fade``,                                                until the first accepted chirp start, then
+                     ``chirp_mu``, ``chirp_floor``,                                                   load at each start
+                     ``chirp_threshold``
+``rxc_input``        ``decision_path``, ``decision_fade``,    26     ``close``                        loaded only when the clip window closes,
+                     ``hg_clips``, ``lg_clips``                                                       while ``decision_push`` keeps the free
+                                                                                                      clock
+``rxc_selector``     ``subst``                                16     ``valid && !path && hg_ovr`` and the former count condition
+                                                                     ``subst != '1``
+``rxc_nlms``         ``active_set``, ``tap_set``              10     ``start_line[D_REF-1]`` and      the former swap condition
+                                                                     ``swap_armed``
+``rxc_channel``      ``length``                               11     ``hg_word[27]``                  took ``chirp_length`` at a chirp start and
+                                                                                                      held its own value otherwise
+``rxc_tap_bank``     ``saved``                                16     ``mark_saved``                   the one write of the profile flags
+``rxc_chirp_buffer`` ``delay_q``, ``pad_q``                   10     ``clear``                        loaded only on ``clear``
+==================== ======================================== ====== ================================ ==========================================
+
+The selector, tap bank, NLMS engine, input stage and channel stand once per
+channel, and the chirp buffer twice, so these 27 gates hold 1,187 flops in
+all. The fill count of a chirp buffer stays on the free clock, since
+synthesis keeps one count for both buffers of a channel, which a gate in
+each buffer would split in two.
+
+Four more banks were loaded in every cycle with a value that differs only
+now and then. Each takes an enable from a one-flop flag that marks the
+cycles in which the loaded value can differ, and in every other cycle the
+load would have taken the value the bank already holds. The flags
+``weighted_2``, ``weighted_3``, ``cfg_new`` and ``chirp_new`` are new flops
+on the free clock, reset with the bank they serve.
+
+==================== ======================================== ====== ================================ ==========================================
+Module               Registers                                Flops  Enable                           Why it is exact
+==================== ======================================== ====== ================================ ==========================================
+``rxc_selector``     ``product_rows_2``                       92     ``weight_1 != 0`` or             a zero weight gives zero rows, and
+                                                                     ``weighted_2``                   ``weighted_2`` marks the cycle after a
+                                                                                                      non-zero weight, so the rows take the zero
+                                                                                                      once and then hold it
+``rxc_selector``     ``scaled_3``                             34     ``weighted_2`` or ``weighted_3`` zero rows give a zero term, so the same
+                                                                                                      holds one stage on
+``rxc_tap_store``    ``seq_last``, ``profile_seq``, ``gain``  100    ``cfg_new``                      a copy of ``cfg`` one cycle old, and
+                                                                                                      ``cfg_new`` marks the cycle after ``cfg``
+                                                                                                      loaded
+``rxc_nlms``         ``floor_q``                              16     ``floor_new``                    a copy of ``chirp_floor`` one cycle old,
+                                                                                                      and the input stage's ``chirp_new`` marks
+                                                                                                      the cycle after its settings loaded
+==================== ======================================== ====== ================================ ==========================================
+
+These 7 gates hold 384 flops, so the 34 gates added to the 39 of release 1.2
+hold 1,571 flops in all.
 
 Clock tree
 ~~~~~~~~~~

@@ -67,6 +67,7 @@ module rxc_channel
   logic [3:0] chirp_mu;
   logic [15:0] chirp_floor;
   logic [10:0] chirp_length;
+  logic chirp_new;
   logic decision_push;
   logic decision_path;
   logic [2:0] decision_fade;
@@ -101,6 +102,7 @@ module rxc_channel
     .chirp_mu       (chirp_mu),
     .chirp_floor    (chirp_floor),
     .chirp_length   (chirp_length),
+    .chirp_new      (chirp_new),
     .decision_push  (decision_push),
     .decision_path  (decision_path),
     .decision_fade  (decision_fade),
@@ -167,6 +169,7 @@ module rxc_channel
     .adapt      (chirp_adapt),
     .mu_shift   (chirp_mu),
     .power_floor(chirp_floor),
+    .floor_new  (chirp_new),
     .taps       (taps),
     .swap_armed (swap_armed),
     .active_set (active_set),
@@ -191,6 +194,7 @@ module rxc_channel
   logic clear_pad_2;
   logic clear_pad_3;
   logic flush;
+  logic length_clock;
 
   assign clear = hg_word[27] & (chirp_length != length);
   assign length_next = hg_word[27] ? chirp_length : length;
@@ -200,7 +204,6 @@ module rxc_channel
   // so a chirp whose start was still read keeps its decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length <= 11'(MAX_CHIRP_LEN);
       clear_1 <= 1'b0;
       clear_2 <= 1'b0;
       clear_pad_1 <= 1'b0;
@@ -208,13 +211,28 @@ module rxc_channel
       clear_pad_3 <= 1'b0;
       flush <= 1'b0;
     end else begin
-      length <= length_next;
       clear_1 <= clear;
       clear_2 <= clear_1;
       clear_pad_1 <= clear & ~length_next[0];
       clear_pad_2 <= clear_pad_1;
       clear_pad_3 <= clear_pad_2;
       flush <= (clear_2 & ~clear_pad_2) | clear_pad_3;
+    end
+  end
+
+  // open in reset, so the reset value loads without an edge
+  rxc_clock_gate u_length_gate (
+    .clk        (clk),
+    .enable     (hg_word[27] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (length_clock)
+  );
+
+  always_ff @(posedge length_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= 11'(MAX_CHIRP_LEN);
+    end else begin
+      length <= chirp_length;
     end
   end
 
@@ -225,27 +243,30 @@ module rxc_channel
   rxc_chirp_buffer #(
     .FLAG_MASK(32'h0D00_0000)
   ) u_hg_buffer (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .wdata ({4'b0, hg_word}),
-    .clear (clear),
-    .length(chirp_length),
-    .rdata (hg_read)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .wdata  ({4'b0, hg_word}),
+    .clear  (clear),
+    .length (chirp_length),
+    .rdata  (hg_read)
   );
 
   rxc_chirp_buffer u_lg_buffer (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .wdata (y),
-    .clear (clear),
-    .length(chirp_length),
-    .rdata (lg_read)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .wdata  (y),
+    .clear  (clear),
+    .length (chirp_length),
+    .rdata  (lg_read)
   );
 
   // SELECTOR
   rxc_selector u_selector (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push           (decision_push),
     .push_path      (decision_path),
     .push_fade      (decision_fade),

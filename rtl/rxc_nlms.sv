@@ -23,6 +23,7 @@ module rxc_nlms
   input  logic                  adapt,
   input  logic [3:0]            mu_shift,
   input  logic [15:0]           power_floor,
+  input  logic                  floor_new,       // pulse: power_floor may have changed at the last edge
 
   // tap sets
   output logic [TAPS-1:0][31:0] taps,            // active set, {Q, I} bits 23..8
@@ -111,12 +112,20 @@ module rxc_nlms
 
   // One copy of the set select per tap drives that tap's multiplexers into the FIR.
   logic [TAPS-1:0] tap_set;
+  logic swap_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxc_clock_gate u_swap_gate (
+    .clk        (clk),
+    .enable     ((start_line[D_REF-1] & swap_armed) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (swap_clock)
+  );
+
+  always_ff @(posedge swap_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_set <= 1'b0;
       tap_set <= '0;
-    end else if (start_line[D_REF-1] & swap_armed) begin
+    end else begin
       active_set <= ~active_set;
       tap_set <= ~tap_set;
     end
@@ -203,13 +212,13 @@ module rxc_nlms
   logic [PW-1:0] partial;                         // window power less its oldest sample
   logic [PW-1:0] power;                           // Pe(t) in cycle t + 3
   logic [RECIP_LAG:1][PW-1:0] history;            // Pe(t - n) in cycle t + 3
+  logic floor_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_rows_q <= '0;
       entering <= '0;
       leaving <= '0;
-      floor_q <= '0;
       partial <= '0;
       power <= '0;
       history <= '0;
@@ -217,10 +226,25 @@ module rxc_nlms
       square_rows_q <= square_rows;
       entering <= square_rows_q[0] + square_rows_q[1] + square_rows_q[2] + square_rows_q[3];
       leaving <= square_rows_q[4] + square_rows_q[5] + square_rows_q[6] + square_rows_q[7];
-      floor_q <= power_floor;
       partial <= partial + PW'(entering) - PW'(leaving);
       power <= partial + PW'(entering) + PW'(floor_q);
       history <= {history[RECIP_LAG-1:1], power};
+    end
+  end
+
+  // a load in any other cycle would take the value it already holds
+  rxc_clock_gate u_floor_gate (
+    .clk        (clk),
+    .enable     (floor_new | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (floor_clock)
+  );
+
+  always_ff @(posedge floor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_q <= '0;
+    end else begin
+      floor_q <= power_floor;
     end
   end
 
@@ -450,10 +474,19 @@ module rxc_nlms
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  rxc_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (set_read | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       set_rdata <= '0;
-    end else if (set_read) begin
+    end else begin
       set_rdata <= {round16(reading[47:24]), round16(reading[23:0])};
     end
   end

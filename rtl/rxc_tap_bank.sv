@@ -6,6 +6,7 @@ module rxc_tap_bank
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_first,            // sequence entry 0 as received
   input  logic [3:0]  cfg_seq_last,         // configuration one cycle old
@@ -61,15 +62,24 @@ module rxc_tap_bank
   logic [63:0] profile_seq;
   logic [31:0] gain;                        // default tap, {Q, I}
   logic        take_settings;
+  logic        settings_clock;
 
   assign take_settings = !ready || chirp_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset, so reset values load without an edge
+  rxc_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (take_settings | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       seq_last <= 4'd0;
       profile_seq <= 64'd0;
       gain <= 32'd0;
-    end else if (take_settings) begin
+    end else begin
       seq_last <= cfg_seq_last;
       profile_seq <= cfg_profile_seq;
       gain <= cfg_gain;
@@ -207,7 +217,6 @@ module rxc_tap_bank
       set_profile <= '0;
       set_valid <= 2'b00;
       set_adapted <= 2'b00;
-      saved <= 16'd0;
       entry <= 4'd0;
       ready <= 1'b0;
     end else begin
@@ -223,15 +232,29 @@ module rxc_tap_bank
       if (job_end && job_kind == JOB_SAVE) begin
         set_valid[job_set] <= 1'b0;
       end
-      if (mark_saved) begin
-        saved[start_profile] <= 1'b1;
-      end
       if (fetch_take) begin
         entry <= next_entry;
       end
       if (job_end && job_kind == JOB_LOAD) begin
         ready <= 1'b1;
       end
+    end
+  end
+
+  logic saved_clock;
+
+  rxc_clock_gate u_saved_gate (
+    .clk        (clk),
+    .enable     (mark_saved | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (saved_clock)
+  );
+
+  always_ff @(posedge saved_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saved <= 16'd0;
+    end else begin
+      saved[start_profile] <= 1'b1;
     end
   end
 
