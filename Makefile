@@ -17,8 +17,8 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: power-breakdown power-selftest
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 eco eco-netlists eco-paths eco-masks eco-checks eco-selftest FORCE
+.PHONY: power-breakdown power-selftest stage-power
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -118,29 +118,34 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl constrai
 # GLOBAL ROUTE
 # The stock step routes, in a session of the slow corner. Each corner is then
 # repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
-# limits at the slow corner, hold at the fast one, setup again at the slow
-# one, and a last look at hold at the fast one. Each writes its slack to
+# limits at the slow corner, power recovery at the slow corner, hold at the
+# fast one, setup again at the slow one, and a last look at hold at the fast
+# one. Each writes its slack to
 # the flow's reports. Only the last step writes 5_1_grt.odb, so a stop midway
 # leaves no database that looks finished.
 GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
 	flow/padding.tcl constraints/func.sdc constraints/common.sdc
+# Share of the paths with slack beyond the setup margin that power recovery
+# may slow (doc/plan.rst)
+RECOVER_POWER_PERCENT := 100
 # corner, step, name, database read, database written
-grt_session = GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
+grt_session = GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) RECOVER_POWER=$(RECOVER_POWER_PERCENT) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
 	|| { tail -20 $(FLOW_LOGS)/$(3).log; exit 1; }
 
 $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
-	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS))
+	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),RECOVER_POWER_PERCENT=$(RECOVER_POWER_PERCENT))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	rm -f $@
 	$(ORFS) do-5_1_grt CORNERS=slow
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
-	$(call grt_session,fast,hold,5_1_3_hold,5_1_2_setup.odb,5_1_3_hold.odb)
+	$(call grt_session,slow,power,5_1_2_power,5_1_2_setup.odb,5_1_2_power.odb)
+	$(call grt_session,fast,hold,5_1_3_hold,5_1_2_power.odb,5_1_3_hold.odb)
 	$(call grt_session,slow,check,5_1_4_check,5_1_3_hold.odb,5_1_4_check.odb)
 	$(call grt_session,fast,report,5_1_5_report,5_1_4_check.odb,)
-	@cat $(foreach name,5_1_2_setup 5_1_3_hold 5_1_4_check 5_1_5_report,$(FLOW_REPORTS)/$(name).txt)
+	@cat $(foreach name,5_1_2_setup 5_1_2_power 5_1_3_hold 5_1_4_check 5_1_5_report,$(FLOW_REPORTS)/$(name).txt)
 	cp $(RESULTS)/5_1_4_check.odb $@
 
 $(eval $(call stage,5_2_route,5_1_grt,,))
@@ -158,154 +163,45 @@ PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
 $(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
-# RELEASE 1.1
-# Release 1.2 is release 1.1 with a change of function in metal alone. Its
-# start is the release 1.1 layout, built again by the flow from the files of
-# its commit, in a folder of its own. Its DEF must have the digest of the
-# release record.
-BASE_COMMIT := 0014aab
-BASE_DEF_SHA256 := 6f90726a7238d37a396c8aaac75d8a8978125af1316c424ad94de4dbcb26dc52
-BASE_SOURCE := build/release-1.1
-BASE_FLOW := $(BASE_SOURCE)/build/flow
-BASE_DEF := $(BASE_FLOW)/$(DESIGN)_final.def
-BASE_RESULTS := $(BASE_FLOW)/orfs/results/sky130hd/$(DESIGN)/base
+# EARLIER RELEASES
+# Each earlier release is built again from the files of its commit, in a
+# folder of its own, and must give the DEF of its release record. Its
+# sign-off runs there too (make -C build/release-1.2 signoff). Release 1.2 is
+# a metal-only revision of release 1.1, so its folder takes release 1.1's as
+# its start.
+# name, commit, DEF SHA-256
+check_release = @sum=$$(sha256sum $@ | cut -c1-64); \
+	if [ "$$sum" != "$(2)" ]; then echo "FAIL: $@ has SHA-256 $$sum, not release $(1)'s $(2)"; exit 1; fi; \
+	echo "$@: SHA-256 $$sum, release $(1)"
+RELEASE_1.1_DEF := build/release-1.1/build/flow/$(DESIGN)_final.def
+RELEASE_1.2_DEF := build/release-1.2/build/flow/$(DESIGN)_final.def
 
-$(BASE_DEF):
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	$(MAKE) -C $(BASE_SOURCE) final def gds
+$(RELEASE_1.1_DEF):
+	rm -rf build/release-1.1
+	mkdir -p build/release-1.1
+	git archive 0014aab | tar -x -C build/release-1.1
+	$(MAKE) -C build/release-1.1 final def gds
+	$(call check_release,1.1,6f90726a7238d37a396c8aaac75d8a8978125af1316c424ad94de4dbcb26dc52)
 
-release-1.1: $(BASE_DEF)
+$(RELEASE_1.2_DEF): | $(RELEASE_1.1_DEF)
+	rm -rf build/release-1.2
+	mkdir -p build/release-1.2/build
+	git archive 7830957 | tar -x -C build/release-1.2
+	ln -s $(abspath build/release-1.1) build/release-1.2/build/release-1.1
+	$(MAKE) -C build/release-1.2 def gds
+	$(call check_release,1.2,5502bc50bcbd908813302a2f1c0c7d2a7d9c4cee41c2bc1c589c20112f5a15d8)
 
-# start DEF, digest
-check_start = sum=$$(sha256sum $(1) | cut -c1-64); \
-	if [ "$$sum" != "$(2)" ]; then echo "FAIL: $(1) has SHA-256 $$sum, not release 1.1's $(2)"; exit 1; fi; \
-	echo "$(1): SHA-256 $$sum, release 1.1"
+release-1.1: $(RELEASE_1.1_DEF)
+release-1.2: $(RELEASE_1.2_DEF)
 
-# METAL-ONLY REVISION
-# The change runs on release 1.1's routed database in a flow variant of its
-# own. The reports and logs of the stages before it are release 1.1's, so
-# the checks of the routed layout find them beside the revision's own.
-ECO_CHANGE := eco/revision2.tcl
-ECO_VARIANT := eco
-ECO_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/$(ECO_VARIANT)
-ECO_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/$(ECO_VARIANT)
-ECO_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(ECO_VARIANT)
-
-$(STAMPS)/eco.sum: FORCE $(STAMPS)/platform.sum
-	$(call digest,flow/eco.tcl $(ECO_CHANGE) flow/final_corners.tcl $(STAGE_COMMON) $(STAMPS)/platform.sum,$(BASE_COMMIT) $(BASE_DEF_SHA256))
-
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum | $(BASE_DEF) $(PLATFORM_DONE)
-	@$(call check_start,$(BASE_DEF),$(BASE_DEF_SHA256))
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(dir $(ECO_REPORTS)) $(dir $(ECO_LOGS))
-	cp -r $(BASE_FLOW)/orfs/reports/sky130hd/$(DESIGN)/base $(ECO_REPORTS)
-	cp -r $(BASE_FLOW)/orfs/logs/sky130hd/$(DESIGN)/base $(ECO_LOGS)
-	rm -f $(ECO_LOGS)/6_*.log $(ECO_REPORTS)/6_*
-	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/route.guide $(ECO_RESULTS)/
-	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$@ \
-	  ECO_REPORT=$(ECO_REPORTS)/6_0_eco.txt ECO_DRC=$(ECO_REPORTS)/6_0_eco_drc.rpt ECO_POINTS=$(ECO_REPORTS)/6_0_eco_points.tcl \
-	  $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { rm -f $@; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report || { rm -f $@; exit 1; }
-
-eco: $(ECO_RESULTS)/6_1_fill.odb
-
-# CHECKS OF THE REVISION
-# Against release 1.1, only the registers listed in eco/revision2.differences
-# may have another next state, and against the synthesis of the current RTL
-# none. The touched paths are timed at both corners on both layouts, and the
-# masks are compared layer by layer.
-ECO_CHECK_DIR := build/checks/eco
-BASE_NETLIST := $(ECO_CHECK_DIR)/release-1.1.v
-BASE_GDS := $(BASE_FLOW)/$(DESIGN).gds
-ECO_GDS := $(BUILD)/$(DESIGN).gds
-CORNER_LIBS_slow = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
-CORNER_LIBS_fast = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
-CORNER_SPEF_slow := 6_final.spef
-CORNER_SPEF_fast := 6_final_fast.spef
-
-$(BASE_NETLIST): $(BASE_DEF)
-	@mkdir -p $(ECO_CHECK_DIR)
-	ODB_FILE=$(BASE_RESULTS)/6_final.odb NETLIST_FILE=$@ $(VERIFY_PNR) scripts/write_netlist.tcl > $(ECO_CHECK_DIR)/write.log 2>&1
-
-eco-netlists: $(BASE_NETLIST) $(NETLIST) $(ECO_RESULTS)/6_1_fill.odb
-	$(MAKE) --no-print-directory LAYOUT=release verify-netlist
-	status=0; \
-	EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(BASE_NETLIST) $(VERIFY_NETLIST) $(ECO_CHECK_DIR)/release-1.1 \
-	  eco/revision2.differences || status=1; \
-	EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(NETLIST) $(VERIFY_NETLIST) $(ECO_CHECK_DIR)/synthesis - || status=1; \
-	exit $$status
-
-eco-paths: $(ECO_RESULTS)/6_1_fill.odb
-	@mkdir -p $(ECO_CHECK_DIR)
-	for layout in base eco; do \
-	  if [ $$layout = base ]; then results=$(BASE_RESULTS); else results=$(ECO_RESULTS); fi; \
-	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; spef=$(CORNER_SPEF_slow); \
-	    else libs="$(CORNER_LIBS_fast)"; spef=$(CORNER_SPEF_fast); fi; \
-	    CORNER=$$corner LIBS="$$libs" ODB_FILE=$$results/6_final.odb SDC=constraints/func.sdc SPEF=$$results/$$spef \
-	      ECO_POINTS=$(ECO_REPORTS)/6_0_eco_points.tcl REPORT=$(ECO_CHECK_DIR)/paths_$${layout}_$$corner.txt \
-	      $(VERIFY_PNR) scripts/eco_paths.tcl > $(ECO_CHECK_DIR)/paths_$${layout}_$$corner.log 2>&1 \
-	      || { tail $(ECO_CHECK_DIR)/paths_$${layout}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/eco_paths.py --before $(ECO_CHECK_DIR)/paths_base_slow.txt $(ECO_CHECK_DIR)/paths_base_fast.txt \
-	  --after $(ECO_CHECK_DIR)/paths_eco_slow.txt $(ECO_CHECK_DIR)/paths_eco_fast.txt --out $(ECO_CHECK_DIR)/paths.txt
-
-# Masks: li1 and every layer under it must be release 1.1's, and so must the
-# metal and via layers that the change does not need. Vias are cells of the
-# top in the GDS, so their instances may change.
-ECO_HELD_LAYERS := via2,met3,via3,met4,via4,met5
-
-eco-masks: $(ECO_GDS) | $(BASE_DEF)
-	@mkdir -p $(ECO_CHECK_DIR)
-	@test -s $(BASE_GDS) || { echo "FAIL: $(BASE_GDS) is missing; run make release-1.1"; exit 1; }
-	@test ! $(ECO_RESULTS)/6_final.odb -nt $(ECO_GDS) || { echo "FAIL: $(ECO_GDS) is older than the revision; run make gds"; exit 1; }
-	$(PYTHON) scripts/mask_compare.py $(BASE_GDS) $(ECO_GDS) --allow-metal-instances --held $(ECO_HELD_LAYERS) \
-	  --out $(ECO_CHECK_DIR)/masks.txt --json $(ECO_CHECK_DIR)/masks.json
-
-eco-checks: eco-netlists eco-paths eco-masks
-
-# Each check of the revision must fail on a bad input: the revision stage on
-# a start with one cell moved by a site, release 1.1 against the change with
-# no difference allowed, and the masks of release 1.1 against a copy with one
-# cell moved by a site.
-ECO_SELFTEST_DIR := $(ECO_CHECK_DIR)/selftest
-
-eco-selftest: $(BASE_NETLIST) $(ECO_RESULTS)/6_1_fill.odb
-	@mkdir -p $(ECO_SELFTEST_DIR) $(SELFTEST_DIR)
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("\nCOMPONENTS"); match = re.compile(r"\+ PLACED \( (\d+) ").search(text, start); \
-	  sys.stdout.write(text[:match.start(1)] + str(int(match.group(1)) + 460) + text[match.end(1):])' \
-	  $(BASE_DEF) > $(ECO_SELFTEST_DIR)/moved_cell.def
-	$(call expect_fail,$(MAKE) --no-print-directory eco BASE_DEF=$(ECO_SELFTEST_DIR)/moved_cell.def ECO_VARIANT=eco_selftest,eco-start)
-	rm -rf $(ORFS_HOME)/*/sky130hd/$(DESIGN)/eco_selftest
-	$(MAKE) --no-print-directory LAYOUT=release verify-netlist
-	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) tools/netlist_diff.sh $(BASE_NETLIST) $(VERIFY_NETLIST) \
-	  $(ECO_SELFTEST_DIR)/netlists -,eco-netlists)
-	$(PYTHON) scripts/mask_compare_bad.py $(BASE_GDS) $(ECO_SELFTEST_DIR)/moved_cell.gds
-	$(call expect_fail,$(PYTHON) scripts/mask_compare.py $(BASE_GDS) $(ECO_SELFTEST_DIR)/moved_cell.gds \
-	  --allow-metal-instances --held $(ECO_HELD_LAYERS) --out $(ECO_SELFTEST_DIR)/masks.txt,eco-masks)
-
-# JUDGED LAYOUT
-# Sign-off, the layout checks and the hand-off read the release layout
-# (LAYOUT=release). LAYOUT=full reads a full layout of the current RTL from
-# the stages above, which is not the release.
-LAYOUT ?= release
-ifeq ($(LAYOUT),full)
-LAYOUT_VARIANT := base
-LAYOUT_DIR := $(BUILD)/full
-else ifeq ($(LAYOUT),release)
-LAYOUT_VARIANT := $(ECO_VARIANT)
-LAYOUT_DIR := $(BUILD)
-else
-$(error LAYOUT is release or full, not $(LAYOUT))
-endif
-LAYOUT_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
-ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
-ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/$(LAYOUT_VARIANT)
+# RELEASE LAYOUT
+# Sign-off, the layout checks and the hand-off read the layout of the stages
+# above.
+LAYOUT_RESULTS := $(RESULTS)
+ORFS_REPORTS := $(FLOW_REPORTS)
+ORFS_LOGS := $(FLOW_LOGS)
 LAYOUT_DONE := $(LAYOUT_RESULTS)/6_1_fill.odb
+LAYOUT_DIR := $(BUILD)
 
 # FINAL DEF AND GDS
 # Sign-off reads a DEF that the router writes from its own database.
@@ -334,7 +230,7 @@ $(LAYOUT_REPORTS)/layout_checks.txt: $(LAYOUT_DONE)
 # The flow's GDS has its pins on datatype 16 only; the checks want them on 20
 # too, or wires seem to stop short of them.
 $(FINAL_GDS): $(LAYOUT_DONE)
-	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-gds
+	$(ORFS) do-gds
 	$(PYTHON) scripts/pin_datatype.py $(LAYOUT_RESULTS)/6_final.gds $@
 
 gds: $(FINAL_GDS)
@@ -361,7 +257,7 @@ picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
 	$(PYTHON) scripts/congestion_map.py $(LAYOUT_RESULTS)/route.guide runs/congestion.png \
 	  --overflow $(ORFS_REPORTS)/congestion_5_1_4_check.rpt --def $(FINAL_DEF)
-	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) doc/spares.png --change-report $(ECO_REPORTS)/6_0_eco.txt --width 640
+	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) doc/spares.png --width 640
 
 # SUPPLY FEED POINTS
 # met5 is the top metal, so the chip's grid can meet the block's straps only
@@ -404,7 +300,7 @@ test:
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
 
-CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv eco-checks eco-selftest check-views
+CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv check-views
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
@@ -587,6 +483,20 @@ crowding-probe:
 SELFTEST_DIR := $(VERIFY_DIR)/selftest
 expect_fail = @if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; \
 	else tail -3 $(SELFTEST_DIR)/$(2).log; echo "$(2): failed as it must"; fi
+
+# Estimate of a stage before routing (STAGE and its SDC), with the activity
+# of a sign-off workload run on the registers, macros and ports. Only the
+# clock network and the registers' share come near sign-off's figures.
+STAGE ?= 5_1_grt
+STAGE_SDC ?= $(STAGE)
+
+stage-power:
+	@test -f $(POWER_SIGNOFF)/activity/activity.tcl || { echo "FAIL: no workload activity in $(POWER_SIGNOFF)"; exit 1; }
+	@mkdir -p $(POWER_DIR)/stage
+	ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(RESULTS)/$(STAGE_SDC).sdc WORK_DIR=$(POWER_DIR)/stage \
+	  PLATFORM_DIR=$(PLATFORM_OUT)/sky130hd MACRO_LIBS="$(SRAM_LIBS)" ACTIVITY_FILE=$(POWER_SIGNOFF)/activity/activity.tcl \
+	  $(PNR_RUN) scripts/stage_power.tcl > $(POWER_DIR)/stage/$(STAGE).log 2>&1 || { tail $(POWER_DIR)/stage/$(STAGE).log; exit 1; }
+	@sed -n '/^group/,$$p' $(POWER_DIR)/stage/$(STAGE).log
 
 # The breakdown must fail against a sign-off figure 5% higher than its own.
 power-selftest:

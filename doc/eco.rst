@@ -8,6 +8,11 @@ stay as released. Release 1.2 is the first such change: revision 2 of the
 RTL (path mode 3 holds the last decision, and ``ID`` reads revision 2) made
 on the release 1.1 layout. Its figures come from run r22.
 
+Release 1.3 carries revision 2 on every layer, so the revision stage, its
+checks and the files named below stand in commit ``7830957``, from which
+``make release-1.2`` builds release 1.2 again. The spare clusters stay in
+every layout for the next such change.
+
 Spare cells
 -----------
 

@@ -68,7 +68,10 @@ export PRE_CTS_TCL = $(call hook,flow/cts.tcl)
 export POST_CTS_TCL = $(call hook,flow/post_cts.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = constraints/func.sdc
-export CTS_ARGS = -max_skew 0.15 -sink_clustering_size 24 -sink_clustering_max_diameter 80
+# The leaves aim at 0.2 ns of slew at the slow corner, which is about 0.13 ns
+# at the typical one, under sign-off's 0.15 ns, so that each leaf drives up to
+# 32 registers within 160 um (doc/plan.rst).
+export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -sink_clustering_size 32 -sink_clustering_max_diameter 160
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1

@@ -4,6 +4,42 @@ set block [ord::get_db_block]
 # A conb_1 that abuts some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# CLOCK GATES AT THEIR BANKS
+# The placer leaves a gate where its enable logic pulls it, up to 190 um
+# from its registers (run r23). Each gate moves to the centre of the
+# registers that it clocks, so that its branch of the tree starts there.
+set moved_gates 0
+foreach gate [$block getInsts] {
+  if { ![regexp {__sdlclkp_} [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if { $gated_net == "NULL" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    incr count
+  }
+  if { $count == 0 } {
+    continue
+  }
+  $gate setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  incr moved_gates
+}
+if { $moved_gates > 0 } {
+  detailed_placement
+}
+utl::info FLW 73 "Moved $moved_gates clock gates to the centres of their registers."
+
 # SRAM CLOCK GROUPS
 # Each macro's read data turn unknown just after its next rising edge, so its
 # capture registers must not be clocked after it, and its write and address

@@ -8,6 +8,9 @@
 #
 #   setup   repairs setup to SETUP_SLACK_MARGIN, then antennas and the slew
 #           and load limits (flow/post_global_route.tcl)
+#   power   gives the setup slack beyond SETUP_SLACK_MARGIN back as smaller
+#           cells and fewer buffers, on RECOVER_POWER percent of the paths,
+#           then repairs the slew and load limits again
 #   hold    repairs hold to HOLD_SLACK_MARGIN
 #   check   repairs setup again where the hold repair took it
 #   report  repairs nothing
@@ -27,7 +30,7 @@ set corners $::env(CORNERS)
 if { [llength $corners] != 1 } {
   error "$name: a session after global routing loads one corner, not '$corners'"
 }
-if { $step ni {setup hold check report} } {
+if { $step ni {setup power hold check report} } {
   error "$name: unknown step '$step'"
 }
 
@@ -78,6 +81,9 @@ if { $step ne "report" } {
   log_cmd global_route -start_incremental
   if { $step eq "hold" } {
     repair_timing_helper -hold
+  } elseif { $step eq "power" } {
+    log_cmd repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    log_cmd repair_design
   } else {
     repair_timing_helper -setup
   }

@@ -142,15 +142,3 @@ built = "build/handoff/pasig_rxc_ss_100C_1v60.lib"
 [[rebuilt]]
 committed = "views/pasig_rxc_ff_n40C_1v95.lib"
 built = "build/handoff/pasig_rxc_ff_n40C_1v95.lib"
-
-# METAL-ONLY REVISION
-# Release 1.2 is release 1.1 with revision 2 made on its spare cells in metal
-# alone. Its start is the release 1.1 layout, built again by make release-1.1
-# from the files of its commit. The netlist changes where spares are
-# connected, so logic and netlist are not kept. Revision 2 needs mcon, met1,
-# via and met2 alone.
-[frozen]
-start = "build/release-1.1/build/flow/pasig_rxc_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "release 1.2 changes function in metal and vias alone, on the spare cells of release 1.1"
