@@ -437,6 +437,33 @@ hold 1,571 flops in all.
 Clock tree
 ~~~~~~~~~~
 
+The clock network took 95.9 mW of release 1.2's 223.6 mW outside the SRAM
+allowance (run r23), two thirds of the tree's own share in its leaves, so
+the tree is planned from the leaves up.
+
+- Sinks: about 13,450 on ``core_clk`` (3,600 of them behind gates) and 620
+  on ``ring_clk``. A register pin loads 2.44 fF with reset and 1.78 fF
+  without.
+- Leaf slew: sign-off allows 150 ps at register clock pins at the typical
+  corner. The library's clock buffers switch 1.6 times slower at
+  ss_100C_1v60 than at tt_025C_1v80, so the leaves aim at 0.2 ns at the slow
+  corner, about 125 ps at the typical one, and leave 25 ps for the wire
+  beyond the leaf's own pin. The tree builder's own aim, 0.163 ns, had
+  given a leaf about nine registers.
+- Leaf size: at 0.2 ns a ``buf_6`` or ``clkbuf_8`` leaf drives about
+  0.07 pF, some 20 registers with their wire, so a cluster may take up to
+  32 registers within 160 um and the slew decides each leaf. 13,450 sinks
+  then need some 1,000 leaves rather than 1,500.
+- Levels: from the west pin a trunk of two or three large inverters
+  reaches the core's centre (1.6 mm), then about four levels of fanout 5
+  to 10 cover the core down to the leaves. Each SRAM group adds its root
+  and, for the write and address registers, one delay stage, and the tree
+  balances gated and free branches and the port registers with small
+  cells, so the deepest sink lies 12 to 18 levels down.
+- Gates: each clock gate stands at the centre of the registers that it
+  clocks, so that its branch starts there. The tap store's two gates stand
+  at their macros' clock pins (below).
+
 The tree for ``core_clk`` is built with a skew bound of 150 ps, after each
 SRAM has been given a small tree of its own at its pin edge: ``clk0`` on a
 leaf of its own, the ``dout0`` capture registers on leaves of up to eight
@@ -445,7 +472,14 @@ buffer stage later. The main tree balances the root of each group as one
 sink. A capture register may trail its macro by at most 0.1 ns, and a write
 or address register may never lead it by more, which
 ``scripts/check_sram_clock.tcl`` checks at both corners on the routed
-layout. The port registers and the gated and free branches are balanced by
+layout. The tap store's macros are clocked through a gate opened by the
+registered select that the macro samples at the same edge, since the
+macro's Liberty power counts every clock edge, selected or not, and the
+store is selected in 0.15% of cycles. Those two macros get no group: the
+gate stands at the clock pin and the main tree balances it like any gated
+branch, with the macro's registers on ordinary leaves. With the gate as the
+leaf of a group, the tree had held every other sink back to the gate's
+arrival, 0.5 ns later, for 4.6 mW more in the tree (run r24). The port registers and the gated and free branches are balanced by
 the main tree.
 
 Memories

@@ -7,7 +7,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # CLOCK GATES AT THEIR BANKS
 # The placer leaves a gate where its enable logic pulls it, up to 190 um
 # from its registers (run r23). Each gate moves to the centre of the
-# registers that it clocks, so that its branch of the tree starts there.
+# registers that it clocks, so that its branch of the tree starts there. A
+# gate in front of an SRAM goes to the macro's pin with its clock group below.
 set moved_gates 0
 foreach gate [$block getInsts] {
   if { ![regexp {__sdlclkp_} [[$gate getMaster] getName]] } {
@@ -20,6 +21,15 @@ foreach gate [$block getInsts] {
   set sum_x 0
   set sum_y 0
   set count 0
+  set macro_load 0
+  foreach iterm [$gated_net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set macro_load 1
+    }
+  }
+  if { $macro_load } {
+    continue
+  }
   foreach iterm [$gated_net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -152,6 +162,18 @@ foreach macro [$block getInsts] {
   set name [$macro getName]
   set clock_iterm [$macro findITerm clk0]
   set clock_net [$clock_iterm getNet]
+
+  # A macro behind a clock gate (the tap store) gets no group. Its gate stands
+  # at the clock pin and the main tree balances it as a gated branch: with
+  # the gate inside a group the tree delayed every other sink to the gate's
+  # arrival, 0.5 ns later, for 4.6 mW more in the tree (run r24).
+  set gate [driver_inst $clock_net]
+  if { $gate != "NULL" && [regexp {__sdlclkp_} [[$gate getMaster] getName]] } {
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    utl::info FLW 74 "[$macro getName]: clocked through [$gate getName] at its pin, in the main tree."
+    continue
+  }
   set capture [sram_registers $macro [get_fanout -from [get_pins $name/dout0*] -endpoints_only -levels 6]]
   set feeding [sram_registers $macro [get_fanin -startpoints_only -levels 5 \
     -to [get_pins "$name/din0* $name/addr0* $name/wmask0* $name/csb0 $name/web0"]]]

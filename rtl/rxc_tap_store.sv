@@ -187,8 +187,20 @@ module rxc_tap_store
     .result_data    (result_data[0])
   );
 
+  // The macro's Liberty power counts every clock edge, selected or not, and
+  // the store is selected in a few cycles only, so its clock is gated by the
+  // registered select that it samples at the same edge.
+  logic mem0_clock;
+
+  rxc_clock_gate u_store0_gate (
+    .clk        (clk),
+    .enable     (mem0_enable),
+    .test_enable(scan_en),
+    .gclk       (mem0_clock)
+  );
+
   rxc_sram_256x32 u_store0 (
-    .clk   (clk),
+    .clk   (mem0_clock),
     .enable(mem0_enable),
     .write (mem0_write),
     .addr  (mem0_addr),
@@ -242,8 +254,17 @@ module rxc_tap_store
     .result_data    (result_data[1])
   );
 
+  logic mem1_clock;
+
+  rxc_clock_gate u_store1_gate (
+    .clk        (clk),
+    .enable     (mem1_enable),
+    .test_enable(scan_en),
+    .gclk       (mem1_clock)
+  );
+
   rxc_sram_256x32 u_store1 (
-    .clk   (clk),
+    .clk   (mem1_clock),
     .enable(mem1_enable),
     .write (mem1_write),
     .addr  (mem1_addr),
