@@ -169,14 +169,19 @@ module rxc_nlms
       tag_set <= '0;
       tag_tap <= '0;
       step <= '0;
-      sample <= '0;
     end else begin
       allowed <= {allowed[6:4], allowed[3] & steady, allowed[2:1], adapt & hg_ok & window_ok};
       tag_set <= {tag_set[6:1], active_set};
       tag_tap <= {tag_tap[6:1], slot};
       step <= {step[2:1], (mu_shift > STEP_MIN) ? mu_shift : STEP_MIN};
-      sample <= {sample[2:1], picked};
     end
+  end
+
+  // The update operands from sample to current have no reset, to save clock
+  // power. They are loaded in every cycle and reach the taps only with
+  // allowed[7], which needs a full window of valid LG samples after reset.
+  always_ff @(posedge clk) begin
+    sample <= {sample[2:1], picked};
   end
 
   // POWER
@@ -306,27 +311,24 @@ module rxc_nlms
     );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gradient_rows_q <= '0;
-      gradient <= '0;
-    end else begin
-      gradient_rows_q <= gradient_rows;
-      gradient <= {gradient_rows_q[2] + gradient_rows_q[3], gradient_rows_q[0] + gradient_rows_q[1]};
-    end
+  always_ff @(posedge clk) begin
+    gradient_rows_q <= gradient_rows;
+    gradient <= {gradient_rows_q[2] + gradient_rows_q[3], gradient_rows_q[0] + gradient_rows_q[1]};
   end
 
   // ERROR
   logic [31:0] error;                             // {Q, I} in cycle t + 5
   logic [7:5][3:0] loop_stamp;
 
+  always_ff @(posedge clk) begin
+    error <= {clamp16(17'($signed(desired[23:12])) - 17'($signed(y[31:16]))),
+              clamp16(17'($signed(desired[11:0])) - 17'($signed(y[15:0])))};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error <= '0;
       loop_stamp <= '0;
     end else begin
-      error <= {clamp16(17'($signed(desired[23:12])) - 17'($signed(y[31:16]))),
-                clamp16(17'($signed(desired[11:0])) - 17'($signed(y[15:0])))};
       loop_stamp <= {loop_stamp[6:5], y_stamp};
     end
   end
@@ -356,16 +358,10 @@ module rxc_nlms
   assign product_sum[0] = product_rows_q[0] + product_rows_q[1] + product_rows_q[2] + product_rows_q[3];
   assign product_sum[1] = product_rows_q[4] + product_rows_q[5] + product_rows_q[6] + product_rows_q[7];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_rows_q <= '0;
-      product <= '0;
-      product_sign <= '0;
-    end else begin
-      product_rows_q <= product_rows;
-      product <= product_sum;
-      product_sign <= {product_sum[1][37], product_sum[0][37]};
-    end
+  always_ff @(posedge clk) begin
+    product_rows_q <= product_rows;
+    product <= product_sum;
+    product_sign <= {product_sum[1][37], product_sum[0][37]};
   end
 
   // TAP SETS
@@ -433,12 +429,8 @@ module rxc_nlms
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current <= '0;
-    end else begin
-      current <= target;
-    end
+  always_ff @(posedge clk) begin
+    current <= target;
   end
 
   // ACCUMULATE
