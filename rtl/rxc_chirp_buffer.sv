@@ -110,25 +110,29 @@ module rxc_chirp_buffer
       live_1 <= 1'b0;
       pad_1 <= 1'b0;
       bank_1 <= 1'b0;
-      capture <= '0;
       live_2 <= 1'b0;
       pad_2 <= 1'b0;
       bank_2 <= 1'b0;
-      word_p <= '0;
       live_p <= 1'b0;
       pad_p <= 1'b0;
     end else begin
       live_1 <= filled >= {delay_q, 1'b1};
       pad_1 <= pad_q;
       bank_1 <= ~count[0];
-      capture <= dout;
       live_2 <= live_1;
       pad_2 <= pad_1;
       bank_2 <= bank_1;
-      word_p <= word_c;
       live_p <= live_2;
       pad_p <= pad_2;
     end
+  end
+
+  // The read words have no reset, to save clock power. They take the macro
+  // data, which is undefined anyway until the word is written, and the live
+  // flags, which are reset, mask the flag bits of any word held after reset.
+  always_ff @(posedge clk) begin
+    capture <= dout;
+    word_p <= word_c;
   end
 
   assign word_c = capture[bank_2];

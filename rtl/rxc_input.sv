@@ -59,25 +59,27 @@ module rxc_input
   logic pin_start;
   logic ready_q;
 
+  // The sample words have no reset, to save clock power. They are loaded in
+  // every cycle and pass only through the accept copies, which are zero in
+  // reset, so a word passes only after an edge that loaded it.
+  always_ff @(posedge clk) begin
+    pin_hg_i <= adc_hg_i;
+    pin_hg_q <= adc_hg_q;
+    pin_lg_i <= adc_lg_i;
+    pin_lg_q <= adc_lg_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_hg_i <= '0;
-      pin_hg_q <= '0;
       pin_hg_valid <= 1'b0;
       pin_hg_ovr <= 1'b0;
-      pin_lg_i <= '0;
-      pin_lg_q <= '0;
       pin_lg_valid <= 1'b0;
       pin_lg_ovr <= 1'b0;
       pin_start <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      pin_hg_i <= adc_hg_i;
-      pin_hg_q <= adc_hg_q;
       pin_hg_valid <= adc_hg_valid;
       pin_hg_ovr <= adc_hg_ovr;
-      pin_lg_i <= adc_lg_i;
-      pin_lg_q <= adc_lg_q;
       pin_lg_valid <= adc_lg_valid;
       pin_lg_ovr <= adc_lg_ovr;
       pin_start <= adc_chirp_start;

@@ -152,24 +152,29 @@ module rxc_selector (
   assign lg_value[1] = lg_word[31:16];
   assign valid = hg_valid & lg_valid;
 
+  // The sample values difference_1 and base_1 to base_3 have no reset, to
+  // save clock power. They are loaded in every cycle, base_3 reaches the pins
+  // only with valid_3, and difference_1 reaches the product rows only with a
+  // non-zero weight_1 loaded beside it.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      difference_1[c] <= 17'($signed(lg_value[c])) - 17'($signed(hg_value[c]));
+      if (window && !hg_ovr) begin
+        base_1[c] <= path ? hg_value[c] : lg_value[c];
+      end else begin
+        base_1[c] <= (path || hg_ovr) ? lg_value[c] : hg_value[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_1 <= '0;
-      base_1 <= '0;
       weight_1 <= '0;
       log_1 <= '0;
       valid_1 <= 1'b0;
       chirp_1 <= 1'b0;
       path_1 <= 1'b0;
     end else begin
-      for (int c = 0; c < 2; c++) begin
-        difference_1[c] <= 17'($signed(lg_value[c])) - 17'($signed(hg_value[c]));
-        if (window && !hg_ovr) begin
-          base_1[c] <= path ? hg_value[c] : lg_value[c];
-        end else begin
-          base_1[c] <= (path || hg_ovr) ? lg_value[c] : hg_value[c];
-        end
-      end
       if (window && !hg_ovr) begin
         weight_1 <= path ? 8'(index_now) + 8'd1 : -(8'(index_now) + 8'd1);
       end else begin
@@ -226,16 +231,18 @@ module rxc_selector (
     );
   end
 
+  always_ff @(posedge clk) begin
+    base_2 <= base_1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_2 <= '0;
       log_2 <= '0;
       valid_2 <= 1'b0;
       chirp_2 <= 1'b0;
       path_2 <= 1'b0;
       weighted_2 <= 1'b0;
     end else begin
-      base_2 <= base_1;
       log_2 <= {log_1, log_1};
       valid_2 <= valid_1;
       chirp_2 <= chirp_1;
@@ -290,15 +297,17 @@ module rxc_selector (
     end
   end
 
+  always_ff @(posedge clk) begin
+    base_3 <= base_2;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_3 <= '0;
       valid_3 <= 1'b0;
       chirp_3 <= 1'b0;
       path_3 <= 1'b0;
       weighted_3 <= 1'b0;
     end else begin
-      base_3 <= base_2;
       valid_3 <= valid_2;
       chirp_3 <= chirp_2;
       path_3 <= path_2;
