@@ -168,19 +168,18 @@ module rxc_nlms
       allowed <= '0;
       tag_set <= '0;
       tag_tap <= '0;
-      step <= '0;
     end else begin
       allowed <= {allowed[6:4], allowed[3] & steady, allowed[2:1], adapt & hg_ok & window_ok};
       tag_set <= {tag_set[6:1], active_set};
       tag_tap <= {tag_tap[6:1], slot};
-      step <= {step[2:1], (mu_shift > STEP_MIN) ? mu_shift : STEP_MIN};
     end
   end
 
-  // The update operands from sample to current have no reset, to save clock
-  // power. They are loaded in every cycle and reach the taps only with
-  // allowed[7], which needs a full window of valid LG samples after reset.
+  // The update operands from step and sample to current have no reset, to
+  // save clock power. They are loaded in every cycle and reach the taps only
+  // with allowed[7], which needs a full window of valid LG samples after reset.
   always_ff @(posedge clk) begin
+    step <= {step[2:1], (mu_shift > STEP_MIN) ? mu_shift : STEP_MIN};
     sample <= {sample[2:1], picked};
   end
 
@@ -279,16 +278,10 @@ module rxc_nlms
 
   // The shifter copies and the range mask are registered from the shift a
   // cycle ahead, to keep the decode and its fan-out out of the accumulate.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift <= '0;
-      amount <= '0;
-      reach <= '1;
-    end else begin
-      shift <= {shift[5:4], (exponent_sum > 7'd9) ? 6'(exponent_sum - 7'd9) : 6'd0};
-      amount <= {shift[6], shift[6]};
-      reach <= {14{1'b1}} << shift[6];
-    end
+  always_ff @(posedge clk) begin
+    shift <= {shift[5:4], (exponent_sum > 7'd9) ? 6'(exponent_sum - 7'd9) : 6'd0};
+    amount <= {shift[6], shift[6]};
+    reach <= {14{1'b1}} << shift[6];
   end
 
   // GRADIENT
