@@ -93,6 +93,41 @@ a reset with the clock running flushes them, and where the clock stops in
 reset the first four ``y`` after it go only into buffer words whose flags are
 clear and into errors that no update reads.
 
+Datapath registers of four more units have no reset for the same reason,
+1,074 a channel. Each is loaded in every cycle and holds nothing across
+samples. Each reaches the pins or a register with state only under a flag
+or an enable that is zero in reset and stays zero until the register has
+been loaded since, so this holds whether or not the clock runs in reset.
+
+==================== ============================================ ====== ==========================================
+Module               Registers                                    Flops  Why no output sees them after reset
+==================== ============================================ ====== ==========================================
+``rxc_nlms``         ``step``, ``shift``, ``amount``, ``reach``,  716    they reach only the accumulate of the
+                     ``sample``, ``gradient_rows_q``,                    target tap, which takes an update only
+                     ``gradient``, ``error``,                            with ``allowed[7]``, and that needs a full
+                     ``product_rows_q``, ``product``,                    window of valid LG samples after reset
+                     ``product_sign``, ``current``
+``rxc_selector``     ``base_1``, ``base_2``, ``base_3``           96     ``base_3`` reaches the pins only with
+                                                                         ``valid_3``
+``rxc_selector``     ``difference_1``                             34     it reaches the product rows only with the
+                                                                         ``weight_1`` loaded beside it, which is
+                                                                         zero in reset
+``rxc_chirp_buffer`` ``capture``, ``word_p``                      180    the macro data is undefined anyway until
+                                                                         the word is written, and the reset live
+                                                                         flags mask the flags of the word
+``rxc_input``        ``pin_hg_i``, ``pin_hg_q``, ``pin_lg_i``,    48     they pass only through the accept copies,
+                     ``pin_lg_q``                                        which are zero in reset
+==================== ============================================ ====== ==========================================
+
+The counts are per channel, both chirp buffers together, and add up to the
+change that synthesis shows. The power window keeps its reset. ``partial`` is a running sum, and
+``square_rows_q``, ``entering`` and ``leaving`` feed it within two edges, so
+a value left over from before a reset would stay in the sum. ``power`` and
+``history`` feed the flag ``steady`` of the update. The SRAM write data,
+address and write enables keep their reset, and so do the selector's
+``product_rows_2`` and ``scaled_3``, whose gates hold the zero they take in
+reset.
+
 The desired signal is the HG sample ``D_REF`` cycles older than the newest
 regressor entry: ``d(t) = hg(t - D_REF)``, sign-extended to 16 bits. The FIR
 therefore pairs with HG when it holds the nominal gain on tap ``D_REF``, and
