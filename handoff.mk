@@ -216,8 +216,21 @@ check_views = $(PYTHON) scripts/check_views.py check --lef $(1) --liberty $(2) -
 CHECK_VIEWS_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(CHECK_VIEWS_DIR)/flat_$(corner).txt:$(CHECK_VIEWS_DIR)/model_$(corner).txt)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 
-check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES)
+# The abstract must keep release 1.2's outline, pins, pin order, shapes and
+# obstructions. Only the pins' antenna figures, which follow the layout's
+# port nets, may differ.
+RELEASE_LEF_COMMIT := 7830957
+RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.2.lef
+
+$(RELEASE_LEF):
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	git show $(RELEASE_LEF_COMMIT):views/$(DESIGN).lef > $@
+
+check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(RELEASE_LEF)
 	$(call check_views,$(HANDOFF_LEF),$(HANDOFF_LIBS),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING))
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(HANDOFF_LEF) > $(CHECK_VIEWS_DIR)/release-1.2-lef.txt \
+	  || { tail -5 $(CHECK_VIEWS_DIR)/release-1.2-lef.txt; exit 1; }
+	@grep -E '^(PASS|[0-9]+ pins)' $(CHECK_VIEWS_DIR)/release-1.2-lef.txt
 
 # BAD VIEWS
 # The check must fail on each: a pin on the wrong edge, a port missing from
@@ -232,6 +245,7 @@ check-views-selftest: check-views
 	$(PYTHON) scripts/handoff_bad_views.py move-pin $(HANDOFF_LEF) --out $(VIEWS_SELFTEST_DIR)/moved_pin.lef
 	$(call views_expect_fail,$(call check_views,$(VIEWS_SELFTEST_DIR)/moved_pin.lef,$(HANDOFF_LIBS),$(HANDOFF_NETLIST),\
 		$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),moved-pin)
+	$(call views_expect_fail,$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_SELFTEST_DIR)/moved_pin.lef,moved-pin-release)
 	$(PYTHON) scripts/handoff_bad_views.py drop-port $(call handoff_lib,$(SLOW_CORNER)) --out $(VIEWS_SELFTEST_DIR)/dropped_port.lib
 	$(call views_expect_fail,$(call check_views,$(HANDOFF_LEF),$(VIEWS_SELFTEST_DIR)/dropped_port.lib \
 		$(filter-out $(call handoff_lib,$(SLOW_CORNER)),$(HANDOFF_LIBS)),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),dropped-port)

@@ -129,6 +129,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
+# GOALS
+# Release 1.3 takes 10% off release 1.2's workload power of 303.6 mW (run
+# r22), with the SRAM allowance counted as before.
+[[goal]]
+figure = "power_mw"
+max = 273
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal those built from this layout.
 [[rebuilt]]
