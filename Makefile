@@ -148,7 +148,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	@cat $(foreach name,5_1_2_setup 5_1_2_power 5_1_3_hold 5_1_4_check 5_1_5_report,$(FLOW_REPORTS)/$(name).txt)
 	cp $(RESULTS)/5_1_4_check.odb $@
 
-$(eval $(call stage,5_2_route,5_1_grt,,))
+$(eval $(call stage,5_2_route,5_1_grt,tools/post_detail_route.tcl,))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,flow/final_corners.tcl,do-6_1_fill.sdc do-6_final.sdc do-6_report))
 

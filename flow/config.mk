@@ -78,6 +78,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
+export POST_DETAIL_ROUTE_TCL = $(call hook,tools/post_detail_route.tcl)
 
 # The stock step only routes. Each corner is then timed and repaired in a
 # session of its own (flow/grt_corner.tcl, called by the Makefile), which
