@@ -2,35 +2,38 @@ Pasig-RXC chip integration
 ==========================
 
 ``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
-ten SRAM macros, about 89,000 standard cells (89,016 synthesized, run r20),
+ten SRAM macros, about 88,000 standard cells (87,547 synthesized, run r25),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.2, built
-from an empty build folder at commit ``c19c14c`` in run r22, which passed
-the whole sign-off (SIGNOFF PASS, 31 checks, modes func and shift at the
-slow, typical and fast corners). Release 1.2 is release 1.1 (commit
-``0014aab``, run r20) with a change of function made in metal and vias
-alone on its spare cells. The outline, macros, pins, grid, clock tree and
-every cell are those of release 1.1, and so are the masks of li1 and every
-layer under it and of via2 to met5. Release 1.1 views should be replaced
-by release 1.2 views.
+"Pasig-RXC technology set-up". The layout of record is release 1.3, built
+from an empty build folder at commit ``54f55d3`` in run r25, which passed
+the whole sign-off (SIGNOFF PASS, 30 checks, modes func and shift at the
+slow, typical and fast corners). Release 1.3 is a full new layout of
+revision 2, the function of release 1.2, made to take 10% off its workload
+power. Outline, pins, pin order, macro placement and orientation, the power
+grid and its feed points are release 1.2's; every layer is new. Release 1.2
+views should be replaced by release 1.3 views.
 
-Changed registers
------------------
+Changes from release 1.2
+------------------------
 
-Release 1.2 changes two registers, as ``doc/interface.rst`` gives them:
-
-======= ======= ================================ ================================
-Address Name    Release 1.1                      Release 1.2
-======= ======= ================================ ================================
-0x00    ID      revision 1 (0x5291 with TAPS 9)  revision 2 (0x5292 with TAPS 9)
-0x01    CTRL    path mode 3 is automatic, as 0   path mode 3 holds the channel's
-                                                 last decision (HG after a core
-                                                 reset)
-======= ======= ================================ ================================
-
-Software that wrote 3 for automatic must write 0. Every other register,
-port, timing arc and budget is unchanged.
+- Function, registers and the ``ID`` value (revision 2) are unchanged, and
+  so is every output bit of the testbench runs in every cycle. Path mode 3
+  holds the channel's last decision since release 1.2, so software written
+  for release 1.1 that wrote 3 for automatic must write 0.
+- The abstract keeps release 1.2's outline, pins, directions, layers,
+  shapes and obstructions, and ``make check-views`` holds it to them. It is
+  not release 1.2's byte for byte: 227 of its 249 pins state other antenna
+  figures (gate, diffusion and metal areas of the net inside the block that
+  reaches the pin), since every port net is new. A chip-level antenna check
+  must read the release 1.3 abstract.
+- The two Liberty models are renewed; their arcs follow the new port nets
+  and the new clock tree (insertion delays below).
+- Workload power falls from 303.6 to 272.4 mW at tt_025C_1v80 with the same
+  SRAM allowance, and so does the current that the grid carries (IR drop
+  below).
+- No spare cell is used. The layout carries 125 spare clusters, four fewer
+  than release 1.2, in new places with the logic.
 
 Every figure below names the run that produced it. Positions are in um from
 the lower left corner of the die.
@@ -107,7 +110,7 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 south core edges.
 
 Every input port drives one cell before any logic, a buffer, an inverter
-or a hold delay cell, besides antenna diodes (run r22, from the hand-off
+or a hold delay cell, besides antenna diodes (run r25, from the hand-off
 netlist). Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
@@ -117,7 +120,7 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r22, 0 um of wire above met4).
+  No signal uses met5 (run r25, 0 um of wire above met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -158,16 +161,16 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     303.6 mW                r22
-worst drop, VDD                     0.72% (13.0 mV)         r22
-worst drop, VSS                     0.68% (12.3 mV)         r22
-limit, per rail                     2%                      r22
+power, workload at tt_025C_1v80     272.4 mW                r25
+worst drop, VDD                     0.64% (11.5 mV)         r25
+worst drop, VSS                     0.62% (11.2 mV)         r25
+limit, per rail                     2%                      r25
 =================================== ======================= =====
 
 The worst drop sits at the tap-store SRAMs, near x 1357, which is about
 1,360 um from the west feed and 1,880 um from the east feed. Drops add down
 the hierarchy, so the chip's own drop up to the strap ends must stay within
-1.28% on VDD and 1.32% on VSS for the total at the block's worst point to
+1.36% on VDD and 1.38% on VSS for the total at the block's worst point to
 stay within 2%. These figures hold only when both ends of every strap are
 fed. Feeding one edge or a subset of straps was not analysed. Power and IR
 drop take 8 mW for every SRAM and leave out glitch power.
@@ -178,7 +181,7 @@ Clocks
 =========== ======= ================= ================= =========
 Clock       Pin     Function mode     Shift mode        Registers
 =========== ======= ================= ================= =========
-core_clk    west    10 ns (100 MHz)   40 ns (25 MHz)    13,439
+core_clk    west    10 ns (100 MHz)   40 ns (25 MHz)    13,446
 ring_clk    north   40 ns (25 MHz)    40 ns (25 MHz)    620
 =========== ======= ================= ================= =========
 
@@ -187,27 +190,29 @@ The two clocks are asynchronous to each other.
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
 driving it, in func mode on sign-off's extraction of the release layout
-(run r22), with the helper that sign-off counts port budgets by. The ten
+(run r25), with the helper that sign-off counts port budgets by. The ten
 SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.824 ns  4.185 ns  4.686 ns
-core_clk    tt_025C_1v80   2.182 ns  2.346 ns  2.633 ns
-core_clk    ff_n40C_1v95   1.468 ns  1.572 ns  1.747 ns
-ring_clk    ss_100C_1v60   2.237 ns  2.258 ns  2.313 ns
-ring_clk    tt_025C_1v80   1.232 ns  1.257 ns  1.285 ns
-ring_clk    ff_n40C_1v95   0.819 ns  0.844 ns  0.858 ns
+core_clk    ss_100C_1v60   3.298 ns  3.685 ns  4.064 ns
+core_clk    tt_025C_1v80   1.849 ns  2.063 ns  2.269 ns
+core_clk    ff_n40C_1v95   1.237 ns  1.377 ns  1.506 ns
+ring_clk    ss_100C_1v60   2.383 ns  2.428 ns  2.465 ns
+ring_clk    tt_025C_1v80   1.319 ns  1.351 ns  1.378 ns
+ring_clk    ff_n40C_1v95   0.867 ns  0.900 ns  0.918 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.862 ns at ss) includes the planned delay of every
-SRAM's write and address registers behind their macro. At every corner the
-latest registers are the write and address registers of a tap-store SRAM,
-and the earliest are capture registers of a chirp-buffer SRAM. The worst
-clock slew is 103 ps at the typical corner (run r22). The SDC sets no slew
-limit on the clock paths, so the tree is held only to the design limit of
-0.75 ns.
+The spread of core_clk (0.766 ns at ss) includes the planned delay of every
+chirp-buffer SRAM's write and address registers behind their macro, and
+the gated branches of the 75 clock gates, which the tree balances against
+the free ones. Release 1.3's tree is 0.50 ns shorter at ss than release
+1.2's, so a chip that balanced its own registers to the block's mean
+arrival must do so again. The worst clock slew is 124 ps at the typical
+corner (run r25). The SDC sets no slew limit on the clock paths, so the
+tree is held only to the design limit of 0.75 ns, and its leaves aim at
+0.2 ns at the slow corner (``doc/plan.rst``).
 
 The port budgets count from the mean arrival. They hold as given for a chip
 register whose clock arrives as late, counted from the block's clock pin, as
@@ -221,28 +226,26 @@ The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
 minimum is 0 ns. The slack is the worst over the group's ports, timed on
-sign-off's extraction of the release layout (run r22), setup at
+sign-off's extraction of the release layout (run r25), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
 Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
 
 ================ ============================ ====== ======== =============== ============== ==========
-ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.886 ns      +0.118 ns
-FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +4.274 ns      +0.270 ns
-ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.693 ns     +0.430 ns
-ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.512 ns     +0.449 ns
-scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +2.721 ns,     +0.149 ns
-                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.721
-scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +3.033 ns,     +0.250 ns
-                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.033
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.644 ns      +0.140 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +3.619 ns      +0.219 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.207 ns     +0.380 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.467 ns     +0.531 ns
+scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +1.909 ns,     +0.188 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +19.909
+scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +2.188 ns,     +0.284 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +20.188
 ================ ============================ ====== ======== =============== ============== ==========
 
-The ADC hold figure is sign-off's own (its worst hold path but one starts
-at ``adc_ch0_lg_q[2]``); a session of the fast corner with the same
-extraction and the helper reads +0.134 ns there. The other figures come
-from such sessions, one a corner, and sign-off's reports show only its
-worst paths.
+The figures come from sessions of one corner each, with sign-off's
+extraction and the helper, since sign-off's reports show only its worst
+paths.
 
 Chain 15 takes 16 ns outside in both modes, which is 40% of the ring_clk
 period. In shift mode the other ports keep their function-mode budgets. The
@@ -296,21 +299,22 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r22, which shifted every
+lengths below come from the scan-shift check of run r25, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
 ======== ========== ========= =================================
 Chains   Clock      Flops     Pins
 ======== ========== ========= =================================
-0        core_clk   895       ``scan_in[0]``, ``scan_out[0]``
-1 to 14  core_clk   896 each  ``scan_in[n]``, ``scan_out[n]``
+0 to 14  core_clk   896 or    ``scan_in[n]``, ``scan_out[n]``
+                    897 each
 15       ring_clk   620       ``scan_in[15]``, ``scan_out[15]``
 ======== ========== ========= =================================
 
-There are 14,059 scan flops in all. The 129 flops of the spare cells are on
-no chain (see Spare cells). The 39 clock gates take ``scan_en`` as
-their test enable, so they are open while the chains shift.
+There are 14,066 scan flops in all, 7,432 of them without reset. The 125
+flops of the spare cells are on no chain (see Spare cells). The 75 clock
+gates take ``scan_en`` as their test enable, so they are open while the
+chains shift.
 
 ====== ============ ============== ===================================================
 Mode   ``scan_en``  ``test_mode``  Clocks
@@ -338,22 +342,21 @@ margin.
 Spare cells
 -----------
 
-For metal-only fixes the layout carries 129 spare-cell clusters, spread
+For metal-only fixes the layout carries 125 spare-cell clusters, spread
 over the standard-cell area in proportion to the logic placed around them
 and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
 ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2`` and a ``dfrtp``
-flop, with every input on a ``conb_1`` tie cell of its own: 1,161 spare
-gates and 129 tie cells, named ``spare_<cluster>_<n>``. All but the flops
-are dont_touch in the flow. The spares are not counted in the 89,016
-synthesized cells. Release 1.2 used 8 gates of clusters 64, 109 and 111
-for revision 2, and 126 clusters are untouched; ``doc/eco.rst`` has the
-map and what the spares can and cannot do.
+flop, with every input on a ``conb_1`` tie cell of its own: 1,125 spare
+gates and 125 tie cells, named ``spare_<cluster>_<n>``. All but the flops
+are dont_touch in the flow. The spares are not counted in the 87,547
+synthesized cells. None is used in release 1.3; ``doc/eco.rst`` has what
+the spares can and cannot do, and how release 1.2 used them.
 
 Metal fill
 ----------
 
 The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r22 ran the kit's KLayout deck
+shapes on any metal layer. The DRC of run r25 ran the kit's KLayout deck
 without its density rules, so the chip's fill and its density
 check must cover the block's whole area.
 
@@ -362,20 +365,17 @@ What was run and what was not
 
 Run on the layout of record:
 
-- the whole sign-off in run r22 (electrical, slack, IR, LVS, DRC, the
-  frozen check against release 1.1, the lock and the other checks, 31
-  passed)
+- the whole sign-off in run r25 (electrical, slack, IR, LVS, DRC, power
+  with its goal of 273 mW, the lock and the other checks, 30 passed)
 - scan shift through all 16 chains, unknown control outputs after reset on
   the RTL, the synthesized and the routed netlist, the equivalence of the
   routed netlist with the RTL, and the SRAM clock check at both corners,
-  each extracted with its own rules (run r22)
+  each extracted with its own rules (run r25)
 - the hand-off views' cross-check: ports, pin sides and the timing models
-  against flat timing at both corners (run r22)
-- the revision's checks against release 1.1: the netlist differences, the
-  touched paths at both corners and the mask comparison (run r22,
-  ``doc/eco.rst``)
-- the global-route WNS against sign-off (0.119 ns apart, inside 0.3 ns,
-  run r22, with release 1.1's global routes)
+  against flat timing at both corners, and the abstract against release
+  1.2's pins (run r25)
+- the global-route WNS against sign-off (0.094 ns apart, inside 0.3 ns,
+  run r25)
 
 Not run or not met:
 
@@ -385,10 +385,12 @@ Not run or not met:
 - current density on the supply straps
 - IR drop with anything but both ends of every strap fed
 - timing of scan capture, and fault coverage
-- the wire-capacitance correlation, 82.5% of the long nets within 10% at
+- the wire-capacitance correlation, 84.6% of the long nets within 10% at
   the slow corner and 81.7% at the fast corner, against a target of 90%
-  at each (run r22), which is listed in ``signoff/pending``. It bears on
+  at each (run r25), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
-- zero global-route overflow: 10 tracks on 10 gcell edges went into
-  detailed routing of release 1.1, which ended with no violation (run r20,
-  ``signoff/pending``); release 1.2 keeps those routes
+- zero global-route overflow: 92 tracks on 62 gcell edges went into
+  detailed routing, which ended with no violation (run r25,
+  ``signoff/pending``)
+- an abstract equal to release 1.2's byte for byte: the antenna figures of
+  227 pins differ (``signoff/pending``)

@@ -79,8 +79,8 @@ on the same layout (run r17).
 Reached
 -------
 
-The figures come from the release run r20, built from an empty build folder
-with ``make signoff`` at commit ``0014aab``. Synthesis is timed at the slow
+The figures come from the release run r25, built from an empty build folder
+with ``make signoff`` at commit ``54f55d3``. Synthesis is timed at the slow
 corner. Up to the clock tree the figures are the worst slack in ns over both
 corners, from the flow's metrics of each stage; from global routing on,
 setup is the slow corner's session and hold the fast corner's. Sign-off is
@@ -89,39 +89,50 @@ the whole run on the same layout.
 =========================== ======= ====== ==================================================
 Stage                       Setup   Hold   Source
 =========================== ======= ====== ==================================================
-synthesis                   -2.10   --     synthesis report ``wns.txt``
-global placement            -6.219  0.093  ``3_3_place_gp.json``
-placement repair            -3.421  0.093  ``3_4_place_resized.json``
-detailed placement          -1.610  0.094  ``3_5_place_dp.json``
-CTS, after repair           0.48    0.15   ``4_1_cts.log`` (worst slack lines)
-global route, routed only   0.472   0.101  ``5_1_2_setup.txt``, ``5_1_3_hold.txt`` (before)
-global route, after repair  0.642   0.153  ``5_1_4_check.txt``, ``5_1_5_report.txt``
-final report                0.594   0.137  ``6_report.json``
-sign-off                    0.761   0.116  sign-off ``report.json``, func and shift
+synthesis                   -1.95   --     synthesis report ``wns.txt``
+global placement            -2.277  0.087  ``3_3_place_gp.json``
+placement repair            -3.169  0.087  ``3_4_place_resized.json``
+detailed placement          -2.333  0.072  ``3_5_place_dp.json``
+CTS, after repair           0.54    0.15   ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.421   0.078  ``5_1_2_setup.txt``, ``5_1_3_hold.txt`` (before)
+global route, after repair  0.503   0.150  ``5_1_4_check.txt``, ``5_1_5_report.txt``
+final report                0.495   0.126  ``6_report.json``
+sign-off                    0.597   0.122  sign-off ``report.json``, func and shift
 =========================== ======= ====== ==================================================
 
 We read the following from this run:
 
-- Placement ends 1.6 ns short of its margin, since the fitted wire values
-  price placed wires higher than the kit's and the SRAM input buffers come
-  in fixed. The repair after the tree, with the clocks propagated, recovers
-  it and ends at +0.48 ns.
+- Placement ends 2.3 ns short of its margin, as in every release, and the
+  repair after the tree, with the clocks propagated, ends at +0.54 ns.
 - CTS and global route keep their 0.3 ns setup margin and their 0.15 ns
-  hold margin. The hold repair at the fast corner took hold from +0.101 to
-  +0.153 ns with 209 cells, and the slow corner's setup stood at +0.561 ns
-  before and after it.
-- Hold falls by 0.016 ns from global route to the final report and by
-  another 0.020 ns to sign-off, the route stage's measured margin. In
-  release 1.0, whose sessions priced the fast corner from the maximum
-  rules, the falls were 0.020 and 0.030 ns.
-- Sign-off reads 0.119 ns more setup slack than the global route, inside
-  the 0.3 ns limit (0.151 ns in release 1.0).
+  hold margin. The hold repair at the fast corner took hold from +0.078 to
+  +0.150 ns with 126 cells; the slow corner's setup stood at +0.503 ns
+  after the last setup session.
+- The power session after the global-route setup repair resized no cell in
+  this build: the worst path stood at +0.441 ns, and the repair found no
+  path whose slack it could give back within the 0.3 ns margin and its
+  allowance for the wires to come. On the same flow with release 1.2's
+  clock tree (run r24, build 1) it resized 7,696 cells and took setup to
+  +0.352 ns.
+- The repair after detailed routing brought 29 pins back within their slew
+  and load limits and changed no slack by more than the reported digits
+  (run r24, build 12).
+- Hold falls by 0.024 ns from global route to the final report and by
+  another 0.004 ns to sign-off. Sign-off reads 0.094 ns more setup slack
+  than the global route, inside the 0.3 ns limit.
+
+Reached in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r20, commit ``0014aab``: CTS +0.48 and +0.15 ns, global route +0.642
+and +0.153 ns after repair, final report +0.594 and +0.137 ns, sign-off
++0.761 and +0.116 ns. Release 1.2 keeps that layout but for its spares.
 
 Open
 ----
 
 - The wire-capacitance estimate at global route is within 10% of extraction
-  for 82.5% of the nets over 200 um at the slow corner and 81.6% at the fast
-  corner, against a target of 90% (run r20). The router's scaling between a
+  for 84.6% of the nets over 200 um at the slow corner and 81.7% at the fast
+  corner, against a target of 90% (run r25; 82.5% and 81.6% in run r20). The router's scaling between a
   lone and a crowded wire does not act on the estimate from the rules (run
   r18). The route stage's margin rests on extraction and is not affected.
