@@ -33,7 +33,8 @@ r19 SRAM limits removed, added    routed            +0.59   0.00    0.14   10   
 r20 release 1.1                   sign-off          +0.76   0.00    0.12   10        0     1,319,134
 r21 revision 2 on the spares      sign-off          +0.76   0.00    0.12   10        0     1,319,134
 r22 release 1.2                   sign-off          +0.76   0.00    0.12   10        0     1,319,134
-r23 power breakdown of release 1.2 power              —       —       —      —         —     —
-r24 power recovery, builds 0-13   power, el., slack +0.60   0.00    0.12   106       —     1,243,820 (b. 12)
+r23 power breakdown of 1.2        power             —       —       —      —         —     —
+r24 power recovery, 14 builds     power, el., slack +0.60   0.00    0.12   106       —     1,243,820
 r25 release 1.3                   sign-off          +0.60   0.00    0.12   92        0     1,243,820
+r26 release 1.2 from its commit   sign-off          +0.76   0.00    0.12   10        0     1,319,134
 === ============================= ================= ======= ======= ====== ========= ===== ================
