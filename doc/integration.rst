@@ -21,19 +21,84 @@ Changes from release 1.2
   so is every output bit of the testbench runs in every cycle. Path mode 3
   holds the channel's last decision since release 1.2, so software written
   for release 1.1 that wrote 3 for automatic must write 0.
-- The abstract keeps release 1.2's outline, pins, directions, layers,
-  shapes and obstructions, and ``make check-views`` holds it to them. It is
-  not release 1.2's byte for byte: 227 of its 249 pins state other antenna
-  figures (gate, diffusion and metal areas of the net inside the block that
-  reaches the pin), since every port net is new. A chip-level antenna check
-  must read the release 1.3 abstract.
+- The abstract keeps release 1.2's outline, pins, pin order, directions,
+  layers, shapes and obstructions, and ``make check-views`` holds it to
+  them. Its antenna figures (gate, diffusion and metal areas of the net
+  inside the block that reaches each pin) belong to the layout and are
+  renewed with it, since every port net is new: 227 of its 249 pins state
+  new figures. Chip-level antenna checks must read the renewed abstract of
+  release 1.3. The ten pins whose metal area grew most are listed below.
 - The two Liberty models are renewed; their arcs follow the new port nets
   and the new clock tree (insertion delays below).
 - Workload power falls from 303.6 to 272.4 mW at tt_025C_1v80 with the same
   SRAM allowance, and so does the current that the grid carries (IR drop
   below).
-- No spare cell is used. The layout carries 125 spare clusters, four fewer
-  than release 1.2, in new places with the logic.
+- No spare cell is used. The layout carries 125 spare clusters in new
+  places with the logic, by the rule of ``doc/eco.rst`` (one spare gate for
+  every hundred placed cells, by tile); release 1.2 carried 129.
+
+.. list-table:: Pins whose antenna metal grew most from release 1.2 to 1.3
+   :header-rows: 1
+
+   * - Pin
+     - Metal area, 1.2 (um2)
+     - Metal area, 1.3 (um2)
+     - Gate area, 1.2 / 1.3 (um2)
+     - Largest area ratio, 1.2 / 1.3
+   * - ``adc_ch0_lg_ovr``
+     - 0.01
+     - 119.18
+     - 0.495 / 0.495
+     - 49.3 / 212.7
+   * - ``scan_out[11]``
+     - 0.98
+     - 113.38
+     - none
+     - none
+   * - ``scan_in[5]``
+     - 1.60
+     - 101.75
+     - 0.213 / 0.213
+     - 9.7 / 4.8
+   * - ``ring_out_data[9]``
+     - 116.14
+     - 210.35
+     - none
+     - none
+   * - ``adc_ch0_lg_valid``
+     - 31.25
+     - 121.68
+     - 0.248 / 0.248
+     - 134.2 / 418.3
+   * - ``scan_in[6]``
+     - 17.87
+     - 103.64
+     - 0.213 / 0.213
+     - 44.1 / 19.0
+   * - ``ring_in_data[15]``
+     - 16.26
+     - 94.83
+     - 1.980 / 0.248
+     - 10.3 / 355.8
+   * - ``adc_ch0_hg_q[7]``
+     - 9.75
+     - 82.29
+     - 1.980 / 0.495
+     - 7.5 / 17.8
+   * - ``scan_in[4]``
+     - 1.10
+     - 71.82
+     - 0.213 / 0.213
+     - 6.9 / 12.9
+   * - ``ring_out_data[1]``
+     - 7.01
+     - 76.16
+     - none
+     - none
+
+The metal area is the sum of the pin's partial metal areas over all layers
+in the abstract, and the area ratio its largest ``ANTENNAMAXAREACAR``
+(views of commits ``7830957`` and ``54f55d3``). Outputs state no gate area.
 
 Every figure below names the run that produced it. Positions are in um from
 the lower left corner of the die.
@@ -392,5 +457,3 @@ Not run or not met:
 - zero global-route overflow: 92 tracks on 62 gcell edges went into
   detailed routing, which ended with no violation (run r25,
   ``signoff/pending``)
-- an abstract equal to release 1.2's byte for byte: the antenna figures of
-  227 pins differ (``signoff/pending``)
