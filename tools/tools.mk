@@ -12,6 +12,7 @@ PNR_THREADS := 6
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
 FOURSTATE_RUN := bash tools/sim_fourstate.sh
+BENCH_CASES_RUN := bash tools/bench_cases.sh
 EQUIV_TOOL := eqcheck
 
 # The placed DEF for sign-off is written from the flow's database.
