@@ -18,6 +18,8 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 .PHONY: power-breakdown power-selftest stage-power
+
+.PHONY: cases-check bench-8ns
 .PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 FORCE
 all: place
 
@@ -281,7 +283,7 @@ SIGNOFF_ARGS ?=
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k verify check-sram-clock-routed || status=1; \
+	$(MAKE) -k verify check-sram-clock-routed bench-8ns || status=1; \
 	exit $$status
 
 # CHECKS
@@ -290,12 +292,34 @@ early: $(PLACED_DEF)
 
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-test:
+test: cases-check bench-8ns
 	$(PYTHON) -m pytest -q model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 	bash tests/unit/run.sh
 	@# four-state runs, in which the NLMS loop assertion is checked too
 	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
+
+# CASE SETS
+# The locked cases time the ring and the resets for a 10 ns core clock
+# against the 40 ns ring. The same generator writes the set of the 8 ns
+# grade, which the locked testbench runs at 8 ns. Both sets must be what the
+# generator writes now.
+CASES_CHECK := build/cases_check
+
+cases-check:
+	rm -rf $(CASES_CHECK)
+	$(PYTHON) tests/gen_cases.py --out $(CASES_CHECK)/10ns > /dev/null
+	$(PYTHON) tests/gen_cases.py --period-ns 8 --out $(CASES_CHECK)/8ns > /dev/null
+	@status=0; \
+	for file in $$(cd $(CASES_CHECK)/10ns && ls); do cmp -s $(CASES_CHECK)/10ns/$$file tests/cases/$$file \
+	  || { echo "FAIL: tests/cases/$$file is not what the generator writes"; status=1; }; done; \
+	for file in $$(cd $(CASES_CHECK)/8ns && ls); do cmp -s $(CASES_CHECK)/8ns/$$file tests/cases/period_8ns/$$file \
+	  || { echo "FAIL: tests/cases/period_8ns/$$file is not what the generator writes"; status=1; }; done; \
+	[ $$(ls $(CASES_CHECK)/10ns | wc -l) -gt 0 ] && [ $$(ls $(CASES_CHECK)/8ns | wc -l) -gt 0 ] || status=1; \
+	[ $$status -eq 0 ] && echo "PASS: both case sets are what the generator writes"; exit $$status
+
+bench-8ns:
+	$(BENCH_CASES_RUN) tests/cases/period_8ns 8 build/bench_8ns
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
