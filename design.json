@@ -28,7 +28,7 @@
     {
       "port": "core_clk",
       "period_ns": 10,
-      "target_ns": 10
+      "target_ns": 8
     },
     {
       "port": "ring_clk",

@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 10.0
+set core_period 8.0
 set ring_period 40.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -25,7 +25,9 @@ sdc = ["constraints/shift.sdc"]
 # PORTS
 # The specification budgets the functional ports in func mode. Shift mode
 # keeps the same budgets, and the test, clock and reset ports have the same
-# driver and load as the others.
+# driver and load as the others. The functional-mode scan ports get 40% of
+# their clock's period, as the SDC gives them, so their budget follows the
+# speed grade.
 [[timing.port]]
 name = "adc_*"
 modes = ["shift"]
@@ -53,7 +55,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
@@ -65,7 +67,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_pct = [0, 40]
 load_ff = 10
 
 [[timing.port]]
@@ -130,11 +132,18 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # GOALS
-# Release 1.3 takes 10% off release 1.2's workload power of 303.6 mW (run
-# r22), with the SRAM allowance counted as before.
+# The 8 ns grade may spend 9% more energy a cycle than release 1.3 (1,924 pJ,
+# run r25), outside the 80 mW that the SRAMs are allowed.
 [[goal]]
-figure = "power_mw"
-max = 273
+figure = "energy_pj_per_cycle"
+value = "(power_mw - 80) * period_ns"
+max = 2100
+
+# POWER
+# The locked cases run at 10 ns, and the testbench takes the first period it
+# is given, so the workload's activity is taken at the grade's 8 ns.
+[power]
+workload = "+test=workload +period_ns=8"
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal those built from this layout.
