@@ -19,7 +19,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 .PHONY: power-breakdown power-selftest stage-power
 
-.PHONY: cases-check bench-8ns
+.PHONY: cases-check bench-8ns timing-classes buffer-classes place-probe grt-overflow
 .PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 FORCE
 all: place
 
@@ -351,6 +351,60 @@ power-breakdown:
 	$(PYTHON) scripts/power_tables.py $(POWER_DIR) $(POWER_SIGNOFF) --json $(POWER_DIR)/figures.json > $(POWER_DIR)/tables.txt \
 	  || { cat $(POWER_DIR)/tables.txt; exit 1; }
 	@head -20 $(POWER_DIR)/tables.txt
+
+# TIMING AND BUFFER ANALYSIS
+# timing-classes times a sign-off folder's layout at the slow corner, and the
+# synthesized netlist with ideal clocks and no wires, and sorts the endpoints
+# by unit and path class. buffer-classes counts the buffers and inverters of
+# each stage and sorts the routed layout's by cause. place-probe repairs
+# setup on the placed design with the placement's own clocks and wires, and
+# saves nothing. Their tables go to build/analysis.
+ANALYSIS := build/analysis
+ANALYSIS_SIGNOFF ?= build/signoff/full
+ANALYSIS_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach sram,$(SRAMS),$(KIT_LIB)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+CENSUS_STAGES := 1_synth 3_2_place_iop 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_3_hold 6_final
+
+timing-classes: $(NETLIST)
+	@test -f $(ANALYSIS_SIGNOFF)/layout/final.odb || { echo "FAIL: no layout in $(ANALYSIS_SIGNOFF)"; exit 1; }
+	@mkdir -p $(ANALYSIS)
+	LIBS="$(ANALYSIS_LIBS)" ODB=$(ANALYSIS_SIGNOFF)/layout/final.odb SPEF=$(ANALYSIS_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  SDC=constraints/func.sdc OUT=$(ANALYSIS)/layout.tsv SLACK_MAX=2.0 \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/timing_endpoints.tcl > $(ANALYSIS)/layout.log 2>&1 \
+	  || { tail $(ANALYSIS)/layout.log; exit 1; }
+	LIBS="$(ANALYSIS_LIBS)" NETLIST=$(NETLIST) SDC=constraints/func.sdc OUT=$(ANALYSIS)/synthesis.tsv SLACK_MAX=2.0 \
+	  sta -no_splash -exit scripts/timing_endpoints.tcl > $(ANALYSIS)/synthesis.log 2>&1 \
+	  || { tail $(ANALYSIS)/synthesis.log; exit 1; }
+	$(PYTHON) scripts/timing_classes.py $(ANALYSIS)/layout.tsv > $(ANALYSIS)/layout.txt
+	$(PYTHON) scripts/timing_classes.py $(ANALYSIS)/synthesis.tsv --apart recovery --apart "clock-gate enable" \
+	  > $(ANALYSIS)/synthesis.txt
+	@head -30 $(ANALYSIS)/layout.txt
+
+buffer-classes:
+	@mkdir -p $(ANALYSIS)/buffers
+	for stage in $(CENSUS_STAGES); do \
+	  test -f $(LAYOUT_RESULTS)/$$stage.odb || { echo "FAIL: no $$stage database"; exit 1; }; \
+	  env ODB=$(LAYOUT_RESULTS)/$$stage.odb OUT=$(ANALYSIS)/buffers/$$stage.tsv \
+	    $$( [ $$stage = 6_final ] && echo TREES=1 ) $(PNR_RUN) scripts/buffer_census.tcl \
+	    > $(ANALYSIS)/buffers/$$stage.log 2>&1 || { tail $(ANALYSIS)/buffers/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/buffer_classes.py $(ANALYSIS)/buffers/6_final.tsv \
+	  --stages $(foreach stage,$(filter-out 6_final,$(CENSUS_STAGES)),$(ANALYSIS)/buffers/$(stage).tsv) \
+	  > $(ANALYSIS)/buffers.txt || { cat $(ANALYSIS)/buffers.txt; exit 1; }
+	@cat $(ANALYSIS)/buffers.txt
+
+# The overflow that goes into detailed routing, from the last setup session's
+# congestion report.
+grt-overflow: $(RESULTS)/5_1_grt.odb
+	$(PYTHON) scripts/grt_overflow.py $(FLOW_REPORTS)/congestion_5_1_4_check.rpt
+
+place-probe: $(RESULTS)/3_5_place_dp.odb
+	@mkdir -p $(ANALYSIS)/place
+	$(ORFS) run RUN_SCRIPT=scripts/place_probe.tcl RUN_LOG_NAME_STEM=place_probe PROBE_DIR=$(abspath $(ANALYSIS)/place) \
+	  > $(ANALYSIS)/place/run.log 2>&1 || { tail $(ANALYSIS)/place/run.log; exit 1; }
+	$(PYTHON) scripts/timing_classes.py $(ANALYSIS)/place/placed.tsv > $(ANALYSIS)/place/placed.txt
+	$(PYTHON) scripts/timing_classes.py $(ANALYSIS)/place/repaired.tsv > $(ANALYSIS)/place/repaired.txt
+	@grep -h "^endpoints" $(ANALYSIS)/place/placed.txt $(ANALYSIS)/place/repaired.txt
 
 # VERIFICATION OF THE LAYOUT
 # Each check reads the newest database of the flow and fails where it cannot
