@@ -20,7 +20,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -193,8 +193,20 @@ $(RELEASE_1.2_DEF): | $(RELEASE_1.1_DEF)
 	$(MAKE) -C build/release-1.2 def gds
 	$(call check_release,1.2,5502bc50bcbd908813302a2f1c0c7d2a7d9c4cee41c2bc1c589c20112f5a15d8)
 
+# Release 1.3's record gave no DEF digest; this is the DEF of a clean build
+# of its commit, whose hand-off views equal release 1.3's committed views.
+RELEASE_1.3_DEF := build/release-1.3/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.3_DEF):
+	rm -rf build/release-1.3
+	mkdir -p build/release-1.3
+	git archive 54f55d3 | tar -x -C build/release-1.3
+	$(MAKE) -C build/release-1.3 def gds
+	$(call check_release,1.3,643d72195b3509a0154dbb48a4ee5678a1a34eed52e28288deb76108841ca312)
+
 release-1.1: $(RELEASE_1.1_DEF)
 release-1.2: $(RELEASE_1.2_DEF)
+release-1.3: $(RELEASE_1.3_DEF)
 
 # RELEASE LAYOUT
 # Sign-off, the layout checks and the hand-off read the layout of the stages
