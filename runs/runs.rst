@@ -37,4 +37,5 @@ r23 power breakdown of 1.2        power             —       —       —     
 r24 power recovery, 14 builds     power, el., slack +0.60   0.00    0.12   106       —     1,243,820
 r25 release 1.3                   sign-off          +0.60   0.00    0.12   92        0     1,243,820
 r26 release 1.2 from its commit   sign-off          +0.76   0.00    0.12   10        0     1,319,134
+r27 release 1.3 timed at 8 ns     timing, analysis  -1.40   -4485   —      92        —     1,243,820
 === ============================= ================= ======= ======= ====== ========= ===== ================
