@@ -88,39 +88,40 @@ module rxc_input
   end
 
   // ACCEPTANCE
-  // The sample words are gated by copies of accept that are registered a cycle
-  // ahead, beside the pin registers, so the gating starts from a flop with a
-  // small load.
+  // Each group of sample words is gated by its own copy of accept, rebuilt
+  // from copies of the registers behind accept, so the chirp start pin drives
+  // flops alone and each copy has a small load.
   logic accepting;
   logic accept;
-  logic accept_hg;
-  logic accept_lg_i;
-  logic accept_lg_q;
-  logic admit;
+  logic [2:0] start_copy;                         // hg, lg_i, lg_q
+  logic [2:0] accepting_copy;
+  logic [2:0] ready_copy;
+  logic [2:0] accept_copy;
 
   assign accept = accepting | (pin_start & ready_q);
-  assign admit = accept | (adc_chirp_start & ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepting <= 1'b0;
-      accept_hg <= 1'b0;
-      accept_lg_i <= 1'b0;
-      accept_lg_q <= 1'b0;
+      start_copy <= '0;
+      accepting_copy <= '0;
+      ready_copy <= '0;
     end else begin
       accepting <= accept;
-      accept_hg <= admit;
-      accept_lg_i <= admit;
-      accept_lg_q <= admit;
+      start_copy <= {3{adc_chirp_start}};
+      accepting_copy <= {3{accept}};
+      ready_copy <= {3{ready}};
     end
   end
 
-  assign hg_i = accept_hg ? pin_hg_i : '0;
-  assign hg_q = accept_hg ? pin_hg_q : '0;
+  assign accept_copy = accepting_copy | (start_copy & ready_copy);
+
+  assign hg_i = accept_copy[0] ? pin_hg_i : '0;
+  assign hg_q = accept_copy[0] ? pin_hg_q : '0;
   assign hg_valid = accept & pin_hg_valid;
   assign hg_ovr = accept & pin_hg_ovr;
-  assign lg_i = accept_lg_i ? pin_lg_i : '0;
-  assign lg_q = accept_lg_q ? pin_lg_q : '0;
+  assign lg_i = accept_copy[1] ? pin_lg_i : '0;
+  assign lg_q = accept_copy[2] ? pin_lg_q : '0;
   assign lg_valid = accept & pin_lg_valid;
   assign lg_ovr = accept & pin_lg_ovr;
   assign start = accept & pin_start;
