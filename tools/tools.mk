@@ -7,7 +7,8 @@ SYNTH_THREADS := 6
 # The stock flow runs on the router in place of openroad; it takes the same
 # command line, Tcl and flow variables.
 PNR_TOOL := $(shell command -v laypnr)
-PNR_THREADS := 6
+# A layout repeats exactly only at the same thread count.
+PNR_THREADS := 5
 
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
