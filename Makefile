@@ -100,11 +100,11 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(RESULTS)/$(2).odb
 	$$(ORFS) do-$(1) $(4)
 endef
 
-$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl))
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl))

@@ -216,11 +216,11 @@ check_views = $(PYTHON) scripts/check_views.py check --lef $(1) --liberty $(2) -
 CHECK_VIEWS_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(CHECK_VIEWS_DIR)/flat_$(corner).txt:$(CHECK_VIEWS_DIR)/model_$(corner).txt)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 
-# The abstract must keep release 1.2's outline, pins, pin order, shapes and
-# obstructions. Only the pins' antenna figures, which follow the layout's
-# port nets, may differ.
-RELEASE_LEF_COMMIT := 7830957
-RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.2.lef
+# The abstract must keep release 1.3's outline, pins, pin order, shapes and
+# obstructions, which are release 1.2's too. Only the pins' antenna figures,
+# which follow the layout's port nets, may differ.
+RELEASE_LEF_COMMIT := 54f55d3
+RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.3.lef
 
 $(RELEASE_LEF):
 	@mkdir -p $(CHECK_VIEWS_DIR)
@@ -228,9 +228,9 @@ $(RELEASE_LEF):
 
 check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(RELEASE_LEF)
 	$(call check_views,$(HANDOFF_LEF),$(HANDOFF_LIBS),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING))
-	$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(HANDOFF_LEF) > $(CHECK_VIEWS_DIR)/release-1.2-lef.txt \
-	  || { tail -5 $(CHECK_VIEWS_DIR)/release-1.2-lef.txt; exit 1; }
-	@grep -E '^(PASS|[0-9]+ pins)' $(CHECK_VIEWS_DIR)/release-1.2-lef.txt
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(HANDOFF_LEF) > $(CHECK_VIEWS_DIR)/release-lef.txt \
+	  || { tail -5 $(CHECK_VIEWS_DIR)/release-lef.txt; exit 1; }
+	@grep -E '^(PASS|[0-9]+ pins)' $(CHECK_VIEWS_DIR)/release-lef.txt
 
 # BAD VIEWS
 # The check must fail on each: a pin on the wrong edge, a port missing from

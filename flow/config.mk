@@ -54,9 +54,10 @@ export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
 export PLACE_DENSITY = 0.50
-# Cells swell where the placer's trial routes pass 85% of capacity, so that
-# detours leave no overflow in the datapath's densest bins.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+# Cells swell where the placer's trial routes pass 80% of capacity, so that
+# detours leave no overflow in the datapath's densest bins. The 8 ns layout
+# carries more repair buffers than the 10 ns one, for which 85% served.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 export TNS_END_PERCENT = 100
 
 export PRE_DETAIL_PLACE_TCL = $(call hook,flow/padding.tcl)

@@ -1,5 +1,6 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. tools opt_config.tcl]
 
 # SITE
 set site_name unithd

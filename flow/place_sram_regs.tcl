@@ -307,3 +307,5 @@ dict for {key span} $gaps {
   utl::info FLW 53 [format "Soft blockage over the gap (%.2f, %.2f) - (%.2f, %.2f)." \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 }
+
+source [file join [file dirname [info script]] place_port_regs.tcl]
