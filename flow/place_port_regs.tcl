@@ -113,14 +113,7 @@ foreach port [$block getBTerms] {
       continue
     }
     lassign $best x y
-    foreach row [$block getRows] {
-      if { [[$row getBBox] yMin] == $y } {
-        $inst setOrient [$row getOrient]
-        break
-      }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    fix_in_row $block $inst $x $y
     dict lappend taken $y [list $x [expr { $x + $width }]]
     dict set placed [$inst getName] 1
     incr port_count

@@ -158,6 +158,18 @@ proc nearest_slot { segments taken y target width site_w } {
   return $best
 }
 
+# A register takes its row's orientation and is fixed there for the placer.
+proc fix_in_row { block inst x y } {
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # PLACE
 # Each register goes to the free site nearest its pin in the rows beyond the
 # pin edge's halo, and a row further out costs four microns.
@@ -212,14 +224,7 @@ foreach macro [$block getInsts] {
       continue
     }
     lassign $best x y
-    foreach row [$block getRows] {
-      if { [[$row getBBox] yMin] == $y } {
-        $inst setOrient [$row getOrient]
-        break
-      }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    fix_in_row $block $inst $x $y
     dict lappend taken $y [list $x [expr { $x + $width }]]
     dict set placed [$inst getName] 1
     dict lappend reach [$macro getName] $y
