@@ -38,4 +38,7 @@ r24 power recovery, 14 builds     power, el., slack +0.60   0.00    0.12   106  
 r25 release 1.3                   sign-off          +0.60   0.00    0.12   92        0     1,243,820
 r26 release 1.2 from its commit   sign-off          +0.76   0.00    0.12   10        0     1,319,134
 r27 release 1.3 timed at 8 ns     timing, analysis  -1.40   -4485   —      92        —     1,243,820
+r28 closing at 8 ns, 10 builds    timing, power     +0.34   0.00    0.05   4         —     —
+r29 release 1.4                   sign-off          +0.34   0.00    0.05   4         0     1,260,011
+r30 1.4 at 10 ns, 1.3 rebuilt     power             —       —       —      —         —     —
 === ============================= ================= ======= ======= ====== ========= ===== ================
