@@ -188,3 +188,133 @@ Second review
      - The first configuration applies at once, and samples are ignored until
        the first chirp start after the first profile is loaded.
      - ``resets_core``
+
+Review of the 8 ns grade
+------------------------
+
+The 125 MHz grade keeps the function, the ports and the outline of release
+1.3 and moves the core clock from 10 to 8 ns. Each budget case that the
+grade changes was worked through the requirements, the plan and the
+constraints, and each has its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The functional-mode scan ports were held to a fixed 4.0 ns in the
+       sign-off configuration, while the SDC gives them 40% of the period,
+       3.2 ns at 8 ns, so the sdc check fails on the first run.
+     - minor
+     - Both hold them to 40% of their clock's period (``input_pct`` and
+       ``output_pct``), which follows the grade.
+     - sign-off ``sdc`` check, run r29
+   * - 24
+     - The crossing bound between the two clocks was 10 ns with the reason
+       "one core_clk period", which is no longer one period at 8 ns.
+     - minor
+     - The bound is ``core_period``: 8 ns in func mode, 40 ns in shift mode,
+       where the handshakes do not run. The receiver takes the data two of
+       its cycles after its first synchronizer flop has caught the request,
+       so data and request within one core period have settled by then.
+     - sign-off ``constrained``, ``exceptions`` and ``crossings``, run r29
+   * - 25
+     - The locked cases time ring operations and resets in 10 ns core cycles
+       against the 40 ns ring. At 8 ns eight of the twelve runs fail, so the
+       grade's own ratio (five core cycles a ring cycle, a ring edge 1 ns
+       after a core edge) would go untested.
+     - serious
+     - The case generator takes the core period; the 10 ns set regenerates
+       byte for byte, and the 8 ns set is written beside it. The locked
+       testbench runs it at 8 ns, the reset tests among them.
+     - ``make bench-8ns`` (twelve BENCH PASS), ``make cases-check``, both in
+       ``make test`` and ``make signoff``
+   * - 26
+     - The ADC inputs keep 5.5 ns outside, so 2.2 ns remain inside at 8 ns
+       less the derate on the tree's insertion. Release 1.3's layout reads
+       -1.357 ns on ``adc_chirp_start``, whose path held an and-or gate and a
+       fanout to both channels, and -1.214 ns on the words, whose registers
+       sat about 1 mm from their pins.
+     - serious
+     - The chirp start pin drives flops only (rows 29 to 33), and every
+       register of an ADC pin is placed at the free site nearest its pin
+       before global placement.
+     - sign-off ``slack``, runs r27 to r29
+   * - 27
+     - The SRAMs drive read data after the falling edge, so the read window
+       shrinks from 5.0 to 4.0 ns. On a hot view the read could miss by up
+       to 3.8 ns, against 2.8 ns at 10 ns.
+     - serious
+     - No change: the kit gives the macros a typical view only, which
+       sign-off derates by 10%. The window and the hot-view case stand in
+       ``doc/integration.rst`` as a risk of the grade.
+     - sign-off ``slack`` on the typical view (an estimate), run r29
+   * - 28
+     - Release 1.3's power goal of 273 mW does not scale with the clock, and
+       power at 8 ns runs about a quarter higher for the same work.
+     - minor
+     - The goal is energy a cycle outside the SRAM allowance,
+       ``(power_mw - 80) * period_ns`` at most 2,100 pJ, from the workload
+       run at 8 ns.
+     - sign-off ``goals``, run r29
+
+Review of the input-stage change
+--------------------------------
+
+The change that makes ``adc_chirp_start`` drive flops only (``rtl/rxc_input.sv``)
+moves logic across a register of the input stage, so it was reviewed
+against the requirements and the plan before its layout by a reviewer who
+had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Each copy of ``accept`` equals the old registered copy in every cycle,
+       in and out of reset, so no output changes; the plan's rule that ADC
+       pins go straight to flops now holds for the chirp start too.
+     - note
+     - none needed
+     - a lockstep simulation of the old and new input stage (six seeds of
+       500,000 cycles with random resets, three broken copies caught), the
+       locked testbench at 10 and 8 ns, ``make equiv`` on a fresh synthesis
+   * - 30
+     - An and-or level now stands between the copies and the LG sample
+       words, in front of the FIR's first product stage, which had about
+       0.09 ns in hand on the placement estimate.
+     - should fix
+     - Judged on layouts: the builds of run r28 and the release layout
+       close those paths.
+     - sign-off ``slack``, runs r28 and r29
+   * - 31
+     - Placing every register of an ADC pin at the pin puts the chirp start
+       copies mid-height, 250 to 750 um from the words they gate, on the
+       stage that row 30 names.
+     - should fix
+     - Judged on layouts: with the registers at the pins the release layout
+       meets setup with +0.338 ns, and the word gates' paths with more.
+     - run r28, builds 2 and 9, run r29
+   * - 32
+     - The copies equal the registers that they copy from reset on, so a
+       synthesis that merges equal registers would fold them back.
+     - note
+     - Synthesis keeps every register; the netlist and the routed layout
+       hold all 18 copies.
+     - sign-off ``rtl`` and ``equiv``, run r29
+   * - 33
+     - A mutant that drops the ready term of the copies shows at no pin
+       within the specification, as the same mutant of the old term did.
+     - note
+     - none; a survivor there is listed with the others
+     - sign-off ``mutants``, run r29

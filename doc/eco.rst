@@ -16,7 +16,7 @@ every layout for the next such change.
 Spare cells
 -----------
 
-Release 1.1 and 1.2 carry 129 spare clusters and release 1.3 carries 125,
+Release 1.1 and 1.2 carry 129 spare clusters, release 1.3 carries 125 and release 1.4 141,
 placed with the logic after global placement (``flow/spares.tcl``). The core is cut into 12 x 8 tiles, each
 tile gets its share of the clusters by the number of cells placed in it
 (one spare gate for every hundred cells), and each cluster aims at the

@@ -2,20 +2,45 @@ Pasig-RXC chip integration
 ==========================
 
 ``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
-ten SRAM macros, about 88,000 standard cells (87,547 synthesized, run r25),
+ten SRAM macros, about 98,000 standard cells (97,795 synthesized, run r29),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.3, built
-from an empty build folder at commit ``54f55d3`` in run r25, which passed
-the whole sign-off (SIGNOFF PASS, 30 checks, modes func and shift at the
-slow, typical and fast corners). Release 1.3 is a full new layout of
-revision 2, the function of release 1.2, made to take 10% off its workload
-power. Outline, pins, pin order, macro placement and orientation, the power
-grid and its feed points are release 1.2's; every layer is new. Release 1.2
-views should be replaced by release 1.3 views.
+"Pasig-RXC technology set-up". The layout of record is release 1.4, the
+125 MHz grade, built from an empty build folder at commit
+``a9aa9fb`` in run r29, which passed the whole sign-off (SIGNOFF
+PASS, modes func and shift at the slow, typical and fast corners) with
+``core_clk`` at 8.0 ns. Release 1.4 is a full new layout of revision 2, the
+function of releases 1.2 and 1.3, cycle for cycle. Outline, pins, pin
+order, macro placement and orientation, the power grid and its feed points
+are release 1.3's; every layer is new. Release 1.3 views should be replaced
+by release 1.4 views. Their arcs do not depend on the period, so they also
+serve a chip that runs ``core_clk`` at 10 ns.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+- ``core_clk`` may run at 8.0 ns (125 MHz), and the converters at 125 MS/s.
+  ``ring_clk`` and scan shift stay at 40 ns. The port budgets in ns are
+  unchanged, so at 8 ns the ADC inputs keep 2.2 ns inside the block and the
+  FFT outputs 3.7 ns (Port budgets below).
+- The functional-mode scan ports keep 40% of the period outside, 3.2 ns at
+  8 ns. The crossings between the two clocks are bounded at one core_clk
+  period, 8 ns (Port budgets below).
+- The abstract keeps release 1.3's outline, pins, pin order, directions,
+  layers, shapes and obstructions (``make check-views``); its antenna
+  figures are renewed, since every port net is new, and chip-level antenna
+  checks must read the release 1.4 abstract. The two Liberty models are
+  renewed, with the arcs and insertion delays of the new tree.
+- Workload power is 337.3 mW at 8 ns and 286.1 mW at 10 ns, at
+  tt_025C_1v80 with the same SRAM allowance (272.4 mW for release 1.3 at
+  10 ns), so the grid carries more current (IR drop below).
+- The SRAM read has 4.0 ns after the falling edge at 8 ns, against 5.0 ns,
+  on a typical view of the macros only (SRAM timing below).
+- No spare cell is used. The layout carries 141 spare clusters in new
+  places, for 127,151 placed cells, by the rule of ``doc/eco.rst``.
+
+Changes from release 1.2 to 1.3
+-------------------------------
 
 - Function, registers and the ``ID`` value (revision 2) are unchanged, and
   so is every output bit of the testbench runs in every cycle. Path mode 3
@@ -174,9 +199,9 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 2401 to 3084, and the two tap-store SRAMs at x 1117 to 1597 on the north and
 south core edges.
 
-Every input port drives one cell before any logic, a buffer, an inverter
-or a hold delay cell, besides antenna diodes (run r25, from the hand-off
-netlist). Sign-off drove
+Every input port drives one cell besides antenna diodes: a buffer, an
+inverter, a hold delay cell or, at 57 of the 105 ADC pins, the pin's
+register itself, which stands at the pin (run r29, from the routed layout). Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
 with the hand-off models.
@@ -185,7 +210,7 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r25, 0 um of wire above met4).
+  No signal uses met5 (run r29, 0 um of wire above met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -226,17 +251,19 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     272.4 mW                r25
-worst drop, VDD                     0.64% (11.5 mV)         r25
-worst drop, VSS                     0.62% (11.2 mV)         r25
-limit, per rail                     2%                      r25
+power, workload at tt_025C_1v80     337.3 mW at 8 ns        r29
+worst drop, VDD                     0.74% (13.3 mV)         r29
+worst drop, VSS                     0.73% (13.1 mV)         r29
+limit, per rail                     2%                      r29
 =================================== ======================= =====
 
-The worst drop sits at the tap-store SRAMs, near x 1357, which is about
-1,360 um from the west feed and 1,880 um from the east feed. Drops add down
-the hierarchy, so the chip's own drop up to the strap ends must stay within
-1.36% on VDD and 1.38% on VSS for the total at the block's worst point to
-stay within 2%. These figures hold only when both ends of every strap are
+The worst drop sits just south of the tap store's north SRAM, near x 1330
+to 1365 and y 1553 to 1588, which is about 1,320 um from the west feed and
+1,890 um from the east feed. Drops add down the hierarchy, so the chip's
+own drop up to the strap ends must stay within 1.26% on VDD and 1.27% on
+VSS for the total at the block's worst point to stay within 2%. A chip that
+runs ``core_clk`` at 10 ns draws less (286.1 mW, run r30) and has more
+room. These figures hold only when both ends of every strap are
 fed. Feeding one edge or a subset of straps was not analysed. Power and IR
 drop take 8 mW for every SRAM and leave out glitch power.
 
@@ -246,7 +273,7 @@ Clocks
 =========== ======= ================= ================= =========
 Clock       Pin     Function mode     Shift mode        Registers
 =========== ======= ================= ================= =========
-core_clk    west    10 ns (100 MHz)   40 ns (25 MHz)    13,446
+core_clk    west    8 ns (125 MHz)    40 ns (25 MHz)    13,458
 ring_clk    north   40 ns (25 MHz)    40 ns (25 MHz)    620
 =========== ======= ================= ================= =========
 
@@ -255,29 +282,29 @@ The two clocks are asynchronous to each other.
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
 driving it, in func mode on sign-off's extraction of the release layout
-(run r25), with the helper that sign-off counts port budgets by. The ten
+(run r29), with the helper that sign-off counts port budgets by. The ten
 SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.298 ns  3.685 ns  4.064 ns
-core_clk    tt_025C_1v80   1.849 ns  2.063 ns  2.269 ns
-core_clk    ff_n40C_1v95   1.237 ns  1.377 ns  1.506 ns
-ring_clk    ss_100C_1v60   2.383 ns  2.428 ns  2.465 ns
-ring_clk    tt_025C_1v80   1.319 ns  1.351 ns  1.378 ns
-ring_clk    ff_n40C_1v95   0.867 ns  0.900 ns  0.918 ns
+core_clk    ss_100C_1v60   3.236 ns  3.692 ns  4.094 ns
+core_clk    tt_025C_1v80   1.825 ns  2.068 ns  2.292 ns
+core_clk    ff_n40C_1v95   1.217 ns  1.372 ns  1.509 ns
+ring_clk    ss_100C_1v60   1.992 ns  2.006 ns  2.027 ns
+ring_clk    tt_025C_1v80   1.109 ns  1.132 ns  1.153 ns
+ring_clk    ff_n40C_1v95   0.742 ns  0.762 ns  0.778 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.766 ns at ss) includes the planned delay of every
+The spread of core_clk (0.858 ns at ss) includes the planned delay of every
 chirp-buffer SRAM's write and address registers behind their macro, and
 the gated branches of the 75 clock gates, which the tree balances against
-the free ones. Release 1.3's tree is 0.50 ns shorter at ss than release
-1.2's, so a chip that balanced its own registers to the block's mean
-arrival must do so again. The worst clock slew is 124 ps at the typical
-corner (run r25). The SDC sets no slew limit on the clock paths, so the
-tree is held only to the design limit of 0.75 ns, and its leaves aim at
-0.2 ns at the slow corner (``doc/plan.rst``).
+the free ones. The mean arrival at ss is within 0.01 ns of release 1.3's,
+and ring_clk's is 0.42 ns shorter, so a chip that balanced its own
+registers to the block must check them again. The worst clock slew is
+130 ps at the typical corner (run r29). The SDC sets no slew limit on the
+clock paths, so the tree is held only to the design limit of 0.75 ns, and
+its leaves aim at 0.2 ns at the slow corner (``doc/plan.rst``).
 
 The port budgets count from the mean arrival. They hold as given for a chip
 register whose clock arrives as late, counted from the block's clock pin, as
@@ -291,22 +318,29 @@ The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
 minimum is 0 ns. The slack is the worst over the group's ports, timed on
-sign-off's extraction of the release layout (run r25), setup at
+sign-off's extraction of the release layout (run r29), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
 Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
+================ ============================ ====== ======== =============== ============== ==========
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.382 ns      +0.053 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +2.233 ns      +0.259 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.876 ns     +0.417 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +19.057 ns     +0.500 ns
+scan inputs      ``scan_in[14:0]``,           south  own      3.2 ns func,    +1.432 ns,     +0.176 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.632
+scan outputs     ``scan_out[14:0]``,          south  own      3.2 ns func,    +1.825 ns,     +0.262 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.025
+================ ============================ ====== ======== =============== ============== ==========
 
-================ ============================ ====== ======== =============== ============== ==========
-ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.644 ns      +0.140 ns
-FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +3.619 ns      +0.219 ns
-ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.207 ns     +0.380 ns
-ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.467 ns     +0.531 ns
-scan inputs      ``scan_in[14:0]``,           south  own      4.0 ns func,    +1.909 ns,     +0.188 ns
-                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +19.909
-scan outputs     ``scan_out[14:0]``,          south  own      4.0 ns func,    +2.188 ns,     +0.284 ns
-                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +20.188
-================ ============================ ====== ======== =============== ============== ==========
+At 8 ns an ADC input has 2.2 ns inside the block (8.0 less 5.5 outside and
+0.3 uncertainty), less the 5% derate on the tree's 3.7 ns arrival, which
+sign-off applies late to the launch and early to the capture. Every
+register of an ADC pin stands at the free site nearest its pin, and
+``adc_chirp_start`` drives eight flops there and nothing else. The hold
+slack of the same paths at the fast corner, +0.053 ns, is the smaller
+margin: the chip's minimum input delay of 0 ns must hold as stated.
 
 The figures come from sessions of one corner each, with sign-off's
 extraction and the helper, since sign-off's reports show only its worst
@@ -315,7 +349,10 @@ paths.
 Chain 15 takes 16 ns outside in both modes, which is 40% of the ring_clk
 period. In shift mode the other ports keep their function-mode budgets. The
 crossings between the two clocks lie inside the block, where they are
-bounded at one core_clk period with no hold check.
+bounded at one core_clk period (8 ns) with no hold check: the receiving side
+takes the data two of its cycles after its first synchronizer flop has
+caught the request, so data and request within one core period have
+settled by then.
 
 The reset pins are bounded at 5.0 ns from the pin to the synchronizers
 inside the block, with no hold or removal check at the pin. Their assertion
@@ -364,19 +401,19 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r25, which shifted every
+lengths below come from the scan-shift check of run r29, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
 ======== ========== ========= =================================
 Chains   Clock      Flops     Pins
 ======== ========== ========= =================================
-0 to 14  core_clk   896 or    ``scan_in[n]``, ``scan_out[n]``
-                    897 each
+0 to 14  core_clk   897 or    ``scan_in[n]``, ``scan_out[n]``
+                    898 each
 15       ring_clk   620       ``scan_in[15]``, ``scan_out[15]``
 ======== ========== ========= =================================
 
-There are 14,066 scan flops in all, 7,432 of them without reset. The 125
+There are 14,078 scan flops in all, 7,432 of them without reset. The 141
 flops of the spare cells are on no chain (see Spare cells). The 75 clock
 gates take ``scan_en`` as their test enable, so they are open while the
 chains shift.
@@ -384,7 +421,7 @@ chains shift.
 ====== ============ ============== ===================================================
 Mode   ``scan_en``  ``test_mode``  Clocks
 ====== ============ ============== ===================================================
-func   0            0              core_clk 10 ns, ring_clk 40 ns
+func   0            0              core_clk 8 ns, ring_clk 40 ns
 shift  1            1              both 40 ns (25 MHz), each chain on its own clock,
                                    both resets held high
 ====== ============ ============== ===================================================
@@ -404,24 +441,33 @@ capture registers sit at each macro's pins and are clocked in step with it,
 to keep margin on the read path. No hot or slow view exists to prove that
 margin.
 
+The macros drive read data after the falling edge, so at 8 ns the read has
+4.0 ns to its capture flop, against 5.0 ns at 10 ns. The typical view gives
+0.38 to 0.53 ns from the falling edge to the pin. A hot macro, which the
+design review put at a miss of up to 2.8 ns at 10 ns, would miss by up to
+3.8 ns at 8 ns; this is a stated risk of the 125 MHz grade that no view of
+the kit can settle.
+
 Spare cells
 -----------
 
-For metal-only fixes the layout carries 125 spare-cell clusters, spread
+For metal-only fixes the layout carries 141 spare-cell clusters, spread
 over the standard-cell area in proportion to the logic placed around them
 and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
 ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2`` and a ``dfrtp``
-flop, with every input on a ``conb_1`` tie cell of its own: 1,125 spare
-gates and 125 tie cells, named ``spare_<cluster>_<n>``. All but the flops
-are dont_touch in the flow. The spares are not counted in the 87,547
-synthesized cells. None is used in release 1.3; ``doc/eco.rst`` has what
-the spares can and cannot do, and how release 1.2 used them.
+flop, with every input on a ``conb_1`` tie cell of its own: 1,269 spare
+gates and 141 tie cells, named ``spare_<cluster>_<n>``. All but the flops
+are dont_touch in the flow. The count follows one spare gate for every
+hundred placed cells (127,151 in release 1.4). The spares are not counted
+in the 97,795 synthesized cells. None is used in release 1.4;
+``doc/eco.rst`` has what the spares can and cannot do, and how release 1.2
+used them.
 
 Metal fill
 ----------
 
 The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r25 ran the kit's KLayout deck
+shapes on any metal layer. The DRC of run r29 ran the kit's KLayout deck
 without its density rules, so the chip's fill and its density
 check must cover the block's whole area.
 
@@ -430,30 +476,38 @@ What was run and what was not
 
 Run on the layout of record:
 
-- the whole sign-off in run r25 (electrical, slack, IR, LVS, DRC, power
-  with its goal of 273 mW, the lock and the other checks, 30 passed)
+- the whole sign-off in run r29 (electrical, slack, IR, LVS, DRC, power
+  with its energy goal of 2,100 pJ a cycle, the lock and the other checks,
+  30 passed), with ``core_clk`` at 8 ns; the bench, gate-level runs,
+  coverage and mutants at the locked cases' 10 ns
+- the locked testbench on the 8 ns case set at 8 ns (run r29)
 - scan shift through all 16 chains, unknown control outputs after reset on
   the RTL, the synthesized and the routed netlist, the equivalence of the
   routed netlist with the RTL, and the SRAM clock check at both corners,
-  each extracted with its own rules (run r25)
+  each extracted with its own rules (run r29)
 - the hand-off views' cross-check: ports, pin sides and the timing models
   against flat timing at both corners, and the abstract against release
-  1.2's pins (run r25)
-- the global-route WNS against sign-off (0.094 ns apart, inside 0.3 ns,
-  run r25)
+  1.3's pins (run r29)
+- the global-route WNS against sign-off (0.012 ns apart, inside 0.3 ns,
+  run r29)
+- the workload power at 10 ns, in a scratch copy of the configuration
+  with the SDC and the workload at 10 ns (run r30)
 
 Not run or not met:
 
 - density rules and Magic's DRC rules
 - DRC and LVS inside the SRAMs, which are black boxes to both
-- SRAM timing at any view but the typical one
+- SRAM timing at any view but the typical one, which at 8 ns is a stated
+  risk (SRAM timing above)
 - current density on the supply straps
 - IR drop with anything but both ends of every strap fed
 - timing of scan capture, and fault coverage
-- the wire-capacitance correlation, 84.6% of the long nets within 10% at
-  the slow corner and 81.7% at the fast corner, against a target of 90%
-  at each (run r25), which is listed in ``signoff/pending``. It bears on
+- sign-off at 10 ns of the release 1.4 layout; its timing at 8 ns covers a
+  10 ns chip for setup, and hold does not depend on the period
+- the wire-capacitance correlation, 81.7% of the long nets within 10% at
+  the slow corner and 80.0% at the fast corner, against a target of 90%
+  at each (run r29), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
-- zero global-route overflow: 92 tracks on 62 gcell edges went into
-  detailed routing, which ended with no violation (run r25,
+- zero global-route overflow: 4 tracks on 4 gcell edges went into
+  detailed routing, which ended with no violation (run r29,
   ``signoff/pending``)

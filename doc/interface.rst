@@ -12,7 +12,7 @@ Ports
 ========================== ===== ===== ========== ==========================================
 Port                       Dir   Width Clock      Function
 ========================== ===== ===== ========== ==========================================
-``core_clk``               in    1                core clock, 100 MHz
+``core_clk``               in    1                core clock, 125 MHz (100 MHz to release 1.3)
 ``core_rst_n``             in    1     async      core reset, active low
 ``ring_clk``               in    1                ring clock, 25 MHz
 ``ring_rst_n``             in    1     async      ring reset, active low
@@ -46,6 +46,15 @@ in which valid is high. Every output is defined in every cycle: data and
 ``fft_chN_path`` are zero in cycles without valid, and ``ring_out_data`` is
 zero without ``ring_out_valid``. ``scan_out`` is tied low in the RTL and
 driven by the chains after scan insertion.
+
+Release 1.4 is the 125 MHz grade: ``core_clk`` may run at 8 ns, and the
+converters at 125 MS/s, one complex sample per channel per cycle. Releases
+up to 1.3 are the 100 MHz grade. Both grades have the same function, cycle
+for cycle, the same ports, registers, latency and ``ID`` value, and the same
+port budgets in ns: 5.5 ns outside for the ADC inputs, 4.0 ns for the FFT
+outputs and 18 ns each way for the ring ports on the 40 ns ``ring_clk``.
+Ring operations and resets take the same number of ``ring_clk`` cycles in
+both grades, so they span more ``core_clk`` cycles at 8 ns.
 
 The top has two parameters: ``TAPS`` (taps per equalizer, default 9) and ``NODE_ID``
 (ring node address, default 1).

@@ -79,47 +79,50 @@ on the same layout (run r17).
 Reached
 -------
 
-The figures come from the release run r25, built from an empty build folder
-with ``make signoff`` at commit ``54f55d3``. Synthesis is timed at the slow
-corner. Up to the clock tree the figures are the worst slack in ns over both
-corners, from the flow's metrics of each stage; from global routing on,
-setup is the slow corner's session and hold the fast corner's. Sign-off is
-the whole run on the same layout.
+The figures come from the release run r29, built from an empty build folder
+with ``make signoff`` at commit ``a9aa9fb``, at the 8 ns grade.
+Synthesis is timed at the slow corner. Up to the clock tree the figures are
+the worst slack in ns over both corners, from the flow's metrics of each
+stage; from global routing on, setup is the slow corner's session and hold
+the fast corner's. Sign-off is the whole run on the same layout.
 
 =========================== ======= ====== ==================================================
 Stage                       Setup   Hold   Source
 =========================== ======= ====== ==================================================
-synthesis                   -1.95   --     synthesis report ``wns.txt``
-global placement            -2.277  0.087  ``3_3_place_gp.json``
-placement repair            -3.169  0.087  ``3_4_place_resized.json``
-detailed placement          -2.333  0.072  ``3_5_place_dp.json``
-CTS, after repair           0.54    0.15   ``4_1_cts.log`` (worst slack lines)
-global route, routed only   0.421   0.078  ``5_1_2_setup.txt``, ``5_1_3_hold.txt`` (before)
-global route, after repair  0.503   0.150  ``5_1_4_check.txt``, ``5_1_5_report.txt``
-final report                0.495   0.126  ``6_report.json``
-sign-off                    0.597   0.122  sign-off ``report.json``, func and shift
+synthesis                   -2.15   --     synthesis report ``wns.txt``
+global placement            -7.241  0.039  ``3_3_place_gp.json``
+placement repair            -3.857  0.039  ``3_4_place_resized.json``
+detailed placement          -2.599  0.042  ``3_5_place_dp.json``
+CTS, after repair           0.32    0.15   ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.290   0.070  ``5_1_2_setup.txt``, ``5_1_3_hold.txt`` (before)
+global route, after repair  0.326   0.075  ``5_1_4_check.txt``, ``5_1_5_report.txt``
+final report                0.232   0.056  ``6_report.json``
+sign-off                    0.338   0.045  sign-off ``report.json``, func and shift
 =========================== ======= ====== ==================================================
 
 We read the following from this run:
 
-- Placement ends 2.3 ns short of its margin, as in every release, and the
-  repair after the tree, with the clocks propagated, ends at +0.54 ns.
-- CTS and global route keep their 0.3 ns setup margin and their 0.15 ns
-  hold margin. The hold repair at the fast corner took hold from +0.078 to
-  +0.150 ns with 126 cells; the slow corner's setup stood at +0.503 ns
-  after the last setup session.
-- The power session after the global-route setup repair resized no cell in
-  this build: the worst path stood at +0.441 ns, and the repair found no
-  path whose slack it could give back within the 0.3 ns margin and its
-  allowance for the wires to come. On the same flow with release 1.2's
-  clock tree (run r24, build 1) it resized 7,696 cells and took setup to
-  +0.352 ns.
-- The repair after detailed routing brought 29 pins back within their slew
-  and load limits and changed no slack by more than the reported digits
-  (run r24, build 12).
-- Hold falls by 0.024 ns from global route to the final report and by
-  another 0.004 ns to sign-off. Sign-off reads 0.094 ns more setup slack
-  than the global route, inside the 0.3 ns limit.
+- Placement ends 2.6 ns short at 8 ns. No setup repair runs before the
+  tree, and a repair on the placed design with the placement's own clocks
+  and wires reaches -0.14 ns (run r27), so the figure measures unsized
+  drivers, not the logic.
+- CTS and global route keep their 0.3 ns setup margin. The hold repair at
+  the fast corner took hold from +0.070 to +0.150 ns with 120 cells, and
+  the last setup session at the slow corner, which cannot see the fast
+  corner, then took it back to +0.075 ns while it gave slack beyond its
+  target back as smaller cells (1,890 cells fewer). So global route ends
+  under its 0.15 ns hold margin, and hold reaches sign-off with +0.045 ns.
+- The power session found no path beyond the margin to give back, since
+  the repairs already give such slack back for area (``tools/README.rst``).
+- Sign-off reads 0.012 ns more setup slack than the global route, inside
+  the 0.3 ns limit.
+
+Reached in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r25, commit ``54f55d3``, at 10 ns: CTS +0.54 and +0.15 ns, global route
++0.503 and +0.150 ns after repair, final report +0.495 and +0.126 ns,
+sign-off +0.597 and +0.122 ns.
 
 Reached in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -133,6 +136,6 @@ Open
 
 - The wire-capacitance estimate at global route is within 10% of extraction
   for 84.6% of the nets over 200 um at the slow corner and 81.7% at the fast
-  corner, against a target of 90% (run r25; 82.5% and 81.6% in run r20). The router's scaling between a
+  corner, against a target of 90% (run r25; 82.5% and 81.6% in run r20; 81.7% and 80.0% in run r29). The router's scaling between a
   lone and a crowded wire does not act on the estimate from the rules (run
   r18). The route stage's margin rests on extraction and is not affected.

@@ -363,7 +363,7 @@ Clocks, resets and modes
 ============ ================ ================================ =============================
 Clock        Port             Period                           Domain
 ============ ================ ================================ =============================
-core_clk     ``core_clk``     10 ns                            every unit except the ring
+core_clk     ``core_clk``     8 ns (10 ns up to release 1.3)   every unit except the ring
                                                                node and register file
 ring_clk     ``ring_clk``     40 ns, asynchronous to core_clk  ring node, register file
 shift        both ports       40 ns                            scan shift, each domain on
@@ -517,6 +517,36 @@ leaf of a group, the tree had held every other sink back to the gate's
 arrival, 0.5 ns later, for 4.6 mW more in the tree (run r24). The port registers and the gated and free branches are balanced by
 the main tree.
 
+Clock tree at 8 ns
+~~~~~~~~~~~~~~~~~~
+
+The 8 ns grade keeps the tree's settings (leaves at 0.2 ns slew at the
+slow corner, up to 32 registers within 160 um, a skew bound of 150 ps), since
+the leaves are sized by sign-off's typical-corner slew limit and not by the
+period. What the period changes is the cost of insertion: every port budget
+counts from the mean arrival, and the 5% derate on it takes about 0.1 ns of
+a port path for each ns of insertion at the slow corner. The plan is
+therefore the shortest tree that the builder balances, with the ports'
+registers inside its spread:
+
+- Trunk: three inverters carry ``core_clk`` from the west pin about 1 mm
+  each towards the core's centre, and levels 4 to 9 distribute it.
+- Gates and SRAM groups: the 75 clock gates and the SRAM groups' roots sit
+  at level 10; each gate stands at its registers, and each SRAM group has
+  its ``clk0`` leaf, capture leaves in step with it and one later stage for
+  the write and address registers.
+- Leaves: 8,213 of the 13,458 sinks lie 11 levels down and the deepest 14.
+- Port registers: the ADC registers stand at their pins at the west edge,
+  near the clock pin; sign-off holds every register on a port path within
+  500 ps of the mean arrival at every corner (a block with macros).
+
+Release 1.4 reaches a mean arrival of 3.692 ns at the slow corner (3.236 to
+4.094 ns), 2.068 ns at the typical and 1.372 ns at the fast corner, with
+1,523 tree cells, and the port registers within 0.455 ns of the mean (run
+r29). The SRAM groups' bounds and the gated banks are checked at both
+corners on the routed layout by ``make check-sram-clock-routed``, and the
+ports' registers by sign-off's ``clocks`` check.
+
 Memories
 --------
 
@@ -567,22 +597,47 @@ Timing budgets
 --------------
 
 At the slow corner (ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty) a
-stage has 8.0 ns for logic and wire after clock to output, setup, the scan
-multiplexer, the derate and the skew between gated and free branches.
+stage of the 8 ns grade has 6.1 ns for logic and wire after clock to output,
+setup, the scan multiplexer, the derate and the skew between gated and free
+branches. Releases up to 1.3 ran at 10 ns and had 8.0 ns.
 
-============================== ==========
-Item                           ns
-============================== ==========
-period                         10.0
-setup uncertainty              0.3
-clock to output and setup      0.9
-scan multiplexer               0.2
-5% derate on the path          0.4
-gated against free skew        0.2
-logic and wire                 8.0
-============================== ==========
+============================== ========== ==========
+Item                           8 ns grade 10 ns
+============================== ========== ==========
+period                         8.0        10.0
+setup uncertainty              0.3        0.3
+clock to output and setup      0.9        0.9
+scan multiplexer               0.2        0.2
+5% derate on the path          0.3        0.4
+gated against free skew        0.2        0.2
+logic and wire                 6.1        8.0
+============================== ========== ==========
 
-ADC inputs have 5.5 ns outside, which leaves about 4.2 ns to the first flop,
-so the input flops sit at the west edge. Outputs have 4.0 ns outside, which
-leaves about 5.7 ns from the output flop. Ring ports have 18 ns each way of
-40 ns. Hold is met at the fast corner with 50 ps of uncertainty.
+The port budgets count from the tree's mean arrival, and the 5% derate on
+that arrival (about 4 ns at the slow corner) costs a port path some 0.4 ns
+more, since the launch is late-derated and the capture early-derated.
+
+=========================== =========== ========== ========== =================================
+Ports                       Outside     Inside     Inside     First or last cell
+                                        at 8 ns    at 10 ns
+=========================== =========== ========== ========== =================================
+ADC words and flags         5.5 ns      2.2 ns     4.2 ns     a pin register, nothing between
+``adc_chirp_start``         5.5 ns      2.2 ns     4.2 ns     eight flops, nothing between
+FFT outputs                 4.0 ns      3.7 ns     5.7 ns     an output register
+scan ports, func mode       40%         4.5 ns     5.7 ns     the chain's first or last flop
+ring ports                  18 ns       21.7 ns    21.7 ns    ring_clk at 40 ns in both grades
+=========================== =========== ========== ========== =================================
+
+Inside is the period less the outside budget and the 0.3 ns uncertainty,
+before the derate on the arrival. The 2.2 ns of an ADC input must also hold
+the hold delay that the fast corner asks on the same path, since its
+minimum outside delay is zero. Hold is met at the fast corner with 50 ps of
+uncertainty.
+
+The SRAMs drive read data after the falling edge, so the read path from the
+macro's clock to its capture flop has half a period, 4.0 ns at 8 ns against
+5.0 ns at 10 ns. The typical view gives 0.38 to 0.53 ns from the falling
+edge to the pin, 0.6 ns with the 10% derate, which leaves about 3 ns for the
+wire and setup at the pin. That is an estimate, since the kit has no slow
+view of the macros. A hot macro, which the design review put at a miss of
+up to 2.8 ns at 10 ns, would miss by up to 3.8 ns at 8 ns.
