@@ -19,7 +19,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 .PHONY: power-breakdown power-selftest stage-power
 
-.PHONY: cases-check bench-8ns timing-classes buffer-classes place-probe grt-overflow
+.PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
 .PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 FORCE
 all: place
 
@@ -391,6 +391,28 @@ timing-classes: $(NETLIST)
 	$(PYTHON) scripts/timing_classes.py $(ANALYSIS)/synthesis.tsv --apart recovery --apart "clock-gate enable" \
 	  > $(ANALYSIS)/synthesis.txt
 	@head -30 $(ANALYSIS)/layout.txt
+
+# AREA AND POWER BY CLASS, BUFFER CAUSES
+# area-classes splits a signed-off layout's cell area and workload power, and
+# the synthesized netlist's area, by unit and cell class; the layout's area
+# must be sign-off's to 0.01% and its power the breakdown's sum.
+# buffer-causes prices the buffer trees of the named causes and sorts the
+# layout flow's buffers by the setup slack through them.
+AREA_POWER_DIR ?= $(POWER_DIR)
+AREA_SIGNOFF ?= $(POWER_SIGNOFF)
+AREA_CENSUS ?= $(ANALYSIS)/buffers/6_final.tsv
+AREA_DIR ?= $(ANALYSIS)/area
+CAUSES_DIR ?= $(ANALYSIS)/causes
+
+area-classes:
+	@test -f $(AREA_POWER_DIR)/instances.tsv || { echo "FAIL: no power breakdown in $(AREA_POWER_DIR)"; exit 1; }
+	$(PYTHON) scripts/area_classes.py $(AREA_POWER_DIR) $(AREA_SIGNOFF) --census $(AREA_CENSUS) \
+	  --netlist $(NETLIST) --liberty $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --out $(AREA_DIR)
+
+buffer-causes:
+	$(PYTHON) scripts/buffer_causes.py --census $(ANALYSIS)/buffers --power $(AREA_POWER_DIR) \
+	  --signoff $(AREA_SIGNOFF) --flow $(ORFS_HOME) --out $(CAUSES_DIR)
 
 buffer-classes:
 	@mkdir -p $(ANALYSIS)/buffers

@@ -41,4 +41,5 @@ r27 release 1.3 timed at 8 ns     timing, analysis  -1.40   -4485   —      92 
 r28 closing at 8 ns, 10 builds    timing, power     +0.34   0.00    0.05   4         —     —
 r29 release 1.4                   sign-off          +0.34   0.00    0.05   4         0     1,260,011
 r30 1.4 at 10 ns, 1.3 rebuilt     power             —       —       —      —         —     —
+r31 area and energy of 1.4       power, analysis   +0.34   0.00    0.05   4         —     1,260,011
 === ============================= ================= ======= ======= ====== ========= ===== ================

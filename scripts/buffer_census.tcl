@@ -5,7 +5,7 @@ set out [open $::env(OUT) w]
 
 proc buffer_like { master } {
   set name [$master getName]
-  return [regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf4s|dlygate4sd|dlymetal6s|bufbuf|bufinv)_} $name]
+  return [regexp {__(buf|inv|clkbuf|clkinv|bufbuf|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} $name]
 }
 
 proc prefix { name } {

@@ -35,6 +35,44 @@ def tree_class(root, sinks, spread, ports):
     return "timing repair"
 
 
+def read_census(path):
+    """Root nets, with their buffers, sinks, spread, driver and port count,
+    and the buffers as (instance, master, root net)."""
+    roots = {}
+    buffers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "root" and len(words) == 7:
+                roots[words[1]] = (int(words[2]), int(words[3]), float(words[4]), words[5], int(words[6]))
+            elif words[0] == "tree" and len(words) == 7:
+                buffers.append((words[1].replace("\\", ""), words[2], words[3]))
+            elif words[0] not in ("stage", "cells"):
+                raise ValueError(f"{path}:{number}: unreadable line")
+    return roots, buffers
+
+
+def clock_roots(roots):
+    return {root for root, (_, _, _, source, _) in roots.items()
+            if root in ("core_clk", "ring_clk") or "sdlclkp" in source or "dlclkp" in source}
+
+
+def buffer_class(name, master, root, roots, clocks):
+    """Class of one buffer or inverter: by its name first, then by the root
+    net of its tree; roots and clocks as from read_census and clock_roots."""
+    kind = next((label for pattern, label in NAMED if re.search(pattern, name)), None)
+    if kind is None and ("__clkbuf" in master or "__clkinv" in master) and root in clocks:
+        kind = "clock tree"
+    if kind is None:
+        if root in clocks:
+            kind = "clock tree"
+        elif root in roots:
+            kind = tree_class(root, *roots[root][1:3], roots[root][4])
+        else:
+            kind = "timing repair"
+    return kind
+
+
 def stage_table(paths):
     """Buffers and inverters by name prefix at each stage."""
     columns = []
@@ -70,37 +108,20 @@ def main():
     if args.stages:
         stage_table(args.stages + [args.census])
 
-    roots = {}
-    buffers = []
-    with open(args.census) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.rstrip("\n").split("\t")
-            if words[0] == "root" and len(words) == 7:
-                roots[words[1]] = (int(words[2]), int(words[3]), float(words[4]), words[5], int(words[6]))
-            elif words[0] == "tree" and len(words) == 7:
-                buffers.append((words[1].replace("\\", ""), words[2], words[3]))
-            elif words[0] not in ("stage", "cells"):
-                print(f"FAIL: {args.census}:{number}: unreadable line")
-                return 1
+    try:
+        roots, buffers = read_census(args.census)
+    except ValueError as error:
+        print(f"FAIL: {error}")
+        return 1
     if not buffers:
         print(f"FAIL: no buffer trees in {args.census}")
         return 1
 
     counts = Counter()
     trees = defaultdict(Counter)
-    clocks = {root for root, (_, _, _, source, _) in roots.items()
-              if root in ("core_clk", "ring_clk") or "sdlclkp" in source or "dlclkp" in source}
+    clocks = clock_roots(roots)
     for name, master, root in buffers:
-        kind = next((label for pattern, label in NAMED if re.search(pattern, name)), None)
-        if kind is None and ("__clkbuf" in master or "__clkinv" in master) and root in clocks:
-            kind = "clock tree"
-        if kind is None:
-            if root in clocks:
-                kind = "clock tree"
-            elif root in roots:
-                kind = tree_class(root, *roots[root][1:3], roots[root][4])
-            else:
-                kind = "timing repair"
+        kind = buffer_class(name, master, root, roots, clocks)
         counts[kind] += 1
         trees[kind][root] += 1
 
