@@ -20,7 +20,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 FORCE
+.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -204,9 +204,21 @@ $(RELEASE_1.3_DEF):
 	$(MAKE) -C build/release-1.3 def gds
 	$(call check_release,1.3,643d72195b3509a0154dbb48a4ee5678a1a34eed52e28288deb76108841ca312)
 
+# Release 1.4's record gave the DEF digest's ends only (00715163...5f05);
+# this is the full SHA-256 of a clean build of its commit.
+RELEASE_1.4_DEF := build/release-1.4/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.4_DEF):
+	rm -rf build/release-1.4
+	mkdir -p build/release-1.4
+	git archive a9aa9fb | tar -x -C build/release-1.4
+	$(MAKE) -C build/release-1.4 def gds
+	$(call check_release,1.4,00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05)
+
 release-1.1: $(RELEASE_1.1_DEF)
 release-1.2: $(RELEASE_1.2_DEF)
 release-1.3: $(RELEASE_1.3_DEF)
+release-1.4: $(RELEASE_1.4_DEF)
 
 # RELEASE LAYOUT
 # Sign-off, the layout checks and the hand-off read the layout of the stages
