@@ -91,6 +91,21 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sum | $(NETLIST)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
+# WORKLOAD PORTS
+# From placement on, the repairs price the power of the 8 ns workload, from
+# the ports' activity over a window of it, which the simulator writes from
+# the RTL.
+POWER_TEST_VCD := $(BUILD)/power_test/ports.vcd
+POWER_TEST_INPUTS := tools/workload_vcd.sh scripts/port_dump.sv scripts/vcd_ports.py
+
+$(STAMPS)/power_test.sum: FORCE $(STAMPS)/synth.sum
+	$(call digest,$(STAMPS)/synth.sum $(POWER_TEST_INPUTS) tb/pasig_rxc_tb.sv $(wildcard tests/cases/period_8ns/workload.*),)
+
+$(POWER_TEST_VCD): $(STAMPS)/power_test.sum
+	bash tools/workload_vcd.sh $@
+
+$(RESULTS)/3_3_place_gp.odb: | $(POWER_TEST_VCD)
+
 # stage, stage before, own inputs, further steps of the stock flow
 define stage
 $(STAMPS)/$(1).sum: FORCE $(STAMPS)/$(2).sum
@@ -106,8 +121,8 @@ $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl))
-$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl))
+$(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS)))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl tools/power_test.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/padding.tcl,do-3_place do-3_place.sdc))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -115,39 +130,58 @@ floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 place: $(RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/power_test.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
 
 # GLOBAL ROUTE
 # The stock step routes, in a session of the slow corner. Each corner is then
 # repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
-# limits at the slow corner, power recovery at the slow corner, hold at the
-# fast one, setup again at the slow one, and a last look at hold at the fast
-# one. Each writes its slack to
-# the flow's reports. Only the last step writes 5_1_grt.odb, so a stop midway
-# leaves no database that looks finished.
-GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
+# limits at the slow corner; the buffers far from any setup miss taken out
+# at the slow corner; then rounds of hold at the fast corner, a setup check at
+# the slow one that removes and downsizes nothing, and a hold report at the
+# fast one, until both margins hold; and a last report at each corner that
+# fails the stage under its margin. Each writes its slack to the flow's
+# reports. Only the last step writes 5_1_grt.odb, so a stop midway leaves no
+# database that looks finished.
+GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
 	flow/padding.tcl constraints/func.sdc constraints/common.sdc
-# Share of the paths with slack beyond the setup margin that power recovery
-# may slow (doc/plan.rst)
-RECOVER_POWER_PERCENT := 100
+# The power session takes out the repairs' buffers on paths with over
+# UNBUFFER_SLACK ns of setup slack, over three times the stage's margin, and
+# repairs setup to POWER_SETUP_MARGIN, 0.1 ns over it, so that the hold
+# session that follows has slack to spend (run r32).
+UNBUFFER_SLACK := 1.0
+POWER_SETUP_MARGIN := 0.4
+# Rounds of hold at the fast corner and setup at the slow one, until a fast
+# report reads hold at its margin; the last two reports fail the stage under
+# either margin.
+GRT_HOLD_ROUNDS := 1 2 3
 # corner, step, name, database read, database written
-grt_session = GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) RECOVER_POWER=$(RECOVER_POWER_PERCENT) \
+grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) UNBUFFER_SLACK=$(UNBUFFER_SLACK) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
 	|| { tail -20 $(FLOW_LOGS)/$(3).log; exit 1; }
 
 $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
-	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),RECOVER_POWER_PERCENT=$(RECOVER_POWER_PERCENT))
+	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),UNBUFFER_SLACK=$(UNBUFFER_SLACK) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) GRT_HOLD_ROUNDS=$(GRT_HOLD_ROUNDS))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
-	rm -f $@
+	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt
 	$(ORFS) do-5_1_grt CORNERS=slow
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
 	$(call grt_session,slow,power,5_1_2_power,5_1_2_setup.odb,5_1_2_power.odb)
-	$(call grt_session,fast,hold,5_1_3_hold,5_1_2_power.odb,5_1_3_hold.odb)
-	$(call grt_session,slow,check,5_1_4_check,5_1_3_hold.odb,5_1_4_check.odb)
-	$(call grt_session,fast,report,5_1_5_report,5_1_4_check.odb,)
-	@cat $(foreach name,5_1_2_setup 5_1_2_power 5_1_3_hold 5_1_4_check 5_1_5_report,$(FLOW_REPORTS)/$(name).txt)
+	cp $(RESULTS)/5_1_2_power.odb $(RESULTS)/5_1_4_check.odb
+	for round in $(GRT_HOLD_ROUNDS); do \
+	  cp $(RESULTS)/5_1_4_check.odb $(RESULTS)/5_1_3_in.odb; \
+	  $(call grt_session,fast,hold,5_1_3_hold_$$round,5_1_3_in.odb,5_1_3_hold.odb); \
+	  $(call grt_session,slow,check,5_1_4_check_$$round,5_1_3_hold.odb,5_1_4_check.odb); \
+	  $(call grt_session,fast,report,5_1_5_report_$$round,5_1_4_check.odb,); \
+	  cp $(FLOW_REPORTS)/congestion_5_1_4_check_$$round.rpt $(FLOW_REPORTS)/congestion_5_1_4_check.rpt; \
+	  if grep -qx 'setup_margin_met 1' $(FLOW_REPORTS)/5_1_4_check_$$round.txt \
+	    && grep -qx 'hold_margin_met 1' $(FLOW_REPORTS)/5_1_5_report_$$round.txt; then break; fi; \
+	done
+	$(call grt_session,slow,report,5_1_6_setup_end,5_1_4_check.odb,,GRT_REQUIRE=1)
+	$(call grt_session,fast,report,5_1_6_hold_end,5_1_4_check.odb,,GRT_REQUIRE=1)
+	@cat $(FLOW_REPORTS)/5_1_2_setup.txt $(FLOW_REPORTS)/5_1_2_power.txt $(FLOW_REPORTS)/5_1_[345]_*_[0-9].txt \
+	  $(FLOW_REPORTS)/5_1_6_setup_end.txt $(FLOW_REPORTS)/5_1_6_hold_end.txt
 	cp $(RESULTS)/5_1_4_check.odb $@
 
 $(eval $(call stage,5_2_route,5_1_grt,tools/post_detail_route.tcl,))
@@ -552,7 +586,7 @@ rc-correlation: rc-extract
 # The global-route figure is the flow's own once it has routed, else the scratch one.
 # Sign-off's figure comes from the run that read this layout's DEF, which
 # must be newer than the routed database.
-GRT_METRICS := $(ORFS_REPORTS)/5_1_4_check.txt
+GRT_METRICS := $(ORFS_REPORTS)/5_1_6_setup_end.txt
 wns-correlation:
 	$(PYTHON) scripts/wns_correlation.py --global-route \
 		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing_slow.txt) --signoff 'build/signoff/*/report.json' \

@@ -216,11 +216,11 @@ check_views = $(PYTHON) scripts/check_views.py check --lef $(1) --liberty $(2) -
 CHECK_VIEWS_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(CHECK_VIEWS_DIR)/flat_$(corner).txt:$(CHECK_VIEWS_DIR)/model_$(corner).txt)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 
-# The abstract must keep release 1.3's outline, pins, pin order, shapes and
-# obstructions, which are release 1.2's too. Only the pins' antenna figures,
-# which follow the layout's port nets, may differ.
-RELEASE_LEF_COMMIT := 54f55d3
-RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.3.lef
+# The abstract must keep release 1.4's outline, pins, pin order, shapes and
+# obstructions, which are those of releases 1.2 and 1.3 too. Only the pins'
+# antenna figures, which follow the layout's port nets, may differ.
+RELEASE_LEF_COMMIT := e22fffa
+RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.4.lef
 
 $(RELEASE_LEF):
 	@mkdir -p $(CHECK_VIEWS_DIR)

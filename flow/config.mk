@@ -50,6 +50,11 @@ export PDN_TCL = $(or $(call hook,flow/pdn.tcl),$(PLATFORM_DIR)/pdn.tcl)
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(call hook,flow/place_sram_regs.tcl)
+# From here on every step prices the power of the 8 ns workload's port
+# activity (the Makefile writes the VCD), so that it buffers and sizes busy
+# nets with their switching in view (run r32).
+export POWER_TEST_VCD = $(FLOW_BUILD)/power_test/ports.vcd
+export PRE_GLOBAL_PLACE_TCL = tools/power_test.tcl
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)

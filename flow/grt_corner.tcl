@@ -8,12 +8,20 @@
 #
 #   setup   repairs setup to SETUP_SLACK_MARGIN, then antennas and the slew
 #           and load limits (flow/post_global_route.tcl)
-#   power   gives the setup slack beyond SETUP_SLACK_MARGIN back as smaller
-#           cells and fewer buffers, on RECOVER_POWER percent of the paths,
-#           then repairs the slew and load limits again
+#   power   takes out the buffers that stand far from any setup miss, then
+#           repairs the slew and load limits, and setup to POWER_SETUP_MARGIN,
+#           which leaves the hold session some setup slack to spend
 #   hold    repairs hold to HOLD_SLACK_MARGIN
-#   check   repairs setup again where the hold repair took it
+#   check   repairs setup again where the hold repair took it, on the paths
+#           under SETUP_SLACK_MARGIN only: it removes no buffer, makes no
+#           cell smaller and gives no slack back, so that the hold which the
+#           fast session left stands (release 1.4's check gave slack back,
+#           removed 1,890 cells and left hold at +0.075 ns, run r31)
 #   report  repairs nothing
+#
+# With GRT_REQUIRE=1, a report fails the stage where the slow corner's setup
+# is under SETUP_SLACK_MARGIN or the fast corner's hold under
+# HOLD_SLACK_MARGIN.
 #
 # Antennas and limits come before hold, so that the hold repair sees the
 # final nets: after them, run r17's first build lost 0.030 ns of hold.
@@ -37,17 +45,24 @@ if { $step ni {setup power hold check report} } {
 # LOAD
 # The constraints are read again, as after the tree, so that the port
 # budgets count from this corner's clock arrivals, as sign-off counts them.
+# The wires are estimated before the SDC is read, so that its reference is
+# the register nearest the mean with its wires (run r32).
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/$::env(GRT_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
+if { ![grt::have_routes] } {
+  error "$::env(GRT_NAME): $::env(GRT_IN) has no global routes"
+}
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. tools power_test.tcl]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -55,8 +70,37 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] padding.tcl]
-if { ![grt::have_routes] } {
-  error "$name: $::env(GRT_IN) has no global routes"
+
+# BUFFERS FAR FROM ANY SETUP MISS
+# Placement buffers under ideal clocks and rough wires, where it saw slacks
+# near -11 ns, and keeps what it adds; behind the tree many of these buffers
+# stand on paths with far more slack than the margin (run r31: 9,182 over
+# 1.5 ns at sign-off). The buffers of the flow's repairs on paths with more
+# than the given setup slack are taken out; the slew and load limits and
+# setup are repaired again after it.
+proc remove_spare_slack_buffers { slack } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst isDoNotTouch] || ![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { ![regexp {^(rebuffer|load_slew|split)} [$inst getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set path_slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+    if { $path_slack ne "INF" && $path_slack > $slack } {
+      lappend names [$inst getName]
+    }
+  }
+  utl::info FLW 81 "[llength $names] buffers of the repairs stand on paths with over $slack ns of setup slack."
+  if { $names != {} } {
+    remove_buffers {*}$names
+  }
+  estimate_parasitics -global_routing
 }
 
 # SLACK
@@ -81,9 +125,17 @@ if { $step ne "report" } {
   log_cmd global_route -start_incremental
   if { $step eq "hold" } {
     repair_timing_helper -hold
+  } elseif { $step eq "check" } {
+    source [file join [file dirname [info script]] .. tools keep_slack.tcl]
+    repair_timing_helper -setup -skip_size_down -skip_buffer_removal
+    source [file join [file dirname [info script]] .. tools opt_config.tcl]
   } elseif { $step eq "power" } {
-    log_cmd repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    remove_spare_slack_buffers $::env(UNBUFFER_SLACK)
     log_cmd repair_design
+    set stage_margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $::env(POWER_SETUP_MARGIN)
+    repair_timing_helper -setup
+    set ::env(SETUP_SLACK_MARGIN) $stage_margin
   } else {
     repair_timing_helper -setup
   }
@@ -98,6 +150,13 @@ if { $step ne "report" } {
 lappend report {*}[slack_lines after]
 lappend report "wns_ns [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 lappend report "cells_added [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }]"
+if { $corners eq "slow" } {
+  set met [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(SETUP_SLACK_MARGIN) }]
+  lappend report "setup_margin_met $met"
+} else {
+  set met [expr { [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(HOLD_SLACK_MARGIN) }]
+  lappend report "hold_margin_met $met"
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -107,6 +166,25 @@ puts $out "step $step"
 puts $out [join $report \n]
 close $out
 puts [join $report \n]
+
+# STAGE MARGINS
+# The last report fails the stage, once its slack is written, where the slow
+# corner's setup (in its own sessions) or this corner's hold is under the
+# margin of doc/margins.rst.
+if { $step eq "report" && [env_var_equals GRT_REQUIRE 1] } {
+  if { $corners eq "slow" } {
+    set kind setup
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set margin $::env(SETUP_SLACK_MARGIN)
+  } else {
+    set kind hold
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set margin $::env(HOLD_SLACK_MARGIN)
+  }
+  if { $slack < $margin } {
+    error "$name: $kind slack [format %.4f $slack] ns at the $corners corner is under the stage margin of $margin ns"
+  }
+}
 
 if { $step ne "report" } {
   # The guides as they stand, for the congestion map of the last session.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. tools power_test.tcl]
+
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
