@@ -133,11 +133,23 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # GOALS
 # The 8 ns grade may spend 9% more energy a cycle than release 1.3 (1,924 pJ,
-# run r25), outside the 80 mW that the SRAMs are allowed.
+# run r25), outside the 80 mW that the SRAMs are allowed; the chip was given
+# this bound. Its placed cells may not grow over release 1.4's (run r29).
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
 max = 2100
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1260011
+
+# The chip was given what is left after release 1.4's own IR drop, 0.74% on
+# either rail (doc/integration.rst), so the block keeps within it; the
+# specification's limit of 2% stands in the included file.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.74
 
 # POWER
 # The locked cases run at 10 ns, and the testbench takes the first period it
