@@ -318,3 +318,71 @@ had no part in it.
      - note
      - none; a survivor there is listed with the others
      - sign-off ``mutants``, run r29
+
+Review of the area and energy recovery
+--------------------------------------
+
+Release 1.5 was to recover the layout flow's growth at 8 ns as a drop-in
+replacement for release 1.4. Each case that the job names was worked
+through the requirements, release 1.4's hand-off notes and the flow, and
+each has its check. No RTL change reached layout (run r32), so no RTL review
+was held for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The energy budget line: a layout that saves buffers but grows the
+       clock tree or the logic can pass the 2,100 pJ bound that the chip was
+       given while missing the 1,975 pJ target.
+     - should fix
+     - Sign-off keeps the 2,100 pJ goal; the target is judged on sign-off's
+       8 ns workload and split by group and class before and after, and its
+       miss stands in ``signoff/pending`` (``energy_target``).
+     - ``make power-breakdown`` and ``make area-classes``, runs r31 and r32
+   * - 35
+     - The area budget line: sign-off's ``cell_area_um2`` and the table of
+       runs count different cells, so a saving could be claimed on the
+       router's figure.
+     - should fix
+     - The target and the new goal (no growth over 1,260,011 um2) use
+       sign-off's figure, which ``make area-classes`` reproduces to 0.01%
+       and splits by class.
+     - sign-off ``goals``, ``make area-classes``, runs r31 and r32
+   * - 36
+     - The hold order at global routing: a session loads one corner, and the
+       last setup session gave slack back and left hold at +0.075 ns.
+     - serious
+     - Setup and power at the slow corner, then rounds of hold at the fast
+       corner and a setup check that removes and downsizes nothing, until
+       both margins hold; a last report at each corner fails the stage.
+     - ``5_1_6_setup_end.txt`` and ``5_1_6_hold_end.txt`` of every build,
+       run r32 (build u: +0.358 and +0.150 ns)
+   * - 37
+     - The IR-drop share that the chip was given: a new layout that drops
+       more than release 1.4's 0.74% eats the chip's 1.26%.
+     - serious
+     - A sign-off goal holds ``ir_drop_pct`` to 0.74%; main's candidate
+       reads 0.741% and is not released.
+     - sign-off ``ir`` and ``goals``, run r32
+   * - 38
+     - The insertion that the chip was given: every port budget counts from
+       the mean insertion, so a tree that moves it by more than 0.1 ns
+       shifts the chip's port timing.
+     - serious
+     - Main's candidate stays within 0.03 ns of release 1.4 at each corner
+       (3.681, 2.053, 1.368 ns), with a port skew of 0.195 ns.
+     - sign-off ``clocks`` figures, run r32
+   * - 39
+     - The drop-in abstract: a new layout could move a pin or an
+       obstruction that the chip's floorplan relies on.
+     - serious
+     - ``make check-views`` holds the abstract's geometry to release 1.4's
+       committed LEF; only the pins' antenna figures may differ.
+     - ``make check-views`` and its self-test, CI

@@ -76,15 +76,65 @@ ns at sign-off; now it falls from +0.137 to +0.116 ns, and the remaining
 0.020 ns is the difference between the router's extraction and sign-off's
 on the same layout (run r17).
 
+Global routing
+--------------
+
+A session loads one corner, so no session sees both margins. The global
+route is repaired in this order: setup at the slow corner (with antennas and
+limits), then the power session at the slow corner, which takes out the
+repairs' buffers on paths with over 1.0 ns of setup slack and repairs setup
+to 0.4 ns, then rounds of hold at the fast corner, a setup check at the slow
+corner that removes no buffer, makes no cell smaller and gives no slack
+back, and a hold report at the fast corner, until both margins hold (three
+rounds at most). A last report at each corner fails the stage under its
+margin. The 0.1 ns that the power session leaves over the setup margin is
+what the hold session spends: on the layout of run r32, build u, it took
+hold from +0.024 to +0.150 ns with 232 cells and setup from +0.429 to
++0.358 ns, and the check had nothing to repair.
+
+The window is narrowest on the ADC chirp-start input. Its eight capture
+registers have 2.5 ns inside their pin, need 0.69 ns of setup for a falling
+input at the slow corner, and on some layouts are clocked 0.45 ns before the
+mean at the slow corner and 0.10 ns after it at the fast one. Hold padding
+there costs about three times as much setup at the slow corner as it gains
+at the fast one, so the path needs its setup slack plus three times its hold
+slack to reach 0.78 ns to keep both margins. Release 1.4's check session
+gave slack back and left hold at +0.075 ns on this path; with the check
+that only repairs, builds a and c of run r32 could not reach both margins.
+The SDC is read after the wires are estimated, in the repair after the tree
+and in every global-route session, so that the register taken as the mean
+reference is the one nearest the mean with its wires, as in sign-off; read
+before them it stood off the mean, and the chirp-start path read 0.052 ns
+less setup.
+
 Reached
 -------
 
-The figures come from the release run r29, built from an empty build folder
-with ``make signoff`` at commit ``a9aa9fb``, at the 8 ns grade.
+The figures come from run r32, build u, the flow of commit ``355b6db``
+(main's candidate, not a release), at the 8 ns grade.
 Synthesis is timed at the slow corner. Up to the clock tree the figures are
 the worst slack in ns over both corners, from the flow's metrics of each
 stage; from global routing on, setup is the slow corner's session and hold
-the fast corner's. Sign-off is the whole run on the same layout.
+the fast corner's. Sign-off is its timing, power, placement, IR-drop and
+goals checks on the same layout (run r32); the whole sign-off of main's
+candidate is run r33.
+
+=========================== ======= ====== ==================================================
+Stage                       Setup   Hold   Source
+=========================== ======= ====== ==================================================
+synthesis                   -2.15   --     synthesis report ``wns.txt``
+CTS, after repair           0.404   0.150  ``4_1_cts.log`` (repair tables)
+global route, routed only   0.231   0.024  ``5_1_2_setup.txt``, ``5_1_3_hold_1.txt`` (before)
+global route, after power   0.429   --     ``5_1_2_power.txt``
+global route, after repair  0.358   0.150  ``5_1_6_setup_end.txt``, ``5_1_6_hold_end.txt``
+sign-off (timing run)       0.355   0.126  ``signoff run --only timing,...`` ``report.json``
+=========================== ======= ====== ==================================================
+
+Reached in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r29, commit ``a9aa9fb``, built from an empty build folder with ``make
+signoff``:
 
 =========================== ======= ====== ==================================================
 Stage                       Setup   Hold   Source

@@ -547,6 +547,36 @@ r29). The SRAM groups' bounds and the gated banks are checked at both
 corners on the routed layout by ``make check-sram-clock-routed``, and the
 ports' registers by sign-off's ``clocks`` check.
 
+The skew and the port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's clock skew of 0.858 ns (0.766 ns in release 1.3) is sign-off's
+spread of the registers' clock arrivals at the slow corner, 3.236 to 4.094
+ns, and both ends are the SRAM groups as planned: the earliest sinks are
+capture registers of the LG chirp buffers, which arrive with their macro's
+pin leaf, and the latest are the HG buffer's write and address registers,
+which come one buffer stage after the macro so that they never lead it. Its
+port skew of 0.455 ns (0.283 ns in release 1.3) is the same early capture
+registers, which drive the FFT outputs: ``u_channel1.u_lg_buffer.capture[31]``
+at 3.237 ns against the mean of 3.692 ns. The ADC registers, which release
+1.4 placed at their pins on the west edge, lie well inside that bound at
+sign-off, but on some layouts come early at the slow corner and late at the
+fast one: their branch is long wire and large buffers, whose delay grows
+less from the fast to the slow corner than that of the gates and small cells
+in front of most registers. That is what narrows the chirp-start input's
+window at global routing (``doc/margins.rst``).
+
+Main's flow (run r32, build u) keeps the tree's settings and reaches a mean
+of 3.681, 2.053 and 1.368 ns at the slow, typical and fast corners, within
+0.1 ns of release 1.4's, with a clock skew of 0.846 ns and a port skew of
+0.195 ns (the selector's FFT chirp-start register, 3.486 against 3.681 ns;
+the LG capture registers no longer lead by 0.455 ns). Its tree has 1,745 cells, 223 more than release 1.4's, for
+2.3 mW more; which of the flow's changes grew it was not isolated. For a
+next layout we plan the same trunk and levels, the SRAM groups as they
+stand (their bounds decide the capture registers' arrival), and the port
+registers left inside 0.2 ns of the mean at every corner, well inside the
+0.5 ns bound.
+
 Memories
 --------
 
