@@ -16,6 +16,12 @@ are release 1.3's; every layer is new. Release 1.3 views should be replaced
 by release 1.4 views. Their arcs do not depend on the period, so they also
 serve a chip that runs ``core_clk`` at 10 ns.
 
+No release 1.5 was made: the layout that the block's flow now builds saves
+energy but has more cells and 0.002% more IR drop than release 1.4 (runs
+r32 and r33), so release 1.4 and every figure below stand, the 0.74% and
+0.73% IR drop that leave the chip 1.26% and 1.27%, and the mean insertion of
+3.692, 2.068 and 1.372 ns among them.
+
 Changes from release 1.3
 ------------------------
 
