@@ -147,7 +147,7 @@ untimed (scan enable trees)   1,640  10,329  0.00
 The first row is what 8 ns needs. 5,718 of timing-driven placement's kept
 buffers (31,662 um2, 8.13 mW) stand on paths with over 1.5 ns: placement's
 model, with ideal clocks and rough wires, saw worst slacks down to -11.6 ns
-(GPL-0106), and that model is gone once the tree is built. Of the 9,182 cells
+in its own log, and that model is gone once the tree is built. Of the 9,182 cells
 over 1.5 ns, 4,980 drive a single sink, 2,528 of them within 100 um.
 
 Hold repair and the last setup session at global route

@@ -81,7 +81,7 @@ routing, from the flow's session reports.
      - 4,011,327
      - margins met, placed cells 1,280,145; rejected
    * - f
-     - ``area_per_period`` 1.0 for all repairs
+     - a lower price of speed (area for period) in all repairs
      - +0.105/-0.042
      - 4,022,469
      - rejected

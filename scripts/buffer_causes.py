@@ -19,7 +19,9 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
 from buffer_classes import NAMED, tree_class  # noqa: E402
+import flow_messages as messages  # noqa: E402
 
 FLOW = "build/flow/orfs"
 LAYOUT = "sky130hd/pasig_rxc/base"
@@ -561,13 +563,13 @@ def main():
             own = [cell for cell in members if cell["root"] == root]
             _, area, power = money(own)
             print(f"  {number:4d} {roots[root][1]:5d} {roots[root][2]:7.0f} {area:7.0f} {power:6.3f}  {root}")
-    gpl_area = log_number(log_text(args, "3_3_place_gp"), r"GPL-1013\] Total timing-driven delta area: ([0-9.,]+)",
+    gpl_area = log_number(log_text(args, "3_3_place_gp"), messages.PLACEMENT_DELTA_AREA,
                           "3_3_place_gp")
     before = stage_counts(os.path.join(args.census, "3_2_place_iop.tsv"))["rebuffer"]
     after = stage_counts(os.path.join(args.census, "3_3_place_gp.tsv"))["rebuffer"]
     _, kept_area, kept_power = money(kept)
     print(f"(e) timing-driven global placement made {after - before} rebuffer cells and {gpl_area:,.0f} um2 "
-          f"(GPL-1013, sizing included); the layout keeps {len(kept)} of them, {kept_area:,.0f} um2, "
+          f"({messages.PLACEMENT_DELTA_TAG}, sizing included); the layout keeps {len(kept)} of them, {kept_area:,.0f} um2, "
           f"{kept_power:.2f} mW, on {len(kept_roots)} nets")
     print()
 
@@ -646,23 +648,23 @@ def main():
     hold_log = log_text(args, "5_1_3_hold")
     check_log = log_text(args, "5_1_4_check")
     power_log = log_text(args, "5_1_2_power")
-    area_pattern = r"DPL-0007\] Movable instances area: ([0-9.]+)"
+    area_pattern = messages.MOVABLE_AREA
     area_power = log_number(power_log, area_pattern, "5_1_2_power")
     area_hold = log_number(hold_log, area_pattern, "5_1_3_hold")
     area_check = log_number(check_log, area_pattern, "5_1_4_check")
     hold_cells = [name for name in instances if (match := NUMBERED.match(name)) and match.group(1) == "hold"
                   and last_hold[0] <= int(match.group(2)) <= last_hold[1]]
-    inserted_hold = log_number(hold_log, r"RSZ-0032\] Inserted (\d+) hold buffers", "5_1_3_hold")
+    inserted_hold = log_number(hold_log, messages.HOLD_INSERTED, "5_1_3_hold")
     hold_area = sum(areas[instances[name][0]] for name in hold_cells)
     hold_power = sum(instances[name][1] for name in hold_cells) * 1e3
     masters = Counter(instances[name][0].split("__")[-1] for name in hold_cells)
-    print(f"hold session: inserted {inserted_hold:.0f} cells (RSZ-0032), {len(hold_cells)} in the layout "
+    print(f"hold session: inserted {inserted_hold:.0f} cells ({messages.HOLD_INSERTED_TAG}), {len(hold_cells)} in the layout "
           f"({', '.join(f'{cell} {count}' for cell, count in masters.most_common())}), {hold_area:.0f} um2, "
           f"{hold_power:.3f} mW, {hold_power * args.period:.2f} pJ per cycle; movable area "
           f"{area_hold - area_power:+.0f} um2 with its sizing")
-    removed = log_number(check_log, r"RSZ-0059\] Removed (\d+) buffers", "5_1_4_check")
-    inserted = sum(int(count) for count in re.findall(r"RSZ-0040\] Inserted (\d+) buffers", check_log))
-    rebuilt = log_number(check_log, r"RSZ-9903\] Rebuilt (\d+) cones", "5_1_4_check")
+    removed = log_number(check_log, messages.BUFFERS_REMOVED, "5_1_4_check")
+    inserted = sum(int(count) for count in re.findall(messages.BUFFERS_INSERTED, check_log))
+    rebuilt = log_number(check_log, messages.CONES_REBUILT, "5_1_4_check")
     late = [cell for cell in cells if cell["origin"] == "global-route check and routing"
             and cell["name"].rstrip("0123456789") in ("rebuffer", "remap", "load_slew")]
     late_logic = [name for name in instances if (match := NUMBERED.match(name)) and match.group(1) == "remap"
