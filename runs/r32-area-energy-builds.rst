@@ -150,6 +150,16 @@ routing, from the flow's session reports.
      - +0.008 (check)
      - --
      - rejected
+   * - y
+     - u with no pricing of the workload's power in any step
+     - +0.065/+0.151
+     - 4,009,939
+     - the chirp start's window closes; rejected
+   * - z
+     - u with the pricing in the global-route sessions alone
+     - +0.065/+0.150
+     - 4,009,939
+     - the same; rejected
    * - x
      - u without the chirp start's own hold floor
      - +0.358/+0.150
@@ -157,7 +167,11 @@ routing, from the flow's session reports.
      - the flow of commit ``355b6db``; the DEF of u
 
 Build g set the router's effort from the environment, which it does not
-read; it equalled build a.
+read; it equalled build a. Builds y and z, run after build u was chosen,
+asked whether the pricing of the workload's power grew the clock tree: with
+it off in placement and the tree's repair, the tree and the global route's
+start equal release 1.4's, but the chirp-start window closes (setup +0.065
+ns after the hold session), so the question stays open.
 
 The chirp-start input
 ---------------------
