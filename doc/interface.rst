@@ -59,6 +59,10 @@ both grades, so they span more ``core_clk`` cycles at 8 ns.
 The top has two parameters: ``TAPS`` (taps per equalizer, default 9) and ``NODE_ID``
 (ring node address, default 1).
 
+The derivative Pasig-RXC-512 (see `The derivative Pasig-RXC-512`_) has the
+same ports, timing and register map, and differs only in its chirp length and
+``ID`` code.
+
 ADC side
 --------
 
@@ -250,3 +254,38 @@ two host writes to ``TAP_CMD``              the second gets busy (3) and is drop
 register write during a configuration       the register changes; the configuration is
 transfer                                    sent again after the transfer completes
 =========================================== ===============================================
+
+The derivative Pasig-RXC-512
+----------------------------
+
+Pasig-RXC-512 is the same block for chirps of up to 512 samples, built from
+the same RTL with the define ``PASIG_RXC_512``. Its cell is still called
+``pasig_rxc``, with the same ports, clocks, port budgets, register map and
+function, cycle for cycle, for every chirp length from 64 to 512. It runs at
+the 125 MHz grade (``core_clk`` at 8 ns) from its first release. Only these
+differ:
+
+===================== ======================== ======================================
+Item                  Full product             Derivative
+===================== ======================== ======================================
+``ID`` bits 15:8      0x52 (``ID`` 0x5292)     0x53 (``ID`` 0x5392)
+``CHIRP_LEN`` reset   1024                     512
+``L`` in use          ``CHIRP_LEN`` clamped to ``CHIRP_LEN`` clamped to 64 .. 512
+                      64 .. 1024
+longest delay         1,023 cycles             511 cycles
+chirp buffers         eight 512x32 SRAMs       eight 256x32 SRAMs
+===================== ======================== ======================================
+
+``CHIRP_LEN`` keeps its 11-bit field and reads back what was written, so a
+host that writes 600 reads 600 and gets chirps of 512 samples, as the full
+product gives 1,024 for any value above 1,024. ``L`` in the latency rule is
+always the length in use: with 600 written, a sample leaves ``512 + 16``
+cycles after it arrived. Software tells the two products apart by bits 15:8
+of ``ID``.
+
+Each path's buffer is a pair of 256-word macros that hold sample ``n`` in
+macro ``n mod 2`` at address ``(n div 2) mod 256``. A pair holds 512 words,
+and since the sample read in a cycle is never the one written in it, the
+longest delay is 511 cycles. An odd ``L`` is the buffer delay itself and an
+even one adds the padding register, as in the full product, so ``L`` of 512
+reads at a delay of 511.
