@@ -31,7 +31,13 @@ set parameters {}
 foreach word $::env(SYNTH_PARAMS) {
   lappend parameters -parameter $word
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
+set defines {}
+if { [info exists ::env(SYNTH_DEFINES)] } {
+  foreach word $::env(SYNTH_DEFINES) {
+    lappend defines -define $word=1
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$defines {*}$::env(SYNTH_FILES)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
