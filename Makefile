@@ -1,13 +1,37 @@
 include tools/tools.mk
 
+# PRODUCTS
+# One RTL gives the full product and the derivative with chirps of up to 512
+# samples. PRODUCT=pasig_rxc_512 selects the derivative's design description,
+# flow settings, build folders and sign-off configuration; every target
+# NAME-512 is NAME for the derivative. Both keep the top's name.
+PRODUCT ?= pasig_rxc
+ifeq ($(PRODUCT),pasig_rxc)
+SUFFIX :=
+DESIGN_JSON := design.json
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+else ifeq ($(PRODUCT),pasig_rxc_512)
+SUFFIX := _512
+DESIGN_JSON := designs/pasig_rxc_512.json
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8
+else
+$(error PRODUCT is pasig_rxc or pasig_rxc_512, not $(PRODUCT))
+endif
+export PRODUCT
+ifneq ($(SUFFIX),)
+# the SDC derates the macros that the product has
+export SDC_SRAMS := $(SRAMS)
+endif
+
 DESIGN := pasig_rxc
 # TAPS overrides the top's default for a trial synthesis only.
 TAPS ?=
-BUILD := build/flow
+BUILD := build/flow$(SUFFIX)
 STAMPS := $(BUILD)/stamps
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/$(DESIGN).toml
+CONFIG := signoff/$(PRODUCT).toml
+FLOW_CONFIG := flow/config$(SUFFIX).mk
 
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
@@ -15,7 +39,6 @@ PDK ?= sky130A
 export PDK_ROOT PDK
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
-SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 .PHONY: power-breakdown power-selftest stage-power
 
@@ -45,17 +68,18 @@ $(PLATFORM_DONE): $(STAMPS)/platform.sum
 platform: $(PLATFORM_DONE)
 
 # SYNTHESIS
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/common.sdc flow/dont_use.txt
 
 $(STAMPS)/synth.sum: FORCE $(STAMPS)/platform.sum
-	$(call digest,$(SYNTH_INPUTS) $(STAMPS)/platform.sum tools/tools.mk,TAPS=$(TAPS) $(RTL_FILES))
+	$(call digest,$(SYNTH_INPUTS) $(STAMPS)/platform.sum tools/tools.mk,TAPS=$(TAPS) $(RTL_FILES) $(RTL_DEFINES))
 
 $(NETLIST): $(STAMPS)/synth.sum | $(PLATFORM_DONE)
 	@mkdir -p $(SYNTH_DIR)/reports
-	SCAN_FREE=1 SYNTH_TOP=$(DESIGN) SYNTH_PARAMS="$(if $(TAPS),TAPS=$(TAPS))" SYNTH_FILES="$(RTL_FILES)" \
+	SCAN_FREE=1 SYNTH_TOP=$(DESIGN) SYNTH_PARAMS="$(if $(TAPS),TAPS=$(TAPS))" SYNTH_FILES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_LIBS="$(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram)_TT_1p8V_25C.lib)" \
 	SYNTH_LEFS="$(PLATFORM_OUT)/sky130hd/lef/sky130_fd_sc_hd.tlef $(PLATFORM_OUT)/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram).lef)" \
 	SYNTH_DONT_USE=flow/dont_use.txt SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -78,9 +102,9 @@ ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN)/base
 FLOW_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN)/base
 FLOW_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_HOME) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(PNR_THREADS)
-STAGE_COMMON := flow/config.mk tools/tools.mk
+STAGE_COMMON := $(sort flow/config.mk $(FLOW_CONFIG)) tools/tools.mk
 
 $(STAMPS)/1_synth.sum: FORCE $(STAMPS)/synth.sum
 	$(call digest,$(STAMPS)/synth.sum $(STAGE_COMMON))
@@ -340,7 +364,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full$(SUFFIX) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k verify check-sram-clock-routed bench-8ns || status=1; \
 	exit $$status
 
@@ -348,11 +372,11 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 test: cases-check bench-8ns
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test$(SUFFIX)
 	bash tests/unit/run.sh
 	@# four-state runs, in which the NLMS loop assertion is checked too
 	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
@@ -397,8 +421,8 @@ clean:
 # Sign-off's workload power of a signed-off layout, recomputed from its
 # folder and split by group, unit, clock gate and clock-tree level. The
 # recomputed total must be within 1% of sign-off's.
-POWER_SIGNOFF ?= build/signoff/full
-POWER_DIR := build/checks/power
+POWER_SIGNOFF ?= build/signoff/full$(SUFFIX)
+POWER_DIR := build/checks$(SUFFIX)/power
 
 power-breakdown:
 	@test -f $(POWER_SIGNOFF)/report.json || { echo "FAIL: no sign-off report in $(POWER_SIGNOFF)"; exit 1; }
@@ -417,8 +441,8 @@ power-breakdown:
 # each stage and sorts the routed layout's by cause. place-probe repairs
 # setup on the placed design with the placement's own clocks and wires, and
 # saves nothing. Their tables go to build/analysis.
-ANALYSIS := build/analysis
-ANALYSIS_SIGNOFF ?= build/signoff/full
+ANALYSIS := build/analysis$(SUFFIX)
+ANALYSIS_SIGNOFF ?= build/signoff/full$(SUFFIX)
 ANALYSIS_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach sram,$(SRAMS),$(KIT_LIB)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 CENSUS_STAGES := 1_synth 3_2_place_iop 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_3_hold 6_final
@@ -489,7 +513,7 @@ place-probe: $(RESULTS)/3_5_place_dp.odb
 # VERIFICATION OF THE LAYOUT
 # Each check reads the newest database of the flow and fails where it cannot
 # run. verify-selftest feeds each one a bad input, on which it must fail.
-VERIFY_DIR := build/checks
+VERIFY_DIR := build/checks$(SUFFIX)
 VERIFY_THREADS := 4
 VERIFY_STAGES := 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 VERIFY_ODB = $(lastword $(wildcard $(foreach stage,$(VERIFY_STAGES),$(LAYOUT_RESULTS)/$(stage).odb)))
@@ -589,7 +613,7 @@ rc-correlation: rc-extract
 GRT_METRICS := $(ORFS_REPORTS)/5_1_6_setup_end.txt
 wns-correlation:
 	$(PYTHON) scripts/wns_correlation.py --global-route \
-		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing_slow.txt) --signoff 'build/signoff/*/report.json' \
+		$(if $(wildcard $(GRT_METRICS)),$(GRT_METRICS),$(RC_DIR)/estimate_timing_slow.txt) --signoff 'build/signoff/*$(SUFFIX)/report.json' \
 		--def $(FINAL_DEF) --database $(LAYOUT_RESULTS)/6_final.odb --out $(VERIFY_DIR)/wns/correlation.json
 
 # LAYER RC FIT
@@ -708,3 +732,8 @@ verify-selftest: verify-netlist
 	$(call expect_fail,$(PYTHON) scripts/wns_correlation.py --global-route $(SELFTEST_DIR)/grt_timing.txt \
 		--signoff '$(SELFTEST_DIR)/none/*/report.json' --def $(SELFTEST_DIR)/layout.def \
 		--database $(SELFTEST_DIR)/layout.odb,wns-missing)
+
+# THE DERIVATIVE
+# NAME-512 runs make NAME for the derivative.
+%-512: FORCE
+	$(MAKE) PRODUCT=pasig_rxc_512 $*

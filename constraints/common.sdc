@@ -8,8 +8,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have a typical view only, so their own delays get 10%.
-foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+# The SRAMs have a typical view only, so their own delays get 10%. The
+# derivative names its one macro type in SDC_SRAMS.
+set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+if { [info exists ::env(SDC_SRAMS)] } {
+  set srams $::env(SDC_SRAMS)
+}
+foreach sram $srams {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram]
 }

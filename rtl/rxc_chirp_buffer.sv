@@ -1,4 +1,4 @@
-// One path's chirp delay line in a pair of 512x32 SRAMs, L cycles from write to read data.
+// One path's chirp delay line in a pair of SRAMs, L cycles from write to read data.
 module rxc_chirp_buffer
   import rxc_pkg::*;
 #(
@@ -14,25 +14,25 @@ module rxc_chirp_buffer
 );
 
   // WRITE SIDE
-  // Word n goes to macro n mod 2 at address (n div 2) mod 512, and the word
+  // Word n goes to macro n mod 2 at address (n div 2) mod depth, and the word
   // n - B is read from the other macro in the same cycle.
-  logic [9:1] delay_new;                          // B of the new length above bit 0, which is always set
-  logic [9:0] count;                              // n of the word in the write register
-  logic [9:0] count_next;
-  logic [9:0] source_next;
+  logic [CHIRP_ADDR_BITS:1] delay_new;                          // B of the new length above bit 0, which is always set
+  logic [CHIRP_ADDR_BITS:0] count;                              // n of the word in the write register
+  logic [CHIRP_ADDR_BITS:0] count_next;
+  logic [CHIRP_ADDR_BITS:0] source_next;
   logic [31:0] word_q;
   logic [1:0] write_q;
-  logic [1:0][8:0] address_q;
-  logic [9:1] delay_q;                            // B in force above bit 0
+  logic [1:0][CHIRP_ADDR_BITS-1:0] address_q;
+  logic [CHIRP_ADDR_BITS:1] delay_q;                            // B in force above bit 0
   logic pad_q;
-  logic [9:0] filled;                             // words written since the last clear
+  logic [CHIRP_ADDR_BITS:0] filled;                             // words written since the last clear
   logic delay_clock;
 
   // The read address always uses the B in force. The word read in the cycle
   // of a clear is never live, so it may still come from the old B, and the
   // clear stays out of the address path.
-  assign delay_new = 9'((length - 11'd1) >> 1);
-  assign count_next = count + 10'd1;
+  assign delay_new = CHIRP_ADDR_BITS'((length - 11'd1) >> 1);
+  assign count_next = count + 1'b1;
   assign source_next = count_next - {delay_q, 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,12 +46,12 @@ module rxc_chirp_buffer
       count <= count_next;
       word_q <= wdata;
       write_q <= {count_next[0], ~count_next[0]};
-      address_q[0] <= source_next[0] ? count_next[9:1] : source_next[9:1];
-      address_q[1] <= source_next[0] ? source_next[9:1] : count_next[9:1];
+      address_q[0] <= source_next[0] ? count_next[CHIRP_ADDR_BITS:1] : source_next[CHIRP_ADDR_BITS:1];
+      address_q[1] <= source_next[0] ? source_next[CHIRP_ADDR_BITS:1] : count_next[CHIRP_ADDR_BITS:1];
       if (clear) begin
         filled <= '0;
       end else if (filled != '1) begin
-        filled <= filled + 10'd1;
+        filled <= filled + 1'b1;
       end
     end
   end
@@ -66,7 +66,7 @@ module rxc_chirp_buffer
 
   always_ff @(posedge delay_clock or negedge rst_n) begin
     if (!rst_n) begin
-      delay_q <= 9'((MAX_CHIRP_LEN - 1) >> 1);
+      delay_q <= CHIRP_ADDR_BITS'((MAX_CHIRP_LEN - 1) >> 1);
       pad_q <= 1'b1;
     end else begin
       delay_q <= delay_new;
@@ -78,7 +78,11 @@ module rxc_chirp_buffer
   logic [1:0][31:0] dout;
 
   for (genvar b = 0; b < 2; b++) begin : bank
+`ifdef PASIG_RXC_512
+    rxc_sram_256x32 u_sram (
+`else
     rxc_sram_512x32 u_sram (
+`endif
       .clk   (clk),
       .enable(1'b1),
       .write (write_q[b]),

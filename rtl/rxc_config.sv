@@ -128,7 +128,7 @@ module rxc_config
   always_comb begin
     access_rdata = 16'd0;
     case (access_addr)
-      ADDR_ID: access_rdata = {8'h52, 4'(TAPS), REVISION};
+      ADDR_ID: access_rdata = {PART_CODE, 4'(TAPS), REVISION};
       ADDR_CTRL: access_rdata = {10'd0, settings.path_mode, settings.adapt_en};
       ADDR_CHIRP_LEN: access_rdata = {5'd0, settings.chirp_len};
       ADDR_XFADE: access_rdata = {12'd0, settings.xfade};
@@ -174,7 +174,7 @@ module rxc_config
     if (!rst_n) begin
       settings.adapt_en <= 2'b11;
       settings.path_mode <= 4'd0;
-      settings.chirp_len <= 11'd1024;
+      settings.chirp_len <= 11'(MAX_CHIRP_LEN);
       settings.xfade <= 4'hE;
       settings.mu_shift <= 4'd4;
       settings.power_floor <= 16'd1024;

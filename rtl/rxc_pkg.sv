@@ -4,7 +4,18 @@ package rxc_pkg;
   localparam int LOOP_DELAY = 8;         // sample into FIR to its update in use
   localparam int RECIP_LAG = 4;          // reciprocal formed from the window this much older
   localparam int MIN_CHIRP_LEN = 64;
+
+  // PRODUCT
+  // The derivative holds chirps of up to 512 samples in 256-word macros and
+  // reads back a part code of its own in ID.
+`ifdef PASIG_RXC_512
+  localparam int MAX_CHIRP_LEN = 512;
+  localparam logic [7:0] PART_CODE = 8'h53;
+`else
   localparam int MAX_CHIRP_LEN = 1024;
+  localparam logic [7:0] PART_CODE = 8'h52;
+`endif
+  localparam int CHIRP_ADDR_BITS = $clog2(MAX_CHIRP_LEN) - 1;   // per macro of a pair
 
   // CONFIGURATION
   typedef struct packed {

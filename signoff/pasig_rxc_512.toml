@@ -1,0 +1,137 @@
+# The derivative with chirps of up to 512 samples. Its supplies are fed at
+# the core's west and east edges, as the full product's
+# (signoff/power_sources_512.toml, written by make power-sources-512).
+include = ["signoff/pasig_rxc_512.limits.toml", "signoff/power_sources_512.toml"]
+design = "designs/pasig_rxc_512.json"
+
+# A trial layout in another build folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow_512"
+
+[files]
+synth = "$flow/synth/pasig_rxc.v"
+def = "$flow/pasig_rxc_final.def"
+gds = "$flow/pasig_rxc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SDC_SRAMS = "sky130_sram_1kbyte_1rw1r_32x256_8" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SDC_SRAMS = "sky130_sram_1kbyte_1rw1r_32x256_8" }
+
+# PORTS
+# The specification budgets the functional ports in func mode. Shift mode
+# keeps the same budgets, and the test, clock and reset ports have the same
+# driver and load as the others. The functional-mode scan ports get 40% of
+# their clock's period, as the SDC gives them, so their budget follows the
+# speed grade.
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# MACROS
+# The layout uses a run-time copy of the kit's LEF with an antenna gate area
+# on every input pin, which the kit's abstract leaves out.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow_512/platform/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the kit's 0.04 ns slew limit on the SRAM address and mask pins is removed, since no buffer of the library meets it at ss_100C_1v60 (buf_16 alone at the bare pin gives 0.046 ns rising); a 0.15 ns limit, tighter than the design limit of 0.75 ns, is added on every SRAM input in the flow's run-time Liberty and held by make check-route, with a buffer at each switching input; the timer takes no slew limit on a single pin, so the SDC holds these pins to its design limit"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_req", "u_config_core.cfg_ack", "u_config_core.status_req", "u_config.status_ack"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg_data", "u_config.cmd_data", "u_config_core.status_data"]
+reason = "held by the sender until the acknowledge returns, and taken when the synchronized request toggles"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# GOALS
+# The grade's energy bound, outside the 80 mW that the ten SRAMs are allowed.
+[[goal]]
+figure = "energy_pj_per_cycle"
+value = "(power_mw - 80) * period_ns"
+max = 2100
