@@ -671,3 +671,139 @@ edge to the pin, 0.6 ns with the 10% derate, which leaves about 3 ns for the
 wire and setup at the pin. That is an estimate, since the kit has no slow
 view of the macros. A hot macro, which the design review put at a miss of
 up to 2.8 ns at 10 ns, would miss by up to 3.8 ns at 8 ns.
+
+The derivative Pasig-RXC-512
+----------------------------
+
+Pasig-RXC-512 is the same design for chirps of up to 512 samples, at the
+125 MHz grade from its first release. Its interface is specified in the
+interface document, section "The derivative Pasig-RXC-512". The RTL is the
+full product's with the define ``PASIG_RXC_512``, which sets the longest
+chirp to 512 (``MAX_CHIRP_LEN``), the part code to 0x53 and the chirp
+buffers' address width to 8 bits, and puts each buffer in a pair of
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Nothing else changes, so the
+latency is ``L + 16`` with ``L`` the length in use, the NLMS loop is 8
+cycles and ``TAPS`` is 9. Without the define the RTL elaborates to release
+1.4's logic, which an equivalence proof against release 1.4's RTL holds.
+
+Derivative memories
+~~~~~~~~~~~~~~~~~~~
+
+Ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (480.78 x 397.5 um) give
+1,907,125 um2: eight for the chirp buffers, a pair per path per channel, and
+the tap store's two as before. Sample ``n`` goes to macro ``n mod 2`` at
+address ``(n div 2) mod 256``. A pair holds 512 words and the word read in a
+cycle is never the one written, so the longest delay is 511 cycles, which an
+odd ``L`` of 511 uses directly and an ``L`` of 512 reaches with the padding
+register. Only port 0 is used. The read timing is that of the full
+product's tap-store macros, from the same 25 C typical view, so every SRAM
+timing figure of the derivative is an estimate as well.
+
+Every macro keeps the full product's clock groups: ``clk0`` on a leaf of its
+own, the capture registers on leaves in step with it, and the write and
+address registers one stage later, checked at both corners on the routed
+layout (a capture register at most 0.1 ns behind its macro, no write or
+address register ahead of it by more). The tap store's two macros stay
+behind their clock gates with no group.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The outline is counted as for the full product, from the derivative's first
+synthesis (98,359 cells):
+
+====================================== ===================
+Item                                   Value
+====================================== ===================
+synthesized cell area                  969,934 um2
+macro area                             1,907,125 um2
+core at 56% utilization                5,137,605 um2
+core, 1.6 times wider than tall        2,867.1 x 1,791.9 um
+die, 10 um margin                      2,887.1 x 1,811.9 um
+die area                               5,231,186 um2
+====================================== ===================
+
+The die stays under the limit of 5,350,000 um2. The floorplan moves the core
+edges to whole rows, so the core height may change by a row or two.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The full product's wall of four macro rows is about 1,950 um tall and does
+not fit a core of 1,792 um, so the derivative's floorplan is new and follows
+the data flow from west to east, channel 0 north and channel 1 south.
+
+- Each channel's four buffer macros stand in one row along its own core
+  edge, flush with the east edge and 60 um apart for their west pins:
+  channel 0 at the north edge in R0 (pins down), channel 1 at the south
+  edge in MX (pins up). West to east a row holds the LG pair and then the
+  HG pair, so the row spans about 2,103 um, x from about 774 to 2,877 um.
+- Each channel's tap-store macro stands in its row 60 um west of the LG
+  pair (x about 233 to 714 um), beside the tap banks that it fills and
+  saves.
+- Between the rows lies the central band, about 995 um tall and the core's
+  full width, 2.85 mm2. Each channel's FIR and NLMS engine (about 0.45 mm2
+  placed) go in its half of the band, under its LG pair, so the FIR outputs
+  rise straight into the LG pair's write registers, and the NLMS engine and
+  tap banks sit between them and the tap-store macro.
+- Input registers stand at the ADC pins on the west edge, in each channel's
+  half of the band. The HG words reach the HG pair through their delay line
+  of ``D_REF + 4`` registers (8 at ``TAPS`` 9), which spreads the 2 mm run.
+- The selectors and output registers stand at the east end of the band, at
+  the FFT pins, which face the middle of each channel's half of the band.
+- The ring pins stand on the north edge and the test pins on the south
+  edge, west of the tap-store macros (about 200 um of edge), and the ring
+  node near its pins.
+- The capture, write and address registers of every macro are placed at its
+  pins before global placement, and soft blockages keep the 60 um gaps
+  between the macros of a row free of other logic.
+
+The placed cells of the full product took 1.26 mm2 of 0.97 mm2 synthesized,
+so the derivative's cells should take about 1.27 mm2, some 45% of the
+central band. The project's floorplan check holds a local density bound
+beside the utilization. The floorplan is judged at placement and global
+route: overflow (at most 10 tracks, aiming at release 1.4's 4), the density
+and congestion maps, the length of the FIR-to-LG-buffer wires, and each
+crossing's slack against the budgets below.
+
+Derivative budgets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the 8 ns grade's budgets (see Timing budgets): about
+6.0 ns of logic and wire a stage, 2.2 ns from an ADC pin to its register
+and 3.7 ns from an output register to its pin. The function is fixed cycle
+for cycle, so no register can be added, and each long crossing must fit by
+placement and buffering:
+
+=============================== ============ ====================================
+Crossing                        Length       Stages
+=============================== ============ ====================================
+ADC pin to input register       under 60 um  2.2 ns, the register at the pin
+HG delay line to the HG pair    about 2 mm   8 registers
+FIR output to the LG pair       about 0.5 mm one stage into the write register
+LG capture to the selector      about 1.5 mm one stage, then the selector's pipeline
+tap store to the tap banks      about 0.5 mm one stage each way
+output register to FFT pin      under 60 um  3.7 ns
+=============================== ============ ====================================
+
+A repeated met3 or met4 wire of 1.5 mm takes about 1 ns at the slow corner,
+so the longest single-stage crossing leaves some 5 ns of the stage to its
+logic.
+
+Derivative clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the full product's settings: leaves at 0.2 ns of slew at the
+slow corner with up to 32 registers within 160 um, a skew bound of 150 ps,
+and the SRAM groups above. The clock pin is at the middle of the west edge,
+so the trunk runs east along the middle of the band, where most registers
+are, and the macros' groups hang off it at the north and south edges,
+about 500 um away. The core is 10% narrower and 11% lower than the full
+product's, so we expect a mean insertion slightly below release 1.4's 3.69 ns
+at the slow corner, with the SRAM groups again at both ends of the spread.
+
+The power grid keeps the full product's scheme (met1 rails, met4 and met5
+straps, met5 across the macros) and its feed points at both ends of every
+met5 strap on the west and east core edges. The straps are 11% shorter and
+the power about the same, so the static IR drop should stay near release
+1.4's 0.74% against the limit of 2%.
