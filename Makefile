@@ -139,8 +139,10 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(RESULTS)/$(2).odb
 	$$(ORFS) do-$(1) $(4)
 endef
 
-$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl))
-$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl))
+# Each product places its macros by its own table.
+MACRO_TABLE := flow/macros_$(PRODUCT).txt
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl flow/macros.tcl $(MACRO_TABLE)))
+$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl $(MACRO_TABLE)))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))

@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
 # Every view is built from the final database of the flow as it stands. No
 # rule of the flow is a prerequisite, so that no view starts a layout run.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(SUFFIX)
+# Each product's committed views stand in a folder of their own.
+VIEWS_DIR := views$(if $(SUFFIX),/$(PRODUCT))
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_THREADS := 4
@@ -226,11 +228,15 @@ $(RELEASE_LEF):
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	git show $(RELEASE_LEF_COMMIT):views/$(DESIGN).lef > $@
 
-check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(RELEASE_LEF)
+# The derivative has no earlier release, so its abstract is held only by
+# sign-off's comparison with its committed views.
+check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(if $(SUFFIX),,$(RELEASE_LEF))
 	$(call check_views,$(HANDOFF_LEF),$(HANDOFF_LIBS),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING))
+ifeq ($(SUFFIX),)
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(HANDOFF_LEF) > $(CHECK_VIEWS_DIR)/release-lef.txt \
 	  || { tail -5 $(CHECK_VIEWS_DIR)/release-lef.txt; exit 1; }
 	@grep -E '^(PASS|[0-9]+ pins)' $(CHECK_VIEWS_DIR)/release-lef.txt
+endif
 
 # BAD VIEWS
 # The check must fail on each: a pin on the wrong edge, a port missing from
@@ -245,7 +251,7 @@ check-views-selftest: check-views
 	$(PYTHON) scripts/handoff_bad_views.py move-pin $(HANDOFF_LEF) --out $(VIEWS_SELFTEST_DIR)/moved_pin.lef
 	$(call views_expect_fail,$(call check_views,$(VIEWS_SELFTEST_DIR)/moved_pin.lef,$(HANDOFF_LIBS),$(HANDOFF_NETLIST),\
 		$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),moved-pin)
-	$(call views_expect_fail,$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_SELFTEST_DIR)/moved_pin.lef,moved-pin-release)
+	$(if $(SUFFIX),,$(call views_expect_fail,$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_SELFTEST_DIR)/moved_pin.lef,moved-pin-release))
 	$(PYTHON) scripts/handoff_bad_views.py drop-port $(call handoff_lib,$(SLOW_CORNER)) --out $(VIEWS_SELFTEST_DIR)/dropped_port.lib
 	$(call views_expect_fail,$(call check_views,$(HANDOFF_LEF),$(VIEWS_SELFTEST_DIR)/dropped_port.lib \
 		$(filter-out $(call handoff_lib,$(SLOW_CORNER)),$(HANDOFF_LIBS)),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),dropped-port)
@@ -264,5 +270,5 @@ check-views-selftest: check-views
 # The LEF and the Liberty models are committed under views/, and sign-off
 # compares them with a fresh build.
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-	@mkdir -p views
-	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/

@@ -46,6 +46,7 @@ export FOOTPRINT_TCL = $(call hook,flow/floorplan.tcl)
 export POST_FLOORPLAN_TCL = $(call hook,flow/scan_replace.tcl)
 export IO_CONSTRAINTS = $(call hook,flow/pins.tcl)
 export MACRO_PLACEMENT_TCL = $(call hook,flow/macros.tcl)
+export MACRO_TABLE = flow/macros_pasig_rxc.txt
 export PDN_TCL = $(or $(call hook,flow/pdn.tcl),$(PLATFORM_DIR)/pdn.tcl)
 
 # PLACEMENT

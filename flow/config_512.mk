@@ -11,4 +11,5 @@ SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8
 # die edge.
 export CORE_AREA = 10 10 2877.1 1801.9
 export DIE_AREA = 0 0 2887.1 1811.9
+export MACRO_TABLE = flow/macros_pasig_rxc_512.txt
 export SDC_SRAMS = $(SRAMS)

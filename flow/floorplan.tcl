@@ -34,7 +34,16 @@ proc edge_fits { y origin } {
   return [expr { $offset >= 0.8 - 1e-6 && $offset <= 1.5 + 1e-6 }]
 }
 
-set sram_height [ord::dbu_to_microns [[$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getHeight]]
+set sram_height 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [regexp {^u_channel[01]\.u_(hg|lg)_buffer\.} [$inst getName]] } {
+    set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    break
+  }
+}
+if { $sram_height == 0 } {
+  utl::error FLW 4 "No chirp-buffer macro found."
+}
 
 # CORE ROWS
 set bottom_row [expr { round(($want_y0 - $die_y0) / $row_height) }]

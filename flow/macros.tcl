@@ -1,54 +1,52 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set buffer_master [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set store_master [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
-set buffer_w [ord::dbu_to_microns [$buffer_master getWidth]]
-set buffer_h [ord::dbu_to_microns [$buffer_master getHeight]]
-set store_w [ord::dbu_to_microns [$store_master getWidth]]
-set store_h [ord::dbu_to_microns [$store_master getHeight]]
-
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set die_y0 [ord::dbu_to_microns [[$block getDieArea] yMin]]
-
-set east_strip 144.0                     ;# selectors and output registers
-set column_gap 60.0
-set inner_channel 150.0
-set store_gap 60.0
 set halo 10.0
 
-# INSTANCES BY CHANNEL AND PATH
-# Each path's pair is told apart only by name order; either macro of a pair
-# can take either row.
-set buffers [dict create]
-set stores {}
+# ARRANGEMENT
+# Each product's arrangement is a table (MACRO_TABLE): one line a macro, with
+# a key, a pattern that its instance name must match, an x rule, a y rule and
+# the orientation. Every SRAM must match exactly one line.
+set table_file [open $::env(MACRO_TABLE)]
+set table {}
+foreach line [split [read $table_file] "\n"] {
+  set line [string trim $line]
+  if { $line eq "" || [string index $line 0] eq "#" } {
+    continue
+  }
+  if { [llength $line] != 5 } {
+    utl::error FLW 10 "Macro table line has not five fields: $line"
+  }
+  lappend table $line
+}
+close $table_file
+
+set macros [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getMaster] == $buffer_master } {
-    if { ![regexp {u_channel([01])(.*)$} $name -> channel rest] } {
-      utl::error FLW 10 "Buffer macro $name is not under u_channel0 or u_channel1."
-    }
-    set paths [regexp -all -inline -nocase {(?:^|[^a-z])(hg|lg)} $rest]
-    set paths [lsort -unique [lmap {match path} $paths { string tolower $path }]]
-    if { [llength $paths] != 1 } {
-      utl::error FLW 11 "Buffer macro $name names no single path (hg or lg)."
-    }
-    dict lappend buffers "$channel [lindex $paths 0]" $inst
-  } elseif { [$inst getMaster] == $store_master } {
-    lappend stores $inst
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
-}
-foreach key {{0 hg} {0 lg} {1 hg} {1 lg}} {
-  if { ![dict exists $buffers $key] || [llength [dict get $buffers $key]] != 2 } {
-    utl::error FLW 12 "Channel [lindex $key 0] [lindex $key 1] needs exactly two buffer macros."
+  set keys {}
+  foreach entry $table {
+    if { [regexp [lindex $entry 1] [$inst getName]] } {
+      lappend keys [lindex $entry 0]
+    }
   }
+  if { [llength $keys] != 1 } {
+    utl::error FLW 11 "Macro [$inst getName] matches [llength $keys] lines of the macro table."
+  }
+  dict set macros [lindex $keys 0] $inst
 }
-if { [llength $stores] != 2 } {
-  utl::error FLW 13 "Found [llength $stores] tap store macros, expected 2."
+foreach entry $table {
+  if { ![dict exists $macros [lindex $entry 0]] } {
+    utl::error FLW 12 "No macro matches the line [lindex $entry 0] of the macro table."
+  }
 }
 
 # GRID
@@ -113,41 +111,71 @@ proc place_sram { inst x y orient halo } {
     [[$inst getMaster] getName] $orient $x $y [$inst getName]]
 }
 
-# BUFFER WALL
-# Two columns east of centre, HG west and LG east. Channel 0 has the top
-# two rows, channel 1 the bottom two; the rows of a channel face each other
-# across its inner channel (R0 pins down above, MX pins up below) and the
-# outer rows sit at the core edge, less the step to the routing grid.
-set site_w [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-set lg_x [snap [expr { $core_x1 - $east_strip - $buffer_w }] $site_w]
-set hg_x [snap [expr { $lg_x - $column_gap - $buffer_w }] $site_w]
+# RULES
+# x: {east GAP} puts the macro's east edge GAP inside the core's, {west_of
+# KEY GAP} leaves GAP to the west of macro KEY. y: {top} and {bottom} sit at
+# the core edge less the step to the routing grid, {below KEY GAP} and
+# {above KEY GAP} leave about GAP to macro KEY. x snaps to the sites.
+# The hook runs inside a procedure, so what the rules read is global.
+set ::site_w [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set ::placed_at [dict create]
+set ::macro_table $table
+set ::macros $macros
+set ::macro_edges [list $core_x0 $core_y0 $core_x1 $core_y1 $die_y0]
 
-set row_a [drop_to_grid $core_y1 $buffer_h $die_y0]
-set row_b [nearest_on_grid [expr { $row_a - $inner_channel - $buffer_h }] $buffer_h $die_y0]
-set row_d [lift_to_grid $core_y0 $buffer_h $die_y0]
-set row_c [nearest_on_grid [expr { $row_d + $buffer_h + $inner_channel }] $buffer_h $die_y0]
-if { $row_c + $buffer_h + $column_gap > $row_b } {
-  utl::warn FLW 17 [format "Only %.1f um between the channels' blocks." \
-    [expr { $row_b - $row_c - $buffer_h }]]
+proc macro_size { inst } {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-foreach {channel path x} [list 0 hg $hg_x 0 lg $lg_x 1 hg $hg_x 1 lg $lg_x] {
-  set names [lsort -dictionary [lmap inst [dict get $buffers "$channel $path"] { $inst getName }]]
-  lassign [lmap name $names { $block findInst $name }] first second
-  if { $channel == 0 } {
-    place_sram $first $x $row_a R0 $halo
-    place_sram $second $x $row_b MX $halo
-  } else {
-    place_sram $first $x $row_d MX $halo
-    place_sram $second $x $row_c R0 $halo
+proc resolve { key } {
+  if { [dict exists $::placed_at $key] } {
+    return [dict get $::placed_at $key]
   }
+  lassign $::macro_edges core_x0 core_y0 core_x1 core_y1 die_y0
+  set site_w $::site_w
+  set macros $::macros
+  set entry [lsearch -inline -index 0 $::macro_table $key]
+  lassign $entry - - x_rule y_rule orient
+  lassign [macro_size [dict get $macros $key]] width height
+  switch [lindex $x_rule 0] {
+    east {
+      set x [snap [expr { $core_x1 - [lindex $x_rule 1] - $width }] $site_w]
+    }
+    west_of {
+      set x [snap [expr { [lindex [resolve [lindex $x_rule 1]] 0] - [lindex $x_rule 2] - $width }] $site_w]
+    }
+    default {
+      utl::error FLW 13 "Unknown x rule $x_rule for $key."
+    }
+  }
+  switch [lindex $y_rule 0] {
+    top {
+      set y [drop_to_grid $core_y1 $height $die_y0]
+    }
+    bottom {
+      set y [lift_to_grid $core_y0 $height $die_y0]
+    }
+    below {
+      set y [nearest_on_grid [expr { [lindex [resolve [lindex $y_rule 1]] 1] - [lindex $y_rule 2] - $height }] \
+        $height $die_y0]
+    }
+    above {
+      set other [dict get $macros [lindex $y_rule 1]]
+      set y [nearest_on_grid [expr { [lindex [resolve [lindex $y_rule 1]] 1] + [lindex [macro_size $other] 1] \
+        + [lindex $y_rule 2] }] $height $die_y0]
+    }
+    default {
+      utl::error FLW 14 "Unknown y rule $y_rule for $key."
+    }
+  }
+  dict set ::placed_at $key [list $x $y $orient]
+  return [list $x $y $orient]
 }
 
-# TAP STORE
-# West of the wall at the north and south edges, pins toward the channel's
-# logic.
-set names [lsort -dictionary [lmap inst $stores { $inst getName }]]
-set stores [lmap name $names { $block findInst $name }]
-set store_x [snap [expr { $hg_x - $store_gap - $store_w }] $site_w]
-place_sram [lindex $stores 0] $store_x [drop_to_grid $core_y1 $store_h $die_y0] R0 $halo
-place_sram [lindex $stores 1] $store_x [lift_to_grid $core_y0 $store_h $die_y0] MX $halo
+# PLACE
+foreach entry $table {
+  set key [lindex $entry 0]
+  lassign [resolve $key] x y orient
+  place_sram [dict get $macros $key] $x $y $orient $halo
+}

@@ -20,7 +20,13 @@ add_pdn_connect -grid core -layers {met4 met5}
 # SRAM GRID
 # The core's met5 straps run on across every SRAM and drop onto the macro's
 # met4 supply stripes at its east and west edges; met4 straps stop at the halo.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} \
+  -cells [lsort -unique -decreasing $sram_masters] \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

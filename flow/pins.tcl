@@ -100,11 +100,12 @@ place_group [port_bits $block [lmap field $adc_fields { string cat adc_ch1_ $fie
   west [expr { ($core_y0 + $core_mid) / 2.0 }] 10.0 $side_layer $die_box
 
 # FFT, EAST
-# Each channel's outputs face the mouth of its inner channel.
-set buffer_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+# Each channel's outputs face the mouth of its inner channel where the wall
+# has four rows. With one row a channel, they face the middle of the
+# channel's half of the band between the rows.
 set rows {}
 foreach inst [$block getInsts] {
-  if { [$inst getMaster] == $buffer_master } {
+  if { [[$inst getMaster] isBlock] && [regexp {^u_channel[01]\.u_(hg|lg)_buffer\.} [$inst getName]] } {
     set box [$inst getBBox]
     lappend rows [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
   }
@@ -113,8 +114,13 @@ set rows [lsort -unique -real -index 0 $rows]
 if { [llength $rows] == 4 } {
   set ch1_mouth [expr { ([lindex $rows 0 1] + [lindex $rows 1 0]) / 2.0 }]
   set ch0_mouth [expr { ([lindex $rows 2 1] + [lindex $rows 3 0]) / 2.0 }]
+} elseif { [llength $rows] == 2 } {
+  set band_y0 [lindex $rows 0 1]
+  set band_y1 [lindex $rows 1 0]
+  set ch1_mouth [expr { (3 * $band_y0 + $band_y1) / 4.0 }]
+  set ch0_mouth [expr { ($band_y0 + 3 * $band_y1) / 4.0 }]
 } else {
-  utl::error FLW 31 "The buffer wall is not in four rows."
+  utl::error FLW 31 "The buffer macros stand in neither four rows nor two."
 }
 set fft_fields {i q valid chirp_start path}
 place_group [port_bits $block [lmap field $fft_fields { string cat fft_ch0_ $field }]] \
@@ -123,8 +129,10 @@ place_group [port_bits $block [lmap field $fft_fields { string cat fft_ch1_ $fie
   east $ch1_mouth 6.8 $side_layer $die_box
 
 # RING, NORTH
-place_group [port_bits $block {ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}] \
-  north [expr { ($core_x0 + $west_band_x1) / 2.0 }] 10.0 $end_layer $die_box
+# A pitch of 10 um where the edge west of the macros leaves room.
+set ring_bits [port_bits $block {ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}]
+set ring_pitch [expr { min(10.0, ($west_band_x1 - $core_x0 - 40.0) / [llength $ring_bits]) }]
+place_group $ring_bits north [expr { ($core_x0 + $west_band_x1) / 2.0 }] $ring_pitch $end_layer $die_box
 
 # TEST, SOUTH
 # Chain inputs and outputs alternate, chain 0 westmost.

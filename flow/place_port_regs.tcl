@@ -4,7 +4,7 @@
 # overflowed there by 92 tracks in release 1.3 (run r27). A soft blockage
 # keeps logic out, and repair can still put buffers there.
 foreach store [$block getInsts] {
-  if { [[$store getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8" } {
+  if { ![[$store getMaster] isBlock] || ![regexp {^u_tap_store\.} [$store getName]] } {
     continue
   }
   set store_box [$store getBBox]

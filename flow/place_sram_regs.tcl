@@ -239,7 +239,7 @@ foreach macro [$block getInsts] {
 # repair can still put buffers there.
 set walls {}
 foreach macro [$block getInsts] {
-  if { [[$macro getMaster] getName] == "sky130_sram_2kbyte_1rw1r_32x512_8" } {
+  if { [[$macro getMaster] isBlock] && [regexp {^u_channel[01]\.u_(hg|lg)_buffer\.} [$macro getName]] } {
     lappend walls $macro
   }
 }
