@@ -6,9 +6,13 @@ repository=$PWD
 netlist=$(realpath "${1:?netlist}")
 work=${2:-build/checks/equiv}
 threads=${EQUIV_THREADS:-4}
+# DESIGN_JSON names the product's design description, and its defines
+# select the product.
+design=${DESIGN_JSON:-design.json}
 platform=$(realpath build/flow/platform)
 cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-sram_libs="$platform/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $platform/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+sram_libs=$(python3 -c 'import json, sys; print(" ".join(f"{sys.argv[2]}/macros/{m}_TT_1p8V_25C.lib" for m in json.load(open(sys.argv[1]))["macros"]))' "$design" "$platform")
+defines=$(python3 -c 'import json, sys; print(" ".join(f"-D {d}" for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
 for file in "$netlist" $cell_lib $sram_libs; do
   [ -f "$file" ] || { echo "FAIL: $file is missing"; exit 1; }
 done
@@ -21,13 +25,13 @@ rm -rf "$work/ref" "$work/net" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/ref" "$work/net"
 # RTL_DIR stands in for rtl/, to check a netlist against another copy of the sources.
 rtl_dir=$(realpath "${RTL_DIR:-rtl}")
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s|rtl/|$rtl_dir/|g")
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design" | sed "s|rtl/|$rtl_dir/|g")
 
 # REFERENCE
 # The RTL ties scan_out low and the stitched netlist drives it from the
 # chains, so the port leaves both sides.
 gatesyn ref --top pasig_rxc $(printf -- '--lib %s ' $cell_lib $sram_libs) --remove-port scan_out \
-  --findings "$work/ref/findings.txt" -o "$work/ref/pasig_rxc.v" $files > "$work/ref.log" 2>&1 \
+  --findings "$work/ref/findings.txt" $defines -o "$work/ref/pasig_rxc.v" $files > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; echo "FAIL: no reference"; exit 1; }
 
 # NETLIST

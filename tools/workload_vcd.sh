@@ -1,14 +1,18 @@
 #!/bin/bash
-# The top level's ports over a window of the 8 ns workload, from the RTL in the simulator: tools/workload_vcd.sh OUT.vcd
+# The top level's ports over a window of the 8 ns workload, from the RTL in the simulator: tools/workload_vcd.sh OUT.vcd [CASES [DEFINES]]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=${1:?output VCD}
+cases=${2:-tests/cases/period_8ns}
+defines=${3:-}
 work=$(dirname "$out")/sim
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p $work/tests
-ln -sfn "$PWD/tests/cases/period_8ns" $work/tests/cases
+[ -f "$cases/workload.hdr.hex" ] || { echo "FAIL: no workload case in $cases"; exit 1; }
+ln -sfn "$PWD/$cases" $work/tests/cases
 
 poppy verilate --binary --timing --assert --trace -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+  $(for define in $defines; do echo "-D$define"; done) \
   -j 3 --build-jobs 3 --top-module pasig_rxc_tb -Mdir $work/obj \
   $cells/primitives.v $cells/sky130_fd_sc_hd.v tb/models/*.v \
   rtl/rxc_pkg.sv $(ls rtl/*.sv | grep -v rxc_pkg.sv) tb/pasig_rxc_tb.sv scripts/port_dump.sv \
