@@ -386,3 +386,143 @@ was held for it.
      - ``make check-views`` holds the abstract's geometry to release 1.4's
        committed LEF; only the pins' antenna figures may differ.
      - ``make check-views`` and its self-test, CI
+
+Reviews of the derivative Pasig-RXC-512
+---------------------------------------
+
+The derivative holds chirps of up to 512 samples in ten 32x256 SRAMs on a
+new outline at the 125 MHz grade, from the same RTL, testbench, constraints
+and flow as the full product. Its plan was reviewed from the requirements
+and the plan before the work started (rows 40 to 44). The derivative's
+specification and floorplan plan were then reviewed before any layout by a
+reviewer who had no part in them, from the requirements and the plan, who
+found the faults of rows 45 to 53. The plan and the specification contain
+every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The plan clocked the macros 1.5 ns ahead of their capture flops, so
+       at 8 ns every chirp-buffer read would be captured in the span where
+       the model's read data turn unknown, which no timing check sees.
+     - serious
+     - Every macro keeps the full product's SRAM clock groups, with the
+       check of their bounds at both corners.
+     - ``make check-sram-clock-routed-512`` on the routed layout
+   * - 41
+     - The first floorplan put each channel's FIR and NLMS west of the
+       macro rows, about 0.45 mm2 in some 0.53 mm2 left beside the
+       tap-store macro, at about 86% local density.
+     - serious
+     - Each channel's logic goes in the central band under its own row, and
+       the floorplan check holds a local density bound beside the
+       utilization.
+     - ``make check-floorplan-512``, placement and global route of the
+       first floorplan (run r34)
+   * - 42
+     - The derivative's budgets were the 10 ns figures (8.0, 4.2 and
+       5.7 ns), and no register can be added.
+     - serious
+     - The budgets are restated at 8 ns (6.1, 2.2 and 3.7 ns) and every
+       long crossing is judged at global route.
+     - global-route slack by path class, run r34
+   * - 43
+     - A chirp length written above 512 left the latency rule undefined: with
+       600 written, ``L + 16`` taken from the written value predicts
+       ``n + 616`` where the part gives ``n + 528``.
+     - serious
+     - ``L`` in the latency rule is the length in use, which the case
+       generator marks on every input sample. The register reads back
+       what was written.
+     - ``+test=chirp_length`` of the derivative's case set (writes of 511,
+       512 and 600)
+   * - 44
+     - Two products would take CI past its 30-minute aim: a second flow
+       after the first, and a fresh synthesis of release 1.4 for a netlist
+       proof.
+     - serious
+     - The full product's RTL is proved equal to release 1.4's through one
+       plain synthesis, and the two flows run side by side with the
+       router's threads split.
+     - CI's time and peak memory on a clean clone
+   * - 45
+     - The IR-drop estimate of "near 0.74%" missed that met4 stops at the
+       macros' halos: about 36 met5 straps a rail feed the band, at about
+       3.5 mA each, so the drop is nearer 1.2%, and the chip's share was
+       not stated.
+     - serious
+     - The plan gives the estimate of about 1.2% against the limit of 2%,
+       and the integration notes give the chip the rest of the measured
+       drop.
+     - sign-off ``ir`` on the derivative, the integration notes
+   * - 46
+     - The derivative's bench would have run the full product's 10 ns cases
+       (``ID`` 0x52xx, ``CHIRP_LEN`` reset 1024, chirps of 1,024), and the
+       four-state and reset checks passed no define, so they would pass on
+       the wrong logic.
+     - serious
+     - The model and case generator take the product; the derivative has
+       its own 8 ns case set with runs at ``L`` of 511, 512 and 600, and the
+       four-state and reset checks take its define and period.
+     - ``make test-512``, sign-off ``bench`` on the derivative
+   * - 47
+     - The floorplan check knew only the full product's wall (two columns,
+       four rows, 150 um channels) and held no density bound, so it would
+       fail the derivative or leave its macros unchecked.
+     - serious
+     - The check holds every macro to its product's table and bounds the
+       local density of the placed cells.
+     - ``make check-floorplan-512`` and its bad inputs
+   * - 48
+     - FIR and NLMS "under the LG pair" do not fit: about 0.46 mm2 under the
+       pair for 0.45 mm2 of cells, while each channel needs about 1.26 mm2
+       at the placer's density, all of its half band.
+     - serious
+     - The plan leaves each channel's logic to fill its half of the band,
+       with no fences, and judges the worst path class first.
+     - placement and global route by path class, run r34
+   * - 49
+     - The crossing table left out the longest crossings: the decision push
+       (about 2.7 mm, to a clock-gate enable), status to the ring node
+       (about 3 mm), the fill count shared by both buffers of a channel,
+       and the HG line's last step (one stage of up to 1.5 mm).
+     - should fix
+     - Every crossing of 1 mm or more is listed with its length and end.
+     - global-route slack of each listed crossing, run r34
+   * - 50
+     - One write register serves both macros of a pair, which now stand side
+       by side, 540 um apart.
+     - should fix
+     - The register stands at the first macro's pins; the far macro's input
+       is buffered to the 0.15 ns slew limit, and the clock-group check
+       holds the register against both macros, since it finds every
+       register that feeds a macro.
+     - ``make check-route-512``, ``make check-sram-clock-routed-512``
+   * - 51
+     - A row flush with the east core edge leaves the east macro's port-1
+       tie pins (``csb1``, ``addr1[1:3]``) only the 10 um to the die edge.
+     - minor
+     - The row stops 20 um inside the east edge.
+     - the derivative's macro table, global route of run r34
+   * - 52
+     - The outline figures ignored the row snapping and the macro width
+       (479.78 um): the core is 2,867.2 x 1,784.3 um and the band about
+       989 um.
+     - minor
+     - The plan gives the snapped figures.
+     - floorplan log of run r34, ``make check-floorplan-512``
+   * - 53
+     - The documents disagreed on the stage budget (about 6.0 and 6.1 ns),
+       and the review, integration and verification notes left out the
+       derivative.
+     - minor
+     - The plan gives 6.1 ns (about 6.0), and each of those notes has a
+       section for the derivative.
+     - this section, the integration and verification notes

@@ -689,7 +689,7 @@ cycles and ``TAPS`` is 9. Without the define the RTL elaborates to release
 Derivative memories
 ~~~~~~~~~~~~~~~~~~~
 
-Ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (480.78 x 397.5 um) give
+Ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (479.78 x 397.5 um) give
 1,907,125 um2: eight for the chirp buffers, a pair per path per channel, and
 the tap store's two as before. Sample ``n`` goes to macro ``n mod 2`` at
 address ``(n div 2) mod 256``. A pair holds 512 words and the word read in a
@@ -724,7 +724,9 @@ die area                               5,231,186 um2
 ====================================== ===================
 
 The die stays under the limit of 5,350,000 um2. The floorplan moves the core
-edges to whole rows, so the core height may change by a row or two.
+edges to whole rows where the macros' top edges meet the routing grid, so
+the core is 2,867.2 x 1,784.3 um: 56.2% at the floorplan, 1.607 times wider
+than tall.
 
 Derivative floorplan
 ~~~~~~~~~~~~~~~~~~~~
@@ -734,21 +736,26 @@ not fit a core of 1,792 um, so the derivative's floorplan is new and follows
 the data flow from west to east, channel 0 north and channel 1 south.
 
 - Each channel's four buffer macros stand in one row along its own core
-  edge, flush with the east edge and 60 um apart for their west pins:
-  channel 0 at the north edge in R0 (pins down), channel 1 at the south
-  edge in MX (pins up). West to east a row holds the LG pair and then the
-  HG pair, so the row spans about 2,103 um, x from about 774 to 2,877 um.
+  edge, 60 um apart for their west pins: channel 0 at the north edge in R0
+  (pins down), channel 1 at the south edge in MX (pins up). West to east a
+  row holds the LG pair and then the HG pair. The row stops 20 um inside
+  the east edge, because the east macro has four port-1 tie pins on that
+  edge, so it spans x from about 757 to 2,857 um.
 - Each channel's tap-store macro stands in its row 60 um west of the LG
-  pair (x about 233 to 714 um), beside the tap banks that it fills and
+  pair (x about 217 to 697 um), beside the tap banks that it fills and
   saves.
-- Between the rows lies the central band, about 995 um tall and the core's
-  full width, 2.85 mm2. Each channel's FIR and NLMS engine (about 0.45 mm2
-  placed) go in its half of the band, under its LG pair, so the FIR outputs
-  rise straight into the LG pair's write registers, and the NLMS engine and
-  tap banks sit between them and the tap-store macro.
+- Between the rows lies the central band, about 989 um tall (969 um inside
+  the halos) and the core's full width, 2.8 mm2. Each channel's logic,
+  about 1.26 mm2 at the placer's density of 0.5, fills its half of the
+  band, 1.29 mm2, so there is no room for fences. The placer is left to
+  follow the data: the FIR and NLMS engine under and west of the LG pair,
+  so the FIR outputs rise into the LG pair's write registers, the tap banks
+  between them and the tap-store macro.
 - Input registers stand at the ADC pins on the west edge, in each channel's
   half of the band. The HG words reach the HG pair through their delay line
-  of ``D_REF + 4`` registers (8 at ``TAPS`` 9), which spreads the 2 mm run.
+  of ``D_REF + 4`` registers (8 at ``TAPS`` 9), but the NLMS engine reads
+  the line at ``D_REF`` and at its end, so its last step into the HG pair's
+  write register is one stage of up to 1.5 mm.
 - The selectors and output registers stand at the east end of the band, at
   the FFT pins, which face the middle of each channel's half of the band.
 - The ring pins stand on the north edge and the test pins on the south
@@ -760,7 +767,7 @@ the data flow from west to east, channel 0 north and channel 1 south.
 
 The placed cells of the full product took 1.26 mm2 of 0.97 mm2 synthesized,
 so the derivative's cells should take about 1.27 mm2, some 45% of the
-central band. The project's floorplan check holds a local density bound
+central band on average. The project's floorplan check holds a local density bound
 beside the utilization. The floorplan is judged at placement and global
 route: overflow (at most 10 tracks, aiming at release 1.4's 4), the density
 and congestion maps, the length of the FIR-to-LG-buffer wires, and each
@@ -769,26 +776,32 @@ crossing's slack against the budgets below.
 Derivative budgets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has the 8 ns grade's budgets (see Timing budgets): about
-6.0 ns of logic and wire a stage, 2.2 ns from an ADC pin to its register
+The derivative has the 8 ns grade's budgets (see Timing budgets): 6.1 ns
+of logic and wire a stage (about 6.0 ns), 2.2 ns from an ADC pin to its register
 and 3.7 ns from an output register to its pin. The function is fixed cycle
 for cycle, so no register can be added, and each long crossing must fit by
 placement and buffering:
 
-=============================== ============ ====================================
-Crossing                        Length       Stages
-=============================== ============ ====================================
-ADC pin to input register       under 60 um  2.2 ns, the register at the pin
-HG delay line to the HG pair    about 2 mm   8 registers
-FIR output to the LG pair       about 0.5 mm one stage into the write register
-LG capture to the selector      about 1.5 mm one stage, then the selector's pipeline
-tap store to the tap banks      about 0.5 mm one stage each way
-output register to FFT pin      under 60 um  3.7 ns
-=============================== ============ ====================================
+================================ ============ ===================================
+Crossing                         Length       Stages
+================================ ============ ===================================
+ADC pin to input register        under 60 um  2.2 ns, the register at the pin
+HG line end to the HG pair       up to 1.5 mm one stage into the write register
+FIR output to the LG pair        about 0.5 mm one stage into the write register
+write register to the far macro  about 0.5 mm one stage, ``word_q`` serves the pair
+fill count (HG buffer) to LG     about 1 mm   one stage, shared after synthesis
+LG capture to the selector       about 2 mm   one stage, through the bank mux
+decision, input to selector      about 2.7 mm one stage, ends at a gate enable
+tap store to the tap banks       about 0.5 mm one stage each way
+status to the ring node          about 3 mm   crossing, 8 ns bound
+output register to FFT pin       under 60 um  3.7 ns
+================================ ============ ===================================
 
-A repeated met3 or met4 wire of 1.5 mm takes about 1 ns at the slow corner,
-so the longest single-stage crossing leaves some 5 ns of the stage to its
-logic.
+A repeated met3 or met4 wire of 2 mm takes about 1.3 ns at the slow corner,
+so the longest single-stage crossing leaves some 4.7 ns of the stage to its
+logic. The decision ends at a clock gate's enable, which must arrive before
+the gate's earlier clock, so that path is judged on its own. Each crossing
+is judged by its slack at global route.
 
 Derivative clock tree and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,6 +817,10 @@ at the slow corner, with the SRAM groups again at both ends of the spread.
 
 The power grid keeps the full product's scheme (met1 rails, met4 and met5
 straps, met5 across the macros) and its feed points at both ends of every
-met5 strap on the west and east core edges. The straps are 11% shorter and
-the power about the same, so the static IR drop should stay near release
-1.4's 0.74% against the limit of 2%.
+met5 strap on the west and east core edges. The straps are 11% shorter, but
+the band's logic now hangs from only the straps over the band, about 36 a
+rail against some 74 over release 1.4's west band, since met4 stops at the
+macros' halos. A strap fed at both ends with the band's current (about
+3.5 mA a strap) gives some 21 mV, about 1.2%, against the limit of 2%, so
+the chip keeps about 0.8% for its own grid. The measured drop sets that
+share in the integration notes.
