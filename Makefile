@@ -17,7 +17,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8
 else
 $(error PRODUCT is pasig_rxc or pasig_rxc_512, not $(PRODUCT))
 endif
-export PRODUCT
+export PRODUCT DESIGN_JSON
 ifneq ($(SUFFIX),)
 # the SDC derates the macros that the product has
 export SDC_SRAMS := $(SRAMS)
@@ -43,7 +43,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -122,11 +122,14 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sum | $(NETLIST)
 POWER_TEST_VCD := $(BUILD)/power_test/ports.vcd
 POWER_TEST_INPUTS := tools/workload_vcd.sh scripts/port_dump.sv scripts/vcd_ports.py
 
+# Each product's own 8 ns case set gives its workload.
+WORKLOAD_CASES := $(if $(SUFFIX),tests/cases/$(PRODUCT),tests/cases/period_8ns)
+
 $(STAMPS)/power_test.sum: FORCE $(STAMPS)/synth.sum
-	$(call digest,$(STAMPS)/synth.sum $(POWER_TEST_INPUTS) tb/pasig_rxc_tb.sv $(wildcard tests/cases/period_8ns/workload.*),)
+	$(call digest,$(STAMPS)/synth.sum $(POWER_TEST_INPUTS) tb/pasig_rxc_tb.sv $(wildcard $(WORKLOAD_CASES)/workload.*),)
 
 $(POWER_TEST_VCD): $(STAMPS)/power_test.sum
-	bash tools/workload_vcd.sh $@
+	bash tools/workload_vcd.sh $@ $(WORKLOAD_CASES) "$(RTL_DEFINES)"
 
 $(RESULTS)/3_3_place_gp.odb: | $(POWER_TEST_VCD)
 
@@ -349,7 +352,7 @@ picture: $(FINAL_DEF)
 # met5 is the top metal, so the chip's grid can meet the block's straps only
 # at the core's west and east edges, and sign-off feeds them there.
 power-sources: $(FINAL_DEF)
-	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --out signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --out signoff/power_sources$(SUFFIX).toml
 
 # HAND-OFF VIEWS
 include handoff.mk
@@ -406,9 +409,37 @@ bench-8ns:
 	$(BENCH_CASES_RUN) tests/cases/period_8ns 8 build/bench_8ns
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config $(FLOW_CONFIG) --macros $(MACRO_TABLE)
 
-CI_STEPS := test place early check-floorplan final check-route check-sram-clock-routed equiv check-views
+# CONTINUOUS INTEGRATION
+# Both products' checks, with the two layout flows side by side on the
+# machine's cores at the router's fixed thread count each, and the full
+# product's RTL proved equal to release 1.4's.
+CI_STEPS := tests equiv-rtl flows early early-512 check-floorplan check-floorplan-512 check-route check-route-512 \
+	check-sram-clock-routed check-sram-clock-routed-512 equiv equiv-512 check-views check-views-512
+RELEASE_1.4_RTL := a9aa9fb
+
+.PHONY: tests flows equiv-rtl layout-pasig_rxc layout-pasig_rxc_512 test-pasig_rxc test-pasig_rxc_512
+
+tests:
+	$(MAKE) --no-print-directory -j2 test-pasig_rxc test-pasig_rxc_512
+
+flows:
+	$(MAKE) --no-print-directory -j2 layout-pasig_rxc layout-pasig_rxc_512
+
+test-pasig_rxc test-pasig_rxc_512: test-%:
+	$(MAKE) --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
+	@tail -5 build/ci_test_$*.log
+
+layout-pasig_rxc layout-pasig_rxc_512: layout-%:
+	$(MAKE) --no-print-directory PRODUCT=$* placed-def final > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
+	@grep -h -A1 "^corner" build/flow$(if $(filter pasig_rxc_512,$*),_512)/orfs/reports/sky130hd/$(DESIGN)/base/5_1_6_*_end.txt | head -20
+
+placed-def: $(PLACED_DEF)
+
+equiv-rtl:
+	@test -d build/flow/platform || $(MAKE) --no-print-directory PRODUCT=pasig_rxc platform
+	EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv_rtl.sh $(RELEASE_1.4_RTL) build/checks/equiv_rtl
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
