@@ -6,6 +6,7 @@ RECIP_LAG = 4
 MIN_CHIRP_LEN = 64
 MAX_CHIRP_LEN = 1024
 REVISION = 2
+PART_CODES = {1024: 0x52, 512: 0x53}    # ID bits 15:8 by longest chirp
 PROFILES = 16
 SLOTS = 16
 RECIPROCAL_CORRECTION = (14, 33, 42, 44, 40, 33, 22, 8)
@@ -114,8 +115,8 @@ def buffer_delay(length):
     return length if length & 1 else length - 1
 
 
-def clamp_length(value):
-    return min(max(value & 0x7FF, MIN_CHIRP_LEN), MAX_CHIRP_LEN)
+def clamp_length(value, longest=MAX_CHIRP_LEN):
+    return min(max(value & 0x7FF, MIN_CHIRP_LEN), longest)
 
 
 # CONFIGURATION
@@ -124,11 +125,11 @@ class Config:
                  "fade_log2", "mu_shift", "power_floor", "clip_threshold",
                  "gain", "sequence_last", "sequence")
 
-    def __init__(self, registers):
+    def __init__(self, registers, longest=MAX_CHIRP_LEN):
         ctrl = registers[CTRL]
         self.adapt = (ctrl & 1, (ctrl >> 1) & 1)
         self.path_mode = ((ctrl >> 2) & 3, (ctrl >> 4) & 3)
-        self.length = clamp_length(registers[CHIRP_LEN])
+        self.length = clamp_length(registers[CHIRP_LEN], longest)
         self.delay = buffer_delay(self.length)
         fade = registers[XFADE]
         self.fade_enable = (fade >> 3) & 1
@@ -552,20 +553,25 @@ class Channel:
 
 # MODEL
 class RxcModel:
-    def __init__(self, taps: int = 8):
+    def __init__(self, taps: int = 8, max_chirp_len: int = MAX_CHIRP_LEN):
         if not 4 <= taps <= 10:
             raise ValueError("TAPS must be 4 to 10")
+        if max_chirp_len not in PART_CODES:
+            raise ValueError("the longest chirp is 512 or 1024")
+        self.max_chirp_len = max_chirp_len
         self.taps_count = taps
         self.reference_delay = taps // 2
         self.latency_extra = 12 + self.reference_delay
         self.step_floor = step_floor(taps)
         self.window_mask = (1 << taps) - 1
         self.start_mask = (1 << (taps - 1)) - 1
-        self.identity = 0x5200 | (taps << 4) | REVISION
+        self.identity = (PART_CODES[max_chirp_len] << 8) | (taps << 4) | REVISION
         self.cycle = 0
 
         # ring side
-        self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
+        self.reset_values = {address: reset for address, (reset, _) in WRITABLE.items()}
+        self.reset_values[CHIRP_LEN] = max_chirp_len
+        self.registers = dict(self.reset_values)
         self.core_up = False
         self.status_copy = {address: 0 for address in STATUS_REGISTERS}
         self.tap_busy = False
@@ -674,7 +680,7 @@ class RxcModel:
 
     # CROSSING
     def deliver_config(self) -> None:
-        self.config_delivery = Config(self.registers)
+        self.config_delivery = Config(self.registers, self.max_chirp_len)
 
     def deliver_tap_command(self) -> None:
         if self.ring_command is not None:
@@ -711,7 +717,7 @@ class RxcModel:
         self.ring_command = None
 
     def ring_reset(self) -> None:
-        self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
+        self.registers = dict(self.reset_values)
         for address in self.status_copy:
             self.status_copy[address] = 0
         self.tap_busy = False

@@ -13,8 +13,8 @@ def pins(hg=IDLE, lg=IDLE, start=0, hg1=IDLE, lg1=IDLE):
             "ch": [{"hg": hg, "lg": lg}, {"hg": hg1, "lg": lg1}]}
 
 
-def configured(taps=8, **registers):
-    model = RxcModel(taps)
+def configured(taps=8, max_chirp_len=1024, **registers):
+    model = RxcModel(taps, max_chirp_len)
     for address, value in registers.items():
         model.write_reg(int(address[1:], 16), value)
     model.deliver_config()
@@ -81,6 +81,61 @@ def test_latency_is_length_plus_twelve_plus_reference_delay(taps, length):
         assert outputs[n]["ch"][0]["i"] == n - latency
         assert outputs[n]["ch"][0]["q"] == -(n - latency)
     assert outputs[first + latency]["ch"][0]["chirp_start"] == 1
+
+
+# DERIVATIVE
+def test_derivative_identity_and_chirp_length_reset():
+    model = RxcModel(9, max_chirp_len=512)
+    assert model.read_reg(0x00) == (1, 0x5392)
+    assert RxcModel(4, max_chirp_len=512).read_reg(0x00) == (1, 0x5342)
+    assert model.read_reg(0x02) == (1, 512)
+    model.write_reg(0x02, 1024)
+    model.ring_reset()
+    assert model.read_reg(0x02) == (1, 512)
+    with pytest.raises(ValueError):
+        RxcModel(9, max_chirp_len=256)
+
+
+@pytest.mark.parametrize("longest, written, used", [
+    (512, 10, 64),
+    (512, 511, 511),
+    (512, 512, 512),
+    (512, 600, 512),
+    (512, 1024, 512),
+    (512, 0x7FF, 512),
+    (1024, 600, 600),
+    (1024, 0x7FF, 1024),
+])
+def test_chirp_length_clamp_and_read_back(longest, written, used):
+    model = configured(9, longest, r02=written, r01=0x0004)
+    assert model.read_reg(0x02) == (1, written)
+    first = 3
+    outputs = run(model, lambda n: pins(hg=(n, -n, 1, 0), lg=(1, 0, 1, 0),
+                                        start=int(n == first)), first + used + 40)
+    valid = [n for n, out in enumerate(outputs) if out["ch"][0]["valid"]]
+    assert valid[0] == first + used + 16
+    assert all(outputs[n]["ch"][0]["i"] == n - used - 16 for n in valid)
+
+
+# The first chirp has no idle gap after it, so a change of L in use drops it
+# whole, and 600 written over 512 changes nothing.
+@pytest.mark.parametrize("old_length, kept", [(511, 0), (512, 512)])
+def test_derivative_write_of_600_runs_at_512(old_length, kept):
+    model = configured(9, 512, r02=old_length, r01=0x0004)
+    change = 10 + old_length
+    stimulus = lambda n: pins(hg=(n, 0, 1, 0), lg=(0, 0, 1, 0), start=int(n in (10, change)))
+    outputs = run(model, stimulus, 100)
+    model.write_reg(0x02, 600)
+    model.deliver_config()
+    outputs += run(model, stimulus, change + 512 + 40 - model.cycle)
+    assert model.read_reg(0x02) == (1, 600)
+    sent = [(n, out["ch"][0]["i"]) for n, out in enumerate(outputs) if out["ch"][0]["valid"]]
+    old = [(n, value) for n, value in sent if value < change]
+    new = [(n, value) for n, value in sent if value >= change]
+    assert all(n == value + old_length + 16 for n, value in old)
+    assert len(old) == kept
+    assert new[0] == (change + 512 + 16, change)
+    assert all(n == value + 512 + 16 for n, value in new)
 
 
 # FIR
