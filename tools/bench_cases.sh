@@ -1,22 +1,28 @@
 #!/bin/bash
-# Runs design.json's bench runs on a case folder, built with poppy verilate: tools/bench_cases.sh FOLDER PERIOD_NS [WORK]
+# Runs the bench runs of $DESIGN_JSON (design.json by default) on a case folder, built with poppy verilate: tools/bench_cases.sh FOLDER PERIOD_NS [WORK]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 cases=${1:?case folder}
 period=${2:?core_clk period in ns}
 work=${3:-build/bench_cases}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+design=${DESIGN_JSON:-design.json}
 
 [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "FAIL: $period is not a period in ns"; exit 1; }
 [ -d "$cases" ] || { echo "FAIL: $cases is missing"; exit 1; }
+[ -f "$design" ] || { echo "FAIL: $design is missing"; exit 1; }
 
 # RUNS AND CASE FILES
-runs=$(python3 -c '
-import json
-for args in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(next(a for a in args.split() if a.startswith("+test="))[6:], args)')
-seconds=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
-[ -n "$runs" ] || { echo "FAIL: design.json lists no bench runs"; exit 1; }
+# A test name may have a folder part, which is read below the case folder.
+runs=$(python3 - "$design" <<'PY'
+import json, sys
+for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(next(a for a in args.split() if a.startswith("+test="))[6:], args)
+PY
+)
+seconds=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["seconds"])' "$design")
+defines=$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
+[ -n "$runs" ] || { echo "FAIL: $design lists no bench runs"; exit 1; }
 
 missing=0
 while read -r name args; do
@@ -30,7 +36,7 @@ done <<< "$runs"
 mkdir -p $work/tests
 [ ! -e $work/tests/cases ] || [ -L $work/tests/cases ] || { echo "FAIL: $work/tests/cases is a folder, not a link"; exit 1; }
 ln -sfn "$(cd "$cases" && pwd)" $work/tests/cases
-poppy verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+poppy verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $defines \
   -j 3 --build-jobs 3 --top-module pasig_rxc_tb -Mdir $work/obj \
   $cells/primitives.v $cells/sky130_fd_sc_hd.v tb/models/*.v \
   rtl/rxc_pkg.sv $(ls rtl/*.sv | grep -v rxc_pkg.sv) tb/pasig_rxc_tb.sv \
@@ -43,13 +49,15 @@ count=0
 while read -r name args; do
   read -ra plusargs <<< "$args"
   set +e
-  (cd $work && timeout $seconds ./obj/Vpasig_rxc_tb +period_ns=$period "${plusargs[@]}") > $work/$name.log 2>&1
+  log=$work/$name.log
+  mkdir -p "$(dirname "$log")"
+  (cd $work && timeout $seconds ./obj/Vpasig_rxc_tb +period_ns=$period "${plusargs[@]}") > $log 2>&1
   code=$?
   set -e
-  last=$(grep -v '^- ' $work/$name.log | tail -1 || true)
+  last=$(grep -v '^- ' $log | tail -1 || true)
   echo "$name: $last"
-  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E '^(ERROR|%Error)|BENCH FAIL' $work/$name.log; then
-    echo "  exit $code, see $work/$name.log"
+  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E '^(ERROR|%Error)|BENCH FAIL' $log; then
+    echo "  exit $code, see $log"
     status=1
   fi
   count=$((count + 1))

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state check of the control outputs from reset: tools/reset_outputs.sh rtl|unreset|NETLIST [WORK] [CYCLES]
+# Four-state check of the control outputs from reset, the RTL taken from $DESIGN_JSON (design.json by default): tools/reset_outputs.sh rtl|unreset|NETLIST [WORK] [CYCLES]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 design=${1:?rtl or a netlist}
@@ -7,7 +7,9 @@ work=${2:-build/checks/fourstate}
 cycles=${3:-1500}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+json=${DESIGN_JSON:-design.json}
 mkdir -p $work
+[ -f "$json" ] || { echo "FAIL: $json is missing"; exit 1; }
 
 # Quiet copies of the SRAM models, which otherwise print every access.
 for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
@@ -41,7 +43,8 @@ fi
   echo "$work/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   echo "$work/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   if [ "$design" = rtl ] || [ "$design" = unreset ]; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|"
+    python3 -c 'import json, sys; sys.stdout.write("".join("+define+%s\n" % d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$json"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$json" | sed "s|^rtl/|$rtl_dir/|"
   else
     [ -f "$design" ] || { echo "FAIL: $design is missing"; exit 1; }
     echo "$design"
