@@ -18,6 +18,10 @@ LATENCY_EXTRA = 12 + D_REF
 NODE_ID = 1
 BENCH_CYCLES = 1 << 17   # the testbench's MAX_CYCLES
 
+# PRODUCTS
+# The longest chirp of each product, which is also its CHIRP_LEN reset value.
+PRODUCTS = {"pasig_rxc": 1024, "pasig_rxc_512": 512}
+
 # REGISTERS
 ID, CTRL, CHIRP_LEN, XFADE, MU_SHIFT, POWER_FLOOR, CLIP_THRESHOLD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
 NOMINAL_GAIN_I, NOMINAL_GAIN_Q, SEQ_LEN = 0x07, 0x08, 0x09
@@ -84,6 +88,16 @@ def set_period(period_ps):
 set_period(10000)
 
 
+def set_product(name):
+    global PRODUCT, LONGEST
+    PRODUCT = name
+    LONGEST = PRODUCTS[name]
+    RESET_VALUES[CHIRP_LEN] = LONGEST
+
+
+set_product("pasig_rxc")
+
+
 def load_model():
     path = os.path.join(ROOT, "model", "rxc_model.py")
     spec = importlib.util.spec_from_file_location("rxc_model", path)
@@ -109,7 +123,7 @@ def ring_offset(cycle, delay_ps):
 
 
 def clamp_length(value):
-    return min(max(value & 0x7FF, 64), 1024)
+    return min(max(value & 0x7FF, 64), LONGEST)
 
 
 class Op:
@@ -455,7 +469,7 @@ class Run:
 
     # SIMULATION
     def simulate(self, Model):
-        model = Model(taps=TAPS)
+        model = Model(taps=TAPS, max_chirp_len=LONGEST)
         cycles = self.cycles
         out = np.zeros((2, 5, cycles), dtype=np.int64)
         length_of = np.zeros(cycles, dtype=np.int64)
@@ -564,11 +578,23 @@ class Run:
 
 
 RUNS = {}
+OWN_RUNS = {name: {} for name in PRODUCTS}   # a product's own version of a run
 
 
 def run(function):
     RUNS[function.__name__] = function
     return function
+
+
+def own_run(product, name):
+    def register(function):
+        OWN_RUNS[product][name] = function
+        return function
+    return register
+
+
+def product_runs():
+    return {**RUNS, **OWN_RUNS[PRODUCT]}
 
 
 # SCENARIOS
@@ -619,7 +645,7 @@ def finish(r, tail=40):
     for pins in stim.pins:
         active |= pins["hg_v"] | pins["lg_v"]
     last = int(np.nonzero(active)[0][-1]) if active.any() else 0
-    needed = max(last + 1024 + LATENCY_EXTRA + 60, r.ring_free + tail, max(r.actions) + 2)
+    needed = max(last + LONGEST + LATENCY_EXTRA + 60, r.ring_free + tail, max(r.actions) + 2)
     if needed > r.cycles:
         raise ValueError(f"{r.name}: needs {needed} cycles, has {r.cycles}")
     r.cycles = needed
@@ -636,14 +662,14 @@ def workload():
     """Continuous chirps at the longest length on both channels, adapting, with alternating profiles and
     some clipped chirps, which gives the power activity and the sustained rate."""
     r = Run("workload", 16200, seed=11, measure_rate=True)
-    t = r.power_up([(CHIRP_LEN, 1024), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x10)])
+    t = r.power_up([(CHIRP_LEN, LONGEST), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x10)])
     start = t + FIRST_CHIRP_LAG
     strong = [{3, 4, 8}, {5, 9, 10}]
     for k in range(12):
-        chirp(r, start + 1024 * k, 1024,
+        chirp(r, start + LONGEST * k, LONGEST,
               amplitudes=tuple(STRONG if k in strong[c] else NORMAL - 100 * c for c in range(2)),
               sweep=2e-6 * (k % 3))
-    tail = drained(start, 12 * 1024, 1024)
+    tail = drained(start, 12 * LONGEST, LONGEST)
     read_status(r, tail)
     read_substitutions(r, tail)
     for channel in range(2):
@@ -852,52 +878,106 @@ def resets_sweep():
     return sweep_run(taps_in_sweep(PERIOD_PS))
 
 
-@run
-def chirp_length():
-    """Changes of L both ways with and without the idle gap, and L 512 to 256 with chirps 400 apart
-    whose first decision is stale."""
-    r = Run("chirp_length", 17000, seed=51)
-    t = r.power_up([(CHIRP_LEN, 1024)])
-    s = t + FIRST_CHIRP_LAG
+# The sections of chirp_length scale with the longest L in units of a 256th of it, so the derivative
+# runs them at half the lengths and spacings. Each takes the cycle where it starts and returns the
+# cycle where the next may start.
+def changes_without_gap(r, s, back):
+    """The longest L to half of it and back, each without the idle gap, back being the value written."""
+    unit = LONGEST // 256
+    chirp(r, s, 275 * unit, amplitudes=(NORMAL, STRONG))
+    r.write(s + 75 * unit, CHIRP_LEN, LONGEST // 2)
+    chirp(r, s + 275 * unit, 150 * unit, amplitudes=(STRONG, NORMAL))
+    r.write(s + 325 * unit, CHIRP_LEN, back)
+    chirp(r, s + 425 * unit, LONGEST)
+    return s + 425 * unit + LONGEST
 
-    # 1024 to 512 without a gap, then back to 1024 without a gap
-    chirp(r, s, 1100, amplitudes=(NORMAL, STRONG))
-    r.write(s + 300, CHIRP_LEN, 512)
-    chirp(r, s + 1100, 600, amplitudes=(STRONG, NORMAL))
-    r.write(s + 1300, CHIRP_LEN, 1024)
-    chirp(r, s + 1700, 1024)
-    s += 1700 + 1024
 
-    # 1024 to 512 and back with the gap of L + 18
-    r.write(s - 600, CHIRP_LEN, 512)
-    s += 1024 + 18 + 30
-    chirp(r, s, 512, amplitudes=(STRONG, NORMAL))
-    r.write(s + 100, CHIRP_LEN, 1024)
-    s += 512 + 512 + 18 + 30
-    chirp(r, s, 1024, amplitudes=(NORMAL, STRONG))
-    s += 1024 + 1024 + 50
+def changes_with_gap(r, s):
+    """The longest L to half of it and back with the gap of L + 18; 1024 is written for the way back."""
+    unit = LONGEST // 256
+    r.write(s - 150 * unit, CHIRP_LEN, LONGEST // 2)
+    s += LONGEST + 18 + 30
+    chirp(r, s, LONGEST // 2, amplitudes=(STRONG, NORMAL))
+    r.write(s + 25 * unit, CHIRP_LEN, 1024)
+    s += LONGEST + 18 + 30
+    chirp(r, s, LONGEST, amplitudes=(NORMAL, STRONG))
+    return s + 2 * LONGEST + 50
 
-    # odd lengths and the clamp at both ends
-    r.write(s - 500, CHIRP_LEN, 77)
+
+def odd_and_clamped(r, s):
+    """Odd lengths and the clamp at both ends."""
+    unit = LONGEST // 256
+    r.write(s - 125 * unit, CHIRP_LEN, 77)
     chirp(r, s + 10, 77)
     chirp(r, s + 10 + 77, 77, amplitudes=(STRONG, NORMAL))
     r.write(s + 200, CHIRP_LEN, 10)
     chirp(r, s + 300, 64)
     chirp(r, s + 364, 64)
     r.write(s + 500, CHIRP_LEN, 0x7FF)
-    chirp(r, s + 600, 1024, amplitudes=(NORMAL, STRONG))
-    s += 600 + 1024
+    chirp(r, s + 600, LONGEST, amplitudes=(NORMAL, STRONG))
+    return s + 600 + LONGEST
 
-    # L 512 to 256 with chirps 400 apart; the first chirp clips and is dropped whole, so its decision
-    # must not reach the second
-    r.write(s - 500, CHIRP_LEN, 512)
-    s += 1024 + 50
-    chirp(r, s, 400, amplitudes=(STRONG, STRONG))
-    r.write(s + 100, CHIRP_LEN, 256)
-    chirp(r, s + 400, 256)
-    chirp(r, s + 700, 256, amplitudes=(NORMAL, STRONG))
-    tail = drained(s + 700, 256, 256)
+
+def stale_decision(r, s):
+    """Half the longest L to a quarter of it with chirps 100 units apart. The first chirp clips and is
+    dropped whole, so its decision must not reach the second."""
+    unit = LONGEST // 256
+    r.write(s - 125 * unit, CHIRP_LEN, LONGEST // 2)
+    s += LONGEST + 50
+    chirp(r, s, 100 * unit, amplitudes=(STRONG, STRONG))
+    r.write(s + 25 * unit, CHIRP_LEN, LONGEST // 4)
+    chirp(r, s + 100 * unit, LONGEST // 4)
+    chirp(r, s + 175 * unit, LONGEST // 4, amplitudes=(NORMAL, STRONG))
+    tail = drained(s + 175 * unit, LONGEST // 4, LONGEST // 4)
     read_status(r, tail)
+
+
+@run
+def chirp_length():
+    """Changes of L both ways with and without the idle gap, and L 512 to 256 with chirps 400 apart
+    whose first decision is stale."""
+    r = Run("chirp_length", 17000, seed=51)
+    t = r.power_up([(CHIRP_LEN, 1024)])
+    s = changes_without_gap(r, t + FIRST_CHIRP_LAG, 1024)
+    s = changes_with_gap(r, s)
+    s = odd_and_clamped(r, s)
+    stale_decision(r, s)
+    return finish(r)
+
+
+@own_run("pasig_rxc_512", "chirp_length")
+def chirp_length_512():
+    """Changes of L both ways with and without the idle gap from the reset value of 512, L 511 and 512
+    in turn without a gap, writes above 512 that read back as written and run at 512, the clamp at both
+    ends, and L 256 to 128 with chirps 200 apart whose first decision is stale."""
+    r = Run("chirp_length", 16000, seed=51)
+    t = r.power_up([])
+    r.read(r.ring_free, CHIRP_LEN)
+    s = changes_without_gap(r, t + FIRST_CHIRP_LAG, 600)
+    r.read(r.ring_free, CHIRP_LEN)
+    s = changes_with_gap(r, s)
+    r.read(r.ring_free, CHIRP_LEN)
+    s = odd_and_clamped(r, s)
+    r.read(r.ring_free, CHIRP_LEN)
+
+    # the longest delay of 511 with and without the padding register: 512 to 511 to 512 to 511 without
+    # a gap, then 600 and 512 written in turn while 512 is in use, which keeps every sample
+    r.write(s - 250, CHIRP_LEN, 511)
+    chirp(r, s, 511, amplitudes=(STRONG, NORMAL))
+    r.write(s + 100, CHIRP_LEN, 512)
+    chirp(r, s + 511, 512)
+    r.write(s + 611, CHIRP_LEN, 511)
+    chirp(r, s + 1023, 511, amplitudes=(NORMAL, STRONG))
+    s += 1023 + 511
+    r.write(s - 250, CHIRP_LEN, 600)
+    chirp(r, s, 512)
+    r.write(s + 100, CHIRP_LEN, 512)
+    chirp(r, s + 512, 512, amplitudes=(STRONG, STRONG))
+    r.write(s + 612, CHIRP_LEN, 600)
+    r.read(r.ring_free, CHIRP_LEN)
+    chirp(r, s + 1024, 512)
+
+    stale_decision(r, s + 1024 + 512)
     return finish(r)
 
 
@@ -1013,44 +1093,47 @@ def taps():
     ring access to the active and the prefetched set in mid-chirp, a first write to one slot of an
     unsaved profile, and a sequence change after a prefetch."""
     r = Run("taps", 24000, seed=71)
-    t = r.power_up([(CHIRP_LEN, 1024), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x10), (MU_SHIFT, 3)])
+    t = r.power_up([(CHIRP_LEN, LONGEST), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x10), (MU_SHIFT, 3)])
     s = t + FIRST_CHIRP_LAG
 
     # profiles 0 and 1 alternate on back-to-back chirps; after each swap the drained profile is saved
-    # and prefetched again for the next chirp, where the ring reads it
-    for k in range(6):
-        base = s + 1024 * k
-        chirp(r, base, 1024, amplitudes=(NORMAL, NORMAL - 200), sweep=1e-6 * k)
-        if k >= 1:
-            at = base + 150
-            for slot in (D_REF, D_REF + 1):
-                r.tap_command(at, 0, (k + 1) % 2, slot, TAP_READ)
-            r.tap_command(r.ring_free, 1, (k + 1) % 2, D_REF, TAP_READ)
-    s += 1024 * 6
+    # and prefetched again for the next chirp, where the ring reads it. A chirp of 512 has room for one
+    # of the three reads, so there they take turns over twice the chirps.
+    reads = [(0, D_REF), (0, D_REF + 1), (1, D_REF)]
+    per_chirp = len(reads) * LONGEST // 1024
+    chirps = 6 * 1024 // LONGEST
+    for k in range(chirps):
+        base = s + LONGEST * k
+        chirp(r, base, LONGEST, amplitudes=(NORMAL, NORMAL - 200), sweep=1e-6 * k)
+        for n in range((k - 1) * per_chirp, k * per_chirp) if k else ():
+            channel, slot = reads[n % len(reads)]
+            r.tap_command(base + 150, channel, (k + 1) % 2, slot, TAP_READ)
+    s += LONGEST * chirps
 
     # stop adapting ch1, write its active tap in mid-chirp and read it back; the output for the
     # samples around the write depends on the cycle the command lands, so it is not compared
     s = max(s, r.write(s - 300, CTRL, 0x0001).not_before + CONFIG_LAG + 4)
-    chirp(r, s, 1024, amplitudes=(NORMAL, STRONG))
+    chirp(r, s, LONGEST, amplitudes=(NORMAL, STRONG))
     issued = r.tap_command(s + 200, 1, 0, D_REF, TAP_WRITE, real=15000, imag=1200)
-    r.no_check(1, issued + 1024 + LATENCY_EXTRA - 10, issued + TAP_LAG + 1024 + LATENCY_EXTRA + 90)
+    r.no_check(1, issued + LONGEST + LATENCY_EXTRA - 10, issued + TAP_LAG + LONGEST + LATENCY_EXTRA + 90)
     r.tap_command(r.ring_free, 1, 0, D_REF, TAP_READ)
     # write ch0's prefetched set (profile 1, for the next chirp) and read it back
     r.tap_command(r.ring_free, 0, 1, D_REF + 1, TAP_WRITE, real=-900, imag=700)
     issued = r.tap_command(r.ring_free, 0, 1, D_REF + 1, TAP_READ)
     # the next chirp, which makes the set active, waits for the read to land
-    following = max(s + 1024, issued + TAP_LAG + 10)
+    following = max(s + LONGEST, issued + TAP_LAG + 10)
     # first write to one slot of profile 5, never saved: the other slots take the default set
     r.tap_command(r.ring_free, 0, 5, 2, TAP_WRITE, real=1000, imag=-2000)
     for slot in (2, D_REF, 9, 15):
         r.tap_command(r.ring_free, 0, 5, slot, TAP_READ)
-    # sequence change in the next chirp, after its prefetch: the chirp after it keeps the profile fixed
-    # then, and the new sequence (5, 2) runs from the next prefetch on
-    r.write(r.ring_free, PROFILE_SEQ0, 0x25)
+    # sequence change in a chirp, after its prefetch: the chirp after it keeps the profile fixed then,
+    # and the new sequence (5, 2) runs from the next prefetch on
+    change = r.write(r.ring_free, PROFILE_SEQ0, 0x25).not_before
     r.write(r.ring_free, CTRL, 0x0003)
-    for k in range(5):
-        chirp(r, following + 1024 * k, 1024, amplitudes=(NORMAL, NORMAL - 300))
-    tail = drained(following + 1024 * 4, 1024, 1024)
+    chirps = (change - following) // LONGEST + 4
+    for k in range(chirps):
+        chirp(r, following + LONGEST * k, LONGEST, amplitudes=(NORMAL, NORMAL - 300))
+    tail = drained(following + LONGEST * (chirps - 1), LONGEST, LONGEST)
     for profile in (0, 1, 2, 5):
         for channel in range(2):
             r.tap_command(tail, channel, profile, 2, TAP_READ)
@@ -1091,11 +1174,13 @@ def short_chirps():
                                                  STRONG if k in (2, 3, 7) else NORMAL))
     s += 620 + 256 + 300
 
-    # L 1024 with starts 500 apart: two decisions pending
-    r.write(s - 250, CHIRP_LEN, 1024)
+    # the longest L with starts at about half of it: two decisions pending
+    spacing = LONGEST * 500 // 1024
+    r.write(s - 250, CHIRP_LEN, LONGEST)
     for k in range(4):
-        chirp(r, s + 500 * k, 500, amplitudes=(STRONG if k == 1 else NORMAL, STRONG if k == 2 else NORMAL))
-    tail = drained(s + 1500, 500, 1024)
+        chirp(r, s + spacing * k, spacing,
+              amplitudes=(STRONG if k == 1 else NORMAL, STRONG if k == 2 else NORMAL))
+    tail = drained(s + 3 * spacing, spacing, LONGEST)
     read_status(r, tail)
     return finish(r)
 
@@ -1322,8 +1407,8 @@ def resets_alone():
     first, running, release_ps = r.reset(s + 300, core=True, ring=False, offset_ps=core_phase(0.69))
     r.poll_ready(running + READY_POLL_LAG)
     again = max(r.ring_free + 20, running + FIRST_CHIRP_LAG)
-    chirp(r, again, 1024, amplitudes=(NORMAL, STRONG))
-    read_status(r, drained(again, 1024, 1024))
+    chirp(r, again, LONGEST, amplitudes=(NORMAL, STRONG))
+    read_status(r, drained(again, LONGEST, LONGEST))
 
     if not taps_in_sweep(PERIOD_PS):
         sweep_settings(r, 2)
@@ -1334,9 +1419,19 @@ def resets_alone():
 def main():
     parser = argparse.ArgumentParser(description="Writes the case files of the testbench's runs.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--period-ns", type=float, default=10.0, help="core_clk period (default: 10)")
-    parser.add_argument("--out", default=CASES, help="folder of the case files (default: tests/cases)")
+    parser.add_argument("--product", choices=list(PRODUCTS), default="pasig_rxc",
+                        help="product whose case set is written (default: pasig_rxc)")
+    parser.add_argument("--period-ns", type=float,
+                        help="core_clk period (default: 10, and 8 for pasig_rxc_512)")
+    parser.add_argument("--out", help="folder of the case files (default: tests/cases, and "
+                        "tests/cases/pasig_rxc_512 for pasig_rxc_512)")
     args = parser.parse_args()
+    set_product(args.product)
+    derivative = args.product != "pasig_rxc"
+    if args.period_ns is None:
+        args.period_ns = 8.0 if derivative else 10.0
+    if args.out is None:
+        args.out = os.path.join(CASES, args.product) if derivative else CASES
     period_ps = round(args.period_ns * 1000)
     if period_ps != args.period_ns * 1000:
         parser.error("the period must be a whole number of ps")
@@ -1344,11 +1439,16 @@ def main():
         set_period(period_ps)
     except ValueError as error:
         parser.error(str(error))
-    header = HEADER if period_ps == 10000 else f"{HEADER[:-1]} --period-ns {args.period_ns:g}\n"
+    options = (f" --product {args.product}" if derivative else "") + \
+        (f" --period-ns {args.period_ns:g}" if period_ps != 10000 or derivative else "")
+    header = f"{HEADER[:-1]}{options}\n"
     Model = load_model()
-    names = args.runs or list(RUNS)
-    for name in names:
-        r = RUNS[name]()
+    runs = product_runs()
+    unknown = [name for name in args.runs if name not in runs]
+    if unknown:
+        parser.error(f"no run {', '.join(unknown)}")
+    for name in args.runs or list(runs):
+        r = runs[name]()
         r.check_quiet()
         r.simulate(Model)
         r.write_files(args.out, header)
