@@ -55,22 +55,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/pasig_rxc_512"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets_core",
-      "+test=resets_ring",
-      "+test=resets_sweep +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=chirp_length",
-      "+test=clipping",
-      "+test=taps",
-      "+test=short_chirps",
-      "+test=saturation",
-      "+test=profiles",
-      "+test=multipliers",
-      "+test=resets_alone +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=pasig_rxc_512/workload",
+      "+test=pasig_rxc_512/resets_core",
+      "+test=pasig_rxc_512/resets_ring",
+      "+test=pasig_rxc_512/resets_sweep +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=pasig_rxc_512/chirp_length",
+      "+test=pasig_rxc_512/clipping",
+      "+test=pasig_rxc_512/taps",
+      "+test=pasig_rxc_512/short_chirps",
+      "+test=pasig_rxc_512/saturation",
+      "+test=pasig_rxc_512/profiles",
+      "+test=pasig_rxc_512/multipliers",
+      "+test=pasig_rxc_512/resets_alone +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",
