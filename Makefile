@@ -374,34 +374,46 @@ early: $(PLACED_DEF)
 
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
+# The unit test is of the full product's RTL, so the derivative skips it.
 test: cases-check bench-8ns
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test$(SUFFIX)
-	bash tests/unit/run.sh
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test$(SUFFIX)
+	$(if $(SUFFIX),,bash tests/unit/run.sh)
 	@# four-state runs, in which the NLMS loop assertion is checked too
 	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
 
 # CASE SETS
 # The locked cases time the ring and the resets for a 10 ns core clock
 # against the 40 ns ring. The same generator writes the set of the 8 ns
-# grade, which the locked testbench runs at 8 ns. Both sets must be what the
-# generator writes now.
+# grade, which the locked testbench runs at 8 ns, and the derivative's own
+# set at 8 ns in tests/cases/pasig_rxc_512. The derivative's test names carry
+# that folder, so sign-off and bench-8ns-512 read them below tests/cases.
+# Every set must be exactly what the generator writes now, with no case file
+# that it does not write.
 CASES_CHECK := build/cases_check
+
+# The bench, four-state and reset scripts read the product's design
+# description, with its runs and defines, from the environment.
+export DESIGN_JSON
 
 cases-check:
 	rm -rf $(CASES_CHECK)
 	$(PYTHON) tests/gen_cases.py --out $(CASES_CHECK)/10ns > /dev/null
 	$(PYTHON) tests/gen_cases.py --period-ns 8 --out $(CASES_CHECK)/8ns > /dev/null
+	$(PYTHON) tests/gen_cases.py --product pasig_rxc_512 --period-ns 8 --out $(CASES_CHECK)/512 > /dev/null
 	@status=0; \
-	for file in $$(cd $(CASES_CHECK)/10ns && ls); do cmp -s $(CASES_CHECK)/10ns/$$file tests/cases/$$file \
-	  || { echo "FAIL: tests/cases/$$file is not what the generator writes"; status=1; }; done; \
-	for file in $$(cd $(CASES_CHECK)/8ns && ls); do cmp -s $(CASES_CHECK)/8ns/$$file tests/cases/period_8ns/$$file \
-	  || { echo "FAIL: tests/cases/period_8ns/$$file is not what the generator writes"; status=1; }; done; \
-	[ $$(ls $(CASES_CHECK)/10ns | wc -l) -gt 0 ] && [ $$(ls $(CASES_CHECK)/8ns | wc -l) -gt 0 ] || status=1; \
-	[ $$status -eq 0 ] && echo "PASS: both case sets are what the generator writes"; exit $$status
+	for set in 10ns:tests/cases 8ns:tests/cases/period_8ns 512:tests/cases/pasig_rxc_512; do \
+	  written=$(CASES_CHECK)/$${set%%:*}; kept=$${set#*:}; \
+	  [ -n "$$(ls $$written)" ] || { echo "FAIL: the generator wrote nothing for $$kept"; status=1; }; \
+	  for file in $$(cd $$written && ls); do cmp -s $$written/$$file $$kept/$$file \
+	    || { echo "FAIL: $$kept/$$file is not what the generator writes"; status=1; }; done; \
+	  for file in $$(cd $$kept && ls *.hex); do [ -f $$written/$$file ] \
+	    || { echo "FAIL: $$kept/$$file is not written by the generator"; status=1; }; done; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS: the three case sets are what the generator writes"; exit $$status
 
 bench-8ns:
-	$(BENCH_CASES_RUN) tests/cases/period_8ns 8 build/bench_8ns
+	$(BENCH_CASES_RUN) $(if $(SUFFIX),tests/cases,tests/cases/period_8ns) 8 build/bench_8ns$(SUFFIX)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
