@@ -949,9 +949,10 @@ def chirp_length():
 def chirp_length_512():
     """Changes of L both ways with and without the idle gap from the reset value of 512, L 511 and 512
     in turn without a gap, writes above 512 that read back as written and run at 512, the clamp at both
-    ends, and L 256 to 128 with chirps 200 apart whose first decision is stale."""
+    ends, and L 256 to 128 with chirps 200 apart whose first decision is stale. The default tap has an
+    imaginary part here, which no other run gives it."""
     r = Run("chirp_length", 16000, seed=51)
-    t = r.power_up([])
+    t = r.power_up([(NOMINAL_GAIN_Q, -1200)])
     r.read(r.ring_free, CHIRP_LEN)
     s = changes_without_gap(r, t + FIRST_CHIRP_LAG, 600)
     r.read(r.ring_free, CHIRP_LEN)
