@@ -43,3 +43,120 @@ Checks that were tried on broken inputs
 - The floorplan, route, SRAM clock, scan, four-state, equivalence and
   correlation checks each fail on a bad input (``make verify-selftest`` and
   the case under ``tests/cases``).
+
+The derivative's case set
+-------------------------
+
+Pasig-RXC-512 runs the locked testbench on a case set of its own, which
+``tests/gen_cases.py --product pasig_rxc_512`` writes at 8 ns into
+``tests/cases/pasig_rxc_512``. The reference model takes the longest chirp
+(512 or 1024), and the clamp of ``L``, the ``CHIRP_LEN`` reset value and the
+``ID`` part code follow it, as "Pasig-RXC interface", section "The derivative
+Pasig-RXC-512", gives them. The full product's two sets are unchanged byte for
+byte, and ``make cases-check`` compares all three with what the generator
+writes.
+
+The derivative's test names carry the folder (``+test=pasig_rxc_512/workload``),
+and the testbench reads the files below ``tests/cases``. We tried this with
+sign-off's design and bench checks before the set was committed. Every run
+read its own files, and a workload run with one expected word changed failed.
+Sign-off names the runs without the folder part (``run/test=workload``), so a
+``[power]`` workload for the derivative is named as ``test=workload``.
+
+Runs
+~~~~
+
+Every run does what its name says in the locked set, with chirps of at most
+512 samples. A run that the table calls unchanged has the stimulus of the
+8 ns set, and only its expected ``ID`` (0x5392) and ``CHIRP_LEN`` reset value
+(512) differ.
+
+================ ======= ======== ====================================================
+Run              Cycles  Time (s) Beyond or apart from the locked set
+================ ======= ======== ====================================================
+``workload``     8,474   0.15     twelve chirps of 512; 125.0 MS/s a channel
+``resets_core``  10,887  0.19     unchanged
+``resets_ring``  6,995   0.13     unchanged; ``CHIRP_LEN`` reads 512 after the ring
+                                  reset
+``resets_sweep`` 109,832 1.52     unchanged
+``chirp_length`` 9,777   0.21     a plan of its own, below
+``clipping``     11,006  0.31     unchanged
+``taps``         16,980  0.28     twelve alternating chirps of 512 with one of the
+                                  three mid-chirp reads in each, then seven chirps
+                                  around the sequence change
+``short_chirps`` 6,972   0.14     ``L`` 512 with starts 250 apart, two decisions
+                                  pending
+``saturation``   16,674  0.29     unchanged
+``profiles``     16,146  0.25     unchanged
+``multipliers``  23,724  0.52     unchanged
+``resets_alone`` 69,165  0.96     the chirp after the core reset runs at the reset
+                                  value of 512
+================ ======= ======== ====================================================
+
+The times are those of sign-off's Verilator build, one run after another on a
+shared machine. Sign-off gives 6.8 s for all twelve.
+
+``chirp_length`` scales the locked run's sections by half and adds the
+derivative's own items:
+
+- ``L`` 512 from the reset value, read back before the first chirp.
+- 512 to 256 and back without the idle gap, the way back through a write of
+  600, and with the gap of ``L`` + 18 through a write of 1024.
+- Odd lengths, 10 used as 64, and 0x7FF used as 512.
+- 600, 1024 and 0x7FF read back as written.
+- 512 to 511 to 512 to 511 without a gap, so the longest delay of 511 cycles
+  is used with and without the padding register.
+- 600 and 512 written in turn while 512 is in use, which must keep every
+  sample.
+- ``L`` 256 to 128 with chirps 200 apart, whose first decision is stale.
+- A default tap with an imaginary part (``NOMINAL_GAIN_Q`` of -1200), which
+  no run of the locked set writes.
+
+Every output sample leaves ``L`` + 16 cycles after it arrived, with ``L`` the
+length in use, in every run.
+
+Results
+~~~~~~~
+
+``make test-512`` runs the case check, the set at 8 ns, the model's tests,
+sign-off's lock, design, bench, coverage and mutation checks on six cores,
+and the twelve runs in the four-state simulator with the define. All of it
+passed, and ``make test`` still passes for the full product.
+
+=============================== ================= ================
+Figure                          Derivative        Full product
+=============================== ================= ================
+lines covered                   99.90% (965/966)  99.79% (964/966)
+branches covered                99.49% (392/394)  99.24% (391/394)
+mutants caught, all modules     28 of 30          28 of 30
+mutants caught, control logic   20 of 20          20 of 20
+sign-off bench time, 12 runs    6.8 s             5.0 s
+=============================== ================= ================
+
+The two survivors are the tap-bank mutants of `Surviving mutants`_, which no
+input can show. The code left uncovered is the default arm of the register
+write, which no write that is taken reaches, and the scan path of the reset
+synchronizer.
+
+We also checked the checks:
+
+- The derivative's set fails on the full product's RTL in Verilator in the
+  five runs that read ``ID`` or ``CHIRP_LEN`` (``resets_core``,
+  ``resets_ring``, ``chirp_length``, ``clipping``, ``resets_alone``), and
+  ``resets_ring`` fails the same way in the four-state simulator.
+- ``make cases-check`` fails on a changed case file, on a missing one and on a
+  case file that the generator does not write.
+
+Not run
+~~~~~~~
+
+- Gate-level runs, power and every layout check of the derivative, which has
+  no netlist or layout yet.
+- The four-tap unit test, which is of the full product's RTL.
+- Sign-off's lock check had no locked copy beside the tree where these runs
+  were made and reported nothing. We compared the locked files by hand, and
+  they are unchanged.
+- Sign-off reads ``signoff/power_sources_512.toml`` even for these checks,
+  and that file comes from the derivative's layout. The runs above used an
+  uncommitted copy of the full product's feed points in its place, which none
+  of these checks reads.
