@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed or routed DEF of pasig_rxc to its floorplan and scan targets."""
+"""Hold a placed or routed DEF of pasig_rxc or a derivative to its floorplan and scan targets."""
 
 import argparse
 import collections
@@ -18,22 +18,17 @@ LEFS = [
     SRAM_LEF / "sky130_sram_1kbyte_1rw1r_32x256_8.lef",
 ]
 
-BUFFER = "sky130_sram_2kbyte_1rw1r_32x512_8"
-STORE = "sky130_sram_1kbyte_1rw1r_32x256_8"
-
 # TARGETS
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.04
 PLACED_UTILIZATION_MAX = 0.70
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.03
-COLUMN_GAP = 60.0
-STORE_GAP = 60.0
-INNER_CHANNEL = 150.0
-CHANNEL_TOLERANCE = 3.5
-EDGE_STEP = 6.9                          # the macros' step to the routing grid
 HALO = 10.0
 GCELL = 6.9
+# The flow puts a macro of a below or above rule at the nearest fit of its top
+# edge to the routing grid, which is at most half a routing cell from the gap.
+GAP_TOLERANCE = 3.5
 TOP_EDGE_WINDOW = (0.8, 1.5)
 CHAINS = 16
 # Repair can string ten buffers or more between a chain's last flop and its
@@ -66,7 +61,7 @@ class Result:
 
 
 def read_lefs(paths):
-    sizes, outputs = {}, collections.defaultdict(set)
+    sizes, outputs, blocks = {}, collections.defaultdict(set), set()
     for path in paths:
         text = pathlib.Path(path).read_text()
         for macro in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1", text, re.S | re.M):
@@ -75,10 +70,12 @@ def read_lefs(paths):
             if not size:
                 continue
             sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                blocks.add(name)
             for pin in re.finditer(r"PIN (\S+)(.*?)END\s+\1", body, re.S):
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs[name].add(pin.group(1))
-    return sizes, outputs
+    return sizes, outputs, blocks
 
 
 def unescape(name):
@@ -92,11 +89,13 @@ def read_def(path):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = [int(value) / units for value in die.groups()]
 
-    rows = []
+    rows, steps = [], set()
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, count_x, count_y, step_x, _ = row.groups()
         rows.append((int(x) / units, int(y) / units, (int(x) + int(count_x) * int(step_x)) / units))
+        steps.add(int(step_x) / units)
     design["rows"] = rows
+    design["site"] = min(steps) if steps else None
 
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -108,6 +107,7 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
         components[name] = {
+            "written": match.group(1),
             "master": master,
             "status": place.group(1) if place else "UNPLACED",
             "x": int(place.group(2)) / units if place else None,
@@ -150,15 +150,71 @@ def read_def(path):
     return design
 
 
-def read_config(path):
-    settings = {}
-    if not path:
-        return settings
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*(?:#.*)?$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
+ASSIGNMENT = re.compile(r"(?:(?:export|override)\s+)*(\w+)\s*([?:+]?=)\s*(.*)$")
+INCLUDE = re.compile(r"(-?include|sinclude)\s+(.+)$")
+
+
+def find_include(name, including):
+    candidates = [pathlib.Path(name)]
+    if not candidates[0].is_absolute():
+        candidates += [folder / name for folder in including.resolve().parents]
+    return next((candidate for candidate in candidates if candidate.is_file()), None)
+
+
+def read_config(path, settings=None, problems=None, depth=0):
+    """Read make assignments in order, following include lines; returns the settings and what could not be read."""
+    settings = {} if settings is None else settings
+    problems = [] if problems is None else problems
+    path = pathlib.Path(path)
+    if depth > 8 or not path.is_file():
+        problems.append(f"{path} cannot be read" + (" (includes nested too deep)" if depth > 8 else ""))
+        return settings, problems
+    pending = ""
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        line = re.sub(r"(?<!\\)#.*", "", pending + line).strip()
+        pending = ""
+        if not line:
+            continue
+        assignment = ASSIGNMENT.match(line)
+        include = INCLUDE.match(line)
+        if assignment:
+            name, operator, value = assignment.groups()
+            if operator == "+=" and name in settings:
+                settings[name] = f"{settings[name]} {value}".strip()
+            elif operator != "?=" or name not in settings:
+                settings[name] = value
+        elif include:
+            for name in include.group(2).split():
+                target = None if "$" in name else find_include(name, path)
+                if target is not None:
+                    read_config(target, settings, problems, depth + 1)
+                elif include.group(1) == "include":
+                    problems.append(f"{path}:{number}: include {name} not found")
+        elif not re.fullmatch(r"(?:export|unexport)(?:\s+\w+)*", line):
+            problems.append(f"{path}:{number}: {line}")
+    return settings, problems
+
+
+def setting(settings, name, depth=0):
+    """A setting with its plain $(NAME) references expanded; None where it is unset or needs a make function."""
+    value = settings.get(name)
+    if value is None or depth > 8:
+        return None
+
+    def expand(match):
+        inner = setting(settings, match.group(1), depth + 1)
+        if inner is None:
+            raise LookupError(match.group(1))
+        return inner
+
+    try:
+        value = re.sub(r"\$[({](\w+)[)}]", expand, value)
+    except LookupError:
+        return None
+    return None if "$" in value else value
 
 
 def netlist_area(path, sizes):
@@ -181,7 +237,7 @@ def core_box(design):
             max(r[2] for r in rows), max(r[1] for r in rows) + height)
 
 
-def check_outline(design, sizes, netlist, result):
+def check_outline(design, sizes, blocks, netlist, result):
     core = core_box(design)
     if core is None:
         result.check(False, "outline: the DEF has no rows")
@@ -195,7 +251,7 @@ def check_outline(design, sizes, netlist, result):
 
     core_area = width * height
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                     for c in design["components"].values() if c["master"].startswith("sky130_sram_"))
+                     for c in design["components"].values() if c["master"] in blocks)
     if netlist:
         cells, missing = netlist_area(netlist, sizes)
         share = (cells + macro_area) / core_area
@@ -215,85 +271,207 @@ def check_outline(design, sizes, netlist, result):
     return core
 
 
+# MACRO TABLE
+# One line a macro: key, instance pattern, x rule, y rule, orientation, in
+# Tcl list syntax as the flow reads it. Patterns are matched as Python
+# regular expressions against the name as the DEF writes it.
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+X_RULES = {"east": 1, "west_of": 2}
+Y_RULES = {"top": 0, "bottom": 0, "below": 2, "above": 2}
+
+
+def tcl_words(text):
+    words, index = [], 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth, start = 0, index
+            while index < len(text):
+                if text[index] == "\\":
+                    index += 1
+                elif text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            if depth or (index + 1 < len(text) and not text[index + 1].isspace()):
+                raise ValueError("unbalanced braces")
+            words.append(text[start + 1:index])
+            index += 1
+        else:
+            word = re.match(r"\S+", text[index:]).group(0)
+            if re.search(r'[\\$\[\]{}"]', word):
+                raise ValueError(f"{word} needs substitution")
+            words.append(word)
+            index += len(word)
+    return words
+
+
+def read_rule(text, arities):
+    words = tcl_words(text)
+    if not words or words[0] not in arities or len(words) != arities[words[0]] + 1:
+        raise ValueError(f"rule {{{text}}} is not one of {', '.join(arities)}")
+    if len(words) > 1:
+        float(words[-1])
+    return words
+
+
+def read_table(path):
+    entries, problems = {}, []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        try:
+            fields = tcl_words(line)
+            if len(fields) != 5:
+                raise ValueError(f"{len(fields)} fields, not 5")
+            key, pattern, x_rule, y_rule, orient = fields
+            if key in entries:
+                raise ValueError(f"key {key} given twice")
+            if orient not in ORIENTS:
+                raise ValueError(f"orientation {orient}")
+            entries[key] = {"line": number, "pattern": re.compile(pattern),
+                            "x": read_rule(x_rule, X_RULES), "y": read_rule(y_rule, Y_RULES), "orient": orient}
+        except (ValueError, re.error) as error:
+            problems.append(f"line {number}: {error}")
+
+    for key in entries:
+        for axis in ("x", "y"):
+            seen, rule = {key}, entries[key][axis]
+            while len(rule) == 3:
+                if rule[1] not in entries:
+                    problems.append(f"{key} refers to {rule[1]}, which has no line")
+                    break
+                if rule[1] in seen:
+                    problems.append(f"{key} refers to itself through {rule[1]}")
+                    break
+                seen.add(rule[1])
+                rule = entries[rule[1]][axis]
+    return entries, problems
+
+
+def load_table(path, result):
+    if not path or not pathlib.Path(path).is_file():
+        result.check(False, f"macro table: {path or 'none given'} cannot be read")
+        return None
+    table, problems = read_table(path)
+    for problem in problems:
+        result.check(False, f"macro table {path}: {problem}")
+    result.check(bool(table) and not problems, f"macro table {path}: {len(table)} lines, {len(problems)} unreadable")
+    return table if table and not problems else None
+
+
+def footprint(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
 def edge_offset(y, origin):
     return (y - origin) % GCELL
 
 
-def check_macros(design, sizes, core, result):
-    macros = {name: c for name, c in design["components"].items() if c["master"] in (BUFFER, STORE)}
-    buffers = {n: c for n, c in macros.items() if c["master"] == BUFFER}
-    stores = {n: c for n, c in macros.items() if c["master"] == STORE}
-    result.check(len(buffers) == 8 and len(stores) == 2,
-                 f"macros: {len(buffers)} buffer and {len(stores)} tap store SRAMs (8 and 2)")
-    if len(buffers) != 8 or len(stores) != 2 or core is None:
-        return
+def check_sram(name, component, box, core, die_y0, result):
+    x0, y0, x1, y1 = box
+    on_grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in (x0, y0))
+    inside = x0 >= core[0] - 1e-6 and y0 >= core[1] - 1e-6 and x1 <= core[2] + 1e-6 and y1 <= core[3] + 1e-6
+    result.check(component["status"] == "FIXED" and on_grid and inside,
+                 f"{name}: fixed, on the manufacturing grid and inside the core")
+    halo = component["halo"]
+    result.check(halo is not None and min(halo) >= HALO - 1e-6, f"{name}: halo {halo} (at least {HALO} um)")
+    offset = edge_offset(y1, die_y0)
+    result.check(TOP_EDGE_WINDOW[0] - 1e-6 <= offset <= TOP_EDGE_WINDOW[1] + 1e-6,
+                 f"{name}: top edge {offset:.2f} um above a {GCELL} um routing cell boundary "
+                 f"({TOP_EDGE_WINDOW[0]} to {TOP_EDGE_WINDOW[1]})")
 
-    def box(component):
-        width, height = sizes[component["master"]]
-        return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+def check_rules(key, entry, boxes, core, site, orient, result):
+    x0, y0, x1, y1 = boxes[key]
+    wants = ORIENTS[entry["orient"]]
+    result.check(orient == wants, f"{key}: orientation {orient} (table {entry['orient']}, which the DEF writes {wants})")
+
+    # x: the flow snaps down to the site grid
+    rule = entry["x"]
+    if rule[0] == "east":
+        gap, where = core[2] - x1, "inside the core's east edge"
+    else:
+        gap, where = boxes[rule[1]][0] - x1, f"west of {rule[1]}"
+    want = float(rule[-1])
+    result.check(want - 1e-3 <= gap <= want + site + 1e-3,
+                 f"{key}: {gap:.2f} um {where} ({want:g} to {want + site:g}, one site)")
+
+    # y: the flow steps to the routing grid
+    rule = entry["y"]
+    if rule[0] in ("top", "bottom"):
+        gap = core[3] - y1 if rule[0] == "top" else y0 - core[1]
+        result.check(-1e-3 <= gap <= GCELL + 1e-3,
+                     f"{key}: {gap:.2f} um from the core's {'north' if rule[0] == 'top' else 'south'} edge "
+                     f"(0 to {GCELL}, one routing cell)")
+    else:
+        other = boxes[rule[1]]
+        gap = other[1] - y1 if rule[0] == "below" else y0 - other[3]
+        want = float(rule[2])
+        result.check(abs(gap - want) <= GAP_TOLERANCE,
+                     f"{key}: {gap:.2f} um {rule[0]} {rule[1]} ({want:g} +- {GAP_TOLERANCE})")
+
+
+def check_macros(design, sizes, blocks, core, table_path, settings, result):
+    srams = {name: c for name, c in design["components"].items() if c["master"] in blocks}
+    masters = sorted({c["master"] for c in srams.values()})
+    allowed = (setting(settings, "SRAMS") or "").split()
+    result.check(bool(srams) and set(masters) <= set(allowed),
+                 f"macros: {len(srams)} SRAMs of {', '.join(masters) or 'no master'} "
+                 f"(the flow's SRAMS: {', '.join(allowed) or 'unset'})")
+    if core is None:
+        result.check(False, "macros: no core to hold them to")
+        return
 
     die_y0 = design["die"][1]
-    for name, component in sorted(macros.items()):
-        x0, y0, x1, y1 = box(component)
-        on_grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in (x0, y0))
-        inside = x0 >= core[0] - 1e-6 and y0 >= core[1] - 1e-6 and x1 <= core[2] + 1e-6 and y1 <= core[3] + 1e-6
-        result.check(component["status"] == "FIXED" and on_grid and inside,
-                     f"{name}: fixed, on the manufacturing grid and inside the core")
-        halo = component["halo"]
-        result.check(halo is not None and min(halo) >= HALO - 1e-6,
-                     f"{name}: halo {halo} (at least {HALO} um)")
-        offset = edge_offset(y1, die_y0)
-        result.check(TOP_EDGE_WINDOW[0] - 1e-6 <= offset <= TOP_EDGE_WINDOW[1] + 1e-6,
-                     f"{name}: top edge {offset:.2f} um above a {GCELL} um routing cell boundary "
-                     f"({TOP_EDGE_WINDOW[0]} to {TOP_EDGE_WINDOW[1]})")
+    boxes = {}
+    for name, component in sorted(srams.items()):
+        if component["x"] is None:
+            result.check(False, f"{name}: not placed")
+            continue
+        boxes[name] = footprint(component, sizes)
+        check_sram(name, component, boxes[name], core, die_y0, result)
+    placed = sorted(boxes)
+    overlaps = [(a, b) for i, a in enumerate(placed) for b in placed[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
+                and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    result.check(not overlaps, f"macros: {len(overlaps)} pairs overlap" + (f" ({overlaps[0]})" if overlaps else ""))
 
-    # buffer wall
-    columns = sorted({c["x"] for c in buffers.values()})
-    rows = sorted({c["y"] for c in buffers.values()}, reverse=True)
-    result.check(len(columns) == 2 and len(rows) == 4, f"buffer wall: {len(columns)} columns, {len(rows)} rows (2 and 4)")
-    if len(columns) != 2 or len(rows) != 4:
-        return
-    width, height = sizes[BUFFER]
-    gap = columns[1] - (columns[0] + width)
-    result.check(gap >= COLUMN_GAP - 1e-6, f"buffer wall: {gap:.2f} um between columns (at least {COLUMN_GAP})")
-    result.check(columns[0] > (core[0] + core[2]) / 2 - width / 2,
-                 f"buffer wall: west column at {columns[0]:.2f}, east of centre")
-    for channel, (upper, lower) in enumerate([(rows[0], rows[1]), (rows[2], rows[3])]):
-        inner = upper - (lower + height)
-        result.check(abs(inner - INNER_CHANNEL) <= CHANNEL_TOLERANCE,
-                     f"channel {channel}: inner channel {inner:.2f} um ({INNER_CHANNEL} +- {CHANNEL_TOLERANCE})")
-    result.check(core[3] - (rows[0] + height) <= EDGE_STEP and rows[3] - core[1] <= EDGE_STEP,
-                 f"buffer wall: outer rows {core[3] - rows[0] - height:.2f} and {rows[3] - core[1]:.2f} um "
-                 f"from the core edge (at most {EDGE_STEP})")
-    expected = {rows[0]: ("N", "0"), rows[1]: ("FS", "0"), rows[2]: ("N", "1"), rows[3]: ("FS", "1")}
-    for name, component in sorted(buffers.items()):
-        orient, channel = expected[component["y"]]
-        path = "hg" if component["x"] == columns[0] else "lg"
-        tail = name.split(f"u_channel{channel}", 1)[-1].lower() if f"u_channel{channel}" in name else ""
-        named = re.search(r"(^|[^a-z])" + path, tail) is not None
-        result.check(component["orient"] == orient and named,
-                     f"{name}: {component['orient']} in the {path.upper()} column of channel {channel} "
-                     f"(wants {orient} and a channel {channel} {path.upper()} buffer)")
-
-    # tap store
-    store_width, store_height = sizes[STORE]
-    ordered = sorted(stores.items(), key=lambda item: -item[1]["y"])
-    for (name, component), (orient, near_top) in zip(ordered, [("N", True), ("FS", False)]):
-        x0, y0, x1, y1 = box(component)
-        edge = core[3] - y1 if near_top else y0 - core[1]
-        gap = columns[0] - x1
-        result.check(component["orient"] == orient and edge <= EDGE_STEP and STORE_GAP - 1e-6 <= gap <= STORE_GAP + 5,
-                     f"{name}: {component['orient']} (wants {orient}), {edge:.2f} um from the "
-                     f"{'north' if near_top else 'south'} edge, {gap:.2f} um west of the wall")
+    # table
+    table = load_table(table_path, result)
+    if table is not None:
+        keyed = {}
+        for key, entry in table.items():
+            found = [name for name in srams if entry["pattern"].search(srams[name]["written"])]
+            result.check(len(found) == 1, f"{key}: SRAMs that match, {len(found)} ({', '.join(found) or 'none'})")
+            if len(found) == 1:
+                keyed[key] = found[0]
+        for name in sorted(srams):
+            keys = [key for key, entry in table.items() if entry["pattern"].search(srams[name]["written"])]
+            result.check(len(keys) == 1, f"{name}: table lines that match, {len(keys)} ({', '.join(keys) or 'none'})")
+        key_boxes = {key: boxes[name] for key, name in keyed.items() if name in boxes}
+        for key, entry in table.items():
+            needs = [rule[1] for rule in (entry["x"], entry["y"]) if len(rule) == 3]
+            if key in key_boxes and all(other in key_boxes for other in needs):
+                check_rules(key, entry, key_boxes, core, design["site"], srams[keyed[key]]["orient"], result)
+            else:
+                result.check(False, f"{key}: rules not checked, it or a macro it refers to has no placed SRAM")
 
     # keep-outs
     intruders = 0
     for name, component in design["components"].items():
-        if component["x"] is None or component["master"] in (BUFFER, STORE) or component["master"] not in sizes:
+        if component["x"] is None or component["master"] in blocks or component["master"] not in sizes:
             continue
         cell_w, cell_h = sizes[component["master"]]
-        for macro in macros.values():
-            x0, y0, x1, y1 = box(macro)
+        for x0, y0, x1, y1 in boxes.values():
             keep = HALO - 0.01
             if (component["x"] < x1 + keep and component["x"] + cell_w > x0 - keep
                     and component["y"] < y1 + keep and component["y"] + cell_h > y0 - keep):
@@ -325,13 +503,10 @@ def check_pins(design, result):
 
 
 def check_layers(design, settings, result):
-    if settings:
-        low = settings.get("MIN_ROUTING_LAYER", "met1")
-        high = settings.get("MAX_ROUTING_LAYER", "")
-        result.check(low == "met1" and high == "met4",
-                     f"routing layers in the flow settings: {low} to {high or 'unset'} (met1 to met4)")
-    else:
-        result.check(False, "routing layers in the flow settings: no configuration given")
+    low = setting(settings, "MIN_ROUTING_LAYER") if "MIN_ROUTING_LAYER" in settings else "met1"
+    high = setting(settings, "MAX_ROUTING_LAYER")
+    result.check(low == "met1" and high == "met4",
+                 f"routing layers in the flow settings: {low or 'unreadable'} to {high or 'unset'} (met1 to met4)")
     above = {layer: count for layer, count in design["route_layers"].items() if layer not in SIGNAL_LAYERS}
     routed = sum(design["route_layers"].values())
     result.check(not above, f"signal wires: {routed} segments, {sum(above.values())} above met4 {above or ''}")
@@ -455,17 +630,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
-    parser.add_argument("--config", help="the flow's config.mk, for its routing layers")
+    parser.add_argument("--config", help="the product's flow settings, for its routing layers and SRAMs")
+    parser.add_argument("--macros", help="the product's macro table")
     parser.add_argument("--no-scan", action="store_true", help="a DEF from before scan stitching")
     args = parser.parse_args()
 
-    sizes, outputs = read_lefs(LEFS)
+    sizes, outputs, blocks = read_lefs(LEFS)
     design = read_def(args.def_file)
     result = Result()
-    core = check_outline(design, sizes, args.netlist, result)
-    check_macros(design, sizes, core, result)
+    settings, problems = read_config(args.config) if args.config else ({}, ["no configuration given"])
+    for problem in problems:
+        result.check(False, f"flow settings: {problem}")
+    core = check_outline(design, sizes, blocks, args.netlist, result)
+    check_macros(design, sizes, blocks, core, args.macros, settings, result)
     check_pins(design, result)
-    check_layers(design, read_config(args.config), result)
+    check_layers(design, settings, result)
     if args.no_scan:
         result.check(False, "scan: not checked on this DEF")
     else:
