@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import pathlib
 import re
@@ -24,6 +25,15 @@ UTILIZATION_TOLERANCE = 0.04
 PLACED_UTILIZATION_MAX = 0.70
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.03
+DENSITY_BIN = 100.0
+# The full product's placed layout peaks at 59% in a 100 um bin, in the strip
+# west of the buffer wall, with 99% of its bins under 52%, while a region at
+# 86% is too crowded. 75% leaves the full product 16 points and fails such a
+# region; it is also one and a half times the placer's target density of 0.50.
+DENSITY_MAX = 0.75
+# Skip bins with less than a tenth of their area free, beside a halo or the
+# core edge, where a few pin registers would read as a crowded bin.
+DENSITY_MIN_FREE = 0.10
 HALO = 10.0
 GCELL = 6.9
 # The flow puts a macro of a below or above rule at the nearest fit of its top
@@ -372,6 +382,79 @@ def footprint(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def union_area(boxes, clip):
+    parts = [(max(x0, clip[0]), max(y0, clip[1]), min(x1, clip[2]), min(y1, clip[3])) for x0, y0, x1, y1 in boxes]
+    parts = [part for part in parts if part[0] < part[2] and part[1] < part[3]]
+    edges = sorted({x for part in parts for x in (part[0], part[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((part[1], part[3]) for part in parts if part[0] <= left and part[2] >= right)
+        covered, reach = 0.0, -math.inf
+        for low, high in spans:
+            covered += max(0.0, high - max(low, reach))
+            reach = max(reach, high)
+        area += covered * (right - left)
+    return area
+
+
+def check_density(design, sizes, blocks, core, result):
+    """Standard-cell area over the area left free of macros and halos, in square bins from the core origin."""
+    if core is None:
+        result.check(False, "local density: no core")
+        return
+    keep_outs, unknown = [], set()
+    for component in design["components"].values():
+        if component["master"] in blocks and component["x"] is not None:
+            x0, y0, x1, y1 = footprint(component, sizes)
+            left, bottom, right, top = component["halo"] or (HALO,) * 4
+            keep_outs.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
+
+    columns = math.ceil((core[2] - core[0]) / DENSITY_BIN - 1e-9)
+    rows = math.ceil((core[3] - core[1]) / DENSITY_BIN - 1e-9)
+    cells = [[0.0] * rows for _ in range(columns)]
+    for component in design["components"].values():
+        master = component["master"]
+        if component["x"] is None or master in blocks or SKIPPED_CELLS.search(master):
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        x0, y0, x1, y1 = footprint(component, sizes)
+        first_column = max(0, int((x0 - core[0]) // DENSITY_BIN))
+        first_row = max(0, int((y0 - core[1]) // DENSITY_BIN))
+        for i in range(first_column, min(columns - 1, int((x1 - core[0]) // DENSITY_BIN)) + 1):
+            left = core[0] + i * DENSITY_BIN
+            width = min(x1, left + DENSITY_BIN) - max(x0, left)
+            for j in range(first_row, min(rows - 1, int((y1 - core[1]) // DENSITY_BIN)) + 1):
+                bottom = core[1] + j * DENSITY_BIN
+                cells[i][j] += max(0.0, width) * max(0.0, min(y1, bottom + DENSITY_BIN) - max(y0, bottom))
+
+    judged, skipped = [], 0
+    for i in range(columns):
+        for j in range(rows):
+            box = (core[0] + i * DENSITY_BIN, core[1] + j * DENSITY_BIN,
+                   min(core[2], core[0] + (i + 1) * DENSITY_BIN), min(core[3], core[1] + (j + 1) * DENSITY_BIN))
+            free = (box[2] - box[0]) * (box[3] - box[1]) - union_area(keep_outs, box)
+            if free < DENSITY_MIN_FREE * DENSITY_BIN ** 2:
+                skipped += 1
+            else:
+                judged.append((cells[i][j] / free, box))
+    if not judged or unknown:
+        result.check(False, f"local density: {len(judged)} bins judged, no size for {sorted(unknown)[:3]}")
+        return
+
+    judged.sort(key=lambda item: -item[0])
+    peak, box = judged[0]
+    mean = sum(share for share, _ in judged) / len(judged)
+    crowded = [f"{share:.0%} at ({bin_box[0]:.0f}, {bin_box[1]:.0f})" for share, bin_box in judged[1:4]
+               if share > DENSITY_MAX]
+    result.check(peak <= DENSITY_MAX,
+                 f"local density {peak:.1%} at most, in the {DENSITY_BIN:g} um bin x {box[0]:.0f} to {box[2]:.0f}, "
+                 f"y {box[1]:.0f} to {box[3]:.0f} um (at most {DENSITY_MAX:.0%}); mean {mean:.1%} over {len(judged)} "
+                 f"bins, {skipped} bins less than {DENSITY_MIN_FREE:.0%} free left out"
+                 + (f"; also {', '.join(crowded)}" if crowded else ""))
+
+
 def edge_offset(y, origin):
     return (y - origin) % GCELL
 
@@ -642,6 +725,7 @@ def main():
     for problem in problems:
         result.check(False, f"flow settings: {problem}")
     core = check_outline(design, sizes, blocks, args.netlist, result)
+    check_density(design, sizes, blocks, core, result)
     check_macros(design, sizes, blocks, core, args.macros, settings, result)
     check_pins(design, result)
     check_layers(design, settings, result)
