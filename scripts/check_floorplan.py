@@ -351,22 +351,22 @@ def read_table(path):
 
     for key in entries:
         for axis in ("x", "y"):
-            seen, rule = {key}, entries[key][axis]
+            chain, rule = [key], entries[key][axis]
             while len(rule) == 3:
                 if rule[1] not in entries:
-                    problems.append(f"{key} refers to {rule[1]}, which has no line")
+                    problems.append(f"{chain[-1]} refers to {rule[1]}, which has no line")
                     break
-                if rule[1] in seen:
-                    problems.append(f"{key} refers to itself through {rule[1]}")
+                if rule[1] in chain:
+                    problems.append(f"the {axis} rules of {key} run in a loop: {' from '.join(chain + [rule[1]])}")
                     break
-                seen.add(rule[1])
+                chain.append(rule[1])
                 rule = entries[rule[1]][axis]
-    return entries, problems
+    return entries, list(dict.fromkeys(problems))
 
 
 def load_table(path, result):
     if not path or not pathlib.Path(path).is_file():
-        result.check(False, f"macro table: {path or 'none given'} cannot be read")
+        result.check(False, f"macro table: {f'{path} cannot be read' if path else 'none given'}")
         return None
     table, problems = read_table(path)
     for problem in problems:
@@ -402,7 +402,7 @@ def check_density(design, sizes, blocks, core, result):
     if core is None:
         result.check(False, "local density: no core")
         return
-    keep_outs, unknown = [], set()
+    keep_outs, unknown, unplaced = [], set(), 0
     for component in design["components"].values():
         if component["master"] in blocks and component["x"] is not None:
             x0, y0, x1, y1 = footprint(component, sizes)
@@ -414,7 +414,10 @@ def check_density(design, sizes, blocks, core, result):
     cells = [[0.0] * rows for _ in range(columns)]
     for component in design["components"].values():
         master = component["master"]
-        if component["x"] is None or master in blocks or SKIPPED_CELLS.search(master):
+        if master in blocks or SKIPPED_CELLS.search(master):
+            continue
+        if component["x"] is None:
+            unplaced += 1
             continue
         if master not in sizes:
             unknown.add(master)
@@ -439,8 +442,9 @@ def check_density(design, sizes, blocks, core, result):
                 skipped += 1
             else:
                 judged.append((cells[i][j] / free, box))
-    if not judged or unknown:
-        result.check(False, f"local density: {len(judged)} bins judged, no size for {sorted(unknown)[:3]}")
+    if not judged or unknown or unplaced:
+        result.check(False, f"local density: {len(judged)} bins judged, {unplaced} cells unplaced, "
+                     f"no size for {sorted(unknown)[:3]}")
         return
 
     judged.sort(key=lambda item: -item[0])
