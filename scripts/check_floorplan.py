@@ -26,14 +26,15 @@ PLACED_UTILIZATION_MAX = 0.70
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.03
 DENSITY_BIN = 100.0
-# The full product's placed layout peaks at 59% in a 100 um bin, in the strip
-# west of the buffer wall, with 99% of its bins under 52%, while a region at
+# The full product's placed layout peaks at 59% in a 100 um window, under the
+# north tap-store macro, with 99% of its windows under 52%, while a region at
 # 86% is too crowded. 75% leaves the full product 16 points and fails such a
 # region; it is also one and a half times the placer's target density of 0.50.
 DENSITY_MAX = 0.75
-# Skip bins with less than a tenth of their area free, beside a halo or the
-# core edge, where a few pin registers would read as a crowded bin.
-DENSITY_MIN_FREE = 0.10
+# Judge only windows at least half free. Registers in rows along a macro's
+# halo read as up to 80% in a window that the macro mostly covers, although
+# the open band lies beside them.
+DENSITY_MIN_FREE = 0.5
 HALO = 10.0
 GCELL = 6.9
 # The flow puts a macro of a below or above rule at the nearest fit of its top
@@ -398,7 +399,7 @@ def union_area(boxes, clip):
 
 
 def check_density(design, sizes, blocks, core, result):
-    """Standard-cell area over the area left free of macros and halos, in square bins from the core origin."""
+    """Standard-cell area over the area left free of macros and halos, in square windows at half a window's step."""
     if core is None:
         result.check(False, "local density: no core")
         return
@@ -409,8 +410,9 @@ def check_density(design, sizes, blocks, core, result):
             left, bottom, right, top = component["halo"] or (HALO,) * 4
             keep_outs.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
 
-    columns = math.ceil((core[2] - core[0]) / DENSITY_BIN - 1e-9)
-    rows = math.ceil((core[3] - core[1]) / DENSITY_BIN - 1e-9)
+    step = DENSITY_BIN / 2
+    columns = math.ceil((core[2] - core[0]) / step - 1e-9)
+    rows = math.ceil((core[3] - core[1]) / step - 1e-9)
     cells = [[0.0] * rows for _ in range(columns)]
     for component in design["components"].values():
         master = component["master"]
@@ -423,39 +425,43 @@ def check_density(design, sizes, blocks, core, result):
             unknown.add(master)
             continue
         x0, y0, x1, y1 = footprint(component, sizes)
-        first_column = max(0, int((x0 - core[0]) // DENSITY_BIN))
-        first_row = max(0, int((y0 - core[1]) // DENSITY_BIN))
-        for i in range(first_column, min(columns - 1, int((x1 - core[0]) // DENSITY_BIN)) + 1):
-            left = core[0] + i * DENSITY_BIN
-            width = min(x1, left + DENSITY_BIN) - max(x0, left)
-            for j in range(first_row, min(rows - 1, int((y1 - core[1]) // DENSITY_BIN)) + 1):
-                bottom = core[1] + j * DENSITY_BIN
-                cells[i][j] += max(0.0, width) * max(0.0, min(y1, bottom + DENSITY_BIN) - max(y0, bottom))
+        first_column = max(0, int((x0 - core[0]) // step))
+        first_row = max(0, int((y0 - core[1]) // step))
+        for i in range(first_column, min(columns - 1, int((x1 - core[0]) // step)) + 1):
+            left = core[0] + i * step
+            width = min(x1, left + step) - max(x0, left)
+            for j in range(first_row, min(rows - 1, int((y1 - core[1]) // step)) + 1):
+                bottom = core[1] + j * step
+                cells[i][j] += max(0.0, width) * max(0.0, min(y1, bottom + step) - max(y0, bottom))
 
+    # windows of two by two steps, so that a crowded region is not split between bins
     judged, skipped = [], 0
-    for i in range(columns):
-        for j in range(rows):
-            box = (core[0] + i * DENSITY_BIN, core[1] + j * DENSITY_BIN,
-                   min(core[2], core[0] + (i + 1) * DENSITY_BIN), min(core[3], core[1] + (j + 1) * DENSITY_BIN))
+    for i in range(max(1, columns - 1)):
+        for j in range(max(1, rows - 1)):
+            box = (core[0] + i * step, core[1] + j * step,
+                   min(core[2], core[0] + i * step + DENSITY_BIN), min(core[3], core[1] + j * step + DENSITY_BIN))
             free = (box[2] - box[0]) * (box[3] - box[1]) - union_area(keep_outs, box)
+            area = sum(cells[a][b] for a in (i, i + 1) if a < columns for b in (j, j + 1) if b < rows)
             if free < DENSITY_MIN_FREE * DENSITY_BIN ** 2:
                 skipped += 1
             else:
-                judged.append((cells[i][j] / free, box))
+                judged.append((area / free, box))
     if not judged or unknown or unplaced:
-        result.check(False, f"local density: {len(judged)} bins judged, {unplaced} cells unplaced, "
+        result.check(False, f"local density: {len(judged)} windows judged, {unplaced} cells unplaced, "
                      f"no size for {sorted(unknown)[:3]}")
         return
 
     judged.sort(key=lambda item: -item[0])
     peak, box = judged[0]
     mean = sum(share for share, _ in judged) / len(judged)
+    percentile = judged[len(judged) // 100][0]
     crowded = [f"{share:.0%} at ({bin_box[0]:.0f}, {bin_box[1]:.0f})" for share, bin_box in judged[1:4]
                if share > DENSITY_MAX]
     result.check(peak <= DENSITY_MAX,
-                 f"local density {peak:.1%} at most, in the {DENSITY_BIN:g} um bin x {box[0]:.0f} to {box[2]:.0f}, "
-                 f"y {box[1]:.0f} to {box[3]:.0f} um (at most {DENSITY_MAX:.0%}); mean {mean:.1%} over {len(judged)} "
-                 f"bins, {skipped} bins less than {DENSITY_MIN_FREE:.0%} free left out"
+                 f"local density {peak:.1%} at most, in the {DENSITY_BIN:g} um window x {box[0]:.0f} to {box[2]:.0f}, "
+                 f"y {box[1]:.0f} to {box[3]:.0f} um (at most {DENSITY_MAX:.0%}); 99th percentile {percentile:.1%}, "
+                 f"mean {mean:.1%} over {len(judged)} windows at a {step:g} um step, "
+                 f"{skipped} less than {DENSITY_MIN_FREE:.0%} free left out"
                  + (f"; also {', '.join(crowded)}" if crowded else ""))
 
 
