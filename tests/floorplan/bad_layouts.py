@@ -97,16 +97,16 @@ def swapped(text, design, table, srams, units):
 
 
 def crowded(text, design, srams, units, sizes, blocks, at):
-    """Pack cells from far away into one density bin until it holds CROWDED_SHARE of its area."""
+    """Pack cells from far away into one density window until it holds CROWDED_SHARE of its area."""
     core = check.core_box(design)
     size, site = check.DENSITY_BIN, design["site"]
-    x0 = core[0] + math.floor((at[0] - core[0]) / size) * size
-    y0 = core[1] + math.floor((at[1] - core[1]) / size) * size
+    x0 = core[0] + math.floor((at[0] - core[0]) / (size / 2)) * size / 2
+    y0 = core[1] + math.floor((at[1] - core[1]) / (size / 2)) * size / 2
     box = (x0, y0, x0 + size, y0 + size)
     margin = 2 * check.HALO
     macros = [check.footprint(c, sizes) for c in srams.values()]
     if check.union_area([(a - margin, b - margin, c + margin, d + margin) for a, b, c, d in macros], box) > 0:
-        raise SystemExit(f"the bin at {box} touches a macro; choose another with --at")
+        raise SystemExit(f"the window at {box} touches a macro; choose another with --at")
 
     def inside(component):
         return x0 <= component["x"] < x0 + size and y0 <= component["y"] < y0 + size
@@ -126,7 +126,7 @@ def crowded(text, design, srams, units, sizes, blocks, at):
                    key=lambda c: -math.hypot(c["x"] - centre[0], c["y"] - centre[1]))
     narrowest = min(sizes[c["master"]][0] for c in pool)
 
-    # rows wholly inside the bin, each gap between cells that stay filled from the west
+    # rows wholly inside the window, each gap between cells that stay filled from the west
     orients = row_orients(text, units)
     goal = CROWDED_SHARE * size * size
     changes = {}
@@ -148,7 +148,7 @@ def crowded(text, design, srams, units, sizes, blocks, at):
                 cursor += width
         row += 1
     if packed < goal:
-        raise SystemExit(f"the bin at {box} holds only {packed / size ** 2:.0%}; choose another with --at")
+        raise SystemExit(f"the window at {box} holds only {packed / size ** 2:.0%}; choose another with --at")
     return move(text, units, changes), r"^FAIL local density"
 
 
@@ -298,7 +298,7 @@ def main():
     test.add_argument("--netlist")
     test.add_argument("--no-scan", action="store_true")
     test.add_argument("--at", type=float, nargs=2, default=(490.0, 1010.0), metavar=("X", "Y"),
-                      help="a point in the bin to crowd, away from the macros")
+                      help="a point in the window to crowd, away from the macros")
     test.add_argument("--extra", nargs="*", help="committed bad DEFs that must fail too")
     test.add_argument("--out", required=True)
     only = commands.add_parser("macros-only", help="place a netlist's SRAMs by the table in an empty outline")
