@@ -13,3 +13,26 @@ export CORE_AREA = 10 10 2877.1 1801.9
 export DIE_AREA = 0 0 2887.1 1811.9
 export MACRO_TABLE = flow/macros_pasig_rxc_512.txt
 export SDC_SRAMS = $(SRAMS)
+
+# PLACEMENT
+# The derivative's cells fill 40% of the free core against 33% in the full
+# product. With cells swelling from 80% of capacity, the register file and
+# its configuration copy left a strip of 29 tracks of overflow at global
+# route (run r34, build d1), and from 75% or 70% some 21 to 23 (builds d2,
+# d5a and d5b), which the router cleared. Cells swell from 70%.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
+
+# HOLD CELLS
+# An ADC input's window is 2.2 ns of setup at the slow corner less the hold
+# delay that the fast corner asks, taken at the slow corner. The Liberty
+# gives the delay cells dlygate4sd* 2.8 to 3.2 times their fast-corner delay
+# at the slow corner and clkdlybuf4s50 2.5, so the former are left out of
+# hold repair.
+DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+
+# GLOBAL ROUTE
+# The setup check after each hold round may not move the clock tree: it had
+# given the ADC flag registers later clocks, which the next hold round paid
+# back with more delay (build d2).
+export GRT_CHECK_KEEP_TREE = 1
+

@@ -127,7 +127,13 @@ if { $step ne "report" } {
     repair_timing_helper -hold
   } elseif { $step eq "check" } {
     source [file join [file dirname [info script]] .. tools keep_slack.tcl]
-    repair_timing_helper -setup -skip_size_down -skip_buffer_removal
+    set check_args {-setup -skip_size_down -skip_buffer_removal}
+    # A capture clock made later for setup at an input whose hold binds costs
+    # more hold delay at the slow corner than it gains (GRT_CHECK_KEEP_TREE).
+    if { [env_var_equals GRT_CHECK_KEEP_TREE 1] } {
+      lappend check_args -skip_last_gasp
+    }
+    repair_timing_helper {*}$check_args
     source [file join [file dirname [info script]] .. tools opt_config.tcl]
   } elseif { $step eq "power" } {
     remove_spare_slack_buffers $::env(UNBUFFER_SLACK)
