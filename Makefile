@@ -17,7 +17,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8
 else
 $(error PRODUCT is pasig_rxc or pasig_rxc_512, not $(PRODUCT))
 endif
-export PRODUCT DESIGN_JSON
+export PRODUCT
 ifneq ($(SUFFIX),)
 # the SDC derates the macros that the product has
 export SDC_SRAMS := $(SRAMS)
@@ -422,6 +422,12 @@ bench-8ns:
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config $(FLOW_CONFIG) --macros $(MACRO_TABLE)
+
+# The check must fail on layouts derived from the placed one: a macro moved,
+# flipped or swapped, a crowded window, a table key that matches nothing.
+check-floorplan-selftest: $(PLACED_DEF)
+	$(PYTHON) tests/floorplan/bad_layouts.py selftest $(PLACED_DEF) --macros $(MACRO_TABLE) --config $(FLOW_CONFIG) \
+	  --netlist $(NETLIST) --out $(BUILD)/floorplan_selftest $(if $(SUFFIX),,--extra tests/cases/floorplan_bad.def)
 
 # CONTINUOUS INTEGRATION
 # Both products' checks, with the two layout flows side by side on the
