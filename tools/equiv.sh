@@ -9,7 +9,7 @@ threads=${EQUIV_THREADS:-4}
 # DESIGN_JSON names the product's design description, and its defines
 # select the product.
 design=${DESIGN_JSON:-design.json}
-platform=$(realpath build/flow/platform)
+platform=$(realpath "${EQUIV_PLATFORM:-build/flow/platform}")
 cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_libs=$(python3 -c 'import json, sys; print(" ".join(f"{sys.argv[2]}/macros/{m}_TT_1p8V_25C.lib" for m in json.load(open(sys.argv[1]))["macros"]))' "$design" "$platform")
 defines=$(python3 -c 'import json, sys; print(" ".join(f"-D {d}" for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
