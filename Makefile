@@ -613,7 +613,7 @@ reset-outputs: verify-netlist
 
 # EQUIVALENCE
 equiv: verify-netlist
-	EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv.sh $(VERIFY_NETLIST) $(VERIFY_DIR)/equiv
+	EQUIV_THREADS=$(VERIFY_THREADS) EQUIV_PLATFORM=$(PLATFORM_OUT) tools/equiv.sh $(VERIFY_NETLIST) $(VERIFY_DIR)/equiv
 
 # FLOW CORRELATION
 # A placed database is routed in a scratch copy; a routed one is extracted as
@@ -751,7 +751,7 @@ verify-selftest: verify-netlist
 		--work $(SELFTEST_DIR)/scan --threads $(VERIFY_THREADS),scan-shift)
 	$(call expect_fail,tools/reset_outputs.sh unreset $(SELFTEST_DIR)/unreset,reset-outputs)
 	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(VERIFY_NETLIST) > $(SELFTEST_DIR)/changed.v
-	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv.sh $(SELFTEST_DIR)/changed.v $(SELFTEST_DIR)/equiv,equiv)
+	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) EQUIV_PLATFORM=$(PLATFORM_OUT) tools/equiv.sh $(SELFTEST_DIR)/changed.v $(SELFTEST_DIR)/equiv,equiv)
 	$(call expect_fail,$(PYTHON) scripts/rc_correlation.py --estimate $(SELFTEST_DIR)/none.spef \
 		--extracted $(RC_DIR)/extracted.spef --def $(RC_DIR)/routed.def,rc-correlation)
 	$(call expect_fail,$(PYTHON) scripts/layer_rc_fit.py --extracted $(SELFTEST_DIR)/none.spef --def $(RC_DIR)/routed.def \

@@ -7,6 +7,8 @@ import sys
 HELPER_CALL = re.compile(r'^\s*set\s+(\w+)\s+\[\s*at_mean_arrival\s+(\w+)\s*\]\s*$')
 PORT_DELAY = re.compile(r'^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\[[^\]]*\]|\S+)\s+(.*)$')
 MODE_GUARD = re.compile(r'^\s*if\s*\{\s*!\[info exists ::env\(\w+\)\]\s*\}\s*\{\s*$')
+OVERRIDE_START = re.compile(r'^\s*if\s*\{\s*\[info exists ::env\((\w+)\)\]\s*\}\s*\{\s*$')
+OVERRIDE_SET = re.compile(r'^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$')
 
 
 def fail(message):
@@ -52,8 +54,25 @@ def convert(lines, arrivals, args):
     helpers = {}
     output = []
     guard_depth = 0
+    override = None
     for line in lines:
         stripped = line.strip()
+
+        # product setting from the environment, written as its value
+        match = OVERRIDE_START.match(line)
+        if match:
+            override = match.group(1)
+            continue
+        if override:
+            match = OVERRIDE_SET.match(line)
+            if match and match.group(2) == override:
+                if override in os.environ:
+                    output.append('set %s {%s}' % (match.group(1), os.environ[override]))
+                continue
+            if stripped == '}':
+                override = None
+                continue
+            fail('unexpected line in the setting of %s: %r' % (override, line))
 
         # helper of the sign-off command
         if re.match(r'^source\s+/', stripped):
