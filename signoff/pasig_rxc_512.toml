@@ -135,3 +135,18 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
 max = 2100
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those built from this
+# layout, in the derivative's own folders.
+[[rebuilt]]
+committed = "views/pasig_rxc_512/pasig_rxc.lef"
+built = "build/handoff_512/pasig_rxc.lef"
+
+[[rebuilt]]
+committed = "views/pasig_rxc_512/pasig_rxc_ss_100C_1v60.lib"
+built = "build/handoff_512/pasig_rxc_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/pasig_rxc_512/pasig_rxc_ff_n40C_1v95.lib"
+built = "build/handoff_512/pasig_rxc_ff_n40C_1v95.lib"
