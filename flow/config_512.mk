@@ -36,3 +36,7 @@ DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 # back with more delay (build d2).
 export GRT_CHECK_KEEP_TREE = 1
 
+
+# PORTS
+# Every port keeps a buffer of its own (run r35: ten did not).
+export KEEP_PORT_BUFFERS = 1
