@@ -151,7 +151,7 @@ $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_fl
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS)))
-$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl tools/power_test.tcl))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl flow/port_buffers.tcl tools/power_test.tcl))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/padding.tcl,do-3_place do-3_place.sdc))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
