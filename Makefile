@@ -43,7 +43,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-512-1.0 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -278,6 +278,18 @@ $(RELEASE_1.4_DEF):
 	$(MAKE) -C build/release-1.4 def gds
 	$(call check_release,1.4,00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05)
 
+# The derivative's releases are built by targets of their own, in folders of
+# their own.
+RELEASE_512_1.0_DEF := build/release-512-1.0/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.0_DEF):
+	rm -rf build/release-512-1.0
+	mkdir -p build/release-512-1.0
+	git archive b9bd5c7 | tar -x -C build/release-512-1.0
+	$(MAKE) -C build/release-512-1.0 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.0,9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf)
+
+release-512-1.0: $(RELEASE_512_1.0_DEF)
 release-1.1: $(RELEASE_1.1_DEF)
 release-1.2: $(RELEASE_1.2_DEF)
 release-1.3: $(RELEASE_1.3_DEF)
@@ -343,10 +355,10 @@ check-sram-clock-routed: $(LAYOUT_DONE)
 # last repair session after global routing leaves them, and the spare
 # clusters with those that the revision used.
 picture: $(FINAL_DEF)
-	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout.png --width 560
-	$(PYTHON) scripts/congestion_map.py $(LAYOUT_RESULTS)/route.guide runs/congestion.png \
+	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) doc/layout$(SUFFIX).png --width 560
+	$(PYTHON) scripts/congestion_map.py $(LAYOUT_RESULTS)/route.guide runs/congestion$(SUFFIX).png \
 	  --overflow $(ORFS_REPORTS)/congestion_5_1_4_check.rpt --def $(FINAL_DEF)
-	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) doc/spares.png --width 640
+	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) doc/spares$(SUFFIX).png --width 640
 
 # SUPPLY FEED POINTS
 # met5 is the top metal, so the chip's grid can meet the block's straps only
