@@ -387,7 +387,7 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(
 
 # CHECKS
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(SUFFIX)
 
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
@@ -442,20 +442,25 @@ check-floorplan-selftest: $(PLACED_DEF)
 	  --netlist $(NETLIST) --out $(BUILD)/floorplan_selftest $(if $(SUFFIX),,--extra tests/cases/floorplan_bad.def)
 
 # CONTINUOUS INTEGRATION
-# Both products' checks, with the two layout flows side by side on the
-# machine's cores at the router's fixed thread count each, and the full
-# product's RTL proved equal to release 1.4's.
-CI_STEPS := tests equiv-rtl flows early early-512 check-floorplan check-floorplan-512 check-route check-route-512 \
-	check-sram-clock-routed check-sram-clock-routed-512 equiv equiv-512 check-views check-views-512
+# Both products' checks, each product's chain beside the other's, with the
+# two layout flows side by side on the machine's cores at the router's fixed
+# thread count each, and the full product's RTL proved equal to release
+# 1.4's.
+CI_STEPS := tests flows checks
+CI_CHECKS := early check-floorplan check-route check-sram-clock-routed equiv check-views
 RELEASE_1.4_RTL := a9aa9fb
 
-.PHONY: tests flows equiv-rtl layout-pasig_rxc layout-pasig_rxc_512 test-pasig_rxc test-pasig_rxc_512
+.PHONY: tests flows checks equiv-rtl placed-def
+.PHONY: test-pasig_rxc test-pasig_rxc_512 layout-pasig_rxc layout-pasig_rxc_512 checks-pasig_rxc checks-pasig_rxc_512
 
 tests:
-	$(MAKE) --no-print-directory -j2 test-pasig_rxc test-pasig_rxc_512
+	$(MAKE) --no-print-directory -j3 test-pasig_rxc test-pasig_rxc_512 equiv-rtl
 
 flows:
 	$(MAKE) --no-print-directory -j2 layout-pasig_rxc layout-pasig_rxc_512
+
+checks:
+	$(MAKE) --no-print-directory -j2 checks-pasig_rxc checks-pasig_rxc_512
 
 test-pasig_rxc test-pasig_rxc_512: test-%:
 	$(MAKE) --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
@@ -464,6 +469,13 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
 	$(MAKE) --no-print-directory PRODUCT=$* placed-def final > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
 	@grep -h -A1 "^corner" build/flow$(if $(filter pasig_rxc_512,$*),_512)/orfs/reports/sky130hd/$(DESIGN)/base/5_1_6_*_end.txt | head -20
+
+checks-pasig_rxc checks-pasig_rxc_512: checks-%:
+	for step in $(CI_CHECKS); do \
+	  echo "=== $* $$step"; \
+	  $(MAKE) --no-print-directory PRODUCT=$* $$step >> build/ci_checks_$*.log 2>&1 || { tail -40 build/ci_checks_$*.log; exit 1; }; \
+	done
+	@grep -h "^PASS\|^SIGNOFF\|passed" build/ci_checks_$*.log | tail -20
 
 placed-def: $(PLACED_DEF)
 
