@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 test=${1:-workload}
 seed=${2:-1}
-work=build/fourstate
+work=${FOURSTATE_WORK:-build/fourstate}
 design=${DESIGN_JSON:-design.json}
 mkdir -p $work
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
