@@ -393,11 +393,11 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].spl
 
 # The unit test is of the full product's RTL, so the derivative skips it.
 test: cases-check bench-8ns
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test$(SUFFIX)
 	$(if $(SUFFIX),,bash tests/unit/run.sh)
 	@# four-state runs, in which the NLMS loop assertion is checked too
-	for run in $(BENCH_RUNS); do $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
+	for run in $(BENCH_RUNS); do FOURSTATE_WORK=build/fourstate$(SUFFIX) $(FOURSTATE_RUN) $$run > /dev/null || exit 1; done
 
 # CASE SETS
 # The locked cases time the ring and the resets for a 10 ns core clock
@@ -407,7 +407,7 @@ test: cases-check bench-8ns
 # that folder, so sign-off and bench-8ns-512 read them below tests/cases.
 # Every set must be exactly what the generator writes now, with no case file
 # that it does not write.
-CASES_CHECK := build/cases_check
+CASES_CHECK := build/cases_check$(SUFFIX)
 
 # The bench, four-state and reset scripts read the product's design
 # description, with its runs and defines, from the environment.
