@@ -16,3 +16,20 @@ pasig_rxc,setup_slack_ns,0.338288
 pasig_rxc,synth_cells,97795
 pasig_rxc,timed_endpoints,63511
 pasig_rxc,wire_length_um,6.61334e+06
+pasig_rxc_512,bench_channel_msps,125
+pasig_rxc_512,bench_cycles,8474
+pasig_rxc_512,bench_latency_extra_cycles,16
+pasig_rxc_512,cell_area_um2,1.30135e+06
+pasig_rxc_512,core_area_um2,5.11597e+06
+pasig_rxc_512,die_area_um2,5.23114e+06
+pasig_rxc_512,energy_pj_per_cycle,1959.46
+pasig_rxc_512,excepted_endpoints,1282
+pasig_rxc_512,exceptions,12
+pasig_rxc_512,hold_slack_ns,0.117996
+pasig_rxc_512,max_delays_ns,53
+pasig_rxc_512,period_ns,8
+pasig_rxc_512,power_mw,324.933
+pasig_rxc_512,setup_slack_ns,0.356326
+pasig_rxc_512,synth_cells,98349
+pasig_rxc_512,timed_endpoints,63401
+pasig_rxc_512,wire_length_um,7.16558e+06
