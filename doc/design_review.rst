@@ -415,7 +415,7 @@ every fix.
      - serious
      - Every macro keeps the full product's SRAM clock groups, with the
        check of their bounds at both corners.
-     - ``make check-sram-clock-routed-512`` on the routed layout
+     - ``make check-sram-clock-routed-512`` on the routed layout, run r35
    * - 41
      - The first floorplan put each channel's FIR and NLMS west of the
        macro rows, about 0.45 mm2 in some 0.53 mm2 left beside the
@@ -432,7 +432,7 @@ every fix.
      - serious
      - The budgets are restated at 8 ns (6.1, 2.2 and 3.7 ns) and every
        long crossing is judged at global route.
-     - global-route slack by path class, run r34
+     - global-route slack of each crossing, runs r34 and r35
    * - 43
      - A chirp length written above 512 left the latency rule undefined: with
        600 written, ``L + 16`` taken from the written value predicts
@@ -495,7 +495,7 @@ every fix.
        and the HG line's last step (one stage of up to 1.5 mm).
      - should fix
      - Every crossing of 1 mm or more is listed with its length and end.
-     - global-route slack of each listed crossing, run r34
+     - global-route slack of each listed crossing, run r35
    * - 50
      - One write register serves both macros of a pair, which now stand side
        by side, 540 um apart.

@@ -517,3 +517,113 @@ Not run or not met:
 - zero global-route overflow: 4 tracks on 4 gcell edges went into
   detailed routing, which ended with no violation (run r29,
   ``signoff/pending``)
+
+The derivative Pasig-RXC-512
+----------------------------
+
+Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
+hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
+98,349 synthesized cells, two clocks and one supply pair. Its layout of
+record is release 1.0, built from an empty build folder at commit
+``b9bd5c7`` in run r35, which passed the whole sign-off (SIGNOFF PASS,
+modes func and shift at the slow, typical and fast corners, the lock and
+the goals included) with ``core_clk`` at 8.0 ns.
+
+Cell name and library
+~~~~~~~~~~~~~~~~~~~~~
+
+Both products carry the cell name ``pasig_rxc``, with the same ports,
+port names, directions and budgets, so a chip cannot hold both in one
+library: each chip reads the views of its own product, and the two sets
+must never stand in one search path. The derivative's views are built in
+``build/handoff_512`` by ``make handoff-512``, and its LEF and Liberty
+models are committed under ``views/pasig_rxc_512/``. The outline, pins and
+macros differ from the full product's, so no view of one serves the other.
+
+Software tells the two apart by bits 15:8 of ``ID``: 0x53 for the
+derivative (``ID`` reads 0x5392 at ``TAPS`` 9) and 0x52 for the full
+product. ``CHIRP_LEN`` resets to 512 and is used clamped to 64 .. 512; it
+keeps its 11-bit field and reads back what was written, so a write of 600
+reads 600 and gives chirps of 512 samples. The latency is ``L + 16`` with
+``L`` the length in use, and the longest buffer delay is 511 cycles. Every
+other register, the function and the ring protocol are the full
+product's.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the full product's sides and order: ADC inputs, ``core_clk``
+and ``core_rst_n`` on the west edge, FFT outputs on the east edge, the ring
+ports on the north edge and the test ports on the south edge, the latter
+two in the 200 um west of the tap-store macros. Each channel's five macros
+stand in a row along its own core edge (channel 0 north, channel 1 south),
+so the north and south edges between x 217 and 2,857 um carry no pins.
+Signals use met1 to met4, and met5 carries the supplies only.
+
+The supplies are fed at both ends of every met5 strap on the west and east
+core edges, as in the full product: 130 points on VDD and 132 on VSS
+(``signoff/power_sources_512.toml``). Sign-off took the workload's power at
+the typical corner with 8 mW for every SRAM:
+
+=================================== ======================= =====
+Figure                              Value                   Run
+=================================== ======================= =====
+power, workload at tt_025C_1v80     324.9 mW at 8 ns        r35
+energy a cycle outside 80 mW        1,959.5 pJ              r35
+worst drop, VDD                     0.77% (13.9 mV)         r35
+worst drop, VSS                     0.76% (13.7 mV)         r35
+limit, per rail                     2%                      r35
+=================================== ======================= =====
+
+Drops add down the hierarchy, so the chip's own drop up to the strap ends
+must stay within 1.22% on VDD and 1.24% on VSS for the total at the
+block's worst point to stay within 2%. Feeding one edge or a subset of the
+straps was not analysed.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes and port budgets are the full product's at 8 ns: 5.5 ns
+outside for the ADC inputs, 4.0 ns for the FFT outputs and 18 ns for the
+ring ports on the 40 ns ``ring_clk``, each counted from the mean arrival of
+its clock at the block's registers. The mean insertion, measured from the
+block's clock pin with a ``buf_4`` driving it on sign-off's extraction of
+release 1.0 (run r35):
+
+=========== ============== =========
+Clock       Corner         Mean
+=========== ============== =========
+core_clk    ss_100C_1v60   3.678 ns
+core_clk    tt_025C_1v80   2.052 ns
+core_clk    ff_n40C_1v95   1.363 ns
+ring_clk    ss_100C_1v60   2.078 ns
+ring_clk    tt_025C_1v80   1.151 ns
+ring_clk    ff_n40C_1v95   0.758 ns
+=========== ============== =========
+
+The core clock's mean insertion is within 0.02 ns of release 1.4's at each
+corner (3.692, 2.068 and 1.372 ns), and the ring clock's within 0.08 ns, so
+a chip balanced to one product is within those figures of the other, which
+it must still time with the derivative's own views. The core clock's spread
+is 0.802 ns at ss, and every register on a port path lies within 0.396 ns
+of the mean (the limit is 0.5 ns).
+
+SRAM models
+~~~~~~~~~~~
+
+The ten macros have the kit's 25 C typical view only, which both corners
+take with a 10% derate. Every timing figure through an SRAM is therefore an
+estimate, the chirp buffers' read at 8 ns among them: 4.0 ns from the
+falling edge to the capture flops, of which the typical view takes 0.34 to
+0.48 ns. A hot macro was not characterized.
+
+What was run
+~~~~~~~~~~~~
+
+Sign-off ran whole on release 1.0 from a clean clone (run r35). The
+project's own checks ran on the same layout: scan shift through the 16
+chains, unknowns after reset, equivalence of the routed netlist, the SRAM
+clock groups at both corners, the wire-capacitance and WNS correlation and
+the locked testbench on the derivative's 8 ns case set. Not run, as for the
+full product: density DRC (the block carries no fill), the SRAMs' insides,
+non-typical SRAM views, current density and scan capture timing.

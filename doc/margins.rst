@@ -167,6 +167,30 @@ We read the following from this run:
 - Sign-off reads 0.012 ns more setup slack than the global route, inside
   the 0.3 ns limit.
 
+Reached in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative Pasig-RXC-512 takes the same margins at 8 ns. The figures
+come from run r35, build k70f, the layout of its release 1.0, whose flow
+is that of run r34 with every port's buffer held.
+
+=========================== ======= ====== ==================================================
+Stage                       Setup   Hold   Source
+=========================== ======= ====== ==================================================
+synthesis                   -1.93   --     synthesis report ``wns.txt``
+CTS, after repair           0.40    0.15   ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.181   0.021  ``5_1_2_setup.txt``, ``5_1_3_hold_1.txt`` (before)
+global route, after power   0.422   --     ``5_1_2_power.txt``
+global route, after repair  0.338   0.150  ``5_1_6_setup_end.txt``, ``5_1_6_hold_end.txt``
+final report                0.300   0.133  ``6_report.json``
+sign-off                    0.356   0.118  sign-off ``report.json``, func and shift
+=========================== ======= ====== ==================================================
+
+The ADC inputs set both global-route figures: their window between setup at
+the slow corner and hold at the fast corner is narrow, and three flow
+settings of the derivative keep it open (run r34). Sign-off reads 0.018 ns
+more setup slack than the global route, inside the 0.3 ns limit.
+
 Reached in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -815,6 +815,15 @@ about 500 um away. The core is 10% narrower and 11% lower than the full
 product's, so we expect a mean insertion slightly below release 1.4's 3.69 ns
 at the slow corner, with the SRAM groups again at both ends of the spread.
 
+Release 1.0 of the derivative reaches a mean arrival of 3.678 ns at the
+slow corner, 2.052 ns at the typical and 1.363 ns at the fast corner, within
+0.02 ns of release 1.4's, with 1,843 tree cells (14.11 mW), a clock skew of
+0.802 ns and a port skew of 0.396 ns (run r35). We had expected the
+smaller core to shorten the tree a little; it did not, so the core's size is
+not what sets the insertion, and which branches set it was not traced. The
+latest port register is a write-address register of channel 1's
+LG pair, one stage after its macro as planned.
+
 The power grid keeps the full product's scheme (met1 rails, met4 and met5
 straps, met5 across the macros) and its feed points at both ends of every
 met5 strap on the west and east core edges. The straps are 11% shorter, but
@@ -822,5 +831,6 @@ the band's logic now hangs from only the straps over the band, about 36 a
 rail against some 74 over release 1.4's west band, since met4 stops at the
 macros' halos. A strap fed at both ends with the band's current (about
 3.5 mA a strap) gives some 21 mV, about 1.2%, against the limit of 2%, so
-the chip keeps about 0.8% for its own grid. The measured drop sets that
-share in the integration notes.
+the chip keeps about 0.8% for its own grid. Release 1.0 measured 0.77% on
+VDD and 0.76% on VSS (run r35), so the estimate was pessimistic, and the
+integration notes give the chip 1.22% and 1.24%.
