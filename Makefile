@@ -445,7 +445,8 @@ check-floorplan-selftest: $(PLACED_DEF)
 # Both products' checks, each product's chain beside the other's, with the
 # two layout flows side by side on the machine's cores at the router's fixed
 # thread count each, and the full product's RTL proved equal to release
-# 1.4's.
+# 1.4's. Each product's own make runs one job at a time, since the stock
+# flow's stages are not safe to run in parallel.
 CI_STEPS := tests flows checks
 CI_CHECKS := early check-floorplan check-route check-sram-clock-routed equiv check-views
 RELEASE_1.4_RTL := a9aa9fb
@@ -463,17 +464,17 @@ checks:
 	$(MAKE) --no-print-directory -j2 checks-pasig_rxc checks-pasig_rxc_512
 
 test-pasig_rxc test-pasig_rxc_512: test-%:
-	$(MAKE) --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
+	$(MAKE) -j1 --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
 	@tail -5 build/ci_test_$*.log
 
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
-	$(MAKE) --no-print-directory PRODUCT=$* placed-def final > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
+	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
 	@grep -h -A1 "^corner" build/flow$(if $(filter pasig_rxc_512,$*),_512)/orfs/reports/sky130hd/$(DESIGN)/base/5_1_6_*_end.txt | head -20
 
 checks-pasig_rxc checks-pasig_rxc_512: checks-%:
 	for step in $(CI_CHECKS); do \
 	  echo "=== $* $$step"; \
-	  $(MAKE) --no-print-directory PRODUCT=$* $$step >> build/ci_checks_$*.log 2>&1 || { tail -40 build/ci_checks_$*.log; exit 1; }; \
+	  $(MAKE) -j1 --no-print-directory PRODUCT=$* $$step >> build/ci_checks_$*.log 2>&1 || { tail -40 build/ci_checks_$*.log; exit 1; }; \
 	done
 	@grep -h "^PASS\|^SIGNOFF\|passed" build/ci_checks_$*.log | tail -20
 
