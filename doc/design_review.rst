@@ -451,7 +451,8 @@ every fix.
      - The full product's RTL is proved equal to release 1.4's through one
        plain synthesis, and the two flows run side by side with the
        router's threads split.
-     - CI's time and peak memory on a clean clone
+     - CI's time and peak memory on a clean clone: 11.9 minutes and
+       9.9 GB, run r35
    * - 45
      - The IR-drop estimate of "near 0.74%" missed that met4 stops at the
        macros' halos: about 36 met5 straps a rail feed the band, at about

@@ -138,6 +138,12 @@ timing.
 .. image:: r35-congestion.png
    :width: 560
 
+CI covers both products: on a clean clone of commit ``01ba157`` with an
+empty HOME, ``.ci/run`` passed its three steps (both products' tests and the
+proof of the full product's RTL against release 1.4's, the two flows side
+by side through detailed routing, each product's chain of checks) in 11.9
+minutes, with a peak of 9,880 MB summed over its processes.
+
 Figures beside release 1.4
 --------------------------
 
