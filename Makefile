@@ -683,6 +683,119 @@ rc-correlation: rc-extract
 		--def $(RC_DIR)/routed.def --out $(RC_DIR)/correlation_fast.json || status=1; \
 	exit $$status
 
+# WIRE DATA
+# Each net of a routed layout by length, layers, extraction at both corners,
+# global-route estimate at both corners and the router's usage along its
+# route, from a global route of the same placement made afresh. WIRE_ODB
+# and WIRE_PLATFORM name a released layout built in a folder of its
+# own; by default the product's own layout is read.
+WIRE_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+WIRE_PLATFORM ?= $(PLATFORM_OUT)
+WIRE_DIR ?= $(VERIFY_DIR)/wires
+WIRE_LABEL ?= $(DESIGN)$(SUFFIX) layout
+WIRE_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach sram,$(SRAMS),$(abspath $(WIRE_PLATFORM)/macros/$(sram)_TT_1p8V_25C.lib))
+WIRE_FAST_LIBS = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(foreach sram,$(SRAMS),$(abspath $(WIRE_PLATFORM)/macros/$(sram)_TT_1p8V_25C.lib))
+WIRE_ENV = PLATFORM_DIR=$(abspath $(WIRE_PLATFORM)/sky130hd) SDC_FILE=constraints/func.sdc SCAN_FREE=1 \
+	OUT_DIR=$(abspath $(WIRE_DIR)) THREADS=$(VERIFY_THREADS)
+
+.PHONY: wire-data
+wire-data:
+	@test -f $(WIRE_ODB) || { echo "FAIL: $(WIRE_ODB) is missing"; exit 1; }
+	@mkdir -p $(WIRE_DIR)
+	$(WIRE_ENV) LIB_FILES="$(WIRE_LIBS)" ODB_FILE=$(abspath $(WIRE_ODB)) \
+		RULES_FILE=$(abspath $(WIRE_PLATFORM)/sky130hd/rcx_max.rules) FAST_RULES_FILE=$(abspath $(WIRE_PLATFORM)/sky130hd/rcx_min.rules) \
+		$(VERIFY_PNR) scripts/wire_data.tcl > $(WIRE_DIR)/wire_data.log 2>&1 || { tail $(WIRE_DIR)/wire_data.log; exit 1; }
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(WIRE_LIBS)"; else libs="$(WIRE_FAST_LIBS)"; fi; \
+		$(WIRE_ENV) CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(abspath $(WIRE_DIR)/global_route.odb) \
+		$(VERIFY_PNR) scripts/route_estimate.tcl > $(WIRE_DIR)/route_estimate_$$corner.log 2>&1 \
+		|| { tail $(WIRE_DIR)/route_estimate_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/wire_table.py $(WIRE_DIR) --label "$(WIRE_LABEL)"
+
+# WIRE ESTIMATE METHODS
+# Two ways of pricing a wire by the wiring around it, each fitted on one
+# product's released layout and judged on the other's (doc/technology.rst):
+# A, the router's layer values with its factors for a lone and a crowded
+# wire; B, the rules-based estimate scaled by a function of the usage along
+# the route. Each released layout is rebuilt in its own folder, and sign-off's
+# slack of each endpoint is taken from a timing run of sign-off there.
+STUDY := build/wires
+STUDY_CHECK_VALUES := {1.9e-4 1.6e-3 0.7 1.3} {1.6e-4 1.6e-3 0.9 1.1} {2.0e-4 2.3e-4 0.6 1.5} {1.8e-4 2.3e-4 1.0 1.0}
+study_folder = $(if $(filter 1.4,$(1)),build/release-1.4,build/release-512-1.0)
+study_flow = $(if $(filter 1.4,$(1)),build/flow,build/flow_512)
+study_product = $(if $(filter 1.4,$(1)),pasig_rxc,pasig_rxc_512)
+study_other = $(if $(filter 1.4,$(1)),512-1.0,1.4)
+study_config = $(if $(filter 1.4,$(1)),signoff/pasig_rxc.toml,signoff/pasig_rxc_512.toml)
+study_platform = $(call study_folder,$(1))/$(call study_flow,$(1))/platform
+study_srams = $(if $(filter 1.4,$(1)),sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,sky130_sram_1kbyte_1rw1r_32x256_8)
+study_libs = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(if $(filter slow,$(2)),ss_100C_1v60,ff_n40C_1v95).lib \
+	$(foreach sram,$(call study_srams,$(1)),$(abspath $(call study_platform,$(1)))/macros/$(sram)_TT_1p8V_25C.lib)
+study_env = SDC_SRAMS="$(call study_srams,$(1))" CORNER=$(2) LIB_FILES="$(call study_libs,$(1),$(2))" \
+	SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(abspath $(call study_platform,$(1)))/sky130hd THREADS=$(VERIFY_THREADS)
+
+.PHONY: wire-study
+wire-study: study-endpoints-1.4 study-endpoints-512-1.0
+	$(PYTHON) scripts/wire_study_table.py $(STUDY) > $(STUDY)/study.txt
+	cat $(STUDY)/study.txt
+
+# Each net's data, and each product's own layer values for placement and the
+# clock tree, fitted on its released layout.
+study-layout-%: release-%
+	$(MAKE) PRODUCT=$(call study_product,$*) wire-data WIRE_ODB=$(call study_folder,$*)/$(call study_flow,$*)/orfs/results/sky130hd/pasig_rxc/base/6_final.odb \
+		WIRE_PLATFORM=$(call study_platform,$*) WIRE_DIR=$(STUDY)/release-$* WIRE_LABEL="release $*"
+	$(MAKE) PRODUCT=$(call study_product,$*) layer-rc VERIFY_ODB=$(call study_folder,$*)/$(call study_flow,$*)/orfs/results/sky130hd/pasig_rxc/base/6_final.odb \
+		VERIFY_SDC=$(call study_folder,$*)/$(call study_flow,$*)/orfs/results/sky130hd/pasig_rxc/base/6_final.sdc \
+		RC_DIR=$(STUDY)/release-$*/layer PLATFORM_OUT=$(call study_platform,$*)
+
+# Unit estimates of each layer at each corner, for method A's fit.
+study-basis-%: study-layout-%
+	for corner in slow fast; do \
+		rm -rf $(STUDY)/release-$*/basis_$$corner; \
+		$(call study_env,$*,$$corner) CHECK_VALUES="$(STUDY_CHECK_VALUES)" ODB_FILE=$(STUDY)/release-$*/global_route.odb OUT_DIR=$(STUDY)/release-$*/basis_$$corner \
+			$(VERIFY_PNR) tools/layer_basis.tcl > $(STUDY)/release-$*/basis_$$corner.log 2>&1 || { tail $(STUDY)/release-$*/basis_$$corner.log; exit 1; }; \
+		$(PYTHON) scripts/layer_basis_table.py $(STUDY)/release-$*/basis_$$corner --out $(STUDY)/release-$*/basis_$$corner.csv.gz \
+			--check "$(STUDY_CHECK_VALUES)" || exit 1; \
+		rm -rf $(STUDY)/release-$*/basis_$$corner; \
+	done
+
+# Sign-off's timing of the released layout, in the release's own folder.
+study-signoff-%: release-%
+	cd $(call study_folder,$*) && $(SIGNOFF) run $(call study_config,$*) --only slack --out build/signoff/slack -j 4
+
+# Both methods fitted on the other product's layout and judged on this one:
+# the correlation by class, and each near-critical endpoint's slack at global
+# route against sign-off's, setup at the slow corner and hold at the fast one.
+study-endpoints-1.4: study-basis-512-1.0
+study-endpoints-512-1.0: study-basis-1.4
+study-endpoints-%: study-basis-% study-signoff-%
+	$(PYTHON) scripts/wire_fit.py --fit $(STUDY)/release-$(call study_other,$*) --judge $(STUDY)/release-$* \
+		--fit-label "release $(call study_other,$*)" --judge-label "release $*" --out $(STUDY)/release-$*/fit.json --values $(STUDY)/release-$*/method_a.tcl
+	for corner in slow fast; do \
+		$(PYTHON) scripts/scale_spef.py $(STUDY)/release-$*/estimate_$$corner.spef --table $(STUDY)/release-$*/wire_table.csv.gz \
+			--fit $(STUDY)/release-$*/fit.json --corner $$corner --out $(STUDY)/release-$*/method_b_$$corner.spef || exit 1; \
+		if [ $$corner = slow ]; then view=ss_100C_1v60; bound=2.0; delay=max; else view=ff_n40C_1v95; bound=1.0; delay=min; fi; \
+		SDC_SRAMS="$(call study_srams,$*)" LIBS="$(call study_libs,$*,$$corner)" ODB=$(call study_folder,$*)/build/signoff/slack/layout/final.odb \
+			SPEF=$(call study_folder,$*)/build/signoff/slack/parasitics/$$view.spef SDC=constraints/func.sdc OUT=$(STUDY)/release-$*/$${corner}_signoff.tsv \
+			SLACK_MAX=$$bound PATH_DELAY=$$delay openroad -no_splash -no_init -threads $(VERIFY_THREADS) -exit scripts/timing_endpoints.tcl \
+			> $(STUDY)/release-$*/$${corner}_signoff.log 2>&1 || { tail $(STUDY)/release-$*/$${corner}_signoff.log; exit 1; }; \
+		for pricing in rules layer spef; do \
+			$(call study_env,$*,$$corner) ODB_FILE=$(STUDY)/release-$*/global_route.odb PRICING=$$pricing LAYER_VALUES=$(STUDY)/release-$*/method_a.tcl \
+				SPEF_FILE=$(STUDY)/release-$*/method_b_$$corner.spef OUT=$(STUDY)/release-$*/$${corner}_$$pricing.tsv SLACK_MAX=$$bound \
+				$(VERIFY_PNR) tools/grt_endpoints.tcl > $(STUDY)/release-$*/$${corner}_$$pricing.log 2>&1 \
+				|| { tail $(STUDY)/release-$*/$${corner}_$$pricing.log; exit 1; }; \
+		done; \
+		rm -f $(STUDY)/release-$*/method_b_$$corner.spef; \
+	done
+	$(PYTHON) scripts/endpoint_compare.py --signoff $(STUDY)/release-$*/slow_signoff.tsv --estimate rules=$(STUDY)/release-$*/slow_rules.tsv \
+		--estimate A=$(STUDY)/release-$*/slow_layer.tsv --estimate B=$(STUDY)/release-$*/slow_spef.tsv --near 1.0 --label "release $* setup, slow corner" \
+		--out $(STUDY)/release-$*/setup.json
+	$(PYTHON) scripts/endpoint_compare.py --signoff $(STUDY)/release-$*/fast_signoff.tsv --estimate rules=$(STUDY)/release-$*/fast_rules.tsv \
+		--estimate A=$(STUDY)/release-$*/fast_layer.tsv --estimate B=$(STUDY)/release-$*/fast_spef.tsv --near 0.3 --label "release $* hold, fast corner" \
+		--out $(STUDY)/release-$*/hold.json
+
 # The global-route figure is the flow's own once it has routed, else the scratch one.
 # Sign-off's figure comes from the run that read this layout's DEF, which
 # must be newer than the routed database.

@@ -1,9 +1,9 @@
-# The worst setup path to every endpoint with slack under a bound, as a table
-# for scripts/timing_classes.py.
-proc write_endpoint_table { file slack_max } {
+# The worst setup path (or hold path, with min) to every endpoint with slack
+# under a bound, as a table for scripts/timing_classes.py.
+proc write_endpoint_table { file slack_max { path_delay max } } {
   set table [open $file w]
   puts $table "slack\tstart\tend\tlaunch\tcapture"
-  set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+  set ends [sta::find_timing_paths -path_delay $path_delay -group_path_count 10000000 -endpoint_path_count 1 \
     -slack_max $slack_max]
   foreach end $ends {
     set start [get_full_name [sta::get_property $end startpoint]]

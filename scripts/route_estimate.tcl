@@ -7,18 +7,9 @@ set corner $::env(CORNER)
 if { $corner ni {slow fast} } {
   error "CORNER must be slow or fast, not '$corner'"
 }
-define_corners $corner
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner $corner $lib
-}
-read_db $::env(ODB_FILE)
-# The constraints are read as the flow's sessions read them, after the tree.
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
+source [file join [file dirname [info script]] corner_session.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
-set_propagated_clock [all_clocks]
-set_thread_count $::env(THREADS)
 set out $::env(OUT_DIR)
 
 if { ![grt::have_routes] } {

@@ -25,6 +25,7 @@ if { [info exists ::env(SPEF)] } {
 
 # ENDPOINTS
 source [file join [file dirname [info script]] endpoint_table.tcl]
-write_endpoint_table $::env(OUT) $::env(SLACK_MAX)
+set path_delay [expr { [info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "max" }]
+write_endpoint_table $::env(OUT) $::env(SLACK_MAX) $path_delay
 report_wns
 report_tns
