@@ -33,6 +33,18 @@ SIGNOFF ?= signoff
 CONFIG := signoff/$(PRODUCT).toml
 FLOW_CONFIG := flow/config$(SUFFIX).mk
 
+# FLOW SETTINGS
+# The product's flow configuration chooses the flow's behaviour with these
+# settings, and a value given to make overrides it. They are read here as
+# the flow reads them, and each stage's digest takes those that it runs with.
+FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
+	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
+	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS
+FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
+	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
+setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
+settings_of = $(filter $(addsuffix =%,$(1)),$(FLOW_SETTING_VALUES))
+
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
 # The scripts that the recipes call read the kit's path from the environment.
@@ -131,12 +143,14 @@ $(STAMPS)/power_test.sum: FORCE $(STAMPS)/synth.sum
 $(POWER_TEST_VCD): $(STAMPS)/power_test.sum
 	bash tools/workload_vcd.sh $@ $(WORKLOAD_CASES) "$(RTL_DEFINES)"
 
+ifeq ($(call setting,WORKLOAD_POWER),1)
 $(RESULTS)/3_3_place_gp.odb: | $(POWER_TEST_VCD)
+endif
 
-# stage, stage before, own inputs, further steps of the stock flow
+# stage, stage before, own inputs, further steps of the stock flow, settings
 define stage
 $(STAMPS)/$(1).sum: FORCE $(STAMPS)/$(2).sum
-	$$(call digest,$(STAMPS)/$(2).sum $(STAGE_COMMON) $(wildcard $(3)))
+	$$(call digest,$(STAMPS)/$(2).sum $(STAGE_COMMON) $(wildcard $(3)),$$(call settings_of,$(5)))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(RESULTS)/$(2).odb
 	$$(ORFS) do-$(1) $(4)
@@ -144,14 +158,14 @@ endef
 
 # Each product places its macros by its own table.
 MACRO_TABLE := flow/macros_$(PRODUCT).txt
-$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl flow/macros.tcl $(MACRO_TABLE)))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl flow/macros.tcl $(MACRO_TABLE),,KEEP_PORT_BUFFERS))
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl $(MACRO_TABLE)))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS)))
-$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl flow/port_buffers.tcl tools/power_test.tcl))
+$(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS),,WORKLOAD_POWER))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl flow/port_buffers.tcl tools/power_test.tcl,,WORKLOAD_POWER HOLD_PORT_BUFFERS))
 $(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/padding.tcl,do-3_place do-3_place.sdc))
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -159,37 +173,29 @@ floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 place: $(RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/power_test.tcl constraints/func.sdc constraints/common.sdc,do-4_cts))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/power_test.tcl constraints/func.sdc constraints/common.sdc,do-4_cts,WORKLOAD_POWER ESTIMATE_BEFORE_SDC))
 
 # GLOBAL ROUTE
 # The stock step routes, in a session of the slow corner. Each corner is then
 # repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
-# limits at the slow corner; the buffers far from any setup miss taken out
-# at the slow corner; then rounds of hold at the fast corner, a setup check at
-# the slow one that removes and downsizes nothing, and a hold report at the
-# fast one, until both margins hold; and a last report at each corner that
-# fails the stage under its margin. Each writes its slack to the flow's
-# reports. Only the last step writes 5_1_grt.odb, so a stop midway leaves no
-# database that looks finished.
+# limits at the slow corner; power at the slow corner; then up to
+# GRT_HOLD_ROUNDS rounds of hold at the fast corner, a setup check at the
+# slow one and a hold report at the fast one, until both margins hold; and a
+# last report at each corner, which fails the stage under its margin where
+# GRT_REQUIRE_MARGINS is 1. Each writes its slack to the flow's reports. Only
+# the last step writes 5_1_grt.odb, so a stop midway leaves no database that
+# looks finished.
 GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
-	flow/padding.tcl constraints/func.sdc constraints/common.sdc
-# The power session takes out the repairs' buffers on paths with over
-# UNBUFFER_SLACK ns of setup slack, over three times the stage's margin, and
-# repairs setup to POWER_SETUP_MARGIN, 0.1 ns over it, so that the hold
-# session that follows has slack to spend (run r32).
-UNBUFFER_SLACK := 1.0
-POWER_SETUP_MARGIN := 0.4
-# Rounds of hold at the fast corner and setup at the slow one, until a fast
-# report reads hold at its margin; the last two reports fail the stage under
-# either margin.
-GRT_HOLD_ROUNDS := 1 2 3
+	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl
+GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN \
+	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS
 # corner, step, name, database read, database written
-grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) UNBUFFER_SLACK=$(UNBUFFER_SLACK) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) \
+grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
 	|| { tail -20 $(FLOW_LOGS)/$(3).log; exit 1; }
 
 $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
-	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),UNBUFFER_SLACK=$(UNBUFFER_SLACK) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) GRT_HOLD_ROUNDS=$(GRT_HOLD_ROUNDS))
+	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),$(call settings_of,$(GRT_SETTINGS)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt
@@ -198,7 +204,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
 	$(call grt_session,slow,power,5_1_2_power,5_1_2_setup.odb,5_1_2_power.odb)
 	cp $(RESULTS)/5_1_2_power.odb $(RESULTS)/5_1_4_check.odb
-	for round in $(GRT_HOLD_ROUNDS); do \
+	for round in $$(seq $(call setting,GRT_HOLD_ROUNDS)); do \
 	  cp $(RESULTS)/5_1_4_check.odb $(RESULTS)/5_1_3_in.odb; \
 	  $(call grt_session,fast,hold,5_1_3_hold_$$round,5_1_3_in.odb,5_1_3_hold.odb); \
 	  $(call grt_session,slow,check,5_1_4_check_$$round,5_1_3_hold.odb,5_1_4_check.odb); \
@@ -207,8 +213,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	  if grep -qx 'setup_margin_met 1' $(FLOW_REPORTS)/5_1_4_check_$$round.txt \
 	    && grep -qx 'hold_margin_met 1' $(FLOW_REPORTS)/5_1_5_report_$$round.txt; then break; fi; \
 	done
-	$(call grt_session,slow,report,5_1_6_setup_end,5_1_4_check.odb,,GRT_REQUIRE=1)
-	$(call grt_session,fast,report,5_1_6_hold_end,5_1_4_check.odb,,GRT_REQUIRE=1)
+	$(call grt_session,slow,report,5_1_6_setup_end,5_1_4_check.odb,,GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS))
+	$(call grt_session,fast,report,5_1_6_hold_end,5_1_4_check.odb,,GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS))
 	@cat $(FLOW_REPORTS)/5_1_2_setup.txt $(FLOW_REPORTS)/5_1_2_power.txt $(FLOW_REPORTS)/5_1_[345]_*_[0-9].txt \
 	  $(FLOW_REPORTS)/5_1_6_setup_end.txt $(FLOW_REPORTS)/5_1_6_hold_end.txt
 	cp $(RESULTS)/5_1_4_check.odb $@

@@ -51,11 +51,13 @@ export PDN_TCL = $(or $(call hook,flow/pdn.tcl),$(PLATFORM_DIR)/pdn.tcl)
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(call hook,flow/place_sram_regs.tcl)
-# From here on every step prices the power of the 8 ns workload's port
-# activity (the Makefile writes the VCD), so that it buffers and sizes busy
-# nets with their switching in view (run r32).
+# With WORKLOAD_POWER = 1 every step from here on prices the power of the
+# 8 ns workload's port activity (the Makefile writes the VCD), so that it
+# buffers and sizes busy nets with their switching in view (run r32).
+# Release 1.4 was built without it.
+export WORKLOAD_POWER = 0
 export POWER_TEST_VCD = $(FLOW_BUILD)/power_test/ports.vcd
-export PRE_GLOBAL_PLACE_TCL = tools/power_test.tcl
+export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(WORKLOAD_POWER)),tools/power_test.tcl)
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
@@ -75,6 +77,11 @@ export PRE_CTS_TCL = $(call hook,flow/cts.tcl)
 export POST_CTS_TCL = $(call hook,flow/post_cts.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = constraints/func.sdc
+# With ESTIMATE_BEFORE_SDC = 1 the wires are estimated before the SDC is
+# read, here and in each session after global routing, so that its
+# reference is the register nearest the mean with its wires (run r32).
+# Release 1.4 read the SDC first.
+export ESTIMATE_BEFORE_SDC = 0
 # The leaves aim at 0.2 ns of slew at the slow corner, which is about 0.13 ns
 # at the typical one, under sign-off's 0.15 ns, so that each leaf drives up to
 # 32 registers within 160 um (doc/plan.rst).
@@ -94,6 +101,25 @@ export POST_DETAIL_ROUTE_TCL = $(call hook,tools/post_detail_route.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
+# POWER SESSION
+# GRT_POWER_METHOD is recover or unbuffer. Release 1.4 recovered power on
+# every path with setup slack beyond the margin.
+export GRT_POWER_METHOD = recover
+export RECOVER_POWER_PERCENT = 100
+
+# HOLD ROUNDS
+# GRT_HOLD_ROUNDS rounds of hold at the fast corner and a setup check at the
+# slow one, until both margins hold. GRT_CHECK_KEEP_SLACK = 1 has the check
+# give no slack back, make no cell smaller and remove no buffer, and
+# GRT_CHECK_KEEP_TREE = 1 has it leave the clock tree. With
+# GRT_REQUIRE_MARGINS = 1 the last reports fail the stage under either
+# margin. Release 1.4 ran one round with a plain setup repair and required
+# no margin.
+GRT_HOLD_ROUNDS = 1
+export GRT_CHECK_KEEP_SLACK = 0
+export GRT_CHECK_KEEP_TREE = 0
+GRT_REQUIRE_MARGINS = 0
+
 # FINAL REPORT
 # Each corner is timed on its own extraction, as sign-off times it.
 export PRE_FINAL_REPORT_TCL = $(call hook,flow/final_corners.tcl)
@@ -103,3 +129,10 @@ export PRE_FINAL_REPORT_TCL = $(call hook,flow/final_corners.tcl)
 # the stage margins of doc/margins.rst.
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
+
+# PORTS
+# KEEP_PORT_BUFFERS = 1 has the repairs keep a buffer at every port, and
+# HOLD_PORT_BUFFERS = 1 holds the port buffers after the resize step
+# (flow/port_buffers.tcl).
+export KEEP_PORT_BUFFERS = 0
+export HOLD_PORT_BUFFERS = $(KEEP_PORT_BUFFERS)

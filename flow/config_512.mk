@@ -1,5 +1,5 @@
-# The derivative takes the full product's flow and changes only its build
-# folder, its memories and its outline.
+# The derivative takes the full product's flow with its own build folder,
+# memories and outline, and the flow settings of its release 1.0.
 include flow/config.mk
 
 FLOW_BUILD = build/flow_512
@@ -21,6 +21,7 @@ export SDC_SRAMS = $(SRAMS)
 # route (run r34, build d1), and from 75% or 70% some 21 to 23 (builds d2,
 # d5a and d5b), which the router cleared. Cells swell from 70%.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
+export WORKLOAD_POWER = 1
 
 # HOLD CELLS
 # An ADC input's window is 2.2 ns of setup at the slow corner less the hold
@@ -30,12 +31,24 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
 # hold repair.
 DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
+# CLOCK TREE
+export ESTIMATE_BEFORE_SDC = 1
+
 # GLOBAL ROUTE
+# The power session takes out the repairs' buffers on paths with over
+# UNBUFFER_SLACK ns of setup slack, over three times the stage's margin, and
+# repairs setup to POWER_SETUP_MARGIN, 0.1 ns over it, so that the hold
+# session that follows has slack to spend (run r32).
+export GRT_POWER_METHOD = unbuffer
+export UNBUFFER_SLACK = 1.0
+export POWER_SETUP_MARGIN = 0.4
+GRT_HOLD_ROUNDS = 3
+export GRT_CHECK_KEEP_SLACK = 1
+GRT_REQUIRE_MARGINS = 1
 # The setup check after each hold round may not move the clock tree: it had
 # given the ADC flag registers later clocks, which the next hold round paid
 # back with more delay (build d2).
 export GRT_CHECK_KEEP_TREE = 1
-
 
 # PORTS
 # Every port keeps a buffer of its own (run r35: ten did not).

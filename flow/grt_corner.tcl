@@ -8,14 +8,18 @@
 #
 #   setup   repairs setup to SETUP_SLACK_MARGIN, then antennas and the slew
 #           and load limits (flow/post_global_route.tcl)
-#   power   takes out the buffers that stand far from any setup miss, then
-#           repairs the slew and load limits, and setup to POWER_SETUP_MARGIN,
-#           which leaves the hold session some setup slack to spend
+#   power   by GRT_POWER_METHOD: recover gives the setup slack beyond
+#           SETUP_SLACK_MARGIN back as smaller cells and fewer buffers, on
+#           RECOVER_POWER_PERCENT of the paths; unbuffer takes out the
+#           buffers that stand far from any setup miss and repairs setup to
+#           POWER_SETUP_MARGIN, which leaves the hold session some setup
+#           slack to spend. Both repair the slew and load limits again.
 #   hold    repairs hold to HOLD_SLACK_MARGIN
-#   check   repairs setup again where the hold repair took it, on the paths
-#           under SETUP_SLACK_MARGIN only: it removes no buffer, makes no
-#           cell smaller and gives no slack back, so that the hold which the
-#           fast session left stands (release 1.4's check gave slack back,
+#   check   repairs setup again where the hold repair took it. With
+#           GRT_CHECK_KEEP_SLACK it works on the paths under
+#           SETUP_SLACK_MARGIN only: it removes no buffer, makes no cell
+#           smaller and gives no slack back, so that the hold which the fast
+#           session left stands (release 1.4's check gave slack back,
 #           removed 1,890 cells and left hold at +0.075 ns, run r31)
 #   report  repairs nothing
 #
@@ -41,28 +45,41 @@ if { [llength $corners] != 1 } {
 if { $step ni {setup power hold check report} } {
   error "$name: unknown step '$step'"
 }
+if { $step eq "power" && $::env(GRT_POWER_METHOD) ni {recover unbuffer} } {
+  error "$name: GRT_POWER_METHOD is recover or unbuffer, not '$::env(GRT_POWER_METHOD)'"
+}
 
 # LOAD
 # The constraints are read again, as after the tree, so that the port
 # budgets count from this corner's clock arrivals, as sign-off counts them.
-# The wires are estimated before the SDC is read, so that its reference is
-# the register nearest the mean with its wires (run r32).
+# With ESTIMATE_BEFORE_SDC the wires are estimated before the SDC is read,
+# so that its reference is the register nearest the mean with its wires
+# (run r32).
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/$::env(GRT_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
-if { ![grt::have_routes] } {
-  error "$::env(GRT_NAME): $::env(GRT_IN) has no global routes"
+set estimate_first [env_var_equals ESTIMATE_BEFORE_SDC 1]
+if { $estimate_first } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
+  if { ![grt::have_routes] } {
+    error "$name: $::env(GRT_IN) has no global routes"
+  }
+  estimate_parasitics -global_routing
 }
-estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
+if { !$estimate_first } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] .. tools grt_estimate.tcl]
+}
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] .. tools power_test.tcl]
+if { [env_var_equals WORKLOAD_POWER 1] } {
+  source [file join [file dirname [info script]] .. tools power_test.tcl]
+}
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -70,6 +87,9 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] padding.tcl]
+if { !$estimate_first && ![grt::have_routes] } {
+  error "$name: $::env(GRT_IN) has no global routes"
+}
 
 # BUFFERS FAR FROM ANY SETUP MISS
 # Placement buffers under ideal clocks and rough wires, where it saw slacks
@@ -126,22 +146,31 @@ if { $step ne "report" } {
   if { $step eq "hold" } {
     repair_timing_helper -hold
   } elseif { $step eq "check" } {
-    source [file join [file dirname [info script]] .. tools keep_slack.tcl]
-    set check_args {-setup -skip_size_down -skip_buffer_removal}
+    set keep_slack [env_var_equals GRT_CHECK_KEEP_SLACK 1]
+    set check_args {-setup}
+    if { $keep_slack } {
+      source [file join [file dirname [info script]] .. tools keep_slack.tcl]
+      lappend check_args -skip_size_down -skip_buffer_removal
+    }
     # A capture clock made later for setup at an input whose hold binds costs
     # more hold delay at the slow corner than it gains (GRT_CHECK_KEEP_TREE).
     if { [env_var_equals GRT_CHECK_KEEP_TREE 1] } {
       lappend check_args -skip_last_gasp
     }
     repair_timing_helper {*}$check_args
-    source [file join [file dirname [info script]] .. tools opt_config.tcl]
-  } elseif { $step eq "power" } {
+    if { $keep_slack } {
+      source [file join [file dirname [info script]] .. tools opt_config.tcl]
+    }
+  } elseif { $step eq "power" && $::env(GRT_POWER_METHOD) eq "unbuffer" } {
     remove_spare_slack_buffers $::env(UNBUFFER_SLACK)
     log_cmd repair_design
     set stage_margin $::env(SETUP_SLACK_MARGIN)
     set ::env(SETUP_SLACK_MARGIN) $::env(POWER_SETUP_MARGIN)
     repair_timing_helper -setup
     set ::env(SETUP_SLACK_MARGIN) $stage_margin
+  } elseif { $step eq "power" } {
+    log_cmd repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    log_cmd repair_design
   } else {
     repair_timing_helper -setup
   }

@@ -1,17 +1,21 @@
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again now. The flow clears SDC_FILE before this step. The wires are
-# estimated first, so that the SDC takes as its reference the register
-# nearest the mean with its wires, as sign-off does with its extraction;
-# taken before the wires, the reference stood 0.05 ns off the mean on the
-# global routes (run r32).
-estimate_parasitics -placement
+# read again now. The flow clears SDC_FILE before this step. With
+# ESTIMATE_BEFORE_SDC the wires are estimated first, so that the SDC takes
+# as its reference the register nearest the mean with its wires, as sign-off
+# does with its extraction; taken before the wires, the reference stood
+# 0.05 ns off the mean on the global routes (run r32).
+if { [env_var_equals ESTIMATE_BEFORE_SDC 1] } {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
-source [file join [file dirname [info script]] .. tools power_test.tcl]
+if { [env_var_equals WORKLOAD_POWER 1] } {
+  source [file join [file dirname [info script]] .. tools power_test.tcl]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

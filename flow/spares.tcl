@@ -168,6 +168,6 @@ foreach target $targets {
 set_dont_touch $held
 utl::info FLW 90 "Placed $count spare clusters of [llength $cluster_cells] cells for $total placed cells."
 
-if { [info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) == 1 } {
+if { [env_var_equals HOLD_PORT_BUFFERS 1] } {
   source [file join [file dirname [info script]] port_buffers.tcl]
 }

@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] .. tools power_test.tcl]
+if { [env_var_equals WORKLOAD_POWER 1] } {
+  source [file join [file dirname [info script]] .. tools power_test.tcl]
+}
 
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
