@@ -39,7 +39,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 # the flow reads them, and each stage's digest takes those that it runs with.
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
-	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS
+	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
 setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
@@ -72,10 +72,10 @@ PLATFORM_OUT := $(BUILD)/platform
 PLATFORM_DONE := $(PLATFORM_OUT)/sky130hd/GENERATED.txt
 
 $(STAMPS)/platform.sum: FORCE
-	$(call digest,flow/platform.py $(wildcard flow/layer_rc.tcl),$(PDK_ROOT) $(PDK) $(FLOW_HOME))
+	$(call digest,flow/platform.py $(call setting,LAYER_RC),$(PDK_ROOT) $(PDK) $(FLOW_HOME))
 
 $(PLATFORM_DONE): $(STAMPS)/platform.sum
-	$(PYTHON) flow/platform.py $(PLATFORM_OUT)
+	LAYER_RC=$(call setting,LAYER_RC) $(PYTHON) flow/platform.py $(PLATFORM_OUT)
 
 platform: $(PLATFORM_DONE)
 
@@ -162,7 +162,7 @@ $(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.t
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl $(MACRO_TABLE)))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl flow/density_boxes.tcl,,PLACE_DENSITY_BOXES))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS),,WORKLOAD_POWER))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl flow/port_buffers.tcl tools/power_test.tcl,,WORKLOAD_POWER HOLD_PORT_BUFFERS))
@@ -839,9 +839,20 @@ layer-rc: rc-extract
 # flow/layer_rc.tcl is written here with its data from the last fit. The
 # platform's setRC.tcl sources it after the kit's values.
 layer-rc-update: layer-rc
-	cp $(RC_DIR)/layer_rc.tcl flow/layer_rc.tcl
-	cp $(RC_DIR)/layer_rc_data.csv.gz flow/layer_rc_data.csv.gz
-	cp $(RC_DIR)/layer_rc.json flow/layer_rc.json
+	cp $(RC_DIR)/layer_rc.tcl flow/layer_rc_$(PRODUCT).tcl
+	cp $(RC_DIR)/layer_rc_data.csv.gz flow/layer_rc_$(PRODUCT)_data.csv.gz
+	cp $(RC_DIR)/layer_rc.json flow/layer_rc_$(PRODUCT).json
+
+# Each product's values fitted on its released layout, as the wire-estimate
+# study fits them; a product's configuration takes them with LAYER_RC.
+.PHONY: study-layer-rc
+study-layer-rc: study-layout-1.4 study-layout-512-1.0
+	for release in 1.4 512-1.0; do \
+		product=$$([ $$release = 1.4 ] && echo pasig_rxc || echo pasig_rxc_512); \
+		cp $(STUDY)/release-$$release/layer/layer_rc.tcl flow/layer_rc_$$product.tcl; \
+		cp $(STUDY)/release-$$release/layer/layer_rc_data.csv.gz flow/layer_rc_$${product}_data.csv.gz; \
+		cp $(STUDY)/release-$$release/layer/layer_rc.json flow/layer_rc_$$product.json; \
+	done
 
 # DENSITY SCALING
 # The router's scaling between a lone and a crowded wire, probed on the

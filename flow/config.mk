@@ -15,6 +15,13 @@ SRAM_LIBS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 
 export NUM_CORES = 6
 
+# WIRE VALUES
+# Layer values that price wires at placement and in the clock tree (make
+# layer-rc); from global routing on, the kit's extraction rules price them.
+# flow/layer_rc.tcl was fitted on the layout of run r10, and each product's
+# own released layout gives flow/layer_rc_PRODUCT.tcl (run r36).
+LAYER_RC = flow/layer_rc.tcl
+
 # SYNTHESIS
 # Synthesis runs ahead of the flow, which only reads its netlist.
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pasig_rxc.v
@@ -61,6 +68,9 @@ export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(WORKLOAD_POWER)),tools/power_tes
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
+# Boxes x0,y0,x1,y1,percent, parted by colons, whose placement density is
+# held under the percentage (flow/density_boxes.tcl)
+export PLACE_DENSITY_BOXES =
 export PLACE_DENSITY = 0.50
 # Cells swell where the placer's trial routes pass 80% of capacity, so that
 # detours leave no overflow in the datapath's densest bins. The 8 ns layout

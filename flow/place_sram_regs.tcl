@@ -314,3 +314,7 @@ dict for {key span} $gaps {
 }
 
 source [file join [file dirname [info script]] place_port_regs.tcl]
+
+if { [info exists ::env(PLACE_DENSITY_BOXES)] && $::env(PLACE_DENSITY_BOXES) ne "" } {
+  source [file join [file dirname [info script]] density_boxes.tcl]
+}

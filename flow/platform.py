@@ -11,7 +11,7 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / os.environ.get("PDK", "sky1
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 STOCK = FLOW / "platforms" / "sky130hd"
 RULES = PDK / "libs.tech" / "openlane"
-FITTED = Path(__file__).resolve().parent / "layer_rc.tcl"
+FITTED = Path(os.environ.get("LAYER_RC", Path(__file__).resolve().parent / "layer_rc.tcl")).resolve()
 SRAMS = PDK / "libs.ref" / "sky130_sram_macros"
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
