@@ -739,7 +739,9 @@ study_platform = $(call study_folder,$(1))/$(call study_flow,$(1))/platform
 study_srams = $(if $(filter 1.4,$(1)),sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,sky130_sram_1kbyte_1rw1r_32x256_8)
 study_libs = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(if $(filter slow,$(2)),ss_100C_1v60,ff_n40C_1v95).lib \
 	$(foreach sram,$(call study_srams,$(1)),$(abspath $(call study_platform,$(1)))/macros/$(sram)_TT_1p8V_25C.lib)
-study_env = SDC_SRAMS="$(call study_srams,$(1))" CORNER=$(2) LIB_FILES="$(call study_libs,$(1),$(2))" \
+# The corner is the recipe's shell variable corner, slow or fast.
+study_env = SDC_SRAMS="$(call study_srams,$(1))" CORNER=$$corner \
+	LIB_FILES="$$([ $$corner = slow ] && echo $(call study_libs,$(1),slow) || echo $(call study_libs,$(1),fast))" \
 	SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(abspath $(call study_platform,$(1)))/sky130hd THREADS=$(VERIFY_THREADS)
 
 .PHONY: wire-study
@@ -760,7 +762,7 @@ study-layout-%: release-%
 study-basis-%: study-layout-%
 	for corner in slow fast; do \
 		rm -rf $(STUDY)/release-$*/basis_$$corner; \
-		$(call study_env,$*,$$corner) CHECK_VALUES="$(STUDY_CHECK_VALUES)" ODB_FILE=$(STUDY)/release-$*/global_route.odb OUT_DIR=$(STUDY)/release-$*/basis_$$corner \
+		$(call study_env,$*) CHECK_VALUES="$(STUDY_CHECK_VALUES)" ODB_FILE=$(STUDY)/release-$*/global_route.odb OUT_DIR=$(STUDY)/release-$*/basis_$$corner \
 			$(VERIFY_PNR) tools/layer_basis.tcl > $(STUDY)/release-$*/basis_$$corner.log 2>&1 || { tail $(STUDY)/release-$*/basis_$$corner.log; exit 1; }; \
 		$(PYTHON) scripts/layer_basis_table.py $(STUDY)/release-$*/basis_$$corner --out $(STUDY)/release-$*/basis_$$corner.csv.gz \
 			--check "$(STUDY_CHECK_VALUES)" || exit 1; \
@@ -783,12 +785,13 @@ study-endpoints-%: study-basis-% study-signoff-%
 		$(PYTHON) scripts/scale_spef.py $(STUDY)/release-$*/estimate_$$corner.spef --table $(STUDY)/release-$*/wire_table.csv.gz \
 			--fit $(STUDY)/release-$*/fit.json --corner $$corner --out $(STUDY)/release-$*/method_b_$$corner.spef || exit 1; \
 		if [ $$corner = slow ]; then view=ss_100C_1v60; bound=2.0; delay=max; else view=ff_n40C_1v95; bound=1.0; delay=min; fi; \
-		SDC_SRAMS="$(call study_srams,$*)" LIBS="$(call study_libs,$*,$$corner)" ODB=$(call study_folder,$*)/build/signoff/slack/layout/final.odb \
+		if [ $$corner = slow ]; then libs="$(call study_libs,$*,slow)"; else libs="$(call study_libs,$*,fast)"; fi; \
+		SDC_SRAMS="$(call study_srams,$*)" LIBS="$$libs" ODB=$(call study_folder,$*)/build/signoff/slack/layout/final.odb \
 			SPEF=$(call study_folder,$*)/build/signoff/slack/parasitics/$$view.spef SDC=constraints/func.sdc OUT=$(STUDY)/release-$*/$${corner}_signoff.tsv \
 			SLACK_MAX=$$bound PATH_DELAY=$$delay openroad -no_splash -no_init -threads $(VERIFY_THREADS) -exit scripts/timing_endpoints.tcl \
 			> $(STUDY)/release-$*/$${corner}_signoff.log 2>&1 || { tail $(STUDY)/release-$*/$${corner}_signoff.log; exit 1; }; \
 		for pricing in rules layer spef; do \
-			$(call study_env,$*,$$corner) ODB_FILE=$(STUDY)/release-$*/global_route.odb PRICING=$$pricing LAYER_VALUES=$(STUDY)/release-$*/method_a.tcl \
+			$(call study_env,$*) ODB_FILE=$(STUDY)/release-$*/global_route.odb PRICING=$$pricing LAYER_VALUES=$(STUDY)/release-$*/method_a.tcl \
 				SPEF_FILE=$(STUDY)/release-$*/method_b_$$corner.spef OUT=$(STUDY)/release-$*/$${corner}_$$pricing.tsv SLACK_MAX=$$bound \
 				$(VERIFY_PNR) tools/grt_endpoints.tcl > $(STUDY)/release-$*/$${corner}_$$pricing.log 2>&1 \
 				|| { tail $(STUDY)/release-$*/$${corner}_$$pricing.log; exit 1; }; \

@@ -68,8 +68,8 @@ export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(WORKLOAD_POWER)),tools/power_tes
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
 export PRE_RESIZE_TCL = $(call hook,flow/sram_inputs.tcl)
 export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
-# Boxes x0,y0,x1,y1,percent, parted by colons, whose placement density is
-# held under the percentage (flow/density_boxes.tcl)
+# Boxes x0,y0,x1,y1,percent, parted by colons, each under a partial
+# blockage that takes that share of it (flow/density_boxes.tcl)
 export PLACE_DENSITY_BOXES =
 export PLACE_DENSITY = 0.50
 # Cells swell where the placer's trial routes pass 80% of capacity, so that

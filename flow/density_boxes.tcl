@@ -1,7 +1,8 @@
 # PARTIAL BLOCKAGES
 # PLACE_DENSITY_BOXES holds boxes parted by colons, each x0,y0,x1,y1 in
-# microns and the highest placement density that the box may take, in
-# percent.
+# microns and the share of the box that a partial blockage takes, in
+# percent. The placer fills what the blockage leaves to its own target
+# density, so a share of 60 took a box from 48% to 14% of cells (run r36).
 foreach box [split $::env(PLACE_DENSITY_BOXES) :] {
   set fields [split $box ,]
   if { [llength $fields] != 5 } {
@@ -14,5 +15,5 @@ foreach box [split $::env(PLACE_DENSITY_BOXES) :] {
   # box holds tap cells.
   $blockage setSoft
   $blockage setMaxDensity $percent
-  utl::info FLW 92 "Placement density held under $percent% in ($x0 $y0) ($x1 $y1)."
+  utl::info FLW 92 "Partial blockage of $percent% over ($x0 $y0) ($x1 $y1)."
 }
