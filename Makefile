@@ -780,7 +780,7 @@ study-endpoints-1.4: study-basis-512-1.0
 study-endpoints-512-1.0: study-basis-1.4
 study-endpoints-%: study-basis-% study-signoff-%
 	$(PYTHON) scripts/wire_fit.py --fit $(STUDY)/release-$(call study_other,$*) --judge $(STUDY)/release-$* \
-		--fit-label "release $(call study_other,$*)" --judge-label "release $*" --out $(STUDY)/release-$*/fit.json --values $(STUDY)/release-$*/method_a.tcl
+		--fit-label "release $(call study_other,$*)" --judge-label "release $*" --out $(STUDY)/release-$*/fit.json --values $(STUDY)/release-$*/method_a.txt
 	for corner in slow fast; do \
 		$(PYTHON) scripts/scale_spef.py $(STUDY)/release-$*/estimate_$$corner.spef --table $(STUDY)/release-$*/wire_table.csv.gz \
 			--fit $(STUDY)/release-$*/fit.json --corner $$corner --out $(STUDY)/release-$*/method_b_$$corner.spef || exit 1; \
@@ -791,7 +791,7 @@ study-endpoints-%: study-basis-% study-signoff-%
 			SLACK_MAX=$$bound PATH_DELAY=$$delay openroad -no_splash -no_init -threads $(VERIFY_THREADS) -exit scripts/timing_endpoints.tcl \
 			> $(STUDY)/release-$*/$${corner}_signoff.log 2>&1 || { tail $(STUDY)/release-$*/$${corner}_signoff.log; exit 1; }; \
 		for pricing in rules layer spef; do \
-			$(call study_env,$*) ODB_FILE=$(STUDY)/release-$*/global_route.odb PRICING=$$pricing LAYER_VALUES=$(STUDY)/release-$*/method_a.tcl \
+			$(call study_env,$*) ODB_FILE=$(STUDY)/release-$*/global_route.odb PRICING=$$pricing LAYER_VALUES=$(STUDY)/release-$*/method_a.txt \
 				SPEF_FILE=$(STUDY)/release-$*/method_b_$$corner.spef OUT=$(STUDY)/release-$*/$${corner}_$$pricing.tsv SLACK_MAX=$$bound \
 				$(VERIFY_PNR) tools/grt_endpoints.tcl > $(STUDY)/release-$*/$${corner}_$$pricing.log 2>&1 \
 				|| { tail $(STUDY)/release-$*/$${corner}_$$pricing.log; exit 1; }; \
