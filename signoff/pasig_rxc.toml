@@ -132,21 +132,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # GOALS
-# The 8 ns grade may spend 9% more energy a cycle than release 1.3 (1,924 pJ,
-# run r25), outside the 80 mW that the SRAMs are allowed; the chip was given
-# this bound. Its placed cells may not grow over release 1.4's (run r29).
+# No release may be worse than the last in placed cells or workload energy
+# (release 1.4, run r29), the energy counted outside the 80 mW that the
+# SRAMs are allowed. The chip was given what is left after release 1.4's own
+# IR drop, 0.74% on VDD and 0.73% on VSS (doc/integration.rst); sign-off
+# gives the worse rail's drop, which is held to the VDD share, and the VSS
+# share is read from its report. The specification's limit of 2% stands in
+# the included file.
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
-max = 2100
+max = 2058.5
 
 [[goal]]
 figure = "cell_area_um2"
 max = 1260011
 
-# The chip was given what is left after release 1.4's own IR drop, 0.74% on
-# either rail (doc/integration.rst), so the block keeps within it; the
-# specification's limit of 2% stands in the included file.
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.74

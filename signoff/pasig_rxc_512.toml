@@ -130,11 +130,24 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # GOALS
-# The grade's energy bound, outside the 80 mW that the ten SRAMs are allowed.
+# No release may be worse than the last in placed cells or workload energy
+# (release 1.0, run r35), the energy counted outside the 80 mW that the
+# SRAMs are allowed. The chip was given what is left after release 1.0's own
+# IR drop, 0.78% on VDD and 0.76% on VSS (doc/integration.rst); sign-off
+# gives the worse rail's drop, which is held to the VDD share, and the VSS
+# share is read from its report.
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
-max = 2100
+max = 1959.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1301346
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.78
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal those built from this
