@@ -473,9 +473,16 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 	$(MAKE) -j1 --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
 	@tail -5 build/ci_test_$*.log
 
+# Each product's flow must give the DEF of the release that main signs off.
+TRUNK_DEF_pasig_rxc := 00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05
+TRUNK_DEF_pasig_rxc_512 := 9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf
+
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
-	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
-	@grep -h -A1 "^corner" build/flow$(if $(filter pasig_rxc_512,$*),_512)/orfs/reports/sky130hd/$(DESIGN)/base/5_1_6_*_end.txt | head -20
+	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final def > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
+	@grep -h -A1 "^corner" build/flow$(if $(filter pasig_rxc_512,$*),_512)/orfs/reports/sky130hd/$(DESIGN)/base/5_1_[56]_*.txt | head -20
+	@sum=$$(sha256sum build/flow$(if $(filter pasig_rxc_512,$*),_512)/$(DESIGN)_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(TRUNK_DEF_$*)" ]; then echo "$*: DEF SHA-256 $$sum, the release that main signs off"; \
+	else echo "FAIL: $*: DEF SHA-256 $$sum, not $(TRUNK_DEF_$*)"; exit 1; fi
 
 checks-pasig_rxc checks-pasig_rxc_512: checks-%:
 	for step in $(CI_CHECKS); do \
