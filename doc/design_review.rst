@@ -527,3 +527,74 @@ every fix.
      - The plan gives 6.1 ns (about 6.0), and each of those notes has a
        section for the derivative.
      - this section, the integration and verification notes
+
+Review of the wire estimate and the trunk
+-----------------------------------------
+
+The flow release that prices a net by its neighbours and signs off both
+products from one trunk was reviewed from the requirements, its plan and
+the project's records before the work started. The plan contains every
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - The rule for taking a method let timing at global route get worse:
+       the crowding factors act only on the estimate from layer values,
+       which read -0.208 ns at global route on release 1.4 against +0.338
+       ns at sign-off and priced nets under 5 um at 2.4 times, so a fit
+       0.29 ns pessimistic would pass, a median over all nets could hide
+       one length class, and hold was never judged.
+     - serious
+     - A method is taken only if the median is within 5% in every length
+       class and the near-critical endpoints' global-route slack against
+       sign-off (setup slow, hold fast) is no worse than the rules' in mean
+       and spread.
+     - held-out comparison by length class and by endpoint at both
+       corners, ``make wire-study``, run r36
+   * - 55
+     - The judged fit was not the one shipped: each product's values were
+       to be refitted on its own layout after the fit from the other
+       product was judged.
+     - serious
+     - Each product would ship the fit judged on it, made on the other
+       product's layout; the own-layout refit prices only placement and
+       the clock tree.
+     - run r36 (neither method taken, so none is shipped; the own-layout
+       values are committed and named by ``LAYER_RC``)
+   * - 56
+     - A restated margin could leave the trunk's route check failing:
+       global-route WNS against sign-off was 0.003 to 0.039 ns on one path
+       each, while detailed routing took release 1.4 from +0.326 to +0.232
+       ns in the router's report.
+     - serious
+     - A margin is restated only from the worst drop of each near-critical
+       endpoint between global route and the routed layout, on a layout
+       that the method was not fitted on, with the figures derived from it.
+     - per-endpoint figures of run r36; no method was taken, so the 0.3 ns
+       margin and the power session's figures stand
+   * - 57
+     - Shared flow changes moved both products, and the full product's
+       fallback to release 1.4 needed commit ``a9aa9fb``'s flow while main's
+       built run r33's candidate.
+     - serious
+     - Every change enters by a setting of each product's configuration;
+       main's ``make signoff`` signs off each product's release or new
+       release, and CI runs the flow that it signs off.
+     - each product's DEF digest after the other's change and both
+       products' sign-off from main, run r37; CI on a clean clone
+   * - 58
+     - A marginal first method would shut out the second: with B tried only
+       if A was not taken, A at 82.0% and 81.0% against the rules' 81.7% and
+       80.0% would be taken and B never tried.
+     - serious
+     - B is tried unless A reaches 90% at both corners, and the better of
+       the two on the held-out product is taken.
+     - both methods' held-out figures in one table, run r36

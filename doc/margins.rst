@@ -42,7 +42,13 @@ after the tree and after global routing aim at them. The setup margin stays
 at 0.3 ns, although the global route read less slack than sign-off in every
 layout so far (0.151 ns less in the release run r16). A smaller figure would rest on
 the one path that happened to be worst, and the repair reaches 0.3 ns for
-about 4% more cell area (run r13).
+about 4% more cell area (run r13). Run r36 compared each near-critical
+endpoint's slack on a fresh global route of both released layouts with its
+sign-off slack: the global route read setup 0.12 ns lower on average and at
+most 0.077 ns (release 1.4) and 0.094 ns (derivative) higher on any
+endpoint. The margin may be restated only from such figures on a layout
+that a new wire estimate was not fitted on, and no new estimate was taken,
+so 0.3 ns stands, and with it the power session's figures derived from it.
 
 Wire estimates
 --------------

@@ -9,8 +9,9 @@ run-time copy of it into the build folder (``BUILD/platform``, so
 places listed below. This copy, with the don't-use list and the fitted layer
 values, is the technology set-up that the chip takes over as its baseline.
 
-The copy is written again whenever ``flow/platform.py``,
-``flow/layer_rc.tcl``, the kit's path or the flow's path changes, and every
+The copy is written again whenever ``flow/platform.py``, the layer values
+that the product's configuration names (``LAYER_RC``), the kit's path or
+the flow's path changes, and every
 stage from synthesis on then runs again. The rewritten files begin with a
 line that names their sources, and ``sky130hd/GENERATED.txt`` marks the
 folder.
@@ -26,7 +27,7 @@ File in ``BUILD/platform``                       Source                         
                                                  minimum, nominal and maximum
 ``sky130hd/rcx_patterns.rules``                  the kit's maximum calibre rules        replaces the stock rules
 ``sky130hd/setRC.tcl``                           the kit's calibre rules, then          rewritten
-                                                 ``flow/layer_rc.tcl``
+                                                 ``LAYER_RC``
 ``macros/sky130_sram_*.lef``                     the kit's SRAM LEFs                    antenna gate areas added
 ``macros/sky130_sram_*_TT_1p8V_25C.lib``         the kit's SRAM Liberty views           0.04 ns limit removed, 0.15 ns
                                                                                         added on every input
@@ -257,8 +258,15 @@ committed together with the layout they produce.
 
 A refit is worth its rebuild after a change that moves the wiring as a
 whole, such as the outline, the utilization, the routing layers or a new
-kit release. The values in ``flow/`` were fitted on the layout of run r10
-(run r12) and have not been refitted since.
+kit release. ``flow/layer_rc.tcl`` was fitted on the layout of run r10 (run
+r12). Each product's own released layout gave ``flow/layer_rc_pasig_rxc.tcl``
+(release 1.4) and ``flow/layer_rc_pasig_rxc_512.tcl`` (the derivative's
+release 1.0) in run r36, which moved each layer's capacitance by at most 7%
+and the placement estimate's long nets within 10% from 55.1% to 53.6% and
+from 73.8% to 74.5%. A product's configuration names its values with
+``LAYER_RC``; both products keep run r10's, which their releases were built
+with. ``make layer-rc-update`` writes ``flow/layer_rc_PRODUCT.*`` for the
+product given.
 
 Flow correlation
 ----------------
@@ -298,9 +306,59 @@ long nets high and the densest low, since a net's coupling follows the
 wiring around it, which the global routes do not show. Five methods were
 tried (runs r12, r13, r15, r16 and r17; the best slow-corner figure, 82.7%,
 came from the rules read from placement on in run r12, which was not
-taken), and a sixth, the router's density scaling, does not act on the
-estimate from the rules (run r18). The item stands in ``signoff/pending``. The routed stage and
-sign-off rest on extraction and are not affected.
+taken), a sixth, the router's density scaling, does not act on the
+estimate from the rules (run r18), and two that price a net's neighbours
+were fitted and judged held out in run r36 (next section). The item stands
+in ``signoff/pending``. The routed stage and sign-off rest on extraction
+and are not affected.
+
+Pricing a net by its neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wire-study`` builds both products' released layouts again, routes
+each placement globally afresh, and joins for every net its extraction and
+rules-based estimate at both corners, its length and layers, and the
+router's usage of the gcells along its route. On both layouts the estimate
+prices the nets over 200 um with under 50% usage 1 to 5% high and those
+with 90% and more 2 to 6% low, but within each usage class the ratio still
+spreads from about 0.91 to 1.11, so the usage explains little of the error
+(run r36).
+
+Two methods were each fitted on one product's layout and judged on the
+other's, at both corners:
+
+- A: the router's layer values with its factors for a lone and a crowded
+  wire (its crowding setting). The router counts a wire's neighbours
+  from its gcell usage, and the factors act on the estimate from layer
+  values only.
+- B: the rules-based estimate scaled by exp(k0 + k1 u), with u the usage
+  along the net's route.
+
+A method is taken only if, on the product that it was not fitted on and at
+both corners, it prices more nets over 200 um within 10% than the rules,
+keeps the median within 5% in every length class (under 5, 5 to 50, 50 to
+200 and over 200 um), leaves the near-critical endpoints' global-route
+slack no further from sign-off than the rules in mean and spread (setup at
+the slow corner, hold at the fast one), and reads the worst path within 0.3
+ns of sign-off.
+
+========================= ============== ============== ==============
+Long nets within 10%      Rules          A              B
+========================= ============== ============== ==============
+release 1.4, slow         80.4%          65.7%          81.2%
+release 1.4, fast         78.8%          69.2%          79.7%
+derivative 1.0, slow      81.6%          77.1%          82.3%
+derivative 1.0, fast      79.5%          78.3%          80.0%
+========================= ============== ============== ==============
+
+Neither is taken. A prices fewer long nets within 10% than the rules at
+every corner, moves the endpoints further from sign-off and reads the worst
+path 0.54 ns under sign-off on release 1.4. B gains under a point, keeps every median, but moves the
+setup mean 1.5 to 2.3 ps further from sign-off and widens the hold spread
+on both products; and the router re-estimates nets inside its repairs from
+the rules alone, with no way to scale one net's estimate, so B could only
+be applied between steps. The flow keeps the rules-based estimate, and the
+figures per class, the fitted values and the endpoints are in run r36.
 
 The global route reads 0.119 ns less setup slack than sign-off, inside the
 0.3 ns limit.

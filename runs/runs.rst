@@ -46,4 +46,5 @@ r32 area and energy, 23 builds   timing, power     +0.35   0.00    0.13   2     
 r33 sign-off of main's candidate sign-off          +0.35   0.00    0.13   2         0     1,268,190
 r34 512: floorplan, 7 builds    routed (d5b)      +0.36   0.00    0.15   23        0     —
 r35 512: release 1.0           sign-off          +0.36   0.00    0.12   13        0     1,301,346
+r36 wire estimate by neighbours estimate, slack   —       —       —      —         —     —
 === ============================= ================= ======= ======= ====== ========= ===== ================
