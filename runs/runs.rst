@@ -41,10 +41,10 @@ r27 release 1.3 timed at 8 ns     timing, analysis  -1.40   -4485   —      92 
 r28 closing at 8 ns, 10 builds    timing, power     +0.34   0.00    0.05   4         —     —
 r29 release 1.4                   sign-off          +0.34   0.00    0.05   4         0     1,260,011
 r30 1.4 at 10 ns, 1.3 rebuilt     power             —       —       —      —         —     —
-r31 area and energy of 1.4       power, analysis   +0.34   0.00    0.05   4         —     1,260,011
-r32 area and energy, 23 builds   timing, power     +0.35   0.00    0.13   2         —     1,268,190
-r33 sign-off of main's candidate sign-off          +0.35   0.00    0.13   2         0     1,268,190
-r34 512: floorplan, 7 builds    routed (d5b)      +0.36   0.00    0.15   23        0     —
-r35 512: release 1.0           sign-off          +0.36   0.00    0.12   13        0     1,301,346
-r36 wire estimate by neighbours estimate, slack   —       —       —      —         —     —
+r31 area and energy of 1.4        power, analysis   +0.34   0.00    0.05   4         —     1,260,011
+r32 area and energy, 23 builds    timing, power     +0.35   0.00    0.13   2         —     1,268,190
+r33 sign-off of main's candidate  sign-off          +0.35   0.00    0.13   2         0     1,268,190
+r34 512: floorplan, 7 builds      routed (d5b)      +0.36   0.00    0.15   23        0     —
+r35 512: release 1.0              sign-off          +0.36   0.00    0.12   13        0     1,301,346
+r36 wire estimate by neighbours   estimate, slack   —       —       —      —         —     —
 === ============================= ================= ======= ======= ====== ========= ===== ================
