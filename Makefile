@@ -37,7 +37,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 # The product's flow configuration chooses the flow's behaviour with these
 # settings, and a value given to make overrides it. They are read here as
 # the flow reads them, and each stage's digest takes those that it runs with.
-FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
+FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS HOLD_DELAY_GATES WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
 	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
@@ -158,7 +158,7 @@ endef
 
 # Each product places its macros by its own table.
 MACRO_TABLE := flow/macros_$(PRODUCT).txt
-$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl flow/macros.tcl $(MACRO_TABLE),,KEEP_PORT_BUFFERS))
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl tools/opt_config.tcl flow/macros.tcl $(MACRO_TABLE),,KEEP_PORT_BUFFERS HOLD_DELAY_GATES))
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl $(MACRO_TABLE)))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))

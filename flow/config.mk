@@ -42,6 +42,16 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_LIB)/sky130_sram_macros/gd
 export RCX_RULES = $(PLATFORM_DIR)/rcx_max.rules
 export DONT_USE_CELLS = $(shell sed -e 's/\#.*//' flow/dont_use.txt | awk 'NF { print $$1 }')
 
+# HOLD CELLS
+# With HOLD_DELAY_GATES = 0 the repairs leave out the delay gates dlygate4sd*
+# and dlymetal6s*, whose slow-corner delay is 2.8 to 3.2 times their
+# fast-corner delay against 2.5 for clkdlybuf4s50, so that the hold given
+# to an ADC input costs it less setup. Release 1.4 used them.
+HOLD_DELAY_GATES = 1
+ifeq ($(HOLD_DELAY_GATES),0)
+DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+endif
+
 # FLOORPLAN
 # From the synthesis at TAPS = 9: 967,271 um2 of cells and 2,657,733 um2 of
 # SRAMs at 56% utilization, 1.6 times wider than tall, 10 um to the die edge.
