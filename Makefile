@@ -473,8 +473,9 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 	$(MAKE) -j1 --no-print-directory PRODUCT=$* test > build/ci_test_$*.log 2>&1 || { tail -40 build/ci_test_$*.log; exit 1; }
 	@tail -5 build/ci_test_$*.log
 
-# Each product's flow must give the DEF of the release that main signs off.
-TRUNK_DEF_pasig_rxc := 00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05
+# Each product's flow must give the DEF of the release that main signs off
+# (release 1.6 and the derivative's release 1.0).
+TRUNK_DEF_pasig_rxc := 7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae
 TRUNK_DEF_pasig_rxc_512 := 9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf
 
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:

@@ -1,3 +1,5 @@
+# SETTINGS
+# Release 1.6's flow (run r37); the comments name what release 1.4 used.
 export DESIGN_NAME = pasig_rxc
 export DESIGN_NICKNAME = pasig_rxc
 export PLATFORM = sky130hd
@@ -46,11 +48,11 @@ export DONT_USE_CELLS = $(shell sed -e 's/\#.*//' flow/dont_use.txt | awk 'NF { 
 # With HOLD_DELAY_GATES = 0 the repairs leave out the delay gates dlygate4sd*
 # and dlymetal6s*, whose slow-corner delay is 2.8 to 3.2 times their
 # fast-corner delay against 2.5 for clkdlybuf4s50, so that the hold given
-# to an ADC input costs it less setup. Release 1.4 used them.
-HOLD_DELAY_GATES = 1
-ifeq ($(HOLD_DELAY_GATES),0)
-DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
-endif
+# to an ADC input costs it less setup. Release 1.4 used them; release 1.6
+# does not, and its chirp-start input keeps its window (run r37). The list is
+# expanded late, so that a configuration that includes this one sets it.
+HOLD_DELAY_GATES = 0
+DONT_USE_CELLS += $(if $(filter 0,$(HOLD_DELAY_GATES)),sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*)
 
 # FLOORPLAN
 # From the synthesis at TAPS = 9: 967,271 um2 of cells and 2,657,733 um2 of
@@ -72,7 +74,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(call hook,flow/place_sram_regs.tcl)
 # 8 ns workload's port activity (the Makefile writes the VCD), so that it
 # buffers and sizes busy nets with their switching in view (run r32).
 # Release 1.4 was built without it.
-export WORKLOAD_POWER = 0
+export WORKLOAD_POWER = 1
 export POWER_TEST_VCD = $(FLOW_BUILD)/power_test/ports.vcd
 export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(WORKLOAD_POWER)),tools/power_test.tcl)
 export POST_GLOBAL_PLACE_TCL = $(call hook,flow/scan_stitch.tcl)
@@ -101,7 +103,7 @@ export LAYOUT_SDC = constraints/func.sdc
 # read, here and in each session after global routing, so that its
 # reference is the register nearest the mean with its wires (run r32).
 # Release 1.4 read the SDC first.
-export ESTIMATE_BEFORE_SDC = 0
+export ESTIMATE_BEFORE_SDC = 1
 # The leaves aim at 0.2 ns of slew at the slow corner, which is about 0.13 ns
 # at the typical one, under sign-off's 0.15 ns, so that each leaf drives up to
 # 32 registers within 160 um (doc/plan.rst).
@@ -123,9 +125,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # POWER SESSION
 # GRT_POWER_METHOD is recover or unbuffer. Release 1.4 recovered power on
-# every path with setup slack beyond the margin.
-export GRT_POWER_METHOD = recover
+# every path with setup slack beyond the margin. The unbuffer method takes
+# out the repairs' buffers on paths with over UNBUFFER_SLACK ns of setup
+# slack and repairs setup to POWER_SETUP_MARGIN, 0.1 ns over the stage's
+# margin, which leaves the hold session slack to spend (run r32).
+export GRT_POWER_METHOD = unbuffer
 export RECOVER_POWER_PERCENT = 100
+export UNBUFFER_SLACK = 1.0
+export POWER_SETUP_MARGIN = 0.4
 
 # HOLD ROUNDS
 # GRT_HOLD_ROUNDS rounds of hold at the fast corner and a setup check at the
@@ -135,10 +142,10 @@ export RECOVER_POWER_PERCENT = 100
 # GRT_REQUIRE_MARGINS = 1 the last reports fail the stage under either
 # margin. Release 1.4 ran one round with a plain setup repair and required
 # no margin.
-GRT_HOLD_ROUNDS = 1
-export GRT_CHECK_KEEP_SLACK = 0
-export GRT_CHECK_KEEP_TREE = 0
-GRT_REQUIRE_MARGINS = 0
+GRT_HOLD_ROUNDS = 3
+export GRT_CHECK_KEEP_SLACK = 1
+export GRT_CHECK_KEEP_TREE = 1
+GRT_REQUIRE_MARGINS = 1
 
 # FINAL REPORT
 # Each corner is timed on its own extraction, as sign-off times it.
@@ -154,5 +161,5 @@ export HOLD_SLACK_MARGIN = 0.15
 # KEEP_PORT_BUFFERS = 1 has the repairs keep a buffer at every port, and
 # HOLD_PORT_BUFFERS = 1 holds the port buffers after the resize step
 # (flow/port_buffers.tcl).
-export KEEP_PORT_BUFFERS = 0
+export KEEP_PORT_BUFFERS = 1
 export HOLD_PORT_BUFFERS = $(KEEP_PORT_BUFFERS)

@@ -29,7 +29,7 @@ export WORKLOAD_POWER = 1
 # gives the delay cells dlygate4sd* 2.8 to 3.2 times their fast-corner delay
 # at the slow corner and clkdlybuf4s50 2.5, so the former are left out of
 # hold repair.
-DONT_USE_CELLS += sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+HOLD_DELAY_GATES = 0
 
 # CLOCK TREE
 export ESTIMATE_BEFORE_SDC = 1
