@@ -39,7 +39,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 # the flow reads them, and each stage's digest takes those that it runs with.
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
-	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES
+	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
 setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
@@ -180,15 +180,16 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/po
 # repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
 # limits at the slow corner; power at the slow corner; then up to
 # GRT_HOLD_ROUNDS rounds of hold at the fast corner, a setup check at the
-# slow one and a hold report at the fast one, until both margins hold; and a
+# slow one and a hold report at the fast one, until both margins hold, each
+# round led by the input chains of HOLD_INPUT_CHAINS where it names any; and a
 # last report at each corner, which fails the stage under its margin where
 # GRT_REQUIRE_MARGINS is 1. Each writes its slack to the flow's reports. Only
 # the last step writes 5_1_grt.odb, so a stop midway leaves no database that
 # looks finished.
 GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
-	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl
+	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl flow/input_chains.tcl
 GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN \
-	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS
+	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS
 # corner, step, name, database read, database written
 grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
@@ -206,6 +207,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	cp $(RESULTS)/5_1_2_power.odb $(RESULTS)/5_1_4_check.odb
 	for round in $$(seq $(call setting,GRT_HOLD_ROUNDS)); do \
 	  cp $(RESULTS)/5_1_4_check.odb $(RESULTS)/5_1_3_in.odb; \
+	  $(if $(call setting,HOLD_INPUT_CHAINS),$(call grt_session,fast,chains,5_1_3_chains_$$round,5_1_3_in.odb,); \
+	    $(call grt_session,slow,chains,5_1_3_rebuild_$$round,5_1_3_in.odb,5_1_3_in.odb);) \
 	  $(call grt_session,fast,hold,5_1_3_hold_$$round,5_1_3_in.odb,5_1_3_hold.odb); \
 	  $(call grt_session,slow,check,5_1_4_check_$$round,5_1_3_hold.odb,5_1_4_check.odb); \
 	  $(call grt_session,fast,report,5_1_5_report_$$round,5_1_4_check.odb,); \

@@ -126,6 +126,13 @@ export RECOVER_POWER_PERCENT = 100
 # margin. Release 1.4 ran one round with a plain setup repair and required
 # no margin.
 GRT_HOLD_ROUNDS = 1
+# HOLD_INPUT_CHAINS names input ports by pattern (adc_* for the ADC inputs).
+# Before each round, those that miss the hold margin have their chain of
+# buffers rebuilt to the chain that meets it with the most setup slack
+# (flow/input_chains.tcl): the repair had sized the chirp start's delay cell
+# up to 0.19 ns at the fast corner where it lacked 0.04 ns, and the input
+# then missed setup at the slow one.
+export HOLD_INPUT_CHAINS =
 export GRT_CHECK_KEEP_SLACK = 0
 export GRT_CHECK_KEEP_TREE = 0
 GRT_REQUIRE_MARGINS = 0

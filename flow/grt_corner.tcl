@@ -14,6 +14,9 @@
 #           buffers that stand far from any setup miss and repairs setup to
 #           POWER_SETUP_MARGIN, which leaves the hold session some setup
 #           slack to spend. Both repair the slew and load limits again.
+#   chains  rebuilds the buffer chains of the inputs of HOLD_INPUT_CHAINS
+#           that miss the hold margin (flow/input_chains.tcl): at the fast
+#           corner it only times them, and at the slow one it builds them
 #   hold    repairs hold to HOLD_SLACK_MARGIN
 #   check   repairs setup again where the hold repair took it. With
 #           GRT_CHECK_KEEP_SLACK it works on the paths under
@@ -42,7 +45,7 @@ set corners $::env(CORNERS)
 if { [llength $corners] != 1 } {
   error "$name: a session after global routing loads one corner, not '$corners'"
 }
-if { $step ni {setup power hold check report} } {
+if { $step ni {setup power chains hold check report} } {
   error "$name: unknown step '$step'"
 }
 if { $step eq "power" && $::env(GRT_POWER_METHOD) ni {recover unbuffer} } {
@@ -141,9 +144,15 @@ report_worst_slack -min
 # REPAIR
 # Every change is routed incrementally, so the routes and their estimate stay
 # current for the next session.
-if { $step ne "report" } {
+set changes [expr { $step ne "report" && !($step eq "chains" && $corners eq "fast") }]
+if { $step eq "chains" && $corners eq "fast" } {
+  source [file join [file dirname [info script]] input_chains.tcl]
+}
+if { $changes } {
   log_cmd global_route -start_incremental
-  if { $step eq "hold" } {
+  if { $step eq "chains" } {
+    source [file join [file dirname [info script]] input_chains.tcl]
+  } elseif { $step eq "hold" } {
     repair_timing_helper -hold
   } elseif { $step eq "check" } {
     set keep_slack [env_var_equals GRT_CHECK_KEEP_SLACK 1]
@@ -221,7 +230,7 @@ if { $step eq "report" && [env_var_equals GRT_REQUIRE 1] } {
   }
 }
 
-if { $step ne "report" } {
+if { $changes } {
   # The guides as they stand, for the congestion map of the last session.
   write_guides $::env(RESULTS_DIR)/route.guide
   orfs_write_db $::env(RESULTS_DIR)/$::env(GRT_OUT)
