@@ -27,3 +27,13 @@ proc ::read_spef { args } {
   read_spef -corner fast $::env(RESULTS_DIR)/6_final_fast.spef
   puts "final report: slow corner from [lindex $args end], fast corner from 6_final_fast.spef"
 }
+
+# DENSITY BOXES
+# The partial blockages of PLACE_DENSITY_BOXES guide the placer alone. A DEF
+# blockage may not be both soft and partial, and sign-off's reader stops on
+# one (DEFPARS-6543), so they are taken out of the final database.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
