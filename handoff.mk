@@ -218,25 +218,29 @@ check_views = $(PYTHON) scripts/check_views.py check --lef $(1) --liberty $(2) -
 CHECK_VIEWS_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(CHECK_VIEWS_DIR)/flat_$(corner).txt:$(CHECK_VIEWS_DIR)/model_$(corner).txt)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 
-# The abstract must keep release 1.4's outline, pins, pin order, shapes and
-# obstructions, which are those of releases 1.2 and 1.3 too. Only the pins'
-# antenna figures, which follow the layout's port nets, may differ.
+# The abstract must keep the last release's outline, pins, pin order,
+# shapes and obstructions: release 1.4's for the full product, which are
+# those of releases 1.2 and 1.3 too, and release 1.0's for the derivative.
+# Only the pins' antenna figures, which follow the layout's port nets, may
+# differ.
+ifeq ($(SUFFIX),)
 RELEASE_LEF_COMMIT := e22fffa
-RELEASE_LEF = $(CHECK_VIEWS_DIR)/release-1.4.lef
+RELEASE_LEF_NAME := release-1.4
+else
+RELEASE_LEF_COMMIT := b9bd5c7
+RELEASE_LEF_NAME := release-512-1.0
+endif
+RELEASE_LEF = $(CHECK_VIEWS_DIR)/$(RELEASE_LEF_NAME).lef
 
 $(RELEASE_LEF):
 	@mkdir -p $(CHECK_VIEWS_DIR)
-	git show $(RELEASE_LEF_COMMIT):views/$(DESIGN).lef > $@
+	git show $(RELEASE_LEF_COMMIT):$(VIEWS_DIR)/$(DESIGN).lef > $@
 
-# The derivative has no earlier release, so its abstract is held only by
-# sign-off's comparison with its committed views.
-check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(if $(SUFFIX),,$(RELEASE_LEF))
+check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(CHECK_VIEWS_INPUT_FILES) $(RELEASE_LEF)
 	$(call check_views,$(HANDOFF_LEF),$(HANDOFF_LIBS),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING))
-ifeq ($(SUFFIX),)
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(HANDOFF_LEF) > $(CHECK_VIEWS_DIR)/release-lef.txt \
 	  || { tail -5 $(CHECK_VIEWS_DIR)/release-lef.txt; exit 1; }
 	@grep -E '^(PASS|[0-9]+ pins)' $(CHECK_VIEWS_DIR)/release-lef.txt
-endif
 
 # BAD VIEWS
 # The check must fail on each: a pin on the wrong edge, a port missing from
@@ -251,7 +255,7 @@ check-views-selftest: check-views
 	$(PYTHON) scripts/handoff_bad_views.py move-pin $(HANDOFF_LEF) --out $(VIEWS_SELFTEST_DIR)/moved_pin.lef
 	$(call views_expect_fail,$(call check_views,$(VIEWS_SELFTEST_DIR)/moved_pin.lef,$(HANDOFF_LIBS),$(HANDOFF_NETLIST),\
 		$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),moved-pin)
-	$(if $(SUFFIX),,$(call views_expect_fail,$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_SELFTEST_DIR)/moved_pin.lef,moved-pin-release))
+	$(call views_expect_fail,$(PYTHON) scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_SELFTEST_DIR)/moved_pin.lef,moved-pin-release)
 	$(PYTHON) scripts/handoff_bad_views.py drop-port $(call handoff_lib,$(SLOW_CORNER)) --out $(VIEWS_SELFTEST_DIR)/dropped_port.lib
 	$(call views_expect_fail,$(call check_views,$(HANDOFF_LEF),$(VIEWS_SELFTEST_DIR)/dropped_port.lib \
 		$(filter-out $(call handoff_lib,$(SLOW_CORNER)),$(HANDOFF_LIBS)),$(HANDOFF_NETLIST),$(HANDOFF_SDCS),$(CHECK_VIEWS_TIMING)),dropped-port)

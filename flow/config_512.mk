@@ -1,5 +1,5 @@
 # The derivative takes the full product's flow with its own build folder,
-# memories and outline, and the flow settings of its release 1.0.
+# memories and outline, and the flow settings of its release 1.1.
 include flow/config.mk
 
 FLOW_BUILD = build/flow_512
@@ -14,6 +14,11 @@ export DIE_AREA = 0 0 2887.1 1811.9
 export MACRO_TABLE = flow/macros_pasig_rxc_512.txt
 export SDC_SRAMS = $(SRAMS)
 
+# WIRE VALUES
+# Release 1.1's placement and clock tree price wires with the layer values
+# fitted on the derivative's own release 1.0 layout (run r36).
+LAYER_RC = flow/layer_rc_pasig_rxc_512.tcl
+
 # PLACEMENT
 # The derivative's cells fill 40% of the free core against 33% in the full
 # product. With cells swelling from 80% of capacity, the register file and
@@ -21,6 +26,13 @@ export SDC_SRAMS = $(SRAMS)
 # route (run r34, build d1), and from 75% or 70% some 21 to 23 (builds d2,
 # d5a and d5b), which the router cleared. Cells swell from 70%.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
+# Release 1.0 took 13 tracks of overflow into detailed routing, in the strip
+# where the ring node's register file, its read multiplexer and the
+# configuration copies meet (x 1,048 to 1,165 um, y 1,140 to 1,280 um). A
+# partial blockage of 20% over a box around it leaves 5 tracks (run r37);
+# the placer empties such a box to about 9% of cells, so the box stays
+# wider than the strip, whose own box left 22.
+export PLACE_DENSITY_BOXES = 1000,1100,1220,1320,20
 export WORKLOAD_POWER = 1
 
 # HOLD CELLS
@@ -36,13 +48,17 @@ export ESTIMATE_BEFORE_SDC = 1
 
 # GLOBAL ROUTE
 # The power session takes out the repairs' buffers on paths with over
-# UNBUFFER_SLACK ns of setup slack, over three times the stage's margin, and
-# repairs setup to POWER_SETUP_MARGIN, 0.1 ns over it, so that the hold
-# session that follows has slack to spend (run r32).
+# UNBUFFER_SLACK ns of setup slack and repairs setup to POWER_SETUP_MARGIN,
+# 0.1 ns over the stage's margin, so that the hold session that follows has
+# slack to spend (run r32). Release 1.1 takes them out from 0.8 ns, which
+# keeps its placed cells under release 1.0's (run r37).
 export GRT_POWER_METHOD = unbuffer
-export UNBUFFER_SLACK = 1.0
+export UNBUFFER_SLACK = 0.8
 export POWER_SETUP_MARGIN = 0.4
 GRT_HOLD_ROUNDS = 3
+# The ADC inputs' hold is met by rebuilt buffer chains, since the hold
+# repair's delay cells cost the chirp start its setup (run r37).
+export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 GRT_REQUIRE_MARGINS = 1
 # The setup check after each hold round may not move the clock tree: it had
