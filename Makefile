@@ -55,7 +55,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-512-1.0 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-512-1.0 release-512-1.1 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -298,6 +298,28 @@ $(RELEASE_512_1.0_DEF):
 	$(MAKE) -C build/release-512-1.0 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.0,9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf)
 
+# Release 1.6 and the derivative's release 1.1 were signed off from clean
+# clones of these commits (run r37).
+RELEASE_1.6_DEF := build/release-1.6/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.6_DEF):
+	rm -rf build/release-1.6
+	mkdir -p build/release-1.6
+	git archive fe50847 | tar -x -C build/release-1.6
+	$(MAKE) -C build/release-1.6 def gds
+	$(call check_release,1.6,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae)
+
+RELEASE_512_1.1_DEF := build/release-512-1.1/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.1_DEF):
+	rm -rf build/release-512-1.1
+	mkdir -p build/release-512-1.1
+	git archive b2700c8 | tar -x -C build/release-512-1.1
+	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
+
+release-1.6: $(RELEASE_1.6_DEF)
+release-512-1.1: $(RELEASE_512_1.1_DEF)
 release-512-1.0: $(RELEASE_512_1.0_DEF)
 release-1.1: $(RELEASE_1.1_DEF)
 release-1.2: $(RELEASE_1.2_DEF)
