@@ -567,8 +567,9 @@ fix.
      - Each product would ship the fit judged on it, made on the other
        product's layout; the own-layout refit prices only placement and
        the clock tree.
-     - run r36 (neither method taken, so none is shipped; the own-layout
-       values are committed and named by ``LAYER_RC``)
+     - run r36 (neither method taken, so none is shipped); the derivative's
+       release 1.1 prices placement and the tree with the values fitted on
+       its own release 1.0 layout (``LAYER_RC``, run r37)
    * - 56
      - A restated margin could leave the trunk's route check failing:
        global-route WNS against sign-off was 0.003 to 0.039 ns on one path

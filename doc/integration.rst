@@ -5,22 +5,33 @@ Pasig-RXC chip integration
 ten SRAM macros, about 98,000 standard cells (97,795 synthesized, run r29),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.4, the
-125 MHz grade, built from an empty build folder at commit
-``a9aa9fb`` in run r29, which passed the whole sign-off (SIGNOFF
-PASS, modes func and shift at the slow, typical and fast corners) with
-``core_clk`` at 8.0 ns. Release 1.4 is a full new layout of revision 2, the
-function of releases 1.2 and 1.3, cycle for cycle. Outline, pins, pin
-order, macro placement and orientation, the power grid and its feed points
-are release 1.3's; every layer is new. Release 1.3 views should be replaced
-by release 1.4 views. Their arcs do not depend on the period, so they also
-serve a chip that runs ``core_clk`` at 10 ns.
+"Pasig-RXC technology set-up". The layout of record is release 1.6, the
+125 MHz grade, built from an empty build folder in a clean clone of commit
+``fe50847`` in run r37, which passed the whole sign-off (SIGNOFF PASS,
+modes func and shift at the slow, typical and fast corners) with
+``core_clk`` at 8.0 ns. Release 1.6 is a full new layout of revision 2 with
+the function, ports, port budgets and abstract of release 1.4 (outline,
+pins, pin order, shapes and obstructions; only the pins' antenna figures
+are renewed). Release 1.4 views should be replaced by release 1.6 views.
+Their arcs do not depend on the period, so they also serve a chip that
+runs ``core_clk`` at 10 ns. No release 1.5 was made.
 
-No release 1.5 was made: the layout that the block's flow now builds saves
-energy but has more cells and 0.002% more IR drop than release 1.4 (runs
-r32 and r33), so release 1.4 and every figure below stand, the 0.74% and
-0.73% IR drop that leave the chip 1.26% and 1.27%, and the mean insertion of
-3.692, 2.068 and 1.372 ns among them.
+Changes from release 1.4
+------------------------
+
+- Every switching port keeps a buffer of its own by a setting of the
+  block's flow, where release 1.4 kept them by chance.
+- Hold at the fast corner is +0.128 ns (+0.045 ns in release 1.4), and
+  setup +0.393 ns (+0.338 ns).
+- Workload power is 332.3 mW at 8 ns (337.3 mW), and the IR drop 0.73% on
+  VDD and 0.72% on VSS (0.74% and 0.73%), which leaves the chip 1.26% and
+  1.28% (IR drop below).
+- The mean insertion of core_clk is 3.685, 2.084 and 1.398 ns (3.692, 2.068
+  and 1.372 ns), and ring_clk's 2.211, 1.237 and 0.827 ns (2.006, 1.132 and
+  0.762 ns); a chip that balanced its registers to release 1.4 must check
+  them again (Clocks below).
+- The antenna figures of the abstract are renewed, since every port net is
+  new, and chip-level antenna checks must read the release 1.6 abstract.
 
 Changes from release 1.3
 ------------------------
@@ -206,8 +217,9 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 south core edges.
 
 Every input port drives one cell besides antenna diodes: a buffer, an
-inverter, a hold delay cell or, at 57 of the 105 ADC pins, the pin's
-register itself, which stands at the pin (run r29, from the routed layout). Sign-off drove
+inverter or a hold delay cell (run r37, from the routed layout; at the 105
+ADC pins 98 ``clkdlybuf4s50`` cells, six ``buf_1`` and one ``clkbuf_1``),
+and each ADC pin's register stands at the pin. Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
 with the hand-off models.
@@ -216,7 +228,7 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r29, 0 um of wire above met4).
+  No signal uses met5 (run r37, 0 um of wire above met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -257,16 +269,16 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     337.3 mW at 8 ns        r29
-worst drop, VDD                     0.74% (13.3 mV)         r29
-worst drop, VSS                     0.73% (13.1 mV)         r29
-limit, per rail                     2%                      r29
+power, workload at tt_025C_1v80     332.3 mW at 8 ns        r37
+worst drop, VDD                     0.73% (13.2 mV)         r37
+worst drop, VSS                     0.72% (12.9 mV)         r37
+limit, per rail                     2%                      r37
 =================================== ======================= =====
 
-The worst drop sits just south of the tap store's north SRAM, near x 1330
-to 1365 and y 1553 to 1588, which is about 1,320 um from the west feed and
-1,890 um from the east feed. Drops add down the hierarchy, so the chip's
-own drop up to the strap ends must stay within 1.26% on VDD and 1.27% on
+The worst drop on VDD sits at the tap store's south SRAM (x 1357, y 209)
+and on VSS near x 1389, y 1588, both about 1,350 um from the west feed and
+1,850 um from the east feed. Drops add down the hierarchy, so the chip's
+own drop up to the strap ends must stay within 1.26% on VDD and 1.28% on
 VSS for the total at the block's worst point to stay within 2%. A chip that
 runs ``core_clk`` at 10 ns draws less (286.1 mW, run r30) and has more
 room. These figures hold only when both ends of every strap are
@@ -287,28 +299,27 @@ The two clocks are asynchronous to each other.
 
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
-driving it, in func mode on sign-off's extraction of the release layout
-(run r29), with the helper that sign-off counts port budgets by. The ten
-SRAM clock pins are not in these figures.
+driving it, in func mode, as sign-off's own timing of the release layout
+reported them (run r37). The ten SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.236 ns  3.692 ns  4.094 ns
-core_clk    tt_025C_1v80   1.825 ns  2.068 ns  2.292 ns
-core_clk    ff_n40C_1v95   1.217 ns  1.372 ns  1.509 ns
-ring_clk    ss_100C_1v60   1.992 ns  2.006 ns  2.027 ns
-ring_clk    tt_025C_1v80   1.109 ns  1.132 ns  1.153 ns
-ring_clk    ff_n40C_1v95   0.742 ns  0.762 ns  0.778 ns
+core_clk    ss_100C_1v60   3.375 ns  3.685 ns  4.165 ns
+core_clk    tt_025C_1v80   1.908 ns  2.084 ns  2.371 ns
+core_clk    ff_n40C_1v95   1.280 ns  1.398 ns  1.578 ns
+ring_clk    ss_100C_1v60   2.179 ns  2.211 ns  2.269 ns
+ring_clk    tt_025C_1v80   1.211 ns  1.237 ns  1.265 ns
+ring_clk    ff_n40C_1v95   0.807 ns  0.827 ns  0.844 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.858 ns at ss) includes the planned delay of every
+The spread of core_clk (0.790 ns at ss) includes the planned delay of every
 chirp-buffer SRAM's write and address registers behind their macro, and
 the gated branches of the 75 clock gates, which the tree balances against
-the free ones. The mean arrival at ss is within 0.01 ns of release 1.3's,
-and ring_clk's is 0.42 ns shorter, so a chip that balanced its own
-registers to the block must check them again. The worst clock slew is
-130 ps at the typical corner (run r29). The SDC sets no slew limit on the
+the free ones. The mean arrival of core_clk at ss is within 0.01 ns of
+release 1.4's, and ring_clk's is 0.21 ns longer, so a chip that balanced its
+own registers to the block must check them again. The worst clock slew is
+126 ps at the typical corner (run r37). The SDC sets no slew limit on the
 clock paths, so the tree is held only to the design limit of 0.75 ns, and
 its leaves aim at 0.2 ns at the slow corner (``doc/plan.rst``).
 
@@ -323,21 +334,21 @@ Port budgets
 The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
-minimum is 0 ns. The slack is the worst over the group's ports, timed on
-sign-off's extraction of the release layout (run r29), setup at
+minimum is 0 ns. The slack is the worst over the group's ports in
+sign-off's own timing of the release layout (run r37), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
 Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
 ================ ============================ ====== ======== =============== ============== ==========
-ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.382 ns      +0.053 ns
-FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +2.233 ns      +0.259 ns
-ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.876 ns     +0.417 ns
-ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +19.057 ns     +0.500 ns
-scan inputs      ``scan_in[14:0]``,           south  own      3.2 ns func,    +1.432 ns,     +0.176 ns
-                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.632
-scan outputs     ``scan_out[14:0]``,          south  own      3.2 ns func,    +1.825 ns,     +0.262 ns
-                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +21.025
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.393 ns      +0.145 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +2.242 ns      +0.251 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.618 ns     +0.351 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +19.165 ns     +0.426 ns
+scan inputs      ``scan_in[14:0]``,           south  own      3.2 ns func,    +1.485 ns,     +0.182 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.685
+scan outputs     ``scan_out[14:0]``,          south  own      3.2 ns func,    +1.778 ns,     +0.247 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +20.978
 ================ ============================ ====== ======== =============== ============== ==========
 
 At 8 ns an ADC input has 2.2 ns inside the block (8.0 less 5.5 outside and
@@ -345,12 +356,11 @@ At 8 ns an ADC input has 2.2 ns inside the block (8.0 less 5.5 outside and
 sign-off applies late to the launch and early to the capture. Every
 register of an ADC pin stands at the free site nearest its pin, and
 ``adc_chirp_start`` drives eight flops there and nothing else. The hold
-slack of the same paths at the fast corner, +0.053 ns, is the smaller
+slack of the same paths at the fast corner, +0.145 ns, is the smaller
 margin: the chip's minimum input delay of 0 ns must hold as stated.
 
-The figures come from sessions of one corner each, with sign-off's
-extraction and the helper, since sign-off's reports show only its worst
-paths.
+The figures come from sign-off's own timing facts of each corner
+(``timing/MODE/CORNER/sta.tsv`` of its folder).
 
 Chain 15 takes 16 ns outside in both modes, which is 40% of the ring_clk
 period. In shift mode the other ports keep their function-mode budgets. The
@@ -407,7 +417,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r29, which shifted every
+lengths below come from the scan-shift check of run r37, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
@@ -419,7 +429,7 @@ Chains   Clock      Flops     Pins
 15       ring_clk   620       ``scan_in[15]``, ``scan_out[15]``
 ======== ========== ========= =================================
 
-There are 14,078 scan flops in all, 7,432 of them without reset. The 141
+There are 14,078 scan flops in all, 7,432 of them without reset. The 142
 flops of the spare cells are on no chain (see Spare cells). The 75 clock
 gates take ``scan_en`` as their test enable, so they are open while the
 chains shift.
@@ -457,15 +467,16 @@ the kit can settle.
 Spare cells
 -----------
 
-For metal-only fixes the layout carries 141 spare-cell clusters, spread
+For metal-only fixes the layout carries 142 spare-cell clusters, spread
 over the standard-cell area in proportion to the logic placed around them
 and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
 ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2`` and a ``dfrtp``
-flop, with every input on a ``conb_1`` tie cell of its own: 1,269 spare
-gates and 141 tie cells, named ``spare_<cluster>_<n>``. All but the flops
+flop, with every input on a ``conb_1`` tie cell of its own: 1,278 spare
+gates and 142 tie cells, named ``spare_<cluster>_<n>``. All but the flops
 are dont_touch in the flow. The count follows one spare gate for every
-hundred placed cells (127,151 in release 1.4). The spares are not counted
-in the 97,795 synthesized cells. None is used in release 1.4;
+hundred placed cells (127,711 in release 1.6 at the resize step). The
+spares are not counted in the 97,795 synthesized cells. None is used in
+release 1.6;
 ``doc/eco.rst`` has what the spares can and cannot do, and how release 1.2
 used them.
 
@@ -473,7 +484,7 @@ Metal fill
 ----------
 
 The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r29 ran the kit's KLayout deck
+shapes on any metal layer. The DRC of run r37 ran the kit's KLayout deck
 without its density rules, so the chip's fill and its density
 check must cover the block's whole area.
 
@@ -482,22 +493,24 @@ What was run and what was not
 
 Run on the layout of record:
 
-- the whole sign-off in run r29 (electrical, slack, IR, LVS, DRC, power
-  with its energy goal of 2,100 pJ a cycle, the lock and the other checks,
-  30 passed), with ``core_clk`` at 8 ns; the bench, gate-level runs,
-  coverage and mutants at the locked cases' 10 ns
-- the locked testbench on the 8 ns case set at 8 ns (run r29)
+- the whole sign-off in run r37 (electrical, slack, IR, LVS, DRC, power
+  with its goals of no more energy, placed cells and IR drop than release
+  1.4, the lock and the other checks, 30 passed), with ``core_clk`` at
+  8 ns; the bench, gate-level runs, coverage and mutants at the locked
+  cases' 10 ns
+- the locked testbench on the 8 ns case set at 8 ns (run r37)
 - scan shift through all 16 chains, unknown control outputs after reset on
   the RTL, the synthesized and the routed netlist, the equivalence of the
   routed netlist with the RTL, and the SRAM clock check at both corners,
-  each extracted with its own rules (run r29)
+  each extracted with its own rules (run r37)
 - the hand-off views' cross-check: ports, pin sides and the timing models
   against flat timing at both corners, and the abstract against release
-  1.3's pins (run r29)
-- the global-route WNS against sign-off (0.012 ns apart, inside 0.3 ns,
-  run r29)
-- the workload power at 10 ns, in a scratch copy of the configuration
-  with the SDC and the workload at 10 ns (run r30)
+  1.4's (run r37)
+- the global-route WNS against sign-off (0.010 ns apart, inside 0.3 ns,
+  run r37)
+- the workload power at 10 ns of release 1.4, in a scratch copy of the
+  configuration with the SDC and the workload at 10 ns (run r30); release
+  1.6 was not timed at 10 ns
 
 Not run or not met:
 
@@ -508,14 +521,14 @@ Not run or not met:
 - current density on the supply straps
 - IR drop with anything but both ends of every strap fed
 - timing of scan capture, and fault coverage
-- sign-off at 10 ns of the release 1.4 layout; its timing at 8 ns covers a
+- sign-off at 10 ns of the release 1.6 layout; its timing at 8 ns covers a
   10 ns chip for setup, and hold does not depend on the period
-- the wire-capacitance correlation, 81.7% of the long nets within 10% at
-  the slow corner and 80.0% at the fast corner, against a target of 90%
-  at each (run r29), which is listed in ``signoff/pending``. It bears on
+- the wire-capacitance correlation, 83.1% of the long nets within 10% at
+  the slow corner and 81.2% at the fast corner, against a target of 90%
+  at each (run r37), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
 - zero global-route overflow: 4 tracks on 4 gcell edges went into
-  detailed routing, which ended with no violation (run r29,
+  detailed routing, which ended with no violation (run r37,
   ``signoff/pending``)
 
 The derivative Pasig-RXC-512
