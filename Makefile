@@ -234,8 +234,9 @@ final: $(RESULTS)/6_1_fill.odb
 # PLACED DEF
 PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
 
-$(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1
+$(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb scripts/write_placed_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) scripts/write_placed_def.tcl > $(BUILD)/write_def.log 2>&1 \
+	  || { tail $(BUILD)/write_def.log; exit 1; }
 
 # EARLIER RELEASES
 # Each earlier release is built again from the files of its commit, in a
