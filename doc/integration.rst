@@ -537,10 +537,14 @@ The derivative Pasig-RXC-512
 Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
 hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
 98,349 synthesized cells, two clocks and one supply pair. Its layout of
-record is release 1.0, built from an empty build folder at commit
-``b9bd5c7`` in run r35, which passed the whole sign-off (SIGNOFF PASS,
-modes func and shift at the slow, typical and fast corners, the lock and
-the goals included) with ``core_clk`` at 8.0 ns.
+record is release 1.1, built from an empty build folder in a clean clone of
+commit ``b2700c8`` in run r37, which passed the whole sign-off (SIGNOFF
+PASS, modes func and shift at the slow, typical and fast corners, the lock
+and the goals included) with ``core_clk`` at 8.0 ns. Release 1.1 keeps
+release 1.0's function, ports, port budgets and abstract (outline, pins,
+pin order, shapes and obstructions; only the pins' antenna figures are
+renewed), and its views replace release 1.0's. The chip sees a lower IR
+drop, less power and a later clock, below.
 
 Cell name and library
 ~~~~~~~~~~~~~~~~~~~~~
@@ -581,15 +585,15 @@ the typical corner with 8 mW for every SRAM:
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     324.9 mW at 8 ns        r35
-energy a cycle outside 80 mW        1,959.5 pJ              r35
-worst drop, VDD                     0.77% (13.9 mV)         r35
-worst drop, VSS                     0.76% (13.7 mV)         r35
-limit, per rail                     2%                      r35
+power, workload at tt_025C_1v80     321.8 mW at 8 ns        r37
+energy a cycle outside 80 mW        1,934.1 pJ              r37
+worst drop, VDD                     0.77% (13.8 mV)         r37
+worst drop, VSS                     0.75% (13.5 mV)         r37
+limit, per rail                     2%                      r37
 =================================== ======================= =====
 
 Drops add down the hierarchy, so the chip's own drop up to the strap ends
-must stay within 1.22% on VDD and 1.24% on VSS for the total at the
+must stay within 1.23% on VDD and 1.24% on VSS for the total at the
 block's worst point to stay within 2%. Feeding one edge or a subset of the
 straps was not analysed.
 
@@ -600,26 +604,26 @@ The clocks, modes and port budgets are the full product's at 8 ns: 5.5 ns
 outside for the ADC inputs, 4.0 ns for the FFT outputs and 18 ns for the
 ring ports on the 40 ns ``ring_clk``, each counted from the mean arrival of
 its clock at the block's registers. The mean insertion, measured from the
-block's clock pin with a ``buf_4`` driving it on sign-off's extraction of
-release 1.0 (run r35):
+block's clock pin with a ``buf_4`` driving it, as sign-off's own timing of
+release 1.1 reported them (run r37):
 
 =========== ============== =========
 Clock       Corner         Mean
 =========== ============== =========
-core_clk    ss_100C_1v60   3.678 ns
-core_clk    tt_025C_1v80   2.052 ns
-core_clk    ff_n40C_1v95   1.363 ns
-ring_clk    ss_100C_1v60   2.078 ns
-ring_clk    tt_025C_1v80   1.151 ns
-ring_clk    ff_n40C_1v95   0.758 ns
+core_clk    ss_100C_1v60   4.022 ns
+core_clk    tt_025C_1v80   2.240 ns
+core_clk    ff_n40C_1v95   1.488 ns
+ring_clk    ss_100C_1v60   2.183 ns
+ring_clk    tt_025C_1v80   1.221 ns
+ring_clk    ff_n40C_1v95   0.815 ns
 =========== ============== =========
 
-The core clock's mean insertion is within 0.02 ns of release 1.4's at each
-corner (3.692, 2.068 and 1.372 ns), and the ring clock's within 0.08 ns, so
-a chip balanced to one product is within those figures of the other, which
-it must still time with the derivative's own views. The core clock's spread
-is 0.802 ns at ss, and every register on a port path lies within 0.396 ns
-of the mean (the limit is 0.5 ns).
+The core clock arrives 0.34 ns later at ss than in release 1.0 (3.678,
+2.052 and 1.363 ns) and 0.34 ns later than in release 1.6 (3.685, 2.084 and
+1.398 ns), and the ring clock within 0.11 ns of both, so a chip balanced to
+release 1.0 or to the full product must time the derivative again with its
+own views. The core clock's spread is 0.782 ns at ss, and every register on
+a port path lies within 0.394 ns of the mean (the limit is 0.5 ns).
 
 SRAM models
 ~~~~~~~~~~~
@@ -633,7 +637,7 @@ falling edge to the capture flops, of which the typical view takes 0.34 to
 What was run
 ~~~~~~~~~~~~
 
-Sign-off ran whole on release 1.0 from a clean clone (run r35). The
+Sign-off ran whole on release 1.1 from a clean clone (run r37). The
 project's own checks ran on the same layout: scan shift through the 16
 chains, unknowns after reset, equivalence of the routed netlist, the SRAM
 clock groups at both corners, the wire-capacitance and WNS correlation and

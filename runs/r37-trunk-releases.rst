@@ -237,3 +237,81 @@ wire capacitance within 10%, ss, ff    81.7%, 80.0%         83.1%, 81.2%
 Release 1.4's IR drop and its cells by group (``make power-breakdown``) are
 those of this run's sign-off of its DEF (run r29 recorded 0.739% and
 0.73%). The correlation is the rules-based estimate's, which no fit sets.
+
+Pasig-RXC-512 release 1.1 sign-off
+----------------------------------
+
+A clean clone of commit ``b2700c8`` beside the lock, with an empty build
+folder, ran ``make signoff-512 SIGNOFF_ARGS=--record`` and then ``make
+handoff-512 check-views-512``. The flow gave build b5's DEF again
+(``b0c11221...b51d``), and sign-off passed every check, the lock and the
+goals at release 1.0's figures included:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  ir           2 of 2 items passed, 972 s
+   PASS  lvs          10 of 10 items passed, 1548 s
+   SIGNOFF PASS pasig_rxc_512: 30 passed; not applicable: frozen, levels, faults, record
+
+   energy_pj_per_cycle 1934.1 (at most 1959.5)
+   cell_area_um2 1.2923e+06 (at most 1.3013e+06)
+   ir_drop_pct 0.76861 (at most 0.78)
+   drop/VSS 0.75261 % (at most 2), 13.5 mV
+
+The project's own checks on the same layout: 16 of 16 scan chains shift as
+stitched (14,060 scan flops), no control output is unknown after reset,
+the routed netlist equals the RTL (exit 0), the SRAM clock groups hold
+their bounds, the locked testbench passes the derivative's case set at
+8 ns, and the global route's WNS is 0.005 ns under sign-off's. The
+wire-capacitance correlation fails (84.6% slow, 83.2% fast). The views: 247
+ports agree, the models are within 0.006 ns of flat timing, and the
+abstract equals release 1.0's in outline, pins, pin order, shapes and
+obstructions (241 of 249 pins with other antenna figures).
+
+.. image:: r37-layout-512-1.1.png
+   :width: 560
+
+.. image:: r37-congestion-512-1.1.png
+   :width: 560
+
+The emptied box shows west of the middle of the band's upper half.
+
+====================================== ==================== ====================
+Figure                                 512 release 1.0      512 release 1.1
+====================================== ==================== ====================
+setup at ss_100C_1v60, sign-off        +0.356 ns            +0.312 ns
+hold at ff_n40C_1v95, sign-off         +0.118 ns            +0.124 ns
+global route, setup and hold           +0.338, +0.150 ns    +0.307, +0.150 ns
+placed cells, cell area                140,164, 1,301,346   140,021, 1,292,318
+layout flow's buffers                  202,328 um2          198,388 um2
+hold buffers                           250                  323
+clock tree cells, power                1,843, 14.11 mW      1,668, 12.86 mW
+clock network power                    37.69 mW             35.91 mW
+workload power at 8 ns                 324.93 mW            321.76 mW
+energy a cycle                         1,959.5 pJ           1,934.1 pJ
+IR drop, VDD and VSS                   0.774%, 0.760%       0.769%, 0.753%
+core_clk mean insertion, ss, tt, ff    3.678, 2.052, 1.363  4.022, 2.240, 1.488
+clock skew, port skew                  0.802, 0.396 ns      0.782, 0.394 ns
+wire length                            7.17 m               7.12 m
+global-route overflow                  13 tracks            5 tracks
+wire capacitance within 10%, ss, ff    83.8%, 81.6%         84.6%, 83.2%
+====================================== ==================== ====================
+
+The figures of release 1.1 come from its sign-off folder through ``make
+power-breakdown-512``, ``make buffer-classes-512`` and ``make
+area-classes-512``. The clock tree is 175 cells smaller but its mean
+insertion 0.34 ns longer at the slow corner: the tree was built on the
+derivative's own layer values, which price met3, the tree's lower layer,
+6.5% higher than run r10's. Which part of the insertion that explains was
+not isolated. The correlation is the rules-based estimate's, which no fit
+sets.
+
+CI
+--
+
+CI's first run on a clean clone of commit ``8569b3e`` with an empty HOME
+passed its tests and both flows, each DEF its release's, and stopped in the
+derivative's early check: the placed DEF still carried the partial
+blockage, which sign-off's DEF reader refuses. The placed DEF is now
+written without it (commit ``c159afe``).

@@ -19,17 +19,17 @@ pasig_rxc,wire_length_um,6.58769e+06
 pasig_rxc_512,bench_channel_msps,125
 pasig_rxc_512,bench_cycles,8474
 pasig_rxc_512,bench_latency_extra_cycles,16
-pasig_rxc_512,cell_area_um2,1.30135e+06
+pasig_rxc_512,cell_area_um2,1.29232e+06
 pasig_rxc_512,core_area_um2,5.11597e+06
 pasig_rxc_512,die_area_um2,5.23114e+06
-pasig_rxc_512,energy_pj_per_cycle,1959.46
+pasig_rxc_512,energy_pj_per_cycle,1934.08
 pasig_rxc_512,excepted_endpoints,1282
 pasig_rxc_512,exceptions,12
-pasig_rxc_512,hold_slack_ns,0.117996
+pasig_rxc_512,hold_slack_ns,0.123997
 pasig_rxc_512,max_delays_ns,53
 pasig_rxc_512,period_ns,8
-pasig_rxc_512,power_mw,324.933
-pasig_rxc_512,setup_slack_ns,0.356326
+pasig_rxc_512,power_mw,321.76
+pasig_rxc_512,setup_slack_ns,0.312276
 pasig_rxc_512,synth_cells,98349
 pasig_rxc_512,timed_endpoints,63401
-pasig_rxc_512,wire_length_um,7.16558e+06
+pasig_rxc_512,wire_length_um,7.1196e+06
