@@ -264,9 +264,10 @@ r12). Each product's own released layout gave ``flow/layer_rc_pasig_rxc.tcl``
 release 1.0) in run r36, which moved each layer's capacitance by at most 7%
 and the placement estimate's long nets within 10% from 55.1% to 53.6% and
 from 73.8% to 74.5%. A product's configuration names its values with
-``LAYER_RC``; both products keep run r10's, which their releases were built
-with. ``make layer-rc-update`` writes ``flow/layer_rc_PRODUCT.*`` for the
-product given.
+``LAYER_RC``. Release 1.6 keeps run r10's, since its own values lost the
+ADC inputs' window at global routing (run r37, build B), and the
+derivative's release 1.1 takes its own. ``make layer-rc-update`` writes
+``flow/layer_rc_PRODUCT.*`` for the product given.
 
 Flow correlation
 ----------------
