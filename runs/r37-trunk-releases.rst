@@ -307,6 +307,14 @@ derivative's own layer values, which price met3, the tree's lower layer,
 not isolated. The correlation is the rules-based estimate's, which no fit
 sets.
 
+Tool rows
+---------
+
+The two ``tool:`` rows were tried again: the router's crowding factors on
+release 1.4's fresh global routes in run r36, and a slew limit on an SRAM
+address pin of release 1.6's routed layout here, which both the router's
+timer and OpenROAD's refused as before (``signoff/pending``).
+
 CI
 --
 
@@ -314,4 +322,10 @@ CI's first run on a clean clone of commit ``8569b3e`` with an empty HOME
 passed its tests and both flows, each DEF its release's, and stopped in the
 derivative's early check: the placed DEF still carried the partial
 blockage, which sign-off's DEF reader refuses. The placed DEF is now
-written without it (commit ``c159afe``).
+written without it (commit ``c159afe``). On a clean clone of that commit
+with an empty HOME, ``.ci/run`` passed its three steps in 14 minutes with a
+peak of 8,722 MB summed over its processes: both products' tests and the
+RTL proof, both flows side by side with each DEF its release's
+(``7f29991f...b1ae`` and ``b0c11221...b51d``), and each product's chain of
+checks, the early check, the floorplan, the routing, the SRAM clock groups,
+equivalence and the views.

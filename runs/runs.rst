@@ -47,4 +47,6 @@ r33 sign-off of main's candidate  sign-off          +0.35   0.00    0.13   2    
 r34 512: floorplan, 7 builds      routed (d5b)      +0.36   0.00    0.15   23        0     —
 r35 512: release 1.0              sign-off          +0.36   0.00    0.12   13        0     1,301,346
 r36 wire estimate by neighbours   estimate, slack   —       —       —      —         —     —
+r37 trunk; release 1.6            sign-off          +0.39   0.00    0.13   4         0     1,252,626
+r37 512: release 1.1              sign-off          +0.31   0.00    0.12   5         0     1,292,318
 === ============================= ================= ======= ======= ====== ========= ===== ================
