@@ -47,9 +47,12 @@ full product takes release 1.6's settings              ``66783fd`` ``7f29991f...
 derivative takes release 1.1's settings                ``8b2ba1d`` ``7f29991f...b1ae``       ``b0c11221...b51d`` (1.1)
 ====================================================== =========== ========================= =========================
 
-The full product with the derivative's release 1.0 settings gives run r33's
-candidate again (``f4766b4c...536c``), so that candidate stays reproducible
-from main. Release 1.4's flow with its port buffers kept by setting gave
+The full product with the derivative's settings for the workload pricing,
+the estimate order, the power session, the hold rounds, the check session
+and the margins gave run r33's candidate again (``f4766b4c...536c``), and
+so did release 1.6's configuration with ``KEEP_PORT_BUFFERS=0
+HOLD_DELAY_GATES=1 GRT_CHECK_KEEP_TREE=0``, so that candidate stays
+reproducible from main. Release 1.4's flow with its port buffers kept by setting gave
 ``d82e8ce6...a325`` and global-route slack of +0.062 ns setup and +0.035 ns
 hold, and with the buffers kept but not held ``298a8462...9d71`` (+0.119,
 +0.049): the setting steers placement's first repair, and the 1.4 flow then
