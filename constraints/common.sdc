@@ -66,8 +66,11 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 # RESETS
 # Both resets assert asynchronously and are released through two-flop
 # synchronizers, so their paths need only a bound and no removal check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# Capture times them as inputs instead.
+if { ![info exists resets_timed] } {
+  set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+}
 
 # CROSSINGS
 # Configuration and status pass between the clocks by toggle handshakes that

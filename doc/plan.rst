@@ -370,8 +370,9 @@ shift        both ports       40 ns                            scan shift, each 
                                                                its own clock
 ============ ================ ================================ =============================
 
-- Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
-  (``scan_en`` = 1, ``test_mode`` = 1).
+- Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0), ``shift``
+  (``scan_en`` = 1, ``test_mode`` = 1) and ``capture`` (``test_mode`` = 1,
+  ``scan_en`` switching), which Scan capture below defines.
 - Resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and
   released through a two-flop synchronizer in their own domain, bypassed by
   the pin in ``test_mode``. Each is also synchronized into the other domain.
@@ -385,6 +386,48 @@ shift        both ports       40 ns                            scan shift, each 
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``rxc_clock_gate``,
   test enable on ``scan_en``. Gated banks: each tap register, the register
   file, the clip counters and the banks under Clock gates below.
+
+Scan capture
+~~~~~~~~~~~~
+
+The tester loads and unloads the chains in shift mode and captures between
+them. Its protocol is as follows.
+
+- Clock: the tester's 25 MHz clock (40 ns) drives ``core_clk`` and
+  ``ring_clk``. In load and unload both ports pulse, with ``scan_en`` and
+  ``test_mode`` high and both resets high, for the length of the longest
+  chain.
+- ``scan_en`` falls after the last load edge and rises again for unload. It
+  changes between 0 and 16 ns after a rising edge of the test clock, counted
+  from the clock's mean arrival at the registers, which leaves 23.7 ns for
+  its spread to every scan flop and clock gate at 40 ns with 0.3 ns of
+  uncertainty. ``test_mode`` stays high throughout.
+- Capture pulses one clock only, once or twice at 40 ns, while the other
+  port stays low. A crossing between ``core_clk`` and ``ring_clk`` therefore
+  starts at a register that holds its loaded value for the whole capture,
+  and is timed with a bound of one test period from the last load edge. No
+  pattern pulses both clocks.
+- Resets: ``core_rst_n`` and ``ring_rst_n`` are high in load and unload. In
+  capture the tester may drive either one as a pattern input, under the same
+  budget as ``scan_en``. With ``test_mode`` high they reach the registers
+  past the synchronizers, so the capture mode times their recovery and
+  removal at every register of both clocks, and the reset logic's faults can
+  be tested.
+- Inputs: ``adc_*``, ``ring_in_*`` and ``scan_in`` hold the pattern's values
+  through capture. Outputs are strobed under the budgets of shift mode.
+- Unknown captures: the SRAM macros are enabled in every load shift and read
+  and write at shifting addresses, so after load their contents and read
+  words are unknown. After the first capture pulse every register whose
+  next state depends on an SRAM read output is unknown (the read-capture
+  registers at each macro). After a second pulse so is every register whose
+  next state depends on one of those or on a read output. The tester masks
+  these registers on unload, and every other scan register is compared.
+  The spare cells' flops are on no chain and are not observed.
+
+The ``capture`` mode's constraints (``constraints/capture.sdc``) hold
+``test_mode`` at 1, run both clocks at 40 ns with the uncertainties and
+derates of the other modes, and give ``scan_en`` and both resets an input
+delay of 0 to 16 ns on each clock.
 
 Clock gates
 ~~~~~~~~~~~

@@ -24,6 +24,23 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { SDC_SRAMS = "sky130_sram_1kbyte_1rw1r_32x256_8" }
 
+# Scan capture: test_mode high and scan_en low for one or two pulses of one
+# test clock, with scan_en and the resets switching under their input delay
+# (doc/plan.rst, Scan capture).
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { SDC_SRAMS = "sky130_sram_1kbyte_1rw1r_32x256_8" }
+
+# CLOCKS
+# The locked clock entries bind in func and shift only. Capture runs both
+# clocks at the tester's 25 MHz with the margins of the other modes.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.3]
+
 # PORTS
 # The specification budgets the functional ports in func mode. Shift mode
 # keeps the same budgets, and the test, clock and reset ports have the same
@@ -78,6 +95,57 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff = 10
 
+# Capture keeps shift's budgets on the functional and scan ports. scan_en
+# and the resets are inputs of the test clock in capture, with 16 ns (40%)
+# outside as the scan inputs have in shift.
+[[timing.port]]
+name = "adc_*"
+modes = ["capture"]
+input_ns = [0.0, 5.5]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "fft_*"
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
 [[timing.port]]
 name = "*_clk"
 driver = "sky130_fd_sc_hd__buf_4"
@@ -112,6 +180,14 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through two-flop synchronizers in both domains"
 
+# In capture the tester drives the resets past the synchronizers, as
+# inputs of its clock, and they are timed as such (recovery and removal).
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "capture takes both resets from the pins past the synchronizers; the tester changes them 0 to 16 ns after its clock edge, and capture times their recovery and removal at every register"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.cfg_req", "u_config_core.cfg_ack", "u_config_core.status_req", "u_config.status_ack"]
@@ -122,6 +198,13 @@ scheme = "qualified"
 from = ["u_config.cfg_data", "u_config.cmd_data", "u_config_core.status_data"]
 reason = "held by the sender until the acknowledge returns, and taken when the synchronized request toggles"
 
+# DECKS
+# The kit's density rules and Magic's rules run too, on a GDS streamed with
+# the kit's cells. The block has no fill (doc/integration.rst).
+[decks]
+density = true
+magic = true
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -131,19 +214,19 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # GOALS
 # No release may be worse than the last in placed cells or workload energy
-# (release 1.0, run r35), the energy counted outside the 80 mW that the
+# (release 1.1, run r37), the energy counted outside the 80 mW that the
 # SRAMs are allowed. The chip was given what is left after release 1.0's own
 # IR drop, 0.78% on VDD and 0.76% on VSS (doc/integration.rst); sign-off
-# gives the worse rail's drop, which is held to the VDD share, and the VSS
-# share is read from its report.
+# gives the worse rail's drop, which is held to the VDD share here, and make
+# current-density-512 holds each rail to its own share.
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
-max = 1959.5
+max = 1934.1
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1301346
+max = 1292318
 
 [[goal]]
 figure = "ir_drop_pct"
