@@ -154,6 +154,12 @@ export GRT_CHECK_KEEP_SLACK = 1
 export GRT_CHECK_KEEP_TREE = 1
 GRT_REQUIRE_MARGINS = 1
 
+# CAPTURE
+# CAPTURE_SDC names the capture mode's constraints, which the flow repairs
+# for hold at the fast corner and reports at the slow one after the hold
+# rounds (doc/plan.rst, Scan capture). Release 1.6 did not time capture.
+CAPTURE_SDC = constraints/capture.sdc
+
 # FINAL REPORT
 # Each corner is timed on its own extraction, as sign-off times it.
 export PRE_FINAL_REPORT_TCL = $(call hook,flow/final_corners.tcl)

@@ -26,6 +26,9 @@
 #           removed 1,890 cells and left hold at +0.075 ns, run r31)
 #   report  repairs nothing
 #
+# GRT_SDC, where set, names the constraints of another mode (the capture
+# mode's) in place of LAYOUT_SDC.
+#
 # With GRT_REQUIRE=1, a report fails the stage where the slow corner's setup
 # is under SETUP_SLACK_MARGIN or the fast corner's hold under
 # HOLD_SLACK_MARGIN.
@@ -71,7 +74,11 @@ if { $estimate_first } {
   estimate_parasitics -global_routing
 }
 set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
+if { [env_var_exists_and_non_empty GRT_SDC] } {
+  source $::env(GRT_SDC)
+} else {
+  source $::env(LAYOUT_SDC)
+}
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }

@@ -13,6 +13,7 @@ STOCK = FLOW / "platforms" / "sky130hd"
 RULES = PDK / "libs.tech" / "openlane"
 FITTED = Path(os.environ.get("LAYER_RC", Path(__file__).resolve().parent / "layer_rc.tcl")).resolve()
 SRAMS = PDK / "libs.ref" / "sky130_sram_macros"
+CELL_GDS = PDK / "libs.ref" / "sky130_fd_sc_hd" / "gds" / "sky130_fd_sc_hd.gds"
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
 # SRAM SLEW LIMITS
@@ -105,6 +106,10 @@ def copy_platform(target):
     shutil.copytree(STOCK, target)
     for corner in ("min", "nom", "max"):
         shutil.copyfile(RULES / f"rules.openrcx.sky130A.{corner}.calibre", target / f"rcx_{corner}.rules")
+
+    # Magic's rules break licon.8a on some of the flow's copies of the cells,
+    # so the GDS is streamed with the kit's.
+    shutil.copyfile(CELL_GDS, target / "gds" / "sky130_fd_sc_hd.gds")
 
     # The stock patterns file gives way to the kit's worst-case rules, so that
     # a step that asks for it extracts as the slow corner of sign-off does.
