@@ -55,7 +55,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-512-1.0 release-512-1.1 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-512-1.0 release-512-1.1 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -230,6 +230,56 @@ cts: $(RESULTS)/4_1_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_3_fillcell.odb
 final: $(RESULTS)/6_1_fill.odb
+
+# CLOCK TREE TRIALS
+# The tree stage alone, run again in a folder of its own from the placed
+# database of TRIAL_FROM (a results folder) with the layer values of
+# TRIAL_RC. Nothing after the tree stage runs. The stage is run at 4 threads
+# here, so a trial is compared with a trial, not with the release build.
+# TRIAL_SWAP="INSTANCE MASTER" gives one placed cell another master first,
+# and the stage's legalizer makes room for it.
+TRIAL_FROM ?= $(RESULTS)
+TRIAL_SWAP ?=
+TRIAL_RC ?= $(call setting,LAYER_RC)
+TRIAL_NAME ?= own
+TRIAL_DIR := build/tree_trials$(SUFFIX)/$(TRIAL_NAME)
+TRIAL_RESULTS := $(TRIAL_DIR)/orfs/results/sky130hd/$(DESIGN)/base
+
+tree-trial:
+	@test -f $(TRIAL_FROM)/3_place.odb || { echo "FAIL: no placed database in $(TRIAL_FROM)"; exit 1; }
+	@test -f $(POWER_TEST_VCD) || { echo "FAIL: no workload VCD at $(POWER_TEST_VCD)"; exit 1; }
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_RESULTS) $(TRIAL_DIR)/power_test
+	LAYER_RC=$(TRIAL_RC) $(PYTHON) flow/platform.py $(TRIAL_DIR)/platform
+	cp $(TRIAL_FROM)/3_place.odb $(TRIAL_FROM)/3_place.sdc $(TRIAL_RESULTS)
+	$(if $(TRIAL_SWAP),ODB_IN=$(TRIAL_FROM)/3_place.odb ODB_OUT=$(TRIAL_RESULTS)/3_place.odb INSTANCES=$(word 1,$(TRIAL_SWAP)) \
+	  MASTER=$(word 2,$(TRIAL_SWAP)) $(PNR_TOOL) -no_init -threads 1 -exit scripts/swap_master.tcl > $(TRIAL_DIR)/swap.log 2>&1 \
+	  || { tail $(TRIAL_DIR)/swap.log; exit 1; })
+	cp $(POWER_TEST_VCD) $(TRIAL_DIR)/power_test/ports.vcd
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_BUILD=$(TRIAL_DIR) \
+	  WORK_HOME=$(TRIAL_DIR)/orfs OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=4 do-4_1_cts > $(TRIAL_DIR)/stage.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/stage.log; exit 1; }
+	grep -E 'CTS-0(018|100|102)' $(TRIAL_DIR)/orfs/logs/sky130hd/$(DESIGN)/base/4_1_cts.log
+
+# CLOCK TREE LEVELS
+# Levels, cells, wires, power and delays of a clock tree, and its mean
+# insertion split into trunk, branches and leaf stage (scripts/clock_tree_levels.tcl).
+# TREE_ODB is a database after the tree stage or later; TREE_SPEF times it
+# on extracted wires, and without it TREE_SETRC prices them as placement does.
+# TREE_LIB is the cells' corner, the slow one unless given.
+TREE_ODB ?= $(RESULTS)/6_final.odb
+TREE_SPEF ?=
+TREE_SETRC ?= $(PLATFORM_OUT)/sky130hd/setRC.tcl
+TREE_REPORT ?= $(BUILD)/reports/clock_tree.txt
+TREE_LIB ?= $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+clock-tree-levels:
+	@test -f $(TREE_ODB) || { echo "FAIL: no database $(TREE_ODB)"; exit 1; }
+	@mkdir -p $(dir $(TREE_REPORT))
+	LIB_FILES="$(TREE_LIB) $(SRAM_LIBS)" ODB_FILE=$(TREE_ODB) SDC=constraints/func.sdc SPEF_FILE=$(TREE_SPEF) SETRC=$(TREE_SETRC) REPORT=$(TREE_REPORT) \
+	  $(PNR_TOOL) -no_init -threads 4 -exit scripts/clock_tree_levels.tcl > $(TREE_REPORT:.txt=.log) 2>&1 \
+	  || { tail -20 $(TREE_REPORT:.txt=.log); exit 1; }
+	@cat $(TREE_REPORT)
 
 # PLACED DEF
 PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
