@@ -114,6 +114,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
+# Boxes x0,y0,x1,y1,sites, parted by colons, whose cells are padded by that
+# many sites and legalized again before global routing (flow/global_route.tcl)
+export GRT_SPREAD_BOXES =
 export POST_DETAIL_ROUTE_TCL = $(call hook,tools/post_detail_route.tcl)
 
 # The stock step only routes. Each corner is then timed and repaired in a

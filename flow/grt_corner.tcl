@@ -27,7 +27,8 @@
 #   report  repairs nothing
 #
 # GRT_SDC, where set, names the constraints of another mode (the capture
-# mode's) in place of LAYOUT_SDC.
+# mode's) in place of LAYOUT_SDC, and GRT_HOLD_MARGIN the hold margin of that
+# session in place of HOLD_SLACK_MARGIN.
 #
 # With GRT_REQUIRE=1, a report fails the stage where the slow corner's setup
 # is under SETUP_SLACK_MARGIN or the fast corner's hold under
@@ -43,6 +44,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The stock global-route step's settings, as it clears them.
 erase_non_stage_variables grt
 set step $::env(GRT_STEP)
+if { [env_var_exists_and_non_empty GRT_HOLD_MARGIN] } {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+}
 set name $::env(GRT_NAME)
 set corners $::env(CORNERS)
 if { [llength $corners] != 1 } {
