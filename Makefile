@@ -414,7 +414,7 @@ SIGNOFF_ARGS ?=
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full$(SUFFIX) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k verify check-sram-clock-routed bench-8ns || status=1; \
+	$(MAKE) -k verify check-sram-clock-routed bench-8ns current-density || status=1; \
 	exit $$status
 
 # CHECKS
@@ -532,6 +532,37 @@ print-ci-steps:
 
 clean:
 	rm -rf $(BUILD)
+
+# CURRENT DENSITY
+# The kit's electromigration limits on a signed-off layout: the DC limit,
+# taken to 100 C, on every supply segment and via of sign-off's IR solution,
+# and the RMS limit on every clock net and the busiest signal nets at the
+# fast corner. Each rail's IR drop is held to the share the chip gives it.
+# The DEF must be the one that the sign-off folder read.
+DENSITY_SIGNOFF ?= build/signoff/full$(SUFFIX)
+DENSITY_DEF ?= $(FINAL_DEF)
+DENSITY_DIR := build/checks$(SUFFIX)/current_density
+DENSITY_SIGNALS := 1000
+DENSITY_SHARES := $(if $(SUFFIX),VDD=0.78 VSS=0.76,VDD=0.74 VSS=0.73)
+DENSITY_LIBERTY := $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+DENSITY_CHECK = $(PYTHON) scripts/current_density.py --lef $(KIT_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	--liberty $(DENSITY_LIBERTY) --macro-lef $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram).lef) \
+	--ir-share $(DENSITY_SHARES) --nets $(DENSITY_DIR)/nets.tsv
+
+.PHONY: current-density
+
+current-density:
+	@test -f $(DENSITY_SIGNOFF)/report.json || { echo "FAIL: no sign-off report in $(DENSITY_SIGNOFF)"; exit 1; }
+	@test -f $(DENSITY_DEF) || { echo "FAIL: no DEF $(DENSITY_DEF)"; exit 1; }
+	@mkdir -p $(DENSITY_DIR)
+	rm -f $(DENSITY_DIR)/nets.tsv
+	LEFS="$(PLATFORM_OUT)/sky130hd/lef/sky130_fd_sc_hd.tlef $(PLATFORM_OUT)/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram).lef)" LIBS="$(DENSITY_LIBERTY) $(SRAM_LIBS)" \
+	  DEF=$(DENSITY_DEF) SPEF=$(DENSITY_SIGNOFF)/parasitics/ff_n40C_1v95.spef SDC=constraints/func.sdc \
+	  ACTIVITY=$(DENSITY_SIGNOFF)/activity/activity.tcl SIGNAL_NETS=$(DENSITY_SIGNALS) OUT=$(DENSITY_DIR)/nets.tsv \
+	  $(VERIFY_PNR) scripts/current_density.tcl > $(DENSITY_DIR)/nets.log 2>&1 \
+	  || { tail $(DENSITY_DIR)/nets.log; echo "FAIL: the timing session of the current-density check stopped"; exit 1; }
+	$(DENSITY_CHECK) --signoff $(DENSITY_SIGNOFF) --def $(DENSITY_DEF) --out $(DENSITY_DIR)
 
 # WORKLOAD POWER BREAKDOWN
 # Sign-off's workload power of a signed-off layout, recomputed from its
