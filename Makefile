@@ -549,7 +549,7 @@ DENSITY_CHECK = $(PYTHON) scripts/current_density.py --lef $(KIT_LIB)/sky130_fd_
 	--liberty $(DENSITY_LIBERTY) --macro-lef $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram).lef) \
 	--ir-share $(DENSITY_SHARES) --nets $(DENSITY_DIR)/nets.tsv
 
-.PHONY: current-density
+.PHONY: current-density current-density-selftest
 
 current-density:
 	@test -f $(DENSITY_SIGNOFF)/report.json || { echo "FAIL: no sign-off report in $(DENSITY_SIGNOFF)"; exit 1; }
@@ -563,6 +563,13 @@ current-density:
 	  $(VERIFY_PNR) scripts/current_density.tcl > $(DENSITY_DIR)/nets.log 2>&1 \
 	  || { tail $(DENSITY_DIR)/nets.log; echo "FAIL: the timing session of the current-density check stopped"; exit 1; }
 	$(DENSITY_CHECK) --signoff $(DENSITY_SIGNOFF) --def $(DENSITY_DEF) --out $(DENSITY_DIR)
+
+# The check must fail on DEFs derived from the signed-off one: a supply
+# strap narrowed, a clock stub narrowed, and a DEF that sign-off did not read.
+current-density-selftest:
+	@test -f $(DENSITY_DIR)/nets.tsv || { echo "FAIL: run make current-density first"; exit 1; }
+	$(PYTHON) tests/current_density/bad_layouts.py --signoff $(DENSITY_SIGNOFF) --def $(DENSITY_DEF) \
+	  --out $(DENSITY_DIR)/selftest -- $(DENSITY_CHECK)
 
 # WORKLOAD POWER BREAKDOWN
 # Sign-off's workload power of a signed-off layout, recomputed from its
