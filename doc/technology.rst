@@ -363,3 +363,158 @@ figures per class, the fitted values and the endpoints are in run r36.
 
 The global route reads 0.119 ns less setup slack than sign-off, inside the
 0.3 ns limit.
+
+Current density
+---------------
+
+Sign-off solves the static IR drop but does not judge current density, so
+``make current-density`` holds a signed-off layout to the electromigration
+limits of the kit's technology LEF (``sky130_fd_sc_hd__nom.tlef``), which it
+reads at run time. It reads the sign-off folder (``DENSITY_SIGNOFF``) and
+the DEF that the folder was made from (``DENSITY_DEF``, the flow's final
+DEF by default), and fails unless the DEF's SHA-256 is the one in
+sign-off's report. ``make signoff`` runs it after the sign-off command.
+It takes 17 s on the full product.
+
+Limits
+~~~~~~
+
+The LEF gives a DC average limit for every metal from met1 up (per um of
+drawn width) and every cut layer (per cut), and an RMS limit for the
+metals, all at Tj 90 C. li1 has no figure and is not held.
+
+====== ============== ============== ==============
+Layer  DC at 90 C     DC at 100 C    RMS
+====== ============== ============== ==============
+met1   2.8 mA/um      1.905 mA/um    6.1 mA/um
+met2   2.8 mA/um      1.905 mA/um    6.1 mA/um
+met3   6.8 mA/um      4.625 mA/um    14.9 mA/um
+met4   6.8 mA/um      4.625 mA/um    14.9 mA/um
+met5   10.17 mA/um    6.918 mA/um    22.34 mA/um
+mcon   0.36 mA/cut    0.245 mA/cut
+via    0.29 mA/cut    0.197 mA/cut
+via2   0.48 mA/cut    0.327 mA/cut
+via3   0.48 mA/cut    0.327 mA/cut
+via4   2.49 mA/cut    1.694 mA/cut
+====== ============== ============== ==============
+
+The block's hot corner is 100 C, so the DC limits are taken from 90 C to
+100 C by Black's equation, MTTF = A j^-n exp(Ea/kT). At equal lifetime
+
+    j100 / j90 = exp(-(Ea / (n k)) (1/363.15 K - 1/373.15 K)) = 0.680
+
+with n = 2 and Ea = 0.9 eV (JEDEC JEP122, "Failure Mechanisms and Models
+for Semiconductor Devices", section "Electromigration"). Ea = 0.7 eV would
+give 0.741, so 0.9 eV is the cautious end. The RMS limit is a self-heating
+figure, not a lifetime one, and is used as the LEF gives it.
+
+Supplies
+~~~~~~~~
+
+Every segment and via of VDD and VSS in sign-off's solution
+(``ir/NET.current.csv``) is held to the DC limit at 100 C. The currents are
+the workload's at the typical corner, as sign-off computes them. A wire
+segment takes the width of the DEF's special wire that carries it, or of
+the SRAM's supply pin in the macro LEF where it runs on the macro's
+stripes. A via takes its cut count from its definition in the DEF. The
+solver moves a via's lower node along its strap, so a via is found at the
+vertical layer's x and the horizontal layer's y.
+
+Clock and signal nets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every segment of every net of the clock network (both clocks, from the
+ports through the tree and the clock gates to the register and SRAM clock
+pins) and of the 1,000 signal nets whose drivers toggle most in sign-off's
+workload activity (``activity/activity.tcl``) is held to the RMS limit. A
+timing session at the fast corner reads the DEF, the ``ff_n40C_1v95``
+extraction and the functional SDC, and gives each net's driver transition,
+its extracted wire capacitance and its sink pins' capacitance from the
+``ff_n40C_1v95`` Liberty (the SRAMs from their typical view, the only
+one). Each transition moves Q = C V through a segment, with C the
+capacitance downstream of it (the wires beyond it from the driver and the
+sink pins) and V = 1.95 V. The current is taken as a triangular pulse whose
+base t is the transition extended to 0 to 100%, for which the integral of
+i^2 is 4 Q^2 / (3 t). With N transitions a second,
+
+    I_rms = Q sqrt(4 N / (3 t))
+
+A clock toggles twice a cycle, so N = 2 f (250 MHz for core_clk at 8 ns and
+50 MHz for ring_clk), and a gated branch is counted at the same rate. A
+signal net takes its driver's rate in the workload. Rise and fall each take
+half of the transitions, so 1/t is the mean of the two. The Liberty
+measures transitions from 20% to 80% (``slew_derate_from_library`` 1), so t
+is the driver's transition divided by 0.6, where a 10 to 90% figure would
+be divided by 0.8. The driver's transition is used all along the net,
+which overstates the current at the far end, where edges are slower. A
+formula without t gives only the mean current, several times lower on a
+clock leaf.
+
+Wire capacitance is laid out along each net by the LEF's area and edge
+capacitance of each layer and then scaled so that the net's total is its
+``ff_n40C_1v95`` extraction. The extraction is 1.08 to 2.89 times the LEF
+figure (median 1.74), since the LEF omits coupling. Vias carry no RMS
+figure in the LEF and are not held.
+
+IR drop
+~~~~~~~
+
+The check also prints each rail's worst drop from ``ir/NET.voltage.csv`` as
+a share of 1.8 V and holds VDD and VSS to the shares given to the block
+(0.74% and 0.73% for the full product, 0.78% and 0.76% for the
+derivative). It fails where its worse rail differs from sign-off's
+``ir_drop_pct`` by more than 0.001 points, so that it is known to read the
+files as sign-off does.
+
+Baseline
+~~~~~~~~
+
+The figures below are from the sign-off output in ``build/signoff/full`` of
+the layout that main built at the start of this work (DEF SHA-256
+00715163...5f05). Use is the worst current over its limit.
+
+============================== ============ ============ ===============================
+Item                           Use, VDD     Use, VSS     Worst place (um)
+============================== ============ ============ ===============================
+met1 rails, 0.48 um            13.4%        12.7%
+via, 5 cuts                    9.1%         8.4%
+via2 and via3, 4 cuts          6.9%         6.4%
+met4 straps, 1.6 um            9.2%         10.7%
+met4 SRAM supply pins, 1.74 um 69.2%        75.7%        (3081.61, 1811.13)
+via4, 1 cut                    168.4%       248.1%       (3081.61, 1242.29)
+met5 straps, 1.6 um            28.1%        39.7%        (3086.06, 1243.04)
+============================== ============ ============ ===============================
+
+========= ============ ============ ============ ============ =======================================
+Nets      met1         met2         met3         met4         Worst
+========= ============ ============ ============ ============ =======================================
+clock     78.2%        78.2%        14.9%        13.5%        ``clknet_3_0_0_core_clk``, driver stub
+signal    43.2%        44.2%        8.2%         7.3%         ``net53191`` on met2
+========= ============ ============ ============ ============ =======================================
+
+The worst drop is 0.7416% on VDD and 0.7277% on VSS, and sign-off gives
+0.7416%. VDD is over its share of 0.74%, as sign-off's own goal reports for
+this layout.
+
+The via4 cuts onto the SRAMs' supply stripes fail: 13 on VDD and 12 on VSS
+are over 1.694 mA, the worst at 4.20 mA, which is over the 90 C figure
+too. All lie on the stripes of the eight larger SRAMs, most on the east
+stripe nearer the east feed points. The solver draws each SRAM's current
+at one node of its stripe, level with the macro's middle, so the cut there
+takes about two thirds of the macro's current and its neighbours 1.6 to
+1.7 mA, while cuts a few straps away carry under 0.2 mA. The real macro
+draws along its supply ring, so this is the pessimistic end, but it is the
+figure sign-off gives and the check holds it. Each met5 strap is 1.6 um
+wide and fits one 0.8 um cut on a stripe. A met5 strap of at least 4.62 um
+(three cuts, 0.8 um apart with 0.31 um of met5 around them) carries
+5.08 mA at 100 C, which covers the worst cut. met5 carries no signal wiring
+(the routing stops at met4), so the wider straps cost no tracks, and they
+would also take some of the IR drop off the straps. The proposed change is to ``flow/pdn.tcl``, where
+the SRAM grid joins the core's met5 straps to the stripes. It needs a
+layout run and is not made here.
+
+The clock's worst segment is the 0.16 um met1 stub from the driver of
+``clknet_3_0_0_core_clk`` to its first via, at 0.668 mA of 0.854 mA. A
+clock driver stub is the first thing to go over as the tree's loads grow,
+and a double-width rule on the clock nets' met1 and met2 would halve its
+use.
