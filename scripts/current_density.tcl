@@ -1,7 +1,3 @@
-# Nets of the current-density check, timed at the fast corner: the whole
-# clock network and the signal nets of highest workload activity, each with
-# its driver's transition, its extracted wire capacitance and its loads.
-
 # DESIGN
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
