@@ -564,8 +564,9 @@ current-density:
 	  || { tail $(DENSITY_DIR)/nets.log; echo "FAIL: the timing session of the current-density check stopped"; exit 1; }
 	$(DENSITY_CHECK) --signoff $(DENSITY_SIGNOFF) --def $(DENSITY_DEF) --out $(DENSITY_DIR)
 
-# The check must fail on DEFs derived from the signed-off one: a supply
-# strap narrowed, a clock stub narrowed, and a DEF that sign-off did not read.
+# The check must fail on inputs derived from the signed-off ones: a supply
+# strap narrowed, a clock stub narrowed, an SRAM's power raised in sign-off's
+# IR script, that script missing, and a DEF that sign-off did not read.
 current-density-selftest:
 	@test -f $(DENSITY_DIR)/nets.tsv || { echo "FAIL: run make current-density first"; exit 1; }
 	$(PYTHON) tests/current_density/bad_layouts.py --signoff $(DENSITY_SIGNOFF) --def $(DENSITY_DEF) \

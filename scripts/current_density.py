@@ -96,7 +96,7 @@ def read_macro_pins(paths):
                 elif tokens[0] == "LAYER" and pin:
                     layer = tokens[1]
                 elif tokens[0] == "RECT" and pin and use in ("POWER", "GROUND"):
-                    macro["pins"].append((use, layer, tuple(float(value) for value in tokens[1:5])))
+                    macro["pins"].append((pin, layer, tuple(float(value) for value in tokens[1:5])))
                 elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == pin:
                     pin = None
     return macros
@@ -138,7 +138,7 @@ class Def:
         self.units = 1000
         self.vias = {}
         self.rules = {}
-        self.special = {net: {"wires": [], "vias": [], "use": None} for net in special_nets}
+        self.special = {net: {"wires": [], "vias": [], "pins": set()} for net in special_nets}
         self.macros = []
         self.nets = {}
         section = None
@@ -160,7 +160,8 @@ class Def:
                 if section == "COMPONENTS":
                     if len(tokens) > 2 and tokens[0] == "-" and tokens[2] in masters:
                         at = tokens.index("(")
-                        self.macros.append((tokens[2], (int(tokens[at + 1]), int(tokens[at + 2])), tokens[at + 4]))
+                        self.macros.append((tokens[1].replace("\\", ""), tokens[2],
+                                            (int(tokens[at + 1]), int(tokens[at + 2])), tokens[at + 4]))
                     continue
                 statement.extend(tokens)
                 if statement[-1] != ";":
@@ -202,8 +203,9 @@ class Def:
 
     def read_special(self, tokens):
         net = self.special[tokens[1]]
-        if "USE" in tokens:
-            net["use"] = tokens[tokens.index("USE") + 1]
+        for index, token in enumerate(tokens[:tokens.index("+")]):
+            if token == "(" and tokens[index + 1] == "*":
+                net["pins"].add(tokens[index + 2])
         for part in split_wiring(tokens):
             layer, width = part[0], int(part[1])
             shape_at = part.index("(") if "(" in part else None
@@ -350,8 +352,31 @@ def find_via(vias, metals, one, other, layers):
     return None
 
 
+def read_macro_power(path, macros):
+    """Supply voltage and each macro's power from the power list of
+    sign-off's IR script, in V and W."""
+    if not path.exists():
+        raise CheckError(f"no IR script {path}")
+    volts = watts = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("set ::so::volts "):
+                volts = float(line.split('"')[1])
+            elif line.startswith("set ::so::watts [list "):
+                words = [re.sub(r"\\(.)", r"\1", word) for word in re.findall(r'"((?:[^"\\]|\\.)*)"', line)]
+                watts = dict(zip(words[::2], (float(word) for word in words[1::2])))
+    if volts is None or watts is None:
+        raise CheckError(f"{path} sets no supply voltage or no power list")
+    missing = [name for name in macros if name not in watts]
+    if missing:
+        raise CheckError(f"{path} gives no power to {', '.join(missing)}")
+    return volts, {name: watts[name] for name in macros}
+
+
 def supply_half(args, layers, lef_vias, macros, design, scale):
     rows = []
+    macro_rows = []
+    macro_feeds = []
     counted = collections.Counter()
     for net in args.supplies:
         wires = collections.defaultdict(WireIndex)
@@ -359,20 +384,48 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
             wires[layer].add(width, first, second)
         # A macro's supply pins carry the grid's current into it, with the
         # width of the macro's own LEF.
-        for master, origin, orientation in design.macros:
-            for use, layer, rect in macros[master]["pins"]:
-                if use == design.special[net]["use"]:
-                    size = [round(value * design.units) for value in macros[master]["size"]]
-                    wires[layer].add_rect(*place_rect([round(value * design.units) for value in rect], origin, orientation, size))
+        pin_shapes = collections.defaultdict(list)
+        for instance, master, origin, orientation in design.macros:
+            size = [round(value * design.units) for value in macros[master]["size"]]
+            shapes = [(layer, place_rect([round(value * design.units) for value in rect], origin, orientation, size))
+                      for pin, layer, rect in macros[master]["pins"] if pin in design.special[net]["pins"]]
+            if not shapes:
+                raise CheckError(f"{instance} has no supply pin on {net}")
+            for layer, shape in shapes:
+                wires[layer].add_rect(*shape)
+                pin_shapes[layer].append((shape, instance))
         for index in wires.values():
             index.freeze()
         vias = {}
+        landing = collections.Counter()
         for name, point in design.special[net]["vias"]:
             cut, metals = via_layers(name, design.vias, lef_vias, layers)
-            vias[(metals, point)] = (name, cut)
+            instance = None
+            if cut == args.macro_via_cut:
+                instance = next((owner for layer in metals for (x0, y0, x1, y1), owner in pin_shapes[layer]
+                                 if x0 <= point[0] <= x1 and y0 <= point[1] <= y1), None)
+                if instance is not None:
+                    landing[instance] += 1
+            vias[(metals, point)] = (name, cut, instance)
+
+        # Sign-off draws each macro's current at one node of its pins, so the
+        # via nearest that node carries most of it. The stand-in spreads the
+        # macro's current over its own vias on the net and doubles it, which
+        # still holds if one of the ring's two met4 sides took all of it.
+        volts, power = read_macro_power(Path(args.signoff) / "ir" / f"{net}.tcl", [item[0] for item in design.macros])
+        stand_in = {}
+        for instance, master, origin, orientation in design.macros:
+            if not landing[instance]:
+                raise CheckError(f"no {args.macro_via_cut} of {net} lands on the supply pins of {instance}")
+            amps = power[instance] / volts
+            stand_in[instance] = 2 * amps / landing[instance]
+            macro_feeds.append((net, instance, master, power[instance], amps * 1e3, landing[instance],
+                                stand_in[instance] * 1e3))
+
         path = Path(args.signoff) / "ir" / f"{net}.current.csv"
         if not path.exists():
             raise CheckError(f"no current file {path}")
+        solved = collections.Counter()
         with open(path) as handle:
             reader = csv.reader(handle)
             header = next(reader)
@@ -383,6 +436,7 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
                 first = (round(float(row[1]) * design.units), round(float(row[2]) * design.units))
                 second = (round(float(row[4]) * design.units), round(float(row[5]) * design.units))
                 amps = abs(float(row[6]))
+                counted[net] += 1
                 if layer0 == layer1:
                     if layer0 not in wires:
                         raise CheckError(f"{net}: a segment on {layer0}, which carries no special wiring of the net")
@@ -395,21 +449,30 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
                         raise CheckError(f"the LEF gives {layer0} no DC current density")
                     allowed = limit * scale * width / design.units
                     rows.append((net, layer0, kind, f"{width / design.units:g} um", amps * 1e3, allowed, first, second))
+                    continue
+                found = find_via(vias, frozenset((layer0, layer1)), (layer0, first), (layer1, second), layers)
+                if found is None:
+                    raise CheckError(f"{net}: no via between {layer0} and {layer1} at ({row[1]}, {row[2]})")
+                name, cut, instance = found
+                cuts = via_cuts(name, design.vias, lef_vias, cut)
+                limit = layers[cut].get("dc_average") if cut else None
+                if not cuts or limit is None:
+                    raise CheckError(f"{net}: via {name} has no cut count or no DC limit on its cut layer")
+                allowed = limit * scale * cuts
+                size = f"{name} ({cuts} cut{'s' * (cuts > 1)})"
+                if instance is None:
+                    rows.append((net, cut, "via", size, amps * 1e3, allowed, first, second))
                 else:
-                    found = find_via(vias, frozenset((layer0, layer1)), (layer0, first), (layer1, second), layers)
-                    if found is None:
-                        raise CheckError(f"{net}: no via between {layer0} and {layer1} at ({row[1]}, {row[2]})")
-                    name, cut = found
-                    cuts = via_cuts(name, design.vias, lef_vias, cut)
-                    limit = layers[cut].get("dc_average") if cut else None
-                    if not cuts or limit is None:
-                        raise CheckError(f"{net}: via {name} has no cut count or no DC limit on its cut layer")
-                    allowed = limit * scale * cuts
-                    rows.append((net, cut, "via", f"{name} ({cuts} cut{'s' * (cuts > 1)})", amps * 1e3, allowed, first, second))
-                counted[net] += 1
+                    solved[instance] += 1
+                    macro_rows.append((net, instance, cut, size, amps * 1e3, stand_in[instance] * 1e3, allowed,
+                                       first, second))
         if not counted[net]:
             raise CheckError(f"{path} holds no segment")
-    return rows
+        for instance, count in landing.items():
+            if solved[instance] != count:
+                raise CheckError(f"{net}: {count} {args.macro_via_cut}s land on the pins of {instance} in the DEF, "
+                                 f"{solved[instance]} in sign-off's solution")
+    return rows, macro_rows, macro_feeds
 
 
 # SIGNAL HALF
@@ -617,6 +680,7 @@ def main():
     parser.add_argument("--nets", required=True, help="table of scripts/current_density.tcl")
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEFs of the macros")
     parser.add_argument("--supplies", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--macro-via-cut", default="via4", help="cut layer of the vias onto the macros' supply pins")
     parser.add_argument("--ir-share", nargs="+", required=True, metavar="NET=PCT")
     parser.add_argument("--rail-volts", type=float, default=1.8)
     parser.add_argument("--kit-celsius", type=float, default=90.0)
@@ -627,7 +691,7 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("report.txt", "supply_worst.tsv", "supply_over.tsv", "signal_worst.tsv"):
+    for stale in ("report.txt", "supply_worst.tsv", "supply_over.tsv", "signal_worst.tsv", "macro_vias.tsv"):
         (out / stale).unlink(missing_ok=True)
     lines = []
     verdicts = []
@@ -677,7 +741,7 @@ def main():
         say()
 
         # SUPPLY HALF
-        supply = supply_half(args, layers, lef_vias, macros, design, scale)
+        supply, macro_vias, macro_feeds = supply_half(args, layers, lef_vias, macros, design, scale)
         say("SUPPLIES (DC average, typical-corner workload currents)")
         say(f"{'rail':5} {'layer':6} {'kind':5} {'items':>7} {'worst mA':>9} {'limit mA':>9} {'use %':>7} {'margin %':>9}  worst at (um), size")
         groups = worst_by(supply, lambda row: (row[0], row[1], row[2]), lambda row: row[4] / row[5])
@@ -707,8 +771,42 @@ def main():
                     break
                 x, y = place(row[6], row[7], design.units).strip("()").split(", ")
                 table.write(f"{row[0]}\t{row[1]}\t{row[2]}\t{row[3]}\t{row[4]:.4f}\t{row[5]:.4f}\t{x}\t{y}\n")
+        say(f"{len(macro_vias)} {args.macro_via_cut}s on macro supply pins are held to the stand-in below")
+        say()
         verdicts.append(("supply DC current density", dc_over == 0,
                          f"{dc_over} supply segments and vias over the limit at {args.hot_celsius:g} C"))
+
+        # MACRO SUPPLY VIAS
+        say(f"MACRO SUPPLY VIAS ({args.macro_via_cut} on the macros' supply pins; stand-in = 2 x macro current / vias)")
+        say(f"{'rail':5} {'instance':48} {'power mW':>9} {'mA':>7} {'vias':>5} {'stand-in':>9} {'sign-off':>9}")
+        for net, instance, master, watts, milliamps, count, each in macro_feeds:
+            worst = max((row[4] for row in macro_vias if row[0] == net and row[1] == instance), default=0.0)
+            say(f"{net:5} {instance:48} {watts * 1e3:9.3f} {milliamps:7.3f} {count:5d} {each:9.4f} {worst:9.4f}")
+        say(f"{'rail':5} {'vias':>5} {'limit mA':>9} {'stand-in mA':>12} {'use %':>7}  {'verdict':7} "
+            f"{'sign-off mA':>12} {'use %':>7}  verdict")
+        standin_over = 0
+        with open(out / "macro_vias.tsv", "w") as table:
+            table.write("rail\tinstance\tvia\tsignoff_ma\tstandin_ma\tlimit_ma\tx_um\ty_um\n")
+            for row in sorted(macro_vias, key=lambda row: (row[0], row[1], -row[4])):
+                x, y = place(row[7], row[8], design.units).strip("()").split(", ")
+                table.write(f"{row[0]}\t{row[1]}\t{row[3]}\t{row[4]:.4f}\t{row[5]:.4f}\t{row[6]:.4f}\t{x}\t{y}\n")
+        for net in args.supplies:
+            mine = [row for row in macro_vias if row[0] == net]
+            if not mine:
+                say(f"{net:5} {0:5d}  no macro in the DEF")
+                continue
+            over = [row for row in mine if row[5] > row[6]]
+            standin_over += len(over)
+            stand = max(mine, key=lambda row: row[5] / row[6])
+            solve = max(mine, key=lambda row: row[4] / row[6])
+            say(f"{net:5} {len(mine):5d} {stand[6]:9.4f} {stand[5]:12.4f} {stand[5] / stand[6] * 100:7.1f}  "
+                f"{'FAIL' if over else 'PASS':7} {solve[4]:12.4f} {solve[4] / solve[6] * 100:7.1f}  "
+                f"not judged: one-node macro current in sign-off's solve (pending row current_density_macro_vias)")
+            say(f"{net}: stand-in worst on {stand[1]}, {len(over)} over the limit; sign-off's worst at "
+                f"{place(solve[7], solve[8], design.units)} on {solve[1]}")
+        say()
+        verdicts.append((f"macro supply {args.macro_via_cut}s, stand-in current", standin_over == 0,
+                         f"{standin_over} {args.macro_via_cut}s over the limit at {args.hot_celsius:g} C"))
 
         # SIGNAL HALF
         rms, skipped, failures = rms_half(args, layers, lef_vias, design, nets, supply_volts, ramp)

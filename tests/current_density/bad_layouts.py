@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import re
 import shutil
 import subprocess
@@ -36,6 +37,30 @@ def signed_copy(signoff, layout, folder):
         link.unlink()
     link.symlink_to((signoff / "ir").resolve())
     return folder
+
+
+def raised_copy(signoff, folder, rail, instance, factor):
+    """A sign-off folder whose IR script of one rail gives a macro its power
+    times a factor, with the good folder's other files."""
+    ir = folder / "ir"
+    ir.mkdir(parents=True, exist_ok=True)
+    (folder / "report.json").symlink_to((signoff / "report.json").resolve())
+    for item in (signoff / "ir").iterdir():
+        if item.name != f"{rail}.tcl":
+            (ir / item.name).symlink_to(item.resolve())
+    # Sign-off writes the instance name as a Tcl word, with its brackets
+    # escaped.
+    name = "".join(re.escape(char) if char.isalnum() or char in "._" else r"\\?" + re.escape(char) for char in instance)
+    pattern = re.compile(rf'"{name}" "([^"]+)"')
+    lines = (signoff / "ir" / f"{rail}.tcl").read_text().splitlines(keepends=True)
+    at = next(index for index, line in enumerate(lines) if line.startswith("set ::so::watts "))
+    found = pattern.findall(lines[at])
+    if len(found) != 1:
+        raise SystemExit(f"FAIL: {len(found)} power entries of {instance} in {rail}.tcl")
+    watts = float(found[0])
+    lines[at] = pattern.sub(lambda match: match.group(0).replace(f'"{match.group(1)}"', f'"{watts * factor!r}"'), lines[at])
+    (ir / f"{rail}.tcl").write_text("".join(lines))
+    return folder, f"{instance} on {rail} from {watts * 1e3:.3f} mW to {watts * factor * 1e3:.3f} mW ({factor} times)"
 
 
 def wire_through(text, start, end, pattern, point, slack):
@@ -107,12 +132,12 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
 
     # GOOD INPUT
-    status, text = run(command, signoff, Path(args.def_path), out / "good")
-    if not all((out / "good" / name).exists() for name in ("supply_worst.tsv", "signal_worst.tsv")):
-        print(text)
+    status, good_text = run(command, signoff, Path(args.def_path), out / "good")
+    if not all((out / "good" / name).exists() for name in ("supply_worst.tsv", "signal_worst.tsv", "macro_vias.tsv")):
+        print(good_text)
         raise SystemExit("FAIL: the check did not get through the good input")
     good_over = read_rows(out / "good" / "supply_over.tsv")
-    good_clock = "PASS: clock RMS current density" in text
+    good_clock = "PASS: clock RMS current density" in good_text
     layout = Path(args.def_path).read_text()
     units = int(re.search(r"\nUNITS DISTANCE MICRONS (\d+) ;", layout).group(1))
 
@@ -151,6 +176,36 @@ def main():
         else:
             print(f"{name}: failed as it must ({change})")
             print("  " + "\n  ".join(line for line in printed.splitlines() if line.startswith("FAIL")))
+
+    # A macro's power raised in sign-off's IR script, so that the stand-in
+    # of its vias is at twice their limit; sign-off's currents stay as solved.
+    if "PASS: macro supply via4s, stand-in current" not in good_text:
+        raise SystemExit("FAIL: the stand-in of the macro vias fails on the good input already")
+    feed = max(read_rows(out / "good" / "macro_vias.tsv"), key=lambda row: float(row["standin_ma"]) / float(row["limit_ma"]))
+    factor = math.ceil(2 * float(feed["limit_ma"]) / float(feed["standin_ma"]))
+    folder = out / "standin"
+    raised, change = raised_copy(signoff, folder / "signoff", feed["rail"], feed["instance"], factor)
+    status, printed = run(command, raised, Path(args.def_path), folder)
+    over = [row for row in read_rows(folder / "macro_vias.tsv")
+            if row["instance"] == feed["instance"] and float(row["standin_ma"]) > float(row["limit_ma"])] \
+        if (folder / "macro_vias.tsv").exists() else []
+    if status == 0 or "FAIL: macro supply via4s, stand-in current" not in printed or not over:
+        print(f"standin: passed a bad input ({change})")
+        failures += 1
+    else:
+        print(f"standin: failed as it must ({change})")
+        print("  " + "\n  ".join(line for line in printed.splitlines() if line.startswith("FAIL")))
+
+    # No IR script beside sign-off's currents
+    folder = out / "noscript"
+    raised, change = raised_copy(signoff, folder / "signoff", feed["rail"], feed["instance"], 1)
+    (raised / "ir" / f"{feed['rail']}.tcl").unlink()
+    status, printed = run(command, raised, Path(args.def_path), folder)
+    if status == 0 or "could not run: no IR script" not in printed:
+        print(f"noscript: passed a sign-off folder without {feed['rail']}.tcl")
+        failures += 1
+    else:
+        print(f"noscript: failed as it must (no {feed['rail']}.tcl)")
 
     # A DEF that sign-off did not read
     folder = out / "unsigned"
