@@ -60,25 +60,29 @@ def source_port(netlist, net, depth=0, inversions=0):
 
 # CHAIN TRACE
 # Each chain is followed back from its scan_out port through repeaters and
-# each flop's SCD until scan_in of the same number is reached.
+# each flop's SCD until scan_in of the same number is reached. The inverters
+# between each flop and scan_out are counted, so that an unloaded bit can be
+# traced to the value its flop held.
 def trace(netlist, index):
     net = netlist.resolve('scan_out[%d]' % index)
     target = 'scan_in[%d]' % index
     flops = []
+    behind = []
     inversions = 0
     seen = set()
     while net != target:
         if netlist.ports.get(net) == 'input':
-            return flops[::-1], inversions, 'reaches %s, not %s' % (net, target)
+            return flops[::-1], behind[::-1], inversions, 'reaches %s, not %s' % (net, target)
         name, pin = driver(netlist, net)
         if name is None:
-            return flops[::-1], inversions, 'net %s has no single driver' % net
+            return flops[::-1], behind[::-1], inversions, 'net %s has no single driver' % net
         if name in seen:
-            return flops[::-1], inversions, 'loops at %s' % name
+            return flops[::-1], behind[::-1], inversions, 'loops at %s' % name
         seen.add(name)
         master, connections = netlist.instances[name]
         if SCAN_FLOP.search(master) and pin == 'Q':
             flops.append(name)
+            behind.append(inversions)
             net = connections.get('SCD')
         elif REPEATER.search(master):
             net = connections.get('A')
@@ -86,10 +90,10 @@ def trace(netlist, index):
             inversions += 1
             net = connections.get('A')
         else:
-            return flops[::-1], inversions, 'passes %s (%s) pin %s' % (name, master, pin)
+            return flops[::-1], behind[::-1], inversions, 'passes %s (%s) pin %s' % (name, master, pin)
         if net is None:
-            return flops[::-1], inversions, '%s has no input net' % name
-    return flops[::-1], inversions, None
+            return flops[::-1], behind[::-1], inversions, '%s has no input net' % name
+    return flops[::-1], behind[::-1], inversions, None
 
 
 def flow_counts(log):
@@ -138,7 +142,7 @@ def main():
     chains = []
     owner = {}
     for index in range(CHAINS):
-        members, inversions, fault = trace(netlist, index)
+        members, behind, inversions, fault = trace(netlist, index)
         if fault:
             faults.append('chain %d: %s' % (index, fault))
         clock = 'ring_clk' if index >= CORE_CHAINS else 'core_clk'
@@ -154,7 +158,8 @@ def main():
             faults.append('chain %d ends on a synchronizer first stage %s' % (index, members[-1]))
         gated = sum(1 for name in members if name in behind_gate)
         chains.append({'index': index, 'clock': clock, 'length': len(members),
-                       'inversions': inversions, 'gated': gated, 'flops': members})
+                       'inversions': inversions, 'gated': gated, 'flops': members,
+                       'unload_inversions': behind})
     stray = sorted(set(flops) - set(owner))
     if stray:
         faults.append('%d scan flops are in no chain, %s first' % (len(stray), stray[0]))
