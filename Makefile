@@ -643,10 +643,10 @@ RC_DIR := $(VERIFY_DIR)/rc
 RC_ENV = LIB_FILES="$(VERIFY_LIBS)" PLATFORM_DIR=$(abspath $(PLATFORM_OUT)/sky130hd) \
 	SDC_FILE=$(abspath $(VERIFY_SDC)) OUT_DIR=$(abspath $(RC_DIR)) THREADS=$(VERIFY_THREADS)
 
-.PHONY: verify verify-netlist scan-chains reset-outputs equiv rc-extract rc-correlation layer-rc layer-rc-update \
+.PHONY: verify verify-netlist scan-chains scan-capture reset-outputs equiv rc-extract rc-correlation layer-rc layer-rc-update \
 	wns-correlation verify-selftest crowding-probe
 
-verify: scan-chains reset-outputs equiv rc-correlation wns-correlation
+verify: scan-chains scan-capture reset-outputs equiv rc-correlation wns-correlation
 
 # NETLIST
 # Written again only when the flow's database is newer. It has no rule of the
@@ -667,6 +667,13 @@ scan-chains: verify-netlist
 	$(PYTHON) scripts/scan_chains.py $(VERIFY_NETLIST) --flow-log $(STITCH_LOG) --out $(VERIFY_DIR)/scan/chains.json
 	$(PYTHON) scripts/scan_shift.py $(VERIFY_NETLIST) --chains $(VERIFY_DIR)/scan/chains.json \
 		--work $(VERIFY_DIR)/scan/sim --threads $(VERIFY_THREADS)
+
+# SCAN CAPTURE
+# The synthesized netlist is the reference, taken as it stands.
+scan-capture: scan-chains
+	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) is missing"; exit 1; }
+	$(PYTHON) scripts/scan_capture.py $(VERIFY_NETLIST) --chains $(VERIFY_DIR)/scan/chains.json --reference $(NETLIST) \
+		--work $(VERIFY_DIR)/scan/capture --threads $(VERIFY_THREADS)
 
 # CONTROL OUTPUTS FROM RESET
 # The synthesized netlist is taken as it stands, so that no check starts synthesis.
@@ -903,8 +910,9 @@ crowding-probe:
 	  bash tools/crowding_probe.sh $(VERIFY_DIR)/crowding
 
 # BAD INPUTS
-# Every check above must fail on these: two scan links swapped, an unreset
-# output register, a gate changed in the netlist, missing and far-off reports.
+# Every check above must fail on these: two scan links swapped, a gate
+# before a compared register inverted, an unreset output register, a gate
+# changed in the netlist, missing and far-off reports.
 SELFTEST_DIR := $(VERIFY_DIR)/selftest
 expect_fail = @if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; \
 	else tail -3 $(SELFTEST_DIR)/$(2).log; echo "$(2): failed as it must"; fi
@@ -941,6 +949,9 @@ verify-selftest: verify-netlist
 		--out $(SELFTEST_DIR)/swapped.json,scan-structure)
 	$(call expect_fail,$(PYTHON) scripts/scan_shift.py $(SELFTEST_DIR)/swapped.v --chains $(SELFTEST_DIR)/swapped.json \
 		--work $(SELFTEST_DIR)/scan --threads $(VERIFY_THREADS),scan-shift)
+	$(PYTHON) scripts/invert_capture_gate.py $(VERIFY_NETLIST) --out $(SELFTEST_DIR)/inverted.v
+	$(call expect_fail,$(PYTHON) scripts/scan_capture.py $(SELFTEST_DIR)/inverted.v --chains $(SELFTEST_DIR)/chains.json \
+		--reference $(NETLIST) --work $(SELFTEST_DIR)/capture --threads $(VERIFY_THREADS),scan-capture)
 	$(call expect_fail,tools/reset_outputs.sh unreset $(SELFTEST_DIR)/unreset,reset-outputs)
 	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(VERIFY_NETLIST) > $(SELFTEST_DIR)/changed.v
 	$(call expect_fail,EQUIV_THREADS=$(VERIFY_THREADS) EQUIV_PLATFORM=$(PLATFORM_OUT) tools/equiv.sh $(SELFTEST_DIR)/changed.v $(SELFTEST_DIR)/equiv,equiv)

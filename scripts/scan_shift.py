@@ -22,8 +22,8 @@ SRAM_SHELL = '''module {name} (clk0, csb0, web0, wmask0, addr0, din0, dout0, clk
   input [{top}:0] addr0, addr1;
   input [31:0] din0;
   output [31:0] dout0, dout1;
-  assign dout0 = 32'd0;
-  assign dout1 = 32'd0;
+  assign dout0 = {value};
+  assign dout1 = {value};
 endmodule
 '''
 
@@ -117,8 +117,8 @@ def main():
 
     # BENCH
     with open(os.path.join(args.work, 'srams.v'), 'w') as out:
-        out.write(SRAM_SHELL.format(name='sky130_sram_2kbyte_1rw1r_32x512_8', top=8))
-        out.write(SRAM_SHELL.format(name='sky130_sram_1kbyte_1rw1r_32x256_8', top=7))
+        out.write(SRAM_SHELL.format(name='sky130_sram_2kbyte_1rw1r_32x512_8', top=8, value="32'd0"))
+        out.write(SRAM_SHELL.format(name='sky130_sram_1kbyte_1rw1r_32x256_8', top=7, value="32'd0"))
     with open(os.path.join(args.work, 'scan_shift_tb.sv'), 'w') as out:
         out.write(TESTBENCH.format(last=cycles - 1, inputs=inputs_of(args.netlist), half=PERIOD_NS // 2,
                                    offset=RING_OFFSET_NS, period=PERIOD_NS, patterns=pattern_file,
