@@ -44,6 +44,60 @@ Checks that were tried on broken inputs
   correlation checks each fail on a bad input (``make verify-selftest`` and
   the case under ``tests/cases``).
 
+Scan capture
+------------
+
+``make scan-capture`` runs a load, a capture and an unload of every scan
+register of the routed netlist in the four-state simulator, as the tester
+applies them. The chains are loaded at 40 ns with both clocks, ``scan_en``
+falls 10 ns after the last load edge, and one clock pulses once or twice
+while the other stays low. ``scan_en`` rises 50 ns after the last capture
+edge, and the chains are unloaded. ``test_mode`` and both resets stay high,
+and the inputs hold random values through the capture. The reference is the
+synthesized netlist before scan insertion. It takes the same load through a
+mux in front of each register's D at the last load edge, sees the same
+capture edges, and its registers are read directly. Every routed scan flop
+must have exactly one register of the same name there.
+
+The SRAMs are shells with unknown read outputs in both netlists. After one
+pulse the registers whose D reads a macro output are not compared, and after
+two also those that read one of them. Both lists are taken from the routed
+netlist and must match the reference's. A compared register that comes out
+unknown fails the check, so a register missing from the lists would show.
+The spare flops are on no chain and are not compared.
+
+The lists come out the same in both products. The 304 registers that read a
+macro are the read-capture registers of the two chirp buffers of each
+channel and the store words of the two tap banks, and the 1,574 behind them
+are in the chirp buffers, the NLMS taps and current word, the selectors and
+the tap store's result. The spare flops number 141 (142 in the derivative).
+
+========== ====== ================== ================== ==========
+Clock      Pulses Compared           Changed            Mismatches
+                  (full, derivative) (full, derivative)
+========== ====== ================== ================== ==========
+core_clk   1      13,774, 13,756     5,173, 5,119       0, 0
+core_clk   2      12,200, 12,182     5,301, 5,033       0, 0
+ring_clk   1      13,774, 13,756     102, 38            0, 0
+ring_clk   2      12,200, 12,182     182, 78            0, 0
+========== ====== ================== ================== ==========
+
+A register is counted as changed where its captured value differs from the
+loaded one, and a pattern in which none changes fails. The simulator builds
+and runs both netlists in 3 to 4 s, and the check takes 23 to 30 s with the
+netlist reading. ``make scan-capture`` takes 3.5 minutes (4.4 for the
+derivative), because it first runs the chain trace and the scan shift check.
+With the gate before ``u_channel0.clear_pad_1`` turned from ``and2`` into
+``nand2``, the check fails in both core patterns (``make verify-selftest``).
+
+The check does not cover timing. Gates have no delay and flops 1 ns, so
+hold and setup in capture, the crossings and the resets switching are left
+to timing analysis, which does not yet run this mode. Neither does it cover
+the macros themselves or the primary outputs, and four random patterns
+exercise only part of each register's logic. Equivalence with the RTL
+covers that logic in ``func`` mode. No lockup latches are in either
+netlist, because every chain keeps to one clock.
+
 The derivative's case set
 -------------------------
 
