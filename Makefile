@@ -537,7 +537,7 @@ check-floorplan-selftest: $(PLACED_DEF)
 # 1.4's. Each product's own make runs one job at a time, since the stock
 # flow's stages are not safe to run in parallel.
 CI_STEPS := tests flows checks
-CI_CHECKS := early check-floorplan check-route check-sram-clock-routed equiv check-views
+CI_CHECKS := early check-floorplan check-route check-sram-clock-routed equiv scan-capture check-views
 RELEASE_1.4_RTL := a9aa9fb
 
 .PHONY: tests flows checks equiv-rtl placed-def

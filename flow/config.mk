@@ -162,6 +162,10 @@ GRT_REQUIRE_MARGINS = 1
 # for hold at the fast corner and reports at the slow one after the hold
 # rounds (doc/plan.rst, Scan capture). Release 1.6 did not time capture.
 CAPTURE_SDC = constraints/capture.sdc
+# Capture's hold is the functional mode's but on the paths of scan_en and
+# the resets, and the flow's estimate of the one reset removal that missed
+# on release 1.6 (-0.043 ns at the fast corner) was 0.004 ns from sign-off's.
+CAPTURE_HOLD_MARGIN = 0.1
 
 # FINAL REPORT
 # Each corner is timed on its own extraction, as sign-off times it.

@@ -69,3 +69,7 @@ export GRT_CHECK_KEEP_TREE = 1
 # PORTS
 # Every port keeps a buffer of its own (run r35: ten did not).
 export KEEP_PORT_BUFFERS = 1
+
+# ROUTING
+# The full product's spread boxes are its own.
+export GRT_SPREAD_BOXES =

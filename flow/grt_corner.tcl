@@ -156,6 +156,14 @@ report_worst_slack -min
 # Every change is routed incrementally, so the routes and their estimate stay
 # current for the next session.
 set changes [expr { $step ne "report" && !($step eq "chains" && $corners eq "fast") }]
+# The repair also pads endpoints that meet the margin narrowly. In another
+# mode's session that would lengthen paths that the functional mode bounds
+# (the derivative's ring reset, whose 5 ns bound it broke), so that session
+# repairs only where hold is under its margin.
+if { $step eq "hold" && [env_var_exists_and_non_empty GRT_SDC]
+     && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(HOLD_SLACK_MARGIN) } {
+  set changes 0
+}
 if { $step eq "chains" && $corners eq "fast" } {
   source [file join [file dirname [info script]] input_chains.tcl]
 }
