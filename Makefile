@@ -202,7 +202,7 @@ $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
 	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),$(call settings_of,$(GRT_SETTINGS)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
-	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt
+	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt $(FLOW_REPORTS)/congestion_5_1_5_capture_hold.rpt
 	$(ORFS) do-5_1_grt CORNERS=slow
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
@@ -222,7 +222,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	$(if $(call setting,CAPTURE_SDC),\
 	  $(call grt_session,fast,hold,5_1_5_capture_hold,5_1_4_check.odb,5_1_4_check.odb,\
 	    GRT_SDC=$(call setting,CAPTURE_SDC) GRT_HOLD_MARGIN=$(call setting,CAPTURE_HOLD_MARGIN)); \
-	  $(call grt_session,slow,report,5_1_5_capture_setup,5_1_4_check.odb,,GRT_SDC=$(call setting,CAPTURE_SDC) GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS)))
+	  $(call grt_session,slow,report,5_1_5_capture_setup,5_1_4_check.odb,,GRT_SDC=$(call setting,CAPTURE_SDC) GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS)); \
+	  if [ -f $(FLOW_REPORTS)/congestion_5_1_5_capture_hold.rpt ]; then \
+	    cp $(FLOW_REPORTS)/congestion_5_1_5_capture_hold.rpt $(FLOW_REPORTS)/congestion_5_1_4_check.rpt; fi)
 	$(call grt_session,slow,report,5_1_6_setup_end,5_1_4_check.odb,,GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS))
 	$(call grt_session,fast,report,5_1_6_hold_end,5_1_4_check.odb,,GRT_REQUIRE=$(call setting,GRT_REQUIRE_MARGINS))
 	@cat $(FLOW_REPORTS)/5_1_2_setup.txt $(FLOW_REPORTS)/5_1_2_power.txt $(FLOW_REPORTS)/5_1_[345]_*_[0-9].txt \
@@ -709,8 +711,8 @@ buffer-classes:
 	  > $(ANALYSIS)/buffers.txt || { cat $(ANALYSIS)/buffers.txt; exit 1; }
 	@cat $(ANALYSIS)/buffers.txt
 
-# The overflow that goes into detailed routing, from the last setup session's
-# congestion report.
+# The overflow that goes into detailed routing, from the congestion report of
+# the last session that changed the layout.
 grt-overflow: $(RESULTS)/5_1_grt.odb
 	$(PYTHON) scripts/grt_overflow.py $(FLOW_REPORTS)/congestion_5_1_4_check.rpt
 
