@@ -599,3 +599,92 @@ fix.
      - B is tried unless A reaches 90% at both corners, and the better of
        the two on the held-out product is taken.
      - both methods' held-out figures in one table, run r36
+
+Review of the hand-off release
+------------------------------
+
+The release that adds scan capture, current density and the kit's full
+rules was reviewed from the requirements, its plan and the project's
+constraints, sign-off configuration and integration notes before the work
+started. The plan contains every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - The capture simulation could not pass and a capture SDC could leave
+       ``scan_en`` untimed: the chirp-buffer macros read and write at
+       shifting addresses in every load shift, so their read-capture
+       registers take a word that no reference loaded with the final state
+       holds, and an SDC that holds ``scan_en`` at 0 times nothing new.
+     - serious
+     - The protocol lists the registers whose capture is unknown (those
+       whose next state depends on an SRAM read output, and after a second
+       pulse those behind them) and the simulation compares every other
+       scan register; the capture mode leaves ``scan_en`` switching under
+       an input delay of 0 to 16 ns.
+     - ``make scan-capture`` on both products (no mismatch in four
+       patterns, 13,774 and 13,756 registers compared after one pulse,
+       fails on a netlist with one gate inverted), run r39; the capture
+       mode's ``scan_en`` paths at every corner in the sign-off, run r40
+   * - 60
+     - The RMS half of the current-density check would read a clock leaf
+       about six times low: a formula of capacitance, supply, frequency
+       and toggle rate gives the mean current, and the kit's limits are
+       stated at 90 C against the block's 100 C corner; a narrowed strap
+       tests the DC half only.
+     - serious
+     - Each segment's RMS current comes from its downstream capacitance,
+       the fast corner's supply and the driver's transition as a triangular
+       pulse; the DC limits are scaled to 100 C by Black's equation with
+       n = 2 and Ea = 0.9 eV (factor 0.680); each half has a failing input.
+     - ``make current-density`` and ``make current-density-selftest``
+       (narrowed strap, narrowed clock stub, raised SRAM power), runs r39
+       and r40
+   * - 61
+     - Block fill would break the kept abstract and serve no check: the
+       stock fill puts met5 squares in the gaps between the block's met5
+       straps, where the chip's wires run, while the abstract shows the
+       gaps free, and the kit's density deck bounds each metal from above
+       only.
+     - serious
+     - No block fill; the integration notes say where the chip's fill may
+       go; sign-off runs the density deck and Magic's rules on the unfilled
+       GDS streamed with the kit's cells.
+     - the sign-off of both products with ``decks.density`` and
+       ``decks.magic``, with Magic's run time, run r40
+   * - 62
+     - Undoing the derivative's clock-tree change would miss its goals and
+       move the chip again, since chips balanced to release 1.1.
+     - serious
+     - Each new release keeps its mean insertion within 0.1 ns of its last
+       release's at every corner, and the cause of release 1.1's growth is
+       isolated and recorded, not undone.
+     - run r38 (the tree's depth, not the met3 price), and insertion at
+       each corner beside the last release in run r40
+   * - 63
+     - A capture mode would fail against the locked limits: the locked
+       clock entries bind in func and shift only, and the reset crossing
+       entry covers func only, while in capture the reset pins reach every
+       register past the bypassed synchronizers.
+     - serious
+     - Each product's configuration gives capture its clock entries (40 ns,
+       0.05 and 0.3 ns), port entries and a reset crossing entry of its
+       own, each with its reason; the resets are timed as inputs of the
+       test clock, recovery and removal at every register.
+     - the capture mode in the sign-off of both products, run r40
+   * - 64
+     - The IR goal on the worse rail does not hold the VSS share, Magic
+       needs the GDS streamed with the kit's cells, and with no block fill
+       fill's effect on timing is the chip's to bound.
+     - minor
+     - ``make current-density`` holds each rail to its share; the platform
+       streams the kit's cell GDS; the integration notes state the fill
+       bound.
+     - run r40

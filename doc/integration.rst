@@ -434,17 +434,28 @@ flops of the spare cells are on no chain (see Spare cells). The 75 clock
 gates take ``scan_en`` as their test enable, so they are open while the
 chains shift.
 
-====== ============ ============== ===================================================
-Mode   ``scan_en``  ``test_mode``  Clocks
-====== ============ ============== ===================================================
-func   0            0              core_clk 8 ns, ring_clk 40 ns
-shift  1            1              both 40 ns (25 MHz), each chain on its own clock,
-                                   both resets held high
-====== ============ ============== ===================================================
+======= ============ ============== ==================================================
+Mode    ``scan_en``  ``test_mode``  Clocks
+======= ============ ============== ==================================================
+func    0            0              core_clk 8 ns, ring_clk 40 ns
+shift   1            1              both 40 ns (25 MHz), each chain on its own clock,
+                                    both resets held high
+capture switching    1              one clock pulses once or twice at 40 ns, the
+                                    other stays low; resets driven by the tester
+======= ============ ============== ==================================================
 
-Capture with ``test_mode`` high and ``scan_en`` low is not a mode of the
-sign-off, so its timing has not been checked, and no fault coverage has been
-computed.
+The tester's capture protocol is in the specification (``doc/plan.rst``,
+Scan capture). ``scan_en`` and both resets change 0 to 16 ns after the test
+clock's edge, and the capture mode times them at every register of both
+clocks, the resets' recovery and removal past the synchronizers included,
+so the reset logic's faults can be tested. The registers that read an SRAM
+output (304 of them, 1,878 after a second pulse) capture an unknown value
+and must be masked on unload. ``scan_en`` is buffered by the layout flow's
+repairs for slew and load, and the flow times it in a capture session after
+its hold rounds, which repairs capture's hold and fails the stage where
+capture's setup is under 0.3 ns. ``test_mode`` is static in every mode and
+its net is repaired for slew and load with its case analysis lifted. No
+fault coverage has been computed, since there is no ATPG tool in the flow.
 
 SRAM timing
 -----------
@@ -483,10 +494,22 @@ used them.
 Metal fill
 ----------
 
-The block carries no metal fill. The layout holds filler cells but no fill
-shapes on any metal layer. The DRC of run r37 ran the kit's KLayout deck
-without its density rules, so the chip's fill and its density
-check must cover the block's whole area.
+The block carries no metal fill, and the chip's fill must cover the
+block's whole area. The kit's density deck bounds each metal from above
+over the whole die and sets no minimum, so fill inside the block would
+only raise what it bounds, and sign-off runs it on the unfilled GDS
+(release 1.7 and the derivative's release 1.2).
+
+- met1 to met4: fill may go anywhere the abstract shows no obstruction,
+  which over the block means nowhere, since the obstructions cover the
+  core. The chip's fill for these layers stops at the block's outline.
+- met5: the block's straps are its supply pins, 1.6 um wide at a pitch of
+  27.2 um, and the 25.6 um gaps between them are free for the chip's met5
+  wires. Fill may go in a gap that the chip does not route, and must keep
+  the met5 spacing rule to both straps.
+- The block's timing was signed off without fill. Fill over the block
+  adds coupling on met5 only, above the block's own wiring, and its effect
+  on the block's paths is the chip's to bound.
 
 What was run and what was not
 -----------------------------
