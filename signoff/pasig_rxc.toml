@@ -220,7 +220,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # GOALS
 # No release may be worse than the last in placed cells or workload energy
 # (release 1.6, run r37), the energy counted outside the 80 mW that the
-# SRAMs are allowed. The chip was given what is left after release 1.4's own
+# SRAMs are allowed, each held to the last release's own figure to the
+# report's precision. The chip was given what is left after release 1.4's own
 # IR drop, 0.74% on VDD and 0.73% on VSS (doc/integration.rst); sign-off
 # gives the worse rail's drop, which is held to the VDD share here, and make
 # current-density holds each rail to its own share. The specification's
@@ -228,11 +229,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
-max = 2018.7
+max = 2018.69
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1252626
+max = 1252626.37
 
 [[goal]]
 figure = "ir_drop_pct"

@@ -219,18 +219,19 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # GOALS
 # No release may be worse than the last in placed cells or workload energy
 # (release 1.1, run r37), the energy counted outside the 80 mW that the
-# SRAMs are allowed. The chip was given what is left after release 1.0's own
+# SRAMs are allowed, each held to the last release's own figure to the
+# report's precision. The chip was given what is left after release 1.0's own
 # IR drop, 0.78% on VDD and 0.76% on VSS (doc/integration.rst); sign-off
 # gives the worse rail's drop, which is held to the VDD share here, and make
 # current-density-512 holds each rail to its own share.
 [[goal]]
 figure = "energy_pj_per_cycle"
 value = "(power_mw - 80) * period_ns"
-max = 1934.1
+max = 1934.09
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1292318
+max = 1292318.19
 
 [[goal]]
 figure = "ir_drop_pct"
