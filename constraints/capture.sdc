@@ -16,10 +16,17 @@ set resets_timed 1
 source constraints/common.sdc
 
 # SCAN ENABLE AND RESETS
-# scan_en and both resets change between 0 and 16 ns after the test clock's
-# edge. Each reaches registers of both clocks, so each is an input of both.
-set test_inputs [get_ports {scan_en core_rst_n ring_rst_n}]
-set_input_delay {*}$core_outside -max 16.0 $test_inputs
-set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_input_delay {*}$ring_outside -max 16.0 -add_delay $test_inputs
-set_input_delay {*}$ring_outside -min 0.0 -add_delay $test_inputs
+# scan_en changes 0 to 16 ns after the test clock's edge, and the resets 2 to
+# 16 ns, so that a reset released at the edge does not race the clock at the
+# synchronizers' first stages, which take the pins directly. Each reaches
+# registers of both clocks, so each is an input of both.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 16.0 $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
+set_input_delay {*}$ring_outside -max 16.0 -add_delay $scan_enable
+set_input_delay {*}$ring_outside -min 0.0 -add_delay $scan_enable
+set test_resets [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core_outside -max 16.0 $test_resets
+set_input_delay {*}$core_outside -min 2.0 $test_resets
+set_input_delay {*}$ring_outside -max 16.0 -add_delay $test_resets
+set_input_delay {*}$ring_outside -min 2.0 -add_delay $test_resets

@@ -408,11 +408,13 @@ them. Its protocol is as follows.
   and is timed with a bound of one test period from the last load edge. No
   pattern pulses both clocks.
 - Resets: ``core_rst_n`` and ``ring_rst_n`` are high in load and unload. In
-  capture the tester may drive either one as a pattern input, under the same
-  budget as ``scan_en``. With ``test_mode`` high they reach the registers
-  past the synchronizers, so the capture mode times their recovery and
-  removal at every register of both clocks, and the reset logic's faults can
-  be tested.
+  capture the tester may drive either one as a pattern input, changing it
+  between 2 and 16 ns after a rising edge of the test clock. With
+  ``test_mode`` high they reach the registers past the synchronizers, so
+  the capture mode times their recovery and removal at every register of
+  both clocks, and the reset logic's faults can be tested. The 2 ns keep a
+  reset released at the edge from racing the clock at the synchronizers'
+  first stages, which take the pins directly.
 - Inputs: ``adc_*``, ``ring_in_*`` and ``scan_in`` hold the pattern's values
   through capture. Outputs are strobed under the budgets of shift mode.
 - Unknown captures: the SRAM macros are enabled in every load shift and read
@@ -427,7 +429,8 @@ them. Its protocol is as follows.
 The ``capture`` mode's constraints (``constraints/capture.sdc``) hold
 ``test_mode`` at 1, run both clocks at 40 ns with the uncertainties and
 derates of the other modes, and give ``scan_en`` and both resets an input
-delay of 0 to 16 ns on each clock.
+delay on each clock, 0 to 16 ns for ``scan_en`` and 2 to 16 ns for the
+resets.
 
 Clock gates
 ~~~~~~~~~~~

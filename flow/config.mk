@@ -116,11 +116,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(call hook,flow/global_route.tcl)
 # Boxes x0,y0,x1,y1,sites, parted by colons, whose cells are padded by that
 # many sites and legalized again before global routing (flow/global_route.tcl).
-# Release 1.6 took 4 tracks of overflow into detailed routing, at the mouths
-# of the inner SRAM channels, in the lower channel's band under its upper
-# macros and at one place in the logic; padding the cells there by 2 sites
-# leaves 1 track (run r39). Release 1.6 had no boxes.
-export GRT_SPREAD_BOXES = 1860,525,2010,562,2:1600,1430,1700,1490,2:1600,550,1700,600,2:1430,1005,1520,1065,2
+# Release 1.6 took 4 tracks of overflow into detailed routing; boxes at those
+# edges left 1 track at best, but the repairs then added 467 um2 and 0.2 pJ
+# a cycle over release 1.6 (run r39), so the full product keeps none.
+export GRT_SPREAD_BOXES =
 export POST_DETAIL_ROUTE_TCL = $(call hook,tools/post_detail_route.tcl)
 
 # The stock step only routes. Each corner is then timed and repaired in a

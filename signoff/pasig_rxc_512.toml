@@ -101,7 +101,8 @@ load_ff = 10
 
 # Capture keeps shift's budgets on the functional and scan ports. scan_en
 # and the resets are inputs of the test clock in capture, with 16 ns (40%)
-# outside as the scan inputs have in shift.
+# outside as the scan inputs have in shift; the resets change no earlier
+# than 2 ns after the edge (doc/plan.rst, Scan capture).
 [[timing.port]]
 name = "adc_*"
 modes = ["capture"]
@@ -147,7 +148,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "*_rst_n"
 modes = ["capture"]
-input_ns = [0.0, 16.0]
+input_ns = [2.0, 16.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
@@ -190,7 +191,7 @@ reason = "asserted asynchronously and released through two-flop synchronizers in
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["capture"]
-reason = "capture takes both resets from the pins past the synchronizers; the tester changes them 0 to 16 ns after its clock edge, and capture times their recovery and removal at every register"
+reason = "capture takes both resets from the pins past the synchronizers; the tester changes them 2 to 16 ns after its clock edge, and capture times their recovery and removal at every register"
 
 [[crossing]]
 scheme = "synchroniser"
