@@ -55,7 +55,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-512-1.0 release-512-1.1 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-512-1.0 release-512-1.1 release-512-1.2 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -378,6 +378,29 @@ $(RELEASE_512_1.1_DEF):
 	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+# Release 1.7 and the derivative's release 1.2 were signed off from clean
+# clones of these commits (run r40). Release 1.2's DEF is release 1.1's; its
+# GDS is streamed with the kit's cells.
+RELEASE_1.7_DEF := build/release-1.7/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.7_DEF):
+	rm -rf build/release-1.7
+	mkdir -p build/release-1.7
+	git archive 5be3dea | tar -x -C build/release-1.7
+	$(MAKE) -C build/release-1.7 def gds
+	$(call check_release,1.7,01b146ff1ef5c40c81032ebc3e50f2b9b54643ea0523543a87d6ca0ed11d07ea)
+
+RELEASE_512_1.2_DEF := build/release-512-1.2/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.2_DEF):
+	rm -rf build/release-512-1.2
+	mkdir -p build/release-512-1.2
+	git archive a9d5ec2 | tar -x -C build/release-512-1.2
+	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
+
+release-1.7: $(RELEASE_1.7_DEF)
+release-512-1.2: $(RELEASE_512_1.2_DEF)
 release-1.6: $(RELEASE_1.6_DEF)
 release-512-1.1: $(RELEASE_512_1.1_DEF)
 release-512-1.0: $(RELEASE_512_1.0_DEF)
@@ -559,7 +582,8 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 	@tail -5 build/ci_test_$*.log
 
 # Each product's flow must give the DEF of the release that main signs off
-# (release 1.6 and the derivative's release 1.1).
+# (release 1.7 and the derivative's release 1.2, whose DEFs are release 1.6's
+# and 1.1's).
 TRUNK_DEF_pasig_rxc := 7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae
 TRUNK_DEF_pasig_rxc_512 := b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d
 

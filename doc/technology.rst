@@ -28,13 +28,16 @@ File in ``BUILD/platform``                       Source                         
 ``sky130hd/rcx_patterns.rules``                  the kit's maximum calibre rules        replaces the stock rules
 ``sky130hd/setRC.tcl``                           the kit's calibre rules, then          rewritten
                                                  ``LAYER_RC``
+``sky130hd/gds/sky130_fd_sc_hd.gds``             the kit's cell GDS                     replaces the stock copy
 ``macros/sky130_sram_*.lef``                     the kit's SRAM LEFs                    antenna gate areas added
 ``macros/sky130_sram_*_TT_1p8V_25C.lib``         the kit's SRAM Liberty views           0.04 ns limit removed, 0.15 ns
                                                                                         added on every input
 ================================================ ====================================== =============================
 
 The standard-cell Liberty views (``ss_100C_1v60`` and ``ff_n40C_1v95``) and
-the SRAMs' GDS are read from the kit as they stand.
+the SRAMs' GDS are read from the kit as they stand. The GDS is streamed with
+the kit's cell layouts, since the stock platform's copy of some cells breaks
+Magic's licon.8a rule.
 
 The script stops with an error when a layer's tables are missing from the
 kit's rules, when it finds fewer than 40 input pins in an SRAM LEF, or when
@@ -363,6 +366,25 @@ figures per class, the fitted values and the endpoints are in run r36.
 
 The global route reads 0.119 ns less setup slack than sign-off, inside the
 0.3 ns limit.
+
+The kit's full rules
+--------------------
+
+Sign-off runs three decks on the GDS: the kit's KLayout deck
+(``sky130A_mr.drc``), the kit's density deck and Magic's full rules
+(``decks.density`` and ``decks.magic`` in each product's configuration).
+The chip's flow takes the same three as its baseline.
+
+- The GDS is streamed with the kit's cell layouts (Contents above), since
+  Magic finds licon.8a faults in the stock platform's copy of some cells.
+- The density deck bounds each metal from above over the whole die (at
+  most 60% metal, at least 40% clear) and sets no minimum and no windows.
+  The block carries no fill, so the deck judges the block's own metal, and
+  fill stays the chip's (``doc/integration.rst``, Metal fill).
+- Magic reads the flat GDS that sign-off writes for it, with the SRAMs as
+  black boxes. It had not finished reading the full product's after the
+  tool's time-out of 60 minutes (run r39), so both configurations set
+  ``patience = 6``. Its run time on both products is in run r40.
 
 Current density
 ---------------
