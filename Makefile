@@ -379,23 +379,23 @@ $(RELEASE_512_1.1_DEF):
 	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
 # Release 1.7 and the derivative's release 1.2 were signed off from clean
-# clones of these commits (run r40). Release 1.2's DEF is release 1.1's; its
-# GDS is streamed with the kit's cells.
+# clones of this commit (run r40). Their DEFs are release 1.6's and 1.1's;
+# their GDS is streamed with the kit's cells.
 RELEASE_1.7_DEF := build/release-1.7/build/flow/$(DESIGN)_final.def
 
 $(RELEASE_1.7_DEF):
 	rm -rf build/release-1.7
 	mkdir -p build/release-1.7
-	git archive 5be3dea | tar -x -C build/release-1.7
+	git archive 91d7e27 | tar -x -C build/release-1.7
 	$(MAKE) -C build/release-1.7 def gds
-	$(call check_release,1.7,01b146ff1ef5c40c81032ebc3e50f2b9b54643ea0523543a87d6ca0ed11d07ea)
+	$(call check_release,1.7,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae)
 
 RELEASE_512_1.2_DEF := build/release-512-1.2/build/flow_512/$(DESIGN)_final.def
 
 $(RELEASE_512_1.2_DEF):
 	rm -rf build/release-512-1.2
 	mkdir -p build/release-512-1.2
-	git archive a9d5ec2 | tar -x -C build/release-512-1.2
+	git archive 91d7e27 | tar -x -C build/release-512-1.2
 	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
