@@ -5,16 +5,30 @@ Pasig-RXC chip integration
 ten SRAM macros, about 98,000 standard cells (97,795 synthesized, run r29),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.6, the
-125 MHz grade, built from an empty build folder in a clean clone of commit
-``fe50847`` in run r37, which passed the whole sign-off (SIGNOFF PASS,
-modes func and shift at the slow, typical and fast corners) with
-``core_clk`` at 8.0 ns. Release 1.6 is a full new layout of revision 2 with
-the function, ports, port budgets and abstract of release 1.4 (outline,
-pins, pin order, shapes and obstructions; only the pins' antenna figures
-are renewed). Release 1.4 views should be replaced by release 1.6 views.
-Their arcs do not depend on the period, so they also serve a chip that
-runs ``core_clk`` at 10 ns. No release 1.5 was made.
+"Pasig-RXC technology set-up". The layout of record is release 1.7, the
+125 MHz grade, signed off from a clean clone of commit ``91d7e27`` in run
+r40 in three modes (func, shift and capture) at the slow, typical and fast
+corners, with the kit's density deck and Magic's rules, and with
+``core_clk`` at 8.0 ns. Release 1.7's layout is release 1.6's (DEF
+``7f29991f...b1ae``), with its views, so a chip built on release 1.6 takes
+it unchanged; what is new is what was checked. Release 1.4 and 1.6 views
+serve it, since its abstract is release 1.4's and its timing models are
+release 1.6's. Their arcs do not depend on the period, so they also serve a
+chip that runs ``core_clk`` at 10 ns.
+
+Changes from release 1.6
+------------------------
+
+- The layout, the abstract, the timing models and every figure of the
+  functional and shift modes are release 1.6's. The GDS is streamed with
+  the kit's cell layouts, which Magic's rules need.
+- Scan capture is a mode of the sign-off (Scan below) with its own tester
+  protocol: ``scan_en`` changes 0 to 16 ns after the test clock's edge and
+  the resets 2 to 16 ns, and one clock pulses per pattern.
+- Current density is checked on the supplies, the clock nets and the
+  busiest signal nets (Current density below).
+- The kit's density deck and Magic's rules run on the GDS, which carries
+  no fill (Metal fill below).
 
 Changes from release 1.4
 ------------------------
@@ -560,14 +574,14 @@ The derivative Pasig-RXC-512
 Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
 hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
 98,349 synthesized cells, two clocks and one supply pair. Its layout of
-record is release 1.1, built from an empty build folder in a clean clone of
-commit ``b2700c8`` in run r37, which passed the whole sign-off (SIGNOFF
-PASS, modes func and shift at the slow, typical and fast corners, the lock
-and the goals included) with ``core_clk`` at 8.0 ns. Release 1.1 keeps
-release 1.0's function, ports, port budgets and abstract (outline, pins,
-pin order, shapes and obstructions; only the pins' antenna figures are
-renewed), and its views replace release 1.0's. The chip sees a lower IR
-drop, less power and a later clock, below.
+record is release 1.2, signed off from a clean clone of commit ``91d7e27``
+in run r40 in the func, shift and capture modes at the slow, typical and
+fast corners, with the kit's density deck and Magic's rules. Release 1.2's
+layout and views are release 1.1's (DEF ``b0c11221...b51d``), so a chip
+built on release 1.1 takes it unchanged. Release 1.1 keeps release 1.0's
+function, ports, port budgets and abstract (outline, pins, pin order,
+shapes and obstructions; only the pins' antenna figures are renewed). The
+capture protocol, current density and fill are as for the full product.
 
 Cell name and library
 ~~~~~~~~~~~~~~~~~~~~~
@@ -645,7 +659,12 @@ The core clock arrives 0.34 ns later at ss than in release 1.0 (3.678,
 2.052 and 1.363 ns) and 0.34 ns later than in release 1.6 (3.685, 2.084 and
 1.398 ns), and the ring clock within 0.11 ns of both, so a chip balanced to
 release 1.0 or to the full product must time the derivative again with its
-own views. The core clock's spread is 0.782 ns at ss, and every register on
+own views. Release 1.2's tree is release 1.1's, so its insertion is the
+same. The growth from release 1.0 is the tree's depth: release 1.1's tree
+sits 0.9 levels deeper on average with a slower first cell, and the tree
+stage's depth jumps with input changes as small as 0.1% of the wire
+capacitance, so no setting of release 1.1 was shown to bring it back (run
+r38). The core clock's spread is 0.782 ns at ss, and every register on
 a port path lies within 0.394 ns of the mean (the limit is 0.5 ns).
 
 SRAM models

@@ -94,12 +94,42 @@ t6      t3's and the channel side of the corner at 3 sites  3 on 3    —       
                                                                                      (1470, 1007) and (738, 807)
 ======= =================================================== ========= ============== =========================
 
-Build t3's boxes are the full product's setting. Its remaining track lies
+Build t3's boxes were first made the full product's setting. Its remaining track lies
 on the gcell edge at x 1656 to 1663 um, y 1456 to 1463 um, over the upper hg
 macro's address pins, where six of the address registers are fixed at the
 pins; more padding there pushed the movable cells against the macro's west
 edge or into the logic, and moved the overflow with them. Detailed routing
 of every build ended with no violation.
+
+The boxes were then dropped. Built through detailed routing with the
+capture session, build t3's boxes gave DEF ``01b146ff...07ea`` with
+1,253,093 um2 of placed cells and 252.357 mW of workload power outside the
+SRAM allowance, 467 um2 and 0.022 mW (0.18 pJ a cycle) over release 1.6:
+the repairs after the padding sized up 452 um2 of logic and 244 um2 of
+remapped gates and took out 442 um2 of load buffers. The release's goals
+allow no growth in either, so the full product keeps no boxes and its 4
+tracks stay listed (``signoff/pending``, ``grt_overflow``). A sign-off of
+that candidate was started and stopped once the goals were known to fail;
+its timing had passed in all three modes (66 of 66 items).
+
+Capture's reset budget
+----------------------
+
+Without the boxes, build t7 (DEF ``529ddc12...60da``) was release 1.6's
+layout with the capture session's 2 hold buffers on the core reset's path
+to its synchronizer's first stage, 20 um2 over release 1.6's placed cells.
+That register takes the pin directly, and with the reset released 0 ns after
+the clock's mean arrival it races the clock. The protocol now has the
+tester change the resets 2 to 16 ns after its clock edge (``scan_en`` stays
+at 0 to 16 ns), which meets that removal with 1.9 ns to spare, and the
+capture session then changes nothing: both products' layouts are their last
+releases' (run r40).
+
+Two sign-off runs were lost on the way. Both products' sign-offs side by
+side at 8 jobs each reached 44.5 GB, and the kernel stopped the
+derivative's; and the goals, rounded below the last releases' own figures
+(1,252,626.368 and 1,292,318.186 um2), would have failed a layout equal to
+the last release, so they now hold those figures to the report's precision.
 
 Current density
 ---------------
