@@ -113,6 +113,16 @@ reference is the one nearest the mean with its wires, as in sign-off; read
 before them it stood off the mean, and the chirp-start path read 0.052 ns
 less setup.
 
+After the hold rounds the capture mode is timed in a session of each
+corner: hold at the fast corner is repaired to 0.1 ns where it is under
+that, and setup at the slow corner fails the stage under 0.3 ns. Capture's
+paths are the functional mode's but for those of ``scan_en`` and the
+resets, and on release 1.6's layout the flow's estimate of the one reset
+removal that missed was 0.004 ns from sign-off's (run r39). The session
+repairs nothing where capture's hold meets its margin, since the router's
+repair also pads endpoints that meet it narrowly, which on the derivative
+lengthened the ring reset's path past its functional 5 ns bound.
+
 Reached
 -------
 
