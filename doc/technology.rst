@@ -381,10 +381,13 @@ The chip's flow takes the same three as its baseline.
   most 60% metal, at least 40% clear) and sets no minimum and no windows.
   The block carries no fill, so the deck judges the block's own metal, and
   fill stays the chip's (``doc/integration.rst``, Metal fill).
-- Magic reads the flat GDS that sign-off writes for it, with the SRAMs as
-  black boxes. It had not finished reading the full product's after the
-  tool's time-out of 60 minutes (run r39), so both configurations set
-  ``patience = 6``. Its run time on both products is in run r40.
+- Magic reads a flat copy of the GDS that sign-off writes for it (1.7 to
+  1.8 GB), with the SRAMs as black boxes, and does not finish reading it:
+  after 54 to 113 minutes it had read about three quarters and was reading
+  0.3 to 0.4 MB a minute (run r40). Sign-off's Magic run therefore ends at
+  its time-out of 60 minutes and stays open as a ``tool:`` row
+  (``signoff/pending``), and an own Magic run on the hierarchical GDS
+  stands in (run r40). The KLayout deck and the density deck pass.
 
 Current density
 ---------------

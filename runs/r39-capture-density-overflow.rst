@@ -170,5 +170,6 @@ stopped it::
     ERROR drc          2 of 3 items passed, 4051 s
       run: magic had not finished after 60 minutes (patience = 3 triples every time-out)
 
-Both products' configurations therefore set ``patience = 6``. The KLayout
-deck took 47 minutes beside it, as in run r37.
+Both products' configurations were then given ``patience = 6``, which
+served nothing (run r40) and was taken out again. The KLayout deck took 47
+minutes beside it, as in run r37.

@@ -4,9 +4,6 @@
 include = ["signoff/pasig_rxc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Magic had not read the full product's flat GDS after 60 minutes, sign-off's
-# time-out for it (run r39), so every tool's time-out is six times longer.
-patience = 6
 
 # A trial layout in another build folder is judged with -D flow=FOLDER.
 [vars]
