@@ -496,7 +496,7 @@ SIGNOFF_ARGS ?=
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(corner)))
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full$(SUFFIX) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k verify check-sram-clock-routed bench-8ns current-density || status=1; \
+	$(MAKE) -k verify check-sram-clock-routed bench-8ns current-density magic-windows || status=1; \
 	exit $$status
 
 # CHECKS
@@ -631,6 +631,32 @@ DENSITY_LIBERTY := $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.
 DENSITY_CHECK = $(PYTHON) scripts/current_density.py --lef $(KIT_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	--liberty $(DENSITY_LIBERTY) --macro-lef $(foreach sram,$(SRAMS),$(PLATFORM_OUT)/macros/$(sram).lef) \
 	--ir-share $(DENSITY_SHARES) --nets $(DENSITY_DIR)/nets.tsv
+
+# MAGIC'S RULES ON WINDOWS
+# Sign-off's Magic run does not finish reading the flat GDS (signoff/pending),
+# so Magic's full rules run on flat windows of the GDS in places that each
+# product's floorplan makes hard: dense logic, the SRAM corners and channels
+# and the pin edges. The selftest puts a met1 spacing fault in each window.
+MAGIC_WINDOWS_pasig_rxc := logic:500,900,650,1050 mouth:1580,1380,1730,1530 band:1880,480,2030,630 \
+	west:10,850,160,1000 south:250,10,400,160 store:1060,1560,1210,1710
+MAGIC_WINDOWS_pasig_rxc_512 := logic:1350,830,1500,980 sram:700,1340,850,1490 gap:660,10,810,160 \
+	upper:1350,1300,1500,1450 west:10,830,160,980 east:2730,830,2877,980
+MAGIC_WINDOWS_RUN = $(PYTHON_EXE) scripts/magic_windows.py $(FINAL_GDS) --work $(VERIFY_DIR)/magic_windows$(1) \
+	$(foreach window,$(MAGIC_WINDOWS_$(PRODUCT)),--window $(window))
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: magic-windows magic-windows-selftest
+magic-windows:
+	@test -f $(FINAL_GDS) || { echo "FAIL: no GDS $(FINAL_GDS)"; exit 1; }
+	$(call MAGIC_WINDOWS_RUN,)
+
+magic-windows-selftest:
+	@test -f $(FINAL_GDS) || { echo "FAIL: no GDS $(FINAL_GDS)"; exit 1; }
+	@if $(call MAGIC_WINDOWS_RUN,_bad) --bad > $(VERIFY_DIR)/magic_windows_bad.log 2>&1; then \
+	  echo "FAIL: the Magic window check passed a layout with a met1 spacing fault"; exit 1; \
+	else grep -q "^FAIL window .*markers" $(VERIFY_DIR)/magic_windows_bad.log \
+	  && echo "PASS: the Magic window check fails on a met1 spacing fault" \
+	  || { tail -5 $(VERIFY_DIR)/magic_windows_bad.log; echo "FAIL: the check stopped for another reason"; exit 1; }; fi
 
 .PHONY: current-density current-density-selftest
 
