@@ -51,4 +51,6 @@ r37 trunk; release 1.6            sign-off          +0.39   0.00    0.13   4    
 r37 512: release 1.1              sign-off          +0.31   0.00    0.12   5         0     1,292,318
 r38 512: later core_clk, 10 trees tree stage        —       —       —      —         —     —
 r39 capture, spread boxes         routed            +0.40   0.00    0.15   1         0     1,253,093
+r40 release 1.7, 1.6's layout     sign-off          +0.39   0.00    0.13   4         0     1,252,626
+r40 512: 1.2, 1.1's layout        sign-off, stopped +0.31   0.00    0.12   5         —     1,292,318
 === ============================= ================= ======= ======= ====== ========= ===== ================

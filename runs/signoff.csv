@@ -6,15 +6,15 @@ pasig_rxc,cell_area_um2,1.25263e+06
 pasig_rxc,core_area_um2,6.48627e+06
 pasig_rxc,die_area_um2,6.57828e+06
 pasig_rxc,energy_pj_per_cycle,2018.68
-pasig_rxc,excepted_endpoints,1282
-pasig_rxc,exceptions,12
+pasig_rxc,excepted_endpoints,43652
+pasig_rxc,exceptions,13
 pasig_rxc,hold_slack_ns,0.127758
 pasig_rxc,max_delays_ns,53
 pasig_rxc,period_ns,8
 pasig_rxc,power_mw,332.336
 pasig_rxc,setup_slack_ns,0.392938
 pasig_rxc,synth_cells,97795
-pasig_rxc,timed_endpoints,63511
+pasig_rxc,timed_endpoints,112740
 pasig_rxc,wire_length_um,6.58769e+06
 pasig_rxc_512,bench_channel_msps,125
 pasig_rxc_512,bench_cycles,8474
