@@ -5,13 +5,14 @@ Pasig-RXC chip integration
 ten SRAM macros, about 98,000 standard cells (97,795 synthesized, run r29),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.7, the
-125 MHz grade, signed off from a clean clone of commit ``91d7e27`` in run
-r40 in three modes (func, shift and capture) at the slow, typical and fast
-corners, with the kit's density deck and Magic's rules, and with
-``core_clk`` at 8.0 ns. Release 1.7's layout is release 1.6's (DEF
-``7f29991f...b1ae``), with its views, so a chip built on release 1.6 takes
-it unchanged; what is new is what was checked. Release 1.4 and 1.6 views
+"Pasig-RXC technology set-up". The layout of record is release 1.6's,
+the 125 MHz grade, which release 1.7 takes unchanged (DEF
+``7f29991f...b1ae``) with its views, so a chip built on release 1.6 takes
+release 1.7 unchanged; what is new is what was checked. Release 1.7 was
+timed in three modes (func, shift and capture) at the slow, typical and
+fast corners with ``core_clk`` at 8.0 ns, and run against the kit's
+density deck and Magic's rules, in a sign-off of a clean clone of commit
+``91d7e27`` (run r40), whose verdict is given under What was run below. Release 1.4 and 1.6 views
 serve it, since its abstract is release 1.4's and its timing models are
 release 1.6's. Their arcs do not depend on the period, so they also serve a
 chip that runs ``core_clk`` at 10 ns.
@@ -299,6 +300,41 @@ room. These figures hold only when both ends of every strap are
 fed. Feeding one edge or a subset of straps was not analysed. Power and IR
 drop take 8 mW for every SRAM and leave out glitch power.
 
+Current density
+~~~~~~~~~~~~~~~
+
+``make current-density`` holds the layout to the technology LEF's
+electromigration limits (``doc/technology.rst``). The DC limits are stated
+at Tj 90 C and are taken to the block's 100 C corner by Black's equation
+with n = 2 and Ea = 0.9 eV (0.680 of the LEF's figure); the RMS limits are
+used as stated. Supply currents are the workload's at the typical corner, as
+sign-off's IR solve gives them; clock and signal currents are RMS currents
+at the fast corner (1.95 V, core_clk at 8 ns).
+
+================================= ============== ==============================
+Item                              Use of limit   Where
+================================= ============== ==============================
+met1 rails (VDD, VSS)             11.5%, 10.2%
+via to via3 stacks                9.4% at most
+met4 straps                       9.1%, 10.6%
+SRAM met4 supply pins             68.8%, 75.3%   east ring of the lg macros
+via4, core straps                 63.0%, 79.6%   beside the lg macros' rings
+via4 on SRAM pins, stand-in       26.9%, 25.1%
+met5 straps                       28.0%, 39.5%
+clock nets, met1 and met2         75.3%, 76.8%   tree driver stubs
+signal nets, met1 and met2        31.1%, 28.3%
+================================= ============== ==============================
+
+The figures are release 1.7's (run r40); the derivative's own run was
+stopped before its report, which the check reads.
+
+The chip's grid feeds the block at the straps' ends, so the chip's own
+straps and vias to them carry the block's whole current, about 185 mA on
+each rail at 8 ns, and must meet their own limits at 100 C. Sign-off's solve
+draws each SRAM's current at one node of its pins, so its figure for the
+via4s there is shown but not judged (``signoff/pending``); the check holds
+them to twice the macro's current spread over its 28 to 30 via4s a net.
+
 Clocks
 ------
 
@@ -528,44 +564,44 @@ only raise what it bounds, and sign-off runs it on the unfilled GDS
 What was run and what was not
 -----------------------------
 
-Run on the layout of record:
+Run on release 1.7, whose layout is release 1.6's:
 
-- the whole sign-off in run r37 (electrical, slack, IR, LVS, DRC, power
-  with its goals of no more energy, placed cells and IR drop than release
-  1.4, the lock and the other checks, 30 passed), with ``core_clk`` at
-  8 ns; the bench, gate-level runs, coverage and mutants at the locked
-  cases' 10 ns
-- the locked testbench on the 8 ns case set at 8 ns (run r37)
-- scan shift through all 16 chains, unknown control outputs after reset on
-  the RTL, the synthesized and the routed netlist, the equivalence of the
-  routed netlist with the RTL, and the SRAM clock check at both corners,
-  each extracted with its own rules (run r37)
-- the hand-off views' cross-check: ports, pin sides and the timing models
-  against flat timing at both corners, and the abstract against release
-  1.4's (run r37)
-- the global-route WNS against sign-off (0.010 ns apart, inside 0.3 ns,
-  run r37)
-- the workload power at 10 ns of release 1.4, in a scratch copy of the
-  configuration with the SDC and the workload at 10 ns (run r30); release
-  1.6 was not timed at 10 ns
+- the whole sign-off in run r40, in the func, shift and capture modes at
+  the three corners, with the density deck and Magic's rules, the lock and
+  the goals of no more placed cells, energy and IR drop than release 1.6
+  (SIGNOFF OPEN: 29 passed, and only sign-off's Magic run open, a ``tool:`` row), with ``core_clk`` at 8 ns; the bench, gate-level
+  runs, coverage and mutants at the locked cases' 10 ns
+- scan capture loaded, captured and unloaded on the routed netlist against
+  the synthesized one, scan shift through all 16 chains, unknown control
+  outputs after reset, the equivalence of the routed netlist with the RTL
+  (CI and run r40)
+- current density on the supplies, the clock nets and the 1,000 busiest
+  signal nets, and each rail's IR drop against its share (run r40)
+- Magic's full rules on six windows of the GDS (run r40)
+- the hand-off views' cross-check and the abstract against release 1.4's
+  (run r37, the same views)
 
 Not run or not met:
 
-- density rules and Magic's DRC rules
-- DRC and LVS inside the SRAMs, which are black boxes to both
+- Magic's rules on the whole GDS: sign-off's run does not finish reading
+  the flat GDS (``signoff/pending``, a ``tool:`` row); six windows of about
+  0.2 mm2 in all stand in, and the KLayout deck covers the whole die
+- DRC and LVS inside the SRAMs, which are black boxes to every deck
 - SRAM timing at any view but the typical one, which at 8 ns is a stated
   risk (SRAM timing above)
-- current density on the supply straps
-- IR drop with anything but both ends of every strap fed
-- timing of scan capture, and fault coverage
-- sign-off at 10 ns of the release 1.6 layout; its timing at 8 ns covers a
-  10 ns chip for setup, and hold does not depend on the period
+- IR drop and current density with anything but both ends of every strap
+  fed; sign-off's figure for the via4s on the SRAMs' pins, which its solve
+  draws at one node (a ``tool:`` row; the project's stand-in holds them)
+- fault coverage, since there is no ATPG tool in the flow
+- sign-off at 10 ns; the timing at 8 ns covers a 10 ns chip for setup,
+  and hold does not depend on the period
 - the wire-capacitance correlation, 83.1% of the long nets within 10% at
   the slow corner and 81.2% at the fast corner, against a target of 90%
   at each (run r37), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
-- zero global-route overflow: 4 tracks on 4 gcell edges went into
-  detailed routing, which ended with no violation (run r37,
+- zero global-route overflow: 4 tracks on 4 gcell edges go into detailed
+  routing, which ends with no violation; padding the cells there took it
+  to 1 track but grew placed cells and energy (runs r39 and r40,
   ``signoff/pending``)
 
 The derivative Pasig-RXC-512
@@ -574,11 +610,11 @@ The derivative Pasig-RXC-512
 Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
 hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
 98,349 synthesized cells, two clocks and one supply pair. Its layout of
-record is release 1.2, signed off from a clean clone of commit ``91d7e27``
-in run r40 in the func, shift and capture modes at the slow, typical and
-fast corners, with the kit's density deck and Magic's rules. Release 1.2's
-layout and views are release 1.1's (DEF ``b0c11221...b51d``), so a chip
-built on release 1.1 takes it unchanged. Release 1.1 keeps release 1.0's
+record is release 1.1's, which release 1.2 takes unchanged with its views
+(DEF ``b0c11221...b51d``), so a chip built on release 1.1 takes release
+1.2 unchanged. Its sign-off of a clean clone of commit ``91d7e27`` in run
+r40 passed 25 checks, the capture mode's timing at every corner among
+them, before it was stopped for memory, and is to be run again. Release 1.1 keeps release 1.0's
 function, ports, port budgets and abstract (outline, pins, pin order,
 shapes and obstructions; only the pins' antenna figures are renewed). The
 capture protocol, current density and fill are as for the full product.
