@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the bench runs of $DESIGN_JSON (design.json by default) on a case folder, built with poppy verilate: tools/bench_cases.sh FOLDER PERIOD_NS [WORK]
+# Runs the bench runs of $DESIGN_JSON (design.json by default), or the plusargs lines of $BENCH_RUNS_FILE, on a case folder, built with poppy verilate: tools/bench_cases.sh FOLDER PERIOD_NS [WORK]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 cases=${1:?case folder}
@@ -14,15 +14,19 @@ design=${DESIGN_JSON:-design.json}
 
 # RUNS AND CASE FILES
 # A test name may have a folder part, which is read below the case folder.
-runs=$(python3 - "$design" <<'PY'
+runs=$(python3 - "$design" "${BENCH_RUNS_FILE:-}" <<'PY'
 import json, sys
-for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+if sys.argv[2]:
+    lines = [line.strip() for line in open(sys.argv[2]) if line.strip() and not line.startswith("#")]
+else:
+    lines = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+for args in lines:
     print(next(a for a in args.split() if a.startswith("+test="))[6:], args)
 PY
 )
 seconds=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["seconds"])' "$design")
 defines=$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
-[ -n "$runs" ] || { echo "FAIL: $design lists no bench runs"; exit 1; }
+[ -n "$runs" ] || { echo "FAIL: ${BENCH_RUNS_FILE:-$design} lists no bench runs"; exit 1; }
 
 missing=0
 while read -r name args; do
