@@ -506,7 +506,7 @@ early: $(PLACED_DEF)
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 # The unit test is of the full product's RTL, so the derivative skips it.
-test: cases-check bench-8ns
+test: cases-check bench-8ns bench-fixes
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test$(SUFFIX)
 	$(if $(SUFFIX),,bash tests/unit/run.sh)
@@ -532,8 +532,11 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --out $(CASES_CHECK)/10ns > /dev/null
 	$(PYTHON) tests/gen_cases.py --period-ns 8 --out $(CASES_CHECK)/8ns > /dev/null
 	$(PYTHON) tests/gen_cases.py --product pasig_rxc_512 --period-ns 8 --out $(CASES_CHECK)/512 > /dev/null
+	$(PYTHON) tests/gen_cases.py --set fixes --out $(CASES_CHECK)/fixes > /dev/null
+	$(PYTHON) tests/gen_cases.py --set fixes --product pasig_rxc_512 --out $(CASES_CHECK)/fixes_512 > /dev/null
 	@status=0; \
-	for set in 10ns:tests/cases 8ns:tests/cases/period_8ns 512:tests/cases/pasig_rxc_512; do \
+	for set in 10ns:tests/cases 8ns:tests/cases/period_8ns 512:tests/cases/pasig_rxc_512 \
+	  fixes:tests/cases/fixes fixes_512:tests/cases/fixes_512; do \
 	  written=$(CASES_CHECK)/$${set%%:*}; kept=$${set#*:}; \
 	  [ -n "$$(ls $$written)" ] || { echo "FAIL: the generator wrote nothing for $$kept"; status=1; }; \
 	  for file in $$(cd $$written && ls); do cmp -s $$written/$$file $$kept/$$file \
@@ -541,10 +544,14 @@ cases-check:
 	  for file in $$(cd $$kept && ls *.hex); do [ -f $$written/$$file ] \
 	    || { echo "FAIL: $$kept/$$file is not written by the generator"; status=1; }; done; \
 	done; \
-	[ $$status -eq 0 ] && echo "PASS: the three case sets are what the generator writes"; exit $$status
+	[ $$status -eq 0 ] && echo "PASS: the five case sets are what the generator writes"; exit $$status
 
 bench-8ns:
 	$(BENCH_CASES_RUN) $(if $(SUFFIX),tests/cases,tests/cases/period_8ns) 8 build/bench_8ns$(SUFFIX)
+
+# The runs of mended faults, beside the locked cases, at the grade's 8 ns.
+bench-fixes:
+	BENCH_RUNS_FILE=tests/cases/fixes$(SUFFIX)/runs.txt $(BENCH_CASES_RUN) tests/cases/fixes$(SUFFIX) 8 build/bench_fixes$(SUFFIX)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config $(FLOW_CONFIG) --macros $(MACRO_TABLE)

@@ -597,6 +597,20 @@ def product_runs():
     return {**RUNS, **OWN_RUNS[PRODUCT]}
 
 
+# Runs of faults mended after the locked set was written. They go in a set
+# of their own beside the locked cases, with the bench plusargs of each run.
+FIX_RUNS = {}
+FIX_PLUSARGS = {}
+
+
+def fix_run(function=None, plusargs=""):
+    def register(function):
+        FIX_RUNS[function.__name__] = function
+        FIX_PLUSARGS[function.__name__] = plusargs
+        return function
+    return register if function is None else register(function)
+
+
 # SCENARIOS
 # LG follows HG / 15.85 with a small gain, phase and delay mismatch of its own in each channel.
 MISMATCH = [dict(gain=1.03, phase_deg=4.0, delay=0.3), dict(gain=0.97, phase_deg=-3.0, delay=-0.2)]
@@ -1424,15 +1438,22 @@ def main():
                         help="product whose case set is written (default: pasig_rxc)")
     parser.add_argument("--period-ns", type=float,
                         help="core_clk period (default: 10, and 8 for pasig_rxc_512)")
-    parser.add_argument("--out", help="folder of the case files (default: tests/cases, and "
-                        "tests/cases/pasig_rxc_512 for pasig_rxc_512)")
+    parser.add_argument("--set", choices=["bench", "fixes"], default="bench",
+                        help="the bench's runs, or the runs of mended faults (default: bench)")
+    parser.add_argument("--out", help="folder of the case files (default: tests/cases, "
+                        "tests/cases/pasig_rxc_512 for pasig_rxc_512, tests/cases/fixes and "
+                        "tests/cases/fixes_512 for the fix set)")
     args = parser.parse_args()
     set_product(args.product)
     derivative = args.product != "pasig_rxc"
+    fixes = args.set == "fixes"
     if args.period_ns is None:
-        args.period_ns = 8.0 if derivative else 10.0
+        args.period_ns = 8.0 if derivative or fixes else 10.0
     if args.out is None:
-        args.out = os.path.join(CASES, args.product) if derivative else CASES
+        if fixes:
+            args.out = os.path.join(CASES, "fixes_512" if derivative else "fixes")
+        else:
+            args.out = os.path.join(CASES, args.product) if derivative else CASES
     period_ps = round(args.period_ns * 1000)
     if period_ps != args.period_ns * 1000:
         parser.error("the period must be a whole number of ps")
@@ -1440,11 +1461,13 @@ def main():
         set_period(period_ps)
     except ValueError as error:
         parser.error(str(error))
-    options = (f" --product {args.product}" if derivative else "") + \
-        (f" --period-ns {args.period_ns:g}" if period_ps != 10000 or derivative else "")
+    options = (" --set fixes" if fixes else "") + (f" --product {args.product}" if derivative else "") + \
+        (f" --period-ns {args.period_ns:g}" if period_ps != 10000 or derivative or fixes else "")
     header = f"{HEADER[:-1]}{options}\n"
     Model = load_model()
-    runs = product_runs()
+    runs = FIX_RUNS if fixes else product_runs()
+    if not runs:
+        parser.error(f"the {args.set} set has no runs")
     unknown = [name for name in args.runs if name not in runs]
     if unknown:
         parser.error(f"no run {', '.join(unknown)}")
@@ -1456,6 +1479,11 @@ def main():
         print(r.summary())
         for note in r.notes:
             print("  note:", note)
+    if fixes and not args.runs:
+        with open(os.path.join(args.out, "runs.txt"), "w") as f:
+            f.write(header.replace("//", "#"))
+            for name in runs:
+                f.write(" ".join(["+test=" + name] + FIX_PLUSARGS[name].split()) + "\n")
 
 
 if __name__ == "__main__":
