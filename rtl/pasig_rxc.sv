@@ -114,6 +114,7 @@ module pasig_rxc
 
   logic        cfg_req;
   cfg_t        cfg_data;
+  logic        cfg_load;
   tap_cmd_t    cmd_data;
   logic        cfg_ack;
   logic        status_req;
@@ -157,6 +158,7 @@ module pasig_rxc
     .access_rdata(access_rdata),
     .cfg_req     (cfg_req),
     .cfg_data    (cfg_data),
+    .cfg_load    (cfg_load),
     .cmd_data    (cmd_data),
     .cfg_ack     (cfg_ack),
     .status_req  (status_req),
@@ -179,6 +181,7 @@ module pasig_rxc
     .scan_en    (scan_en),
     .cfg_req    (cfg_req),
     .cfg_data   (cfg_data),
+    .cfg_load   (cfg_load),
     .cmd_data   (cmd_data),
     .cfg_ack    (cfg_ack),
     .status_req (status_req),

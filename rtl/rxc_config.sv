@@ -23,6 +23,7 @@ module rxc_config
   // TO THE CORE
   output logic        cfg_req,
   output cfg_t        cfg_data,
+  output logic        cfg_load,             // the transfer carries a configuration for the core
   output tap_cmd_t    cmd_data,
   input  logic        cfg_ack,
 
@@ -235,7 +236,8 @@ module rxc_config
   logic ack_last;
   logic send_idle;
   logic send_start;
-  logic dirty;
+  logic dirty;                              // a configuration register was written since the last send
+  logic command_due;
   logic fresh;                              // the core has had no configuration since its reset
   logic settings_write;
 
@@ -248,15 +250,23 @@ module rxc_config
 
   assign settings_write = access_write && access_addr >= ADDR_CTRL && access_addr <= ADDR_PROFILE_SEQ3;
   assign send_idle = cfg_req == ack_seen && ack_seen == ack_last;
-  assign send_start = send_idle && (dirty || fresh);
+  assign send_start = send_idle && (dirty || command_due || fresh);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty <= 1'b0;
-    end else if (settings_write || command_start) begin
-      dirty <= 1'b1;
-    end else if (send_start) begin
-      dirty <= 1'b0;
+      command_due <= 1'b0;
+    end else begin
+      if (settings_write) begin
+        dirty <= 1'b1;
+      end else if (send_start) begin
+        dirty <= 1'b0;
+      end
+      if (command_start) begin
+        command_due <= 1'b1;
+      end else if (send_start) begin
+        command_due <= 1'b0;
+      end
     end
   end
 
@@ -272,6 +282,7 @@ module rxc_config
     if (!link_rst_n) begin
       cfg_req <= 1'b0;
       cfg_data <= '0;
+      cfg_load <= 1'b0;
       cmd_data <= '0;
       ack_last <= 1'b0;
       command_seq <= 1'b0;
@@ -280,6 +291,7 @@ module rxc_config
       if (send_start) begin
         cfg_req <= ~cfg_req;
         cfg_data <= settings;
+        cfg_load <= dirty || fresh;
         cmd_data.seq <= command_seq;
         cmd_data.op <= command_op;
         {cmd_data.channel, cmd_data.profile, cmd_data.slot} <= command_addr;

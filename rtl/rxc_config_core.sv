@@ -10,6 +10,7 @@ module rxc_config_core
   // FROM THE RING
   input  logic     cfg_req,
   input  cfg_t     cfg_data,
+  input  logic     cfg_load,
   input  tap_cmd_t cmd_data,
   output logic     cfg_ack,
 
@@ -30,6 +31,7 @@ module rxc_config_core
   // CONFIGURATION RECEIVE
   logic req_seen;
   logic take;
+  logic load;                               // a take that replaces the configuration
 
   rxc_sync u_cfg_req (
     .clk  (clk),
@@ -39,6 +41,7 @@ module rxc_config_core
   );
 
   assign take = req_seen != cfg_ack;
+  assign load = take && cfg_load;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -75,7 +78,7 @@ module rxc_config_core
   // kept through a ring reset
   rxc_clock_gate u_settings_gate (
     .clk        (clk),
-    .enable     (take | ~rst_n),
+    .enable     (load | ~rst_n),
     .test_enable(scan_en),
     .gclk       (settings_clock)
   );
@@ -94,7 +97,7 @@ module rxc_config_core
     if (!rst_n) begin
       cfg_new <= 1'b0;
     end else begin
-      cfg_new <= take;
+      cfg_new <= load;
     end
   end
 

@@ -1431,6 +1431,30 @@ def resets_alone():
     return finish(r)
 
 
+@fix_run
+def ring_reset_tap_command():
+    """Chirps of 97 with channel 0 forced to LG and adaptation off, a ring reset alone in mid-chirp, then
+    register reads, a tap read and a tap write. The core keeps every setting of its configuration, since
+    no configuration register is written after the reset."""
+    r = Run("ring_reset_tap_command", 20000, seed=131)
+    length = 97
+    spacing = 128
+    t = r.power_up([(CHIRP_LEN, length), (CTRL, 2 << 2), (XFADE, 0x0B), (MU_SHIFT, 6), (POWER_FLOOR, 300)])
+    s = t + FIRST_CHIRP_LAG
+    for k in range(30):
+        chirp(r, s + spacing * k, length, amplitudes=(STRONG if k % 4 == 1 else NORMAL, NORMAL))
+
+    r.reset(s + spacing * 2 + 40, core=False, ring=True)
+    r.wait_edges(r.ring_free, core=False, ring=True, edges=2)
+    for address in (CTRL, CHIRP_LEN, XFADE, MU_SHIFT, POWER_FLOOR):
+        r.read(r.ring_free, address)
+    r.tap_command(r.ring_free, 0, 0, D_REF, TAP_READ)
+    r.tap_command(r.ring_free, 1, 6, 2, TAP_WRITE, real=-700, imag=2100)
+    r.tap_command(r.ring_free, 1, 6, 2, TAP_READ)
+    read_status(r, r.ring_free)
+    return finish(r)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the case files of the testbench's runs.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
