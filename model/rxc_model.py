@@ -579,6 +579,7 @@ class RxcModel:
         self.tap_rdata_copy = (0, 0)
         self.command_ident = 0
         self.issued_ident = None
+        self.issued_read = False
         self.ring_command = None
 
         # crossing
@@ -655,6 +656,7 @@ class RxcModel:
             self.command_ident, op, self.registers[TAP_ADDR],
             self.registers[TAP_WDATA_I], self.registers[TAP_WDATA_Q])
         self.issued_ident = self.command_ident
+        self.issued_read = op == 2
         self.tap_busy = True
         self.tap_refused = False
         return DONE
@@ -697,13 +699,15 @@ class RxcModel:
         copy[PATH_STATUS] = channel0.path | (channel1.path << 1) | (int(self.core_ready) << 2)
         copy[CH0_SUBST] = channel0.subst
         copy[CH1_SUBST] = channel1.subst
-        self.tap_rdata_copy = self.tap_rdata
         if self.core_ready:
             self.core_up = True
         if (self.tap_busy and self.done_ident is not None
                 and self.issued_ident is not None
                 and self.done_ident >= self.issued_ident):
             self.tap_busy = False
+            # TAP_RDATA is a ring register, loaded only as a read command completes
+            if self.issued_read:
+                self.tap_rdata_copy = self.tap_rdata
 
     # RESETS
     def core_reset(self) -> None:

@@ -543,3 +543,30 @@ def test_core_reset_clears_outputs_and_status():
     outputs = run(model, stimulus, 200)
     valid = [n + 350 for n, out in enumerate(outputs) if out["ch"][0]["valid"]]
     assert valid[0] == 402 + 64 + 16
+
+
+def test_tap_read_result_kept_through_core_reset():
+    model = configured(8, r02=64)
+    run(model, lambda n: pins(), 40)
+    model.refresh_status()
+    model.write_reg(0x10, 0x0032)
+    model.write_reg(0x11, 0x4BDA)
+    model.write_reg(0x13, 1)
+    model.deliver_tap_command()
+    run(model, lambda n: pins(), 40)
+    model.refresh_status()
+    model.write_reg(0x13, 2)
+    model.deliver_tap_command()
+    run(model, lambda n: pins(), 10)
+    model.refresh_status()
+    assert model.read_reg(0x15) == (1, 0x4BDA)
+
+    model.core_reset()
+    model.refresh_status()
+    assert model.read_reg(0x15) == (1, 0x4BDA)
+    model.deliver_config()
+    run(model, lambda n: pins(), 40)
+    model.refresh_status()
+    assert model.read_reg(0x15) == (1, 0x4BDA)
+    model.ring_reset()
+    assert model.read_reg(0x15) == (1, 0)

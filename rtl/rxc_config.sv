@@ -79,6 +79,7 @@ module rxc_config
   logic        command_seq;
   logic        refused;
   status_t     status;                      // copy of the core's last report
+  logic [31:0] tap_rdata;                   // result of the last read command, {Q, I}
   logic        core_up;
   logic        tap_busy;
 
@@ -147,8 +148,8 @@ module rxc_config
       ADDR_TAP_WDATA_I: access_rdata = tap_wdata_i;
       ADDR_TAP_WDATA_Q: access_rdata = tap_wdata_q;
       ADDR_TAP_STATUS: access_rdata = {14'd0, refused, tap_busy};
-      ADDR_TAP_RDATA_I: access_rdata = status.tap_rdata_i;
-      ADDR_TAP_RDATA_Q: access_rdata = status.tap_rdata_q;
+      ADDR_TAP_RDATA_I: access_rdata = tap_rdata[15:0];
+      ADDR_TAP_RDATA_Q: access_rdata = tap_rdata[31:16];
       ADDR_CH0_HG_CLIPS: access_rdata = {5'd0, status.ch0.hg_clips};
       ADDR_CH0_LG_CLIPS: access_rdata = {5'd0, status.ch0.lg_clips};
       ADDR_CH1_HG_CLIPS: access_rdata = {5'd0, status.ch1.hg_clips};
@@ -320,6 +321,29 @@ module rxc_config
     end else if (req_seen != status_ack) begin
       status_ack <= req_seen;
       status <= status_data;
+    end
+  end
+
+  // TAP READ RESULT
+  // On the ring reset alone, so that a core reset keeps the last result.
+  logic read_done;
+  logic rdata_clock;
+
+  assign read_done = req_seen != status_ack && tap_busy && status_data.tap_seq == command_seq
+                     && command_op == 2'd2;
+
+  rxc_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (read_done | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_rdata <= 32'd0;
+    end else begin
+      tap_rdata <= {status_data.tap_rdata_q, status_data.tap_rdata_i};
     end
   end
 

@@ -1455,6 +1455,29 @@ def ring_reset_tap_command():
     return finish(r)
 
 
+@fix_run
+def tap_rdata_core_reset():
+    """A tap write and a read of the same slot, then two core resets alone, of 8 and 12 ring cycles, with no
+    command running. TAP_RDATA keeps the read's result through each reset and after it, until the next
+    read completes."""
+    r = Run("tap_rdata_core_reset", 20000, seed=141)
+    t = r.power_up([(CHIRP_LEN, 128), (SEQ_LEN, 1), (PROFILE_SEQ0, 0x30)])
+    r.tap_command(t + 40, 1, 3, 2, TAP_WRITE, real=0x4BDA, imag=-1234)
+    r.tap_command(r.ring_free, 1, 3, 2, TAP_READ)
+    for length in (MIN_RESET_PS, 12 * RING_PERIOD_PS + 1300):
+        at = r.ring_free + 20
+        first, running, release_ps = r.reset(at, core=True, ring=False, length_ps=length, blocking=False)
+        r.read(at, TAP_RDATA_I, refresh=True)
+        if length > MIN_RESET_PS:
+            r.read(r.ring_free, TAP_RDATA_Q, refresh=True)
+        r.ring_free = max(r.ring_free, cycle_at(release_ps) + 1)
+        r.poll_ready(running + READY_POLL_LAG)
+        r.read(r.ring_free, TAP_RDATA_I, refresh=True)
+        r.read(r.ring_free, TAP_RDATA_Q, refresh=True)
+    r.tap_command(r.ring_free, 1, 3, D_REF, TAP_READ)
+    return finish(r)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the case files of the testbench's runs.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
