@@ -14,6 +14,7 @@ PNR_THREADS := 5
 SIM_TOOL := poppy
 FOURSTATE_RUN := bash tools/sim_fourstate.sh
 BENCH_CASES_RUN := bash tools/bench_cases.sh
+LINK_RESET_RUN := bash tools/link_reset_bench.sh
 EQUIV_TOOL := eqcheck
 
 # The placed DEF for sign-off is written from the flow's database.
