@@ -506,7 +506,7 @@ early: $(PLACED_DEF)
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 # The unit test is of the full product's RTL, so the derivative skips it.
-test: cases-check bench-8ns bench-fixes
+test: cases-check bench-8ns bench-fixes bench-link-reset
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test$(SUFFIX)
 	$(if $(SUFFIX),,bash tests/unit/run.sh)
@@ -552,6 +552,11 @@ bench-8ns:
 # The runs of mended faults, beside the locked cases, at the grade's 8 ns.
 bench-fixes:
 	BENCH_RUNS_FILE=tests/cases/fixes$(SUFFIX)/runs.txt $(BENCH_CASES_RUN) tests/cases/fixes$(SUFFIX) 8 build/bench_fixes$(SUFFIX)
+
+# Resets of one domain at the edges where the other loads from a crossing,
+# with the receiving end's link reset later than the sending end's.
+bench-link-reset:
+	$(LINK_RESET_RUN) build/link_reset$(SUFFIX)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config $(FLOW_CONFIG) --macros $(MACRO_TABLE)

@@ -63,43 +63,48 @@ module pasig_rxc
   logic core_reset_ring_n;                  // core reset on ring_clk
   logic link_reset_core_n;                  // either reset on core_clk
   logic link_reset_ring_n;                  // either reset on ring_clk
-  logic either_rst_n;
-
-  assign either_rst_n = core_rst_n & ring_rst_n;
 
   rxc_reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_reset_n)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .sync_rst_n(1'b1),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
   );
 
   rxc_reset_sync u_ring_reset (
-    .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(ring_reset_n)
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .sync_rst_n(1'b1),
+    .test_mode (test_mode),
+    .rst_n_out (ring_reset_n)
   );
 
   rxc_reset_sync u_core_reset_ring (
-    .clk      (ring_clk),
-    .rst_n    (core_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_reset_ring_n)
+    .clk       (ring_clk),
+    .rst_n     (core_rst_n),
+    .sync_rst_n(1'b1),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_ring_n)
   );
 
+  // Each end of a crossing takes the other domain's reset at an edge of its
+  // own clock, so a reset there never cuts off a take or an accept in the
+  // cycle it loads.
   rxc_reset_sync u_link_reset_core (
-    .clk      (core_clk),
-    .rst_n    (either_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(link_reset_core_n)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .sync_rst_n(ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_reset_core_n)
   );
 
   rxc_reset_sync u_link_reset_ring (
-    .clk      (ring_clk),
-    .rst_n    (either_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(link_reset_ring_n)
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .sync_rst_n(core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_reset_ring_n)
   );
 
   // RING NODE AND REGISTERS

@@ -282,25 +282,30 @@ module rxc_config
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       cfg_req <= 1'b0;
-      cfg_data <= '0;
-      cfg_load <= 1'b0;
-      cmd_data <= '0;
       ack_last <= 1'b0;
       command_seq <= 1'b0;
     end else begin
       ack_last <= ack_seen;
       if (send_start) begin
         cfg_req <= ~cfg_req;
-        cfg_data <= settings;
-        cfg_load <= dirty || fresh;
-        cmd_data.seq <= command_seq;
-        cmd_data.op <= command_op;
-        {cmd_data.channel, cmd_data.profile, cmd_data.slot} <= command_addr;
-        {cmd_data.wdata_q, cmd_data.wdata_i} <= command_wdata;
       end
       if (command_start) begin
         command_seq <= ~command_seq;
       end
+    end
+  end
+
+  // The words sent have no reset, because a reset that clears them can meet
+  // the core's take of them. The toggle of cfg_req qualifies them, and they
+  // hold through a link reset.
+  always_ff @(posedge clk) begin
+    if (send_start && link_rst_n) begin
+      cfg_data <= settings;
+      cfg_load <= dirty || fresh;
+      cmd_data.seq <= command_seq;
+      cmd_data.op <= command_op;
+      {cmd_data.channel, cmd_data.profile, cmd_data.slot} <= command_addr;
+      {cmd_data.wdata_q, cmd_data.wdata_i} <= command_wdata;
     end
   end
 

@@ -125,20 +125,18 @@ module rxc_config_core
   end
 
   // The gate opens only on the edge that toggles status_req, so the data
-  // stays held until the ring acknowledges it.
+  // stays held until the ring acknowledges it. The data have no reset and
+  // hold through a link reset, since the ring end can take them in the
+  // cycles before it sees the core reset.
   rxc_clock_gate u_status_gate (
     .clk        (clk),
-    .enable     (send | ~link_rst_n),
+    .enable     (send & link_rst_n),
     .test_enable(scan_en),
     .gclk       (status_clock)
   );
 
-  always_ff @(posedge status_clock or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      status_data <= '0;
-    end else begin
-      status_data <= status;
-    end
+  always_ff @(posedge status_clock) begin
+    status_data <= status;
   end
 
 endmodule

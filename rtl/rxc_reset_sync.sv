@@ -1,7 +1,8 @@
-// Reset synchronizer, asserted at once and released after two edges.
+// Reset synchronizer, asserted at once by its own reset and at an edge by another, released after two edges.
 module rxc_reset_sync (
   input  logic clk,
   input  logic rst_n,                    // asynchronous, active low
+  input  logic sync_rst_n,               // sampled like data, active low
   input  logic test_mode,
   output logic rst_n_out
 );
@@ -14,12 +15,12 @@ module rxc_reset_sync (
       meta <= 1'b0;
       held <= 1'b0;
     end else begin
-      meta <= 1'b1;
+      meta <= sync_rst_n;
       held <= meta;
     end
   end
 
-  // scan controls the reset from the pin
-  assign rst_n_out = test_mode ? rst_n : held;
+  // scan controls the reset from the pins
+  assign rst_n_out = test_mode ? rst_n & sync_rst_n : held;
 
 endmodule
