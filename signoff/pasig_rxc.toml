@@ -181,7 +181,7 @@ reason = "the kit's 0.04 ns slew limit on the SRAM address and mask pins is remo
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through two-flop synchronizers in both domains"
+reason = "asserted asynchronously in their own domain and at an edge of the link synchronizer in the other, and released through two-flop synchronizers in both domains"
 
 # In capture the tester drives the resets past the synchronizers, as
 # inputs of its clock, and they are timed as such (recovery and removal).
@@ -198,7 +198,7 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.cfg_data", "u_config.cmd_data", "u_config_core.status_data"]
+from = ["u_config.cfg_data", "u_config.cfg_load", "u_config.cmd_data", "u_config_core.status_data"]
 reason = "held by the sender until the acknowledge returns, and taken when the synchronized request toggles"
 
 # DECKS
