@@ -44,6 +44,35 @@ Checks that were tried on broken inputs
   correlation checks each fail on a bad input (``make verify-selftest`` and
   the case under ``tests/cases``).
 
+Crossing resets
+---------------
+
+A reset of one domain reaches the other domain's end of each crossing at an
+edge of that end's clock, and the words in flight have no reset, so the
+receiving end takes a whole transfer or none of it. A simulation without
+delays clears both ends in the same instant and cannot show the race, so
+``tb/rxc_link_reset_tb.sv`` forces the receiving end's copy of the link reset
+late and places the other domain's reset just before the edge where a
+crossing loads. ``make bench-link-reset`` runs it for either product in about
+10 s, and ``make test`` runs it too.
+
+- Delays of 0.05 to 2.4 ns on the receiving end's copy, with the tap store's
+  copy twice as late as the crossing end's.
+- Resets 0.12 to 3.5 ns before the loading edge and before the edges a period
+  either side of it, 126 trials at each of three edges: the core's take of
+  ``MU_SHIFT`` 7 after ``CHIRP_LEN`` 256 and ``CTRL`` 0x0009, a tap bank's
+  accept of a write, and the ring end's take of the report that completes a
+  read.
+- The core's configuration must be the one from before or after the take,
+  the job must start on the command's own bank, profile, slot and data, and
+  ``TAP_RDATA_I`` must read the previous or the new result.
+
+The testbench also checks that each forced copy follows its synchronizer by
+its delay. It fails where the words in flight are cleared with the link
+reset, or where an end takes the other domain's reset asynchronously. A runt
+clock from an enable cleared at a gate's edge needs delays in the gates and is
+left to timing analysis of the reset paths.
+
 Scan capture
 ------------
 
