@@ -238,6 +238,8 @@ class Run:
         self.delivered = None
         self.current_length = 0
         self.notes = []
+        self.core_running = None          # the cycle where the core runs again after its last reset
+        self.ring_idle = None             # the last ring reset, while no write has followed it
 
     # MODEL ACTIONS
     def at(self, cycle, action):
@@ -280,7 +282,11 @@ class Run:
             self.at(start, lambda model: action(model, op))
         return op
 
-    def write(self, cycle, address, value, **options):
+    def write(self, cycle, address, value, exact=False, **options):
+        """A register write. An exact configuration write reaches the model in the cycle where the core
+        takes it (see capture_cycle), and a chirp start may fall anywhere around it."""
+        capture = None
+
         def action(model, op):
             status = model.write_reg(address, value)
             op.exp_head = op.head | (status << 8)
@@ -288,16 +294,23 @@ class Run:
             if status == 1 and address in CONFIG_REGISTERS:
                 self.registers[address] = value & 0xFFFF
                 core_epoch, ring_epoch = self.core_epoch, self.ring_epoch
-                self.at(op.not_before + CONFIG_LAG,
+                self.at(op.not_before + CONFIG_LAG if capture is None else capture,
                         lambda m: self.deliver_config(m, core_epoch, ring_epoch))
             if status == 1 and address == TAP_CMD:
                 core_epoch, ring_epoch = self.core_epoch, self.ring_epoch
                 self.at(op.not_before + TAP_LAG,
                         lambda m: m.deliver_tap_command() if (core_epoch, ring_epoch)
                         == (self.core_epoch, self.ring_epoch) else None)
+        if exact:
+            if address not in CONFIG_REGISTERS:
+                raise ValueError(f"{self.name}: exact write to {address:#x}, which is not a configuration register")
+            capture = self.capture_cycle(cycle)
+            options["deadline"] = cycle
         op = self.frame(cycle, WRITE, address, value & 0xFFFF, action=action, **options)
-        if address in CONFIG_REGISTERS:
+        if address in CONFIG_REGISTERS and not exact:
             self.quiet.append((op.not_before, op.not_before + CONFIG_LAG + 2, f"write {address:#x}"))
+        if address in CONFIG_REGISTERS or address == TAP_CMD:
+            self.ring_idle = None
         return op
 
     def read(self, cycle, address, refresh=False, **options):
@@ -400,11 +413,13 @@ class Run:
             raise ValueError(f"{self.name}: reset release on a clock edge")
         running = cycle_at(release_ps) + 2
         if core:
+            self.core_running = running
             for c in range(first, running + 1):
                 self.at(c, self.core_reset_action)
             self.at(running + READY_LAG, self.deliver_after_reset)
             self.quiet.append((running + 2, running + FIRST_CHIRP_LAG - 2, "core reset"))
         if ring:
+            self.ring_idle = (first, release_ps)
             self.at(first, self.ring_reset_action)
         if blocking:
             self.ring_free = max(self.ring_free, cycle_at(release_ps) + 1)
@@ -443,6 +458,29 @@ class Run:
         if header_drive <= ready_ps:
             header_drive += RING_PERIOD_PS
         return header_drive + 2 * RING_PERIOD_PS + RING_PERIOD_PS // 2
+
+    def capture_cycle(self, start):
+        """The cycle at whose end the core takes the configuration sent by a write whose frame starts on
+        time at a cycle. The register file takes the data word one ring edge after the node and sends it
+        at the next, and the core loads it at its third edge after that, behind two synchronizer flops.
+        No other transfer may run or wait, so the write must be the first after a ring reset that
+        follows the core's first transfer."""
+        if self.ring_free > start:
+            raise ValueError(f"{self.name}: exact write at {start} while the ring program runs to {self.ring_free}")
+        if self.ring_idle is None:
+            raise ValueError(f"{self.name}: exact write at {start} is not the first write after a ring reset")
+        reset_cycle, release_ps = self.ring_idle
+        if self.core_running is None or reset_cycle < self.core_running + READY_LAG + ring_span(5):
+            raise ValueError(f"{self.name}: the ring reset at {reset_cycle} may meet the core's first transfer")
+        arrival_ps = self.data_arrival_ps(start)
+        first_edge_ps = RING_FIRST_EDGE_PS + RING_PERIOD_PS * -(-(release_ps - RING_FIRST_EDGE_PS) // RING_PERIOD_PS)
+        if arrival_ps - 2 * RING_PERIOD_PS < first_edge_ps + 2 * RING_PERIOD_PS:
+            raise ValueError(f"{self.name}: exact write at {start} reaches the node before it takes frames")
+        capture = cycle_at(arrival_ps + 2 * RING_PERIOD_PS) + 2
+        if capture > start + CONFIG_LAG:
+            raise ValueError(f"{self.name}: exact write at {start} is taken after the latest capture that the "
+                             f"other writes allow")
+        return capture
 
     def no_check(self, channel, first, last):
         for c in ([0, 1] if channel is None else [channel]):
@@ -1428,6 +1466,50 @@ def resets_alone():
     if not taps_in_sweep(PERIOD_PS):
         sweep_settings(r, 2)
         tap_sweep(r, sweep_check(r, r.ring_free + CONFIG_LAG + 20), 2)
+    return finish(r)
+
+
+@fix_run
+def config_at_chirp_start():
+    """A configuration that differs in every field, sent by one write after a ring reset, with the next
+    chirp start 2 to 18 cycles after the ring edge that takes the write's data word, one cycle later in
+    each trial. Channel 0 has its profiles written, so the profile that the prefetch takes shows on its
+    output, and channel 1 has none saved, so the default tap's gain shows on its output."""
+    r = Run("config_at_chirp_start", BENCH_CYCLES, seed=131)
+    old_length = 128
+    first_profile, second_profile = 3, 12
+    settings = [(CTRL, (2 << 2) | (2 << 4)), (CHIRP_LEN, old_length), (XFADE, 0x3), (MU_SHIFT, 2),
+                (POWER_FLOOR, 500), (CLIP_THRESHOLD, 7), (NOMINAL_GAIN_I, 12000), (NOMINAL_GAIN_Q, 2000),
+                (SEQ_LEN, 1), (PROFILE_SEQ[0], 0x7600 | (second_profile << 4) | first_profile),
+                (PROFILE_SEQ[1], 0x4321), (PROFILE_SEQ[2], 0x8765), (PROFILE_SEQ[3], 0xCBA9)]
+    taps = {0: (16000, 0), first_profile: (12000, 3000), second_profile: (20000, -3000)}
+    cursor = 2
+    for delay in range(2, 19):
+        t = r.power_up(settings, cycle=cursor)
+        for profile, (real, imag) in taps.items():
+            r.tap_command(r.ring_free, 0, profile, D_REF, TAP_WRITE, real=real, imag=imag, check_status=False)
+
+        # two chirps on the old configuration, the first and second profiles of its sequence
+        s = max(r.ring_free + 20, t + FIRST_CHIRP_LAG)
+        for k in range(2):
+            chirp(r, s + old_length * k, old_length)
+
+        # the ring reset leaves the core on the old configuration, and the write sends the new one
+        r.reset(s + old_length + 20, core=False, ring=True, offset_ps=core_phase(0.89))
+        r.wait_edges(r.ring_free, core=False, ring=True, edges=2)
+        write_at = r.ring_free + 2
+        start = cycle_at(r.data_arrival_ps(write_at)) + delay
+        if start - (s + old_length) < 64:
+            raise ValueError(f"{r.name}: chirp start at {start} too close to the one before")
+        r.write(write_at, XFADE, 0xB, exact=True)
+
+        # HG clips at each start, so a chirp on the automatic path goes out on LG
+        for k in range(3):
+            base = start + 100 * k
+            chirp(r, base, 100)
+            for channel in range(2):
+                clip_hg(r, channel, range(base, base + 3))
+        cursor = max(drained(start + 200, 100, LONGEST), r.ring_free)
     return finish(r)
 
 

@@ -72,6 +72,15 @@ def main():
     r.simulate(cases.load_model())
     r.write_files()
     print(r.summary())
+
+    # the configuration sweep of the fix set, at 8 ns
+    cases.set_period(8000)
+    sweep = cases.FIX_RUNS["config_at_chirp_start"]()
+    sweep.check_quiet()
+    sweep.simulate(cases.load_model())
+    sweep.write_files()
+    print(sweep.summary())
+
     failed = False
     figures, first_window = convergence(r, start)
     for channel, rows in enumerate(figures):

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Four-tap convergence at the largest step: writes the case from the model, then runs the testbench
-# on the top at TAPS = 4 in Verilator.
+# Four-tap runs, convergence at the largest step and a configuration sent around a chirp start: writes
+# the cases from the model, then runs the testbench on the top at TAPS = 4 in Verilator.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/unit
@@ -22,6 +22,10 @@ cd $work
 # SEED=N starts the design from a random state instead of zeros.
 ./obj/Vpasig_rxc_tb +test=converge ${SEED:+"+verilator+rand+reset+2" "+verilator+seed+$SEED"} +period_ns=10 | tee run.log
 grep -q '^BENCH PASS$' run.log
+./obj/Vpasig_rxc_tb +test=config_at_chirp_start ${SEED:+"+verilator+rand+reset+2" "+verilator+seed+$SEED"} +period_ns=8 \
+  > config_at_chirp_start.log
+grep -E '^([0-9]+ frames|ERROR|BENCH)' config_at_chirp_start.log
+grep -q '^BENCH PASS$' config_at_chirp_start.log
 
 # The run-time SRAM Liberty: kit limits that the set-up does not expect stop it.
 cd $root
