@@ -214,7 +214,6 @@ module pasig_rxc
     .link_rst_n     (link_reset_core_n),
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
-    .cfg_new        (cfg_new),
     .cfg_seq_last   (cfg.seq_last),
     .cfg_profile_seq(cfg.profile_seq),
     .cfg_gain       ({cfg.gain_q, cfg.gain_i}),

@@ -9,7 +9,7 @@ module rxc_tap_bank
   input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_first,            // sequence entry 0 as received
-  input  logic [3:0]  cfg_seq_last,         // configuration one cycle old
+  input  logic [3:0]  cfg_seq_last,
   input  logic [63:0] cfg_profile_seq,
   input  logic [31:0] cfg_gain,             // default tap, {Q, I}
   output logic        ready,                // first profile loaded
@@ -58,6 +58,8 @@ module rxc_tap_bank
   } job_t;
 
   // CHIRP SETTINGS
+  // Taken from cfg at the same edge as the input stage takes its own, so that
+  // every field of a chirp comes from one configuration.
   logic [3:0]  seq_last;
   logic [63:0] profile_seq;
   logic [31:0] gain;                        // default tap, {Q, I}

@@ -9,7 +9,6 @@ module rxc_tap_store
   input  logic            link_rst_n,       // either reset on core_clk
   input  logic            scan_en,
   input  logic            cfg_valid,
-  input  logic            cfg_new,          // pulse: the configuration changed at the last edge
   input  logic [3:0]      cfg_seq_last,
   input  logic [63:0]     cfg_profile_seq,
   input  logic [31:0]     cfg_gain,         // default tap, {Q, I}
@@ -35,34 +34,6 @@ module rxc_tap_store
   output logic [15:0]     tap_rdata_i,
   output logic [15:0]     tap_rdata_q
 );
-
-  // CONFIGURATION ONE CYCLE OLD
-  // The channels latch the configuration at the edge that registers a chirp start, one
-  // cycle ahead of chirp_in, so the banks latch this copy at chirp_in.
-  logic [3:0]  seq_last;
-  logic [63:0] profile_seq;
-  logic [31:0] gain;
-  logic        copy_clock;
-
-  // a load in any other cycle would take the value it already holds
-  rxc_clock_gate u_copy_gate (
-    .clk        (clk),
-    .enable     (cfg_new | ~rst_n),
-    .test_enable(scan_en),
-    .gclk       (copy_clock)
-  );
-
-  always_ff @(posedge copy_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      seq_last <= 4'd0;
-      profile_seq <= 64'd0;
-      gain <= 32'd0;
-    end else begin
-      seq_last <= cfg_seq_last;
-      profile_seq <= cfg_profile_seq;
-      gain <= cfg_gain;
-    end
-  end
 
   // COMMAND
   // A ring reset drops the command in flight, so its state sits on the link reset. A job
@@ -156,9 +127,9 @@ module rxc_tap_store
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_first      (cfg_profile_seq[3:0]),
-    .cfg_seq_last   (seq_last),
-    .cfg_profile_seq(profile_seq),
-    .cfg_gain       (gain),
+    .cfg_seq_last   (cfg_seq_last),
+    .cfg_profile_seq(cfg_profile_seq),
+    .cfg_gain       (cfg_gain),
     .ready          (ready_bank[0]),
     .chirp_in       (chirp_in[0]),
     .chirp_swap     (chirp_swap[0]),
@@ -223,9 +194,9 @@ module rxc_tap_store
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_first      (cfg_profile_seq[3:0]),
-    .cfg_seq_last   (seq_last),
-    .cfg_profile_seq(profile_seq),
-    .cfg_gain       (gain),
+    .cfg_seq_last   (cfg_seq_last),
+    .cfg_profile_seq(cfg_profile_seq),
+    .cfg_gain       (cfg_gain),
     .ready          (ready_bank[1]),
     .chirp_in       (chirp_in[1]),
     .chirp_swap     (chirp_swap[1]),
