@@ -100,15 +100,16 @@ data         15:0      write data; read data on the way out
 
 Every word leaves the node exactly three ``ring_clk`` cycles after it
 arrived, with its valid bit. A frame whose node address equals ``NODE_ID``,
-whose operation is read or write and whose status is 0 is taken: the node
+whose operation is not 0 (none) and whose status is 0 is taken: the node
 sets the status and, for a read, puts the register's value in the data word
 (zero on error or busy). A write takes effect only with status 1. Any other
 frame, an incomplete frame and words between frames pass unchanged.
 
 Status 2 (error) is returned for an unknown address, a write to a read-only
-register, operation 3, and an access to a core resource (``TAP_CMD`` and the
-registers from 0x20 on) while the core is not up. Status 3 (busy) is returned
-for a write to ``TAP_CMD`` while a tap command is still running.
+register, operation 3 (whose data word passes unchanged), and an access to a
+core resource (``TAP_CMD`` and the registers from 0x20 on) while the core is
+not up. Status 3 (busy) is returned for a write to ``TAP_CMD`` while a tap
+command is still running.
 
 The core is up, as the ring node sees it, from the time the core has received
 its configuration after a core reset and reported itself ready, until the
@@ -145,7 +146,8 @@ Addr   Name               Access Reset     Fields
 0x10   TAP_ADDR           RW     0         3:0 slot, 7:4 profile, 8 channel
 0x11   TAP_WDATA_I        RW     0         tap to write, real
 0x12   TAP_WDATA_Q        RW     0         tap to write, imaginary
-0x13   TAP_CMD            WO     0         1 write tap, 2 read tap; reads as 0
+0x13   TAP_CMD            WO     0         1:0 command: 1 write tap, 2 read tap,
+                                           0 and 3 none; reads as 0
 0x14   TAP_STATUS         RO     0         0 busy, 1 last command refused
 0x15   TAP_RDATA_I        RO     0         tap read back, real
 0x16   TAP_RDATA_Q        RO     0         tap read back, imaginary
@@ -155,14 +157,15 @@ Addr   Name               Access Reset     Fields
 0x23   CH1_LG_CLIPS       RO     0         as 0x21 for ch1
 0x24   PATH_STATUS        RO     0         0 ch0 last decision, 1 ch1 last decision,
                                            2 core ready
-0x25   CH0_SUBST          RO     0         ch0 HG samples replaced by LG, saturating
+0x25   CH0_SUBST          RO     0         ch0 clipped HG samples of chirps sent on
+                                           HG that went out as LG, saturating
 0x26   CH1_SUBST          RO     0         as 0x25 for ch1
 ====== ================== ====== ========= ============================================
 
 Registers 0x01 to 0x0D form the configuration. The status registers 0x20 to
-0x26 are copies that the core refreshes through the crossing every few
-``ring_clk`` cycles, so a value can be that many cycles old. They read as
-zero after a core reset until the core reports again.
+0x26 are copies that the core sends through the crossing, and a copy is at
+most 8 ``ring_clk`` cycles old when it is read. They read as zero after a
+core reset until the core reports again.
 
 A channel in path mode 3 (hold) keeps, for each chirp, the path of its last
 decision, which is the one that ``PATH_STATUS`` shows once the previous
@@ -177,17 +180,28 @@ Configuration transfer
 After any write to 0x01 to 0x0D, the ring node sends the whole configuration
 to the core in one handshake. A configuration captured by the core in cycle
 ``c`` takes effect at the first chirp start at the input stage after ``c``, for
-every field. Each chirp is processed with the configuration in effect at its
-start, including its crossfade setting in the selector. Several writes
-between two chirp starts take effect together. After a core reset the first
-configuration to arrive takes effect at once.
+every field. A write is in effect for every chirp that starts on the pins 8
+``ring_clk`` cycles or more after its data word arrives. Each chirp is
+processed with the configuration in effect at its start, including its
+crossfade setting in the selector, but a new profile sequence or
+``NOMINAL_GAIN`` shapes the tap sets one chirp later, as the design plan
+gives under Tap sets. Several writes between two chirp starts take effect
+together. After a core reset the first configuration to arrive takes effect
+at once.
+
+Nothing else changes the core's configuration. After a ring reset alone the
+core keeps its configuration until the next write to 0x01 to 0x0D, which
+sends all of 0x01 to 0x0D as they then stand, reset values included.
 
 Tap access
 ~~~~~~~~~~
 
 The host writes ``TAP_ADDR`` (and ``TAP_WDATA_I``/``_Q`` for a write) and then
-``TAP_CMD``. ``TAP_STATUS`` bit 0 is set from that write until the core
-reports the command done. A read's result is then in ``TAP_RDATA_I``/``_Q``.
+``TAP_CMD``. A command uses ``TAP_ADDR`` and ``TAP_WDATA_I``/``_Q`` as they are
+when ``TAP_CMD`` is written. ``TAP_STATUS`` bit 0 is set from that write until
+the core reports the command done, at most 32 ``ring_clk`` cycles after the
+data word of the write arrives, the waits below included. A reset in between
+clears it (see Resets). A read's result is then in ``TAP_RDATA_I``/``_Q``.
 
 - A write goes to the store. If the profile is held in a tap set of that
   channel and the slot is below ``TAPS``, the set's tap is overwritten too
@@ -198,10 +212,11 @@ reports the command done. A read's result is then in ``TAP_RDATA_I``/``_Q``.
 - A read returns the live tap of a set that holds the profile (rounded to 16
   bits), else the store word, or the default set for a profile never saved.
 - A command waits while the channel's store is busy with write-back or
-  prefetch, and from a swap until that swap's write-back and prefetch are
-  done. A write to the profile being saved therefore lands either before the
-  swap (in the set, which is then saved with it) or after the write-back (in
-  the store), and survives either way.
+  prefetch, and from the cycle after a swap until that swap's write-back and
+  prefetch are done. A command started before then can reach a set up to 4
+  cycles after the swap (``TAPS + 3`` for a first write), the draining set
+  included, whose write-back follows the command. A write to the profile
+  being saved therefore survives either way.
 - A profile written by the ring while it is being prefetched cannot occur,
   because the command waits for the prefetch.
 
@@ -214,26 +229,35 @@ synchronizers: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on
 minimum length of each reset is 8 ``ring_clk`` cycles (320 ns), which covers
 the synchronizers in both directions.
 
-============== ====================================== =======================================
-Event          Core domain                            Ring domain
-============== ====================================== =======================================
-core reset     datapath, buffers' fill counts,        register file kept; tap and status
-alone          decision queue, tap sets, saved bits,  accesses refused (error) until the core
-               configuration and status cleared;      is up again; the whole configuration is
-               FFT outputs zero; ADC ignored          sent again when the reset ends
-ring reset     keeps running on its last              register file to reset values; ring
-alone          configuration; handshake ends          outputs zero; a tap command in flight
-               cleared                                is dropped; ring input ignored
-============== ====================================== =======================================
+================ ====================================== ==============================================
+Event            Core domain                            Ring domain
+================ ====================================== ==============================================
+core reset alone datapath, buffers' fill counts,        register file kept; ``TAP_CMD`` and the status
+                 decision queue, tap sets, saved bits,  registers (0x20 on) refused (error) until the
+                 configuration and status cleared;      core is up again; a tap command in flight is
+                 FFT outputs zero; ADC ignored          dropped: ``TAP_STATUS`` bit 0 clears, bit 1 and
+                                                        ``TAP_RDATA`` keep their values, and the host
+                                                        issues the command again once the core is up;
+                                                        the whole configuration is sent again when the
+                                                        reset ends
+ring reset alone keeps running on its last              register file to reset values; ring outputs
+                 configuration; handshake ends          zero; a tap command that the core has not
+                 cleared                                started is dropped, and one that it has started
+                                                        completes but is not reported; ring input
+                                                        ignored
+================ ====================================== ==============================================
 
 After ``core_rst_n`` rises, the core takes the first configuration, loads the
 first profile of the sequence, reports ready, and accepts ADC samples from the
 next chirp start on the pins. Samples before that chirp start are ignored, so
-the first output is that chirp's first sample, ``L + C`` cycles later.
+the first output is that chirp's first sample, ``L + C`` cycles later. A read
+of ``PATH_STATUS`` whose data word arrives 18 ``ring_clk`` cycles or more after
+the rise (or after that of ``ring_rst_n``, where it rises later) returns bit 2
+set.
 
 After ``ring_rst_n`` rises, the node handles frames whose header arrives at
 the third rising edge of ``ring_clk`` after the rise or later. Words that
-arrive earlier are dropped.
+arrive earlier are dropped, and the first valid word handled is a header.
 
 Where requests meet
 -------------------
