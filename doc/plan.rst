@@ -152,7 +152,9 @@ updates tap ``k(t)``.
 
 - Power of the window: ``P(t) = sum_j (Re R(t)[j]^2 + Im R(t)[j]^2)``, exact
   and unsigned.
-- Floor: ``Pe(t) = P(t) + EPS``, with ``EPS`` the register ``POWER_FLOOR``.
+- Floor: ``Pe(t) = P(t) + EPS``, with ``EPS`` the ``POWER_FLOOR`` of the chirp
+  to which ``lg(t)`` belongs (before the first chirp after a core reset, that
+  of the latest configuration).
 - Reciprocal, formed from the window four cycles older, ``Pe(t - 4)``: ``E``
   is the position of its leading one, ``m8`` the eight bits below it (zeros
   appended where ``E < 8``), and ``q9 = 512 - m8 - CORR[m8 >> 5]`` with
@@ -279,14 +281,16 @@ its path. HG samples are sign-extended to 16 bits. LG samples are ``y``.
 
 - Crossfade: where the chirp's path differs from the previous chirp's, and
   the crossfade is enabled with ``W = 2^XFADE_LOG2`` samples, sample ``i`` of
-  the chirp (``i = 0 .. W-1``) goes out as
+  the chirp, counted in cycles from its start, valid or not
+  (``i = 0 .. W-1``), goes out as
   ``old + (((new - old) * (i + 1) + W/2) >>> XFADE_LOG2)``, where ``old`` and
   ``new`` are the values of the two paths for that sample and ``W/2`` is zero
   for ``W = 1``. A window cut short by the next chirp start ends there.
 - Clipped HG: an HG sample whose stored overrange flag is set gets no weight.
   In the crossfade window that sample goes out as the LG value. In a chirp sent
-  on HG, such a sample also goes out as the LG value, and is counted in the
-  channel's substitution count.
+  on HG, such a sample also goes out as the LG value, in the window or not,
+  and is counted in the channel's substitution count where the output is
+  valid.
 - Output: ``fft_chN_valid`` is the stored HG valid and LG valid, unmasked.
   ``fft_chN_chirp_start`` is the unmasked stored chirp start. Data and
   ``fft_chN_path`` are zero in cycles without valid. ``fft_chN_path`` is the
@@ -330,8 +334,8 @@ whose saved bit is clear restores, and reads back, the default set.
 
 The profile sequence (``SEQ_LEN`` entries of ``PROFILE_SEQ``) assigns a profile
 to each chirp in turn, from entry 0 after a core reset. The position moves by
-one at each chirp and wraps to 0 at the end of the sequence, read at the time
-of the move.
+one at each chirp and wraps to 0 when it stands at or beyond the last entry,
+read at the time of the move.
 
 For chirp ``k`` with profile ``p(k)``, whose first sample enters the input
 register in cycle ``c``:
@@ -341,11 +345,15 @@ register in cycle ``c``:
    (loaded with ``p(k)``) becomes active and the old active set drains. If it
    is the same, nothing changes and adaptation continues.
 2. Write-back: eight cycles after the swap, when every update in flight has
-   landed, the drained set is written to the store if it was adapted, rounded
-   to 16 bits, and its profile's saved bit is set. The set is then invalid.
+   landed, the drained set is written to the store if an update has been
+   applied to it since it was loaded (even one that changed no tap), rounded
+   to 16 bits, with zero in slots ``TAPS`` to 15 if the profile was never
+   saved, and its profile's saved bit is set. The set is then invalid.
 3. Prefetch: the profile of chirp ``k + 1`` is read from the sequence now and
    is fixed from here on. If it differs from ``p(k)``, it is loaded into the
-   shadow set (from the store, or the default set if not saved).
+   shadow set (from the store, or the default set if not saved). A new
+   sequence or ``NOMINAL_GAIN`` that takes effect at chirp ``k + 1`` therefore
+   first applies to the profile and default set of chirp ``k + 2``.
 
 The store macro serves one access a cycle. The order of work is write-back,
 prefetch, then a ring command. With chirp starts at least 64 cycles apart,
