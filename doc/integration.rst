@@ -450,13 +450,20 @@ interface", section Resets, and in short:
 ============== ========================================= ==========================================
 Reset          Core domain                               Ring domain
 ============== ========================================= ==========================================
-core alone     Datapath, buffers, decision queue, tap    The register file is kept. Tap and status
-               sets, saved profiles, configuration and   accesses return error until the core is
-               status are cleared. FFT outputs are       up, and the whole configuration is sent
-               zero and the ADC pins are ignored.        again when the reset ends.
+core alone     Datapath, buffers, decision queue, tap    The register file is kept. ``TAP_CMD``
+               sets, saved profiles, configuration and   and the status registers (0x20 on) return
+               status are cleared. FFT outputs are       error until the core is up. A tap command
+               zero and the ADC pins are ignored.        in flight is dropped: ``TAP_STATUS`` bit 0
+                                                         clears, bit 1 and ``TAP_RDATA`` keep their
+                                                         values, and the host issues the command
+                                                         again once the core is up. The whole
+                                                         configuration is sent again when the
+                                                         reset ends.
 ring alone     The core keeps running on its last        The register file returns to its reset
-               configuration, and its handshake ends     values, the ring outputs are zero, a tap
-               are cleared.                              command in flight is dropped and the ring
+               configuration, and its handshake ends     values and the ring outputs are zero. A
+               are cleared.                              tap command that the core has not started
+                                                         is dropped, and one that it has started
+                                                         completes but is not reported. The ring
                                                          input is ignored.
 ============== ========================================= ==========================================
 
