@@ -27,7 +27,7 @@ module rxc_fir #(
   assign regressor = {line, lg_q, lg_i};
 
   // PRODUCTS
-  // Per tap: xr*wr, -xi*wi, xr*wi, xi*wr, each as sum and carry rows.
+  // Per tap: xr*wr, -xi*wi, -xr*wi, -xi*wr, each as sum and carry rows.
   logic [TAPS-1:0][7:0][27:0] rows;
   logic [TAPS-1:0][7:0][27:0] rows_q;
 
@@ -40,7 +40,7 @@ module rxc_fir #(
       ) u_term (
         .a     (regressor[j][12*(m%2)+:12]),
         .b     (taps[j][16*((m/2)^(m%2))+:16]),
-        .negate(m == 1),
+        .negate(m != 0),
         .sum   (rows[j][2*m]),
         .carry (rows[j][2*m+1])
       );
@@ -48,6 +48,9 @@ module rxc_fir #(
   end
 
   // TAP SUMS
+  // The imaginary part is held as Im - 1, the complement of its negated
+  // products. Im itself reaches +2^27 (x = -2048 - 2048j, w = -32768 - 32768j),
+  // which 28 bits do not hold.
   logic [TAPS-1:0][27:0] real_part;
   logic [TAPS-1:0][27:0] imag_part;
 
@@ -58,12 +61,13 @@ module rxc_fir #(
     rows_q <= rows;
     for (int j = 0; j < TAPS; j++) begin
       real_part[j] <= rows_q[j][0] + rows_q[j][1] + rows_q[j][2] + rows_q[j][3];
-      imag_part[j] <= rows_q[j][4] + rows_q[j][5] + rows_q[j][6] + rows_q[j][7];
+      imag_part[j] <= ~(rows_q[j][4] + rows_q[j][5] + rows_q[j][6] + rows_q[j][7]);
     end
   end
 
   // ADDER TREE
-  // The rounding constant of the output enters here as one more row.
+  // The rounding constant of the output enters here as one more row, and on
+  // the imaginary side with the one taken off each tap sum.
   logic [TAPS:0][31:0] real_rows;
   logic [TAPS:0][31:0] imag_rows;
   logic [1:0][31:0] real_tree;
@@ -71,7 +75,7 @@ module rxc_fir #(
 
   always_comb begin
     real_rows[TAPS] = 32'd512;
-    imag_rows[TAPS] = 32'd512;
+    imag_rows[TAPS] = 32'(512 + TAPS);
     for (int j = 0; j < TAPS; j++) begin
       real_rows[j] = 32'($signed(real_part[j]));
       imag_rows[j] = 32'($signed(imag_part[j]));

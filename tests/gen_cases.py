@@ -1431,6 +1431,42 @@ def resets_alone():
     return finish(r)
 
 
+@fix_run
+def fir_wrap():
+    """Taps of -32768 - 32768j against LG samples of -2048 - 2048j, where one tap's imaginary sum reaches
+    +2^27. Channel 0 has that tap in every slot, and its output saturates. Channel 1 has it in slots 0 to 3
+    and 32767 + 32767j in slots 4 to 7, which bring the output back into range while the samples come
+    four apart. The samples come sixteen apart in the second half, so each slot meets one alone."""
+    r = Run("fir_wrap", 12000, seed=131)
+    length = 64
+    t = r.power_up([(CHIRP_LEN, length), (CTRL, (2 << 2) | (2 << 4)), (XFADE, 0)])
+    cursor = t + 20
+    for slot in range(TAPS):
+        r.tap_command(cursor, 0, 0, slot, TAP_WRITE, real=-32768, imag=-32768, check_status=False)
+        cursor = r.ring_free
+    for slot in range(8):
+        value = -32768 if slot < 4 else 32767
+        r.tap_command(cursor, 1, 0, slot, TAP_WRITE, real=value, imag=value, check_status=False)
+        cursor = r.ring_free
+    for channel, slot in ((0, 0), (1, 4)):
+        r.tap_command(r.ring_free, channel, 0, slot, TAP_READ)
+
+    # negative full scale on both components, with small values between
+    s = max(r.ring_free + 100, t + FIRST_CHIRP_LAG)
+    chirps = 12
+    span = length * chirps
+    for k in range(chirps):
+        r.stim.chirp_marker(s + length * k)
+    for channel in range(2):
+        small = r.rng.integers(-100, 101, (4, span))
+        lg = small[0] + 1j * small[1]
+        lg[channel:span // 2:4] = -2048 - 2048j
+        lg[span // 2 + channel::16] = -2048 - 2048j
+        r.stim.place(channel, s, small[2] + 1j * small[3], lg)
+    read_status(r, drained(s, span, length))
+    return finish(r)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the case files of the testbench's runs.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
