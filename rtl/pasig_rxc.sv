@@ -174,7 +174,6 @@ module pasig_rxc
   // CORE END OF THE CROSSING
   cfg_t     cfg;
   logic     cfg_valid;
-  logic     cfg_new;
   tap_cmd_t tap_cmd;
   logic     tap_new;
   status_t  status;
@@ -194,7 +193,6 @@ module pasig_rxc
     .status_ack (status_ack),
     .cfg        (cfg),
     .cfg_valid  (cfg_valid),
-    .cfg_new    (cfg_new),
     .tap_cmd    (tap_cmd),
     .tap_new    (tap_new),
     .status     (status)

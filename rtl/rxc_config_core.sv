@@ -22,7 +22,6 @@ module rxc_config_core
   // CORE
   output cfg_t     cfg,
   output logic     cfg_valid,               // a configuration has arrived since the core reset
-  output logic     cfg_new,                 // pulse: cfg took a configuration at the last edge
   output tap_cmd_t tap_cmd,
   output logic     tap_new,                 // pulse: tap_cmd holds a new command
   input  status_t  status
@@ -90,14 +89,6 @@ module rxc_config_core
     end else begin
       cfg <= cfg_data;
       cfg_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_new <= 1'b0;
-    end else begin
-      cfg_new <= load;
     end
   end
 
