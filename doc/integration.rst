@@ -429,7 +429,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer on its own clock,
-and each also reaches the other domain through a synchronizer. Each reset
+and each also reaches the other domain through a synchronizer, which asserts
+it there at the second edge of that domain's clock. Each reset
 must be held low for at least 8 ``ring_clk`` cycles (320 ns). Both clocks
 must run while a reset is released, because every release passes a two-flop
 synchronizer.
@@ -454,11 +455,11 @@ core alone     Datapath, buffers, decision queue, tap    The register file is ke
                sets, saved profiles, configuration and   and the status registers (0x20 on) return
                status are cleared. FFT outputs are       error until the core is up. A tap command
                zero and the ADC pins are ignored.        in flight is dropped: ``TAP_STATUS`` bit 0
-                                                         clears, bit 1 and ``TAP_RDATA`` keep their
-                                                         values, and the host issues the command
-                                                         again once the core is up. The whole
-                                                         configuration is sent again when the
-                                                         reset ends.
+                                                         clears within two ``ring_clk`` cycles, bit
+                                                         1 and ``TAP_RDATA`` keep their values, and
+                                                         the host issues the command again once the
+                                                         core is up. The whole configuration is
+                                                         sent again when the reset ends.
 ring alone     The core keeps running on its last        The register file returns to its reset
                configuration, and its handshake ends     values and the ring outputs are zero. A
                are cleared.                              tap command that the core has not started

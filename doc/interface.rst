@@ -225,7 +225,8 @@ Resets
 
 Both resets are asserted asynchronously and released through two-flop
 synchronizers: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on
-``ring_clk``. Each also reaches the other domain through a synchronizer. The
+``ring_clk``. Each also reaches the other domain through a synchronizer,
+which asserts it there at the second edge of that domain's clock. The
 minimum length of each reset is 8 ``ring_clk`` cycles (320 ns), which covers
 the synchronizers in both directions.
 
@@ -235,11 +236,11 @@ Event            Core domain                            Ring domain
 core reset alone datapath, buffers' fill counts,        register file kept; ``TAP_CMD`` and the status
                  decision queue, tap sets, saved bits,  registers (0x20 on) refused (error) until the
                  configuration and status cleared;      core is up again; a tap command in flight is
-                 FFT outputs zero; ADC ignored          dropped: ``TAP_STATUS`` bit 0 clears, bit 1 and
-                                                        ``TAP_RDATA`` keep their values, and the host
-                                                        issues the command again once the core is up;
-                                                        the whole configuration is sent again when the
-                                                        reset ends
+                 FFT outputs zero; ADC ignored          dropped: ``TAP_STATUS`` bit 0 clears within two
+                                                        ``ring_clk`` cycles, bit 1 and ``TAP_RDATA``
+                                                        keep their values, and the host issues the
+                                                        command again once the core is up; the whole
+                                                        configuration is sent again when the reset ends
 ring reset alone keeps running on its last              register file to reset values; ring outputs
                  configuration; handshake ends          zero; a tap command that the core has not
                  cleared                                started is dropped, and one that it has started

@@ -383,10 +383,20 @@ shift        both ports       40 ns                            scan shift, each 
   ``scan_en`` switching), which Scan capture below defines.
 - Resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and
   released through a two-flop synchronizer in their own domain, bypassed by
-  the pin in ``test_mode``. Each is also synchronized into the other domain.
+  the pin in ``test_mode``. Each also clears the other domain's end of the
+  crossing through a synchronizer, which samples it at that domain's clock
+  edge, so a reset never cuts off a take or a command's accept in the cycle
+  that loads it.
 - Crossing: a request/acknowledge toggle handshake in each direction, each
   toggle through a two-flop synchronizer, the data held by the sender until
-  the acknowledge returns. Either reset clears both ends of both handshakes.
+  the acknowledge returns. Either reset clears the toggles and synchronizers
+  of both handshakes. The held words (``cfg_data``, ``cfg_load`` and
+  ``cmd_data`` at the ring end, ``status_data`` at the core end, 309 flops)
+  have no reset, since the other end may still take them in the cycles
+  before it sees the reset, and the toggles qualify them. A transfer
+  replaces the core's configuration only with ``cfg_load`` set, which the
+  ring end sets when a configuration register was written since its last
+  send or the core has had no configuration since its reset.
 - Full scan with 16 chains: chains 0 to 14 on ``core_clk``, chain 15 on
   ``ring_clk``. The scan ports stand in the RTL with the outputs tied low and
   are stitched after placement. No chain ends on the first stage of a
@@ -448,7 +458,8 @@ the workload, whatever its data does. A bank that holds its value in most
 cycles therefore takes its clock through a gate whose enable is the one
 condition under which the bank loads. The register keeps its asynchronous
 reset, and every enable also holds the gate open while that reset is
-asserted, so the reset value loads at an edge too. A gate costs about as
+asserted, so the reset value loads at an edge too. ``status_data`` has no
+reset (Crossing, above). A gate costs about as
 much as two clocked flops, so banks under about eight flops stay on the free
 clock. The registers of an SRAM pin (address, write data and read capture)
 stay on the free clock as well, since the flow's SRAM clock groups take only
@@ -460,12 +471,14 @@ before, so the bank holds the same value in every cycle.
 ==================== ======================================== ====== ================================ ==========================================
 Module               Registers                                Flops  Enable                           Why it is exact
 ==================== ======================================== ====== ================================ ==========================================
-``rxc_config_core``  ``cfg``, ``cfg_valid``                   153    ``take``                         both loaded only on ``take``
+``rxc_config_core``  ``cfg``, ``cfg_valid``                   153    ``take`` with ``cfg_load``       both loaded only on such a ``take``
 ``rxc_config_core``  ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
                                                                                                       its own for the link reset
 ``rxc_config_core``  ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
-                                                                                                      ``status_req``, so still held until the
+                                                                     outside the link reset           ``status_req``, so still held until the
                                                                                                       acknowledge returns
+``rxc_config``       ``tap_rdata``                            32     the report that completes a      loaded only by that report
+                                                                     read command
 ``rxc_selector``     ``entry``                                128    ``stored & ~flush``              the one write of the queue, which a flush
                                                                                                       overrides
 ``rxc_tap_bank``     ``seq_last``, ``profile_seq``, ``gain``  100    ``take_settings``                loaded only on ``take_settings``
@@ -491,16 +504,16 @@ Module               Registers                                Flops  Enable     
 ==================== ======================================== ====== ================================ ==========================================
 
 The selector, tap bank, NLMS engine, input stage and channel stand once per
-channel, and the chirp buffer twice, so these 27 gates hold 1,187 flops in
+channel, and the chirp buffer twice, so these 28 gates hold 1,219 flops in
 all. The fill count of a chirp buffer stays on the free clock, since
 synthesis keeps one count for both buffers of a channel, which a gate in
 each buffer would split in two.
 
-Four more banks were loaded in every cycle with a value that differs only
+Three more banks were loaded in every cycle with a value that differs only
 now and then. Each takes an enable from a one-flop flag that marks the
 cycles in which the loaded value can differ, and in every other cycle the
 load would have taken the value the bank already holds. The flags
-``weighted_2``, ``weighted_3``, ``cfg_new`` and ``chirp_new`` are new flops
+``weighted_2``, ``weighted_3`` and ``chirp_new`` are new flops
 on the free clock, reset with the bank they serve.
 
 ==================== ======================================== ====== ================================ ==========================================
@@ -512,16 +525,13 @@ Module               Registers                                Flops  Enable     
                                                                                                       once and then hold it
 ``rxc_selector``     ``scaled_3``                             34     ``weighted_2`` or ``weighted_3`` zero rows give a zero term, so the same
                                                                                                       holds one stage on
-``rxc_tap_store``    ``seq_last``, ``profile_seq``, ``gain``  100    ``cfg_new``                      a copy of ``cfg`` one cycle old, and
-                                                                                                      ``cfg_new`` marks the cycle after ``cfg``
-                                                                                                      loaded
 ``rxc_nlms``         ``floor_q``                              16     ``floor_new``                    a copy of ``chirp_floor`` one cycle old,
                                                                                                       and the input stage's ``chirp_new`` marks
                                                                                                       the cycle after its settings loaded
 ==================== ======================================== ====== ================================ ==========================================
 
-These 7 gates hold 384 flops, so the 34 gates added to the 39 of release 1.2
-hold 1,571 flops in all.
+These 6 gates hold 284 flops, so the 34 gates of the two tables hold 1,503
+flops in all.
 
 Clock tree
 ~~~~~~~~~~
