@@ -688,3 +688,78 @@ started. The plan contains every fix.
        streams the kit's cell GDS; the integration notes state the fill
        bound.
      - run r40
+
+Faults in the RTL of release 1.7
+--------------------------------
+
+Five faults were found in the RTL of release 1.7 and Pasig-RXC-512
+release 1.2, each with a failing case against the interface or the plan.
+The locked runs reach none of them. Each has a run of its own beside the
+locked cases, which fails on that RTL and passes on release 1.8's and
+release 1.3's (run r41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 65
+     - A tap of -32768 - 32768j against an LG sample of -2048 - 2048j
+       makes one tap's imaginary sum +2^27, which its 28 bits wrap to
+       -2^27, so ``fft_ch0_q`` reads -32768 where the exact sum saturates
+       to +32767, and smaller terms beside it give a wrong value in range.
+     - serious
+     - The imaginary products are formed negated, whose sum fits 28 bits,
+       and the tap sum holds its complement (Im - 1), with the ones added
+       back in the adder tree's constant row. Every other sum of products
+       (NLMS gradient and error product, crossfade) was bounded at its
+       largest legal operands and fits.
+     - ``+test=fir_wrap`` of the fix sets
+   * - 66
+     - After a ring reset alone, any tap command sends the register
+       file's reset values to the core as its configuration (L 1,024,
+       adaptation on, automatic paths), which cuts off the chirp in
+       flight.
+     - serious
+     - A transfer carries ``cfg_load``, set only when a configuration
+       register was written since the last send or the core has had no
+       configuration since its reset, and the core loads ``cfg`` only on
+       such a transfer.
+     - ``+test=ring_reset_tap_command`` of the fix sets
+   * - 67
+     - A configuration that the core captures one cycle before a chirp
+       start reaches that chirp's input stage, but the tap banks latch
+       the sequence and ``NOMINAL_GAIN`` from a copy one cycle older, so
+       the chirp adapts under the new settings and fixes the next profile
+       from the old sequence.
+     - serious
+     - The copy is taken out, and the banks latch ``cfg`` at the edge at
+       which the input stage latches its settings.
+     - ``+test=config_at_chirp_start`` of the fix sets (17 chirp starts,
+       2 to 18 core cycles after the capture), and at ``TAPS`` 4 in the
+       unit test
+   * - 68
+     - ``TAP_RDATA_I`` and ``_Q`` read zero after a core reset, since they
+       were read from the ring end's copy of the core's status, which the
+       link reset clears.
+     - serious
+     - ``TAP_RDATA`` is a register of the ring domain on the ring reset
+       alone, loaded by the report that completes a read command.
+     - ``+test=tap_rdata_core_reset`` of the fix sets
+   * - 69
+     - A ring reset that meets the core's take of a transfer can load
+       cleared words into ``cfg`` (L 64, every mode off), and one that
+       meets a tap bank's accept can start a job on mixed fields, because
+       the two ends of the crossing were cleared through synchronizers
+       with no bound on their skew.
+     - serious
+     - Each end of the crossing takes the other domain's reset through its
+       link synchronizer at an edge of its own clock, and the held words
+       have no reset, so a take or an accept loads one transfer's words
+       or none.
+     - ``make bench-link-reset``: 126 trials at each of three loading
+       edges with the core end's reset late by 0.05 to 2.4 ns
