@@ -44,6 +44,37 @@ Checks that were tried on broken inputs
   correlation checks each fail on a bad input (``make verify-selftest`` and
   the case under ``tests/cases``).
 
+Runs of mended faults
+---------------------
+
+Faults found in the RTL after the locked set was written each have a run in
+a set of their own, which the case generator writes with ``--set fixes`` at
+8 ns for each product (``tests/cases/fixes`` and ``tests/cases/fixes_512``).
+The locked testbench runs them unchanged (``make bench-fixes``, in ``make
+test``), and ``make cases-check`` holds both sets to the generator. Each run
+fails on the RTL before its mend (run r41).
+
+============================ ======================================================
+Run                          What it drives
+============================ ======================================================
+``fir_wrap``                 taps of -32768 - 32768j against LG samples of
+                             -2048 - 2048j, every fourth and then every sixteenth
+                             sample, so that one tap's imaginary sum reaches +2^27
+``config_at_chirp_start``    one write after a ring reset that changes every
+                             field, with the next chirp start 2 to 18 core cycles
+                             after the core captures it, one trial a cycle
+``ring_reset_tap_command``   a ring reset in mid-chirp at ``L`` 97, then register
+                             reads, a tap address and data, and ``TAP_CMD`` 2
+``tap_rdata_core_reset``     a read command's result read back during and after a
+                             core reset
+============================ ======================================================
+
+In ``config_at_chirp_start`` the generator places each chirp start against
+the exact cycle in which the core captures the write, which it derives from
+the ring timing that it models, and it refuses a write whose capture it
+cannot place. Moved one cycle either way, that cycle made the run fail on the
+mended RTL as well. The run is also part of the four-tap unit test.
+
 Crossing resets
 ---------------
 
