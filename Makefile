@@ -595,10 +595,9 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 	@tail -5 build/ci_test_$*.log
 
 # Each product's flow must give the DEF of the release that main signs off
-# (release 1.7 and the derivative's release 1.2, whose DEFs are release 1.6's
-# and 1.1's).
-TRUNK_DEF_pasig_rxc := 7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae
-TRUNK_DEF_pasig_rxc_512 := b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d
+# (release 1.8 and the derivative's release 1.3).
+TRUNK_DEF_pasig_rxc := 79919cd60f4392e4f1f356f67b2ad418e730e68593dc76559ddc4abe8a8500fc
+TRUNK_DEF_pasig_rxc_512 := b93a2428382c1b0633f2b80dd370537b527938273be9cc4a6fc19d81881bda9a
 
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
 	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final def > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
