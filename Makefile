@@ -55,7 +55,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-512-1.0 release-512-1.1 release-512-1.2 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -378,6 +378,26 @@ $(RELEASE_512_1.1_DEF):
 	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+# Release 1.8 and the derivative's release 1.3, the mended RTL's layouts,
+# were signed off from clean clones of this commit (run r42).
+RELEASE_1.8_DEF := build/release-1.8/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.8_DEF):
+	rm -rf build/release-1.8
+	mkdir -p build/release-1.8
+	git archive 858f23d | tar -x -C build/release-1.8
+	$(MAKE) -C build/release-1.8 def gds
+	$(call check_release,1.8,79919cd60f4392e4f1f356f67b2ad418e730e68593dc76559ddc4abe8a8500fc)
+
+RELEASE_512_1.3_DEF := build/release-512-1.3/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.3_DEF):
+	rm -rf build/release-512-1.3
+	mkdir -p build/release-512-1.3
+	git archive 858f23d | tar -x -C build/release-512-1.3
+	$(MAKE) -C build/release-512-1.3 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.3,b93a2428382c1b0633f2b80dd370537b527938273be9cc4a6fc19d81881bda9a)
+
 # Release 1.7 and the derivative's release 1.2 were signed off from clean
 # clones of this commit (run r40). Their DEFs are release 1.6's and 1.1's;
 # their GDS is streamed with the kit's cells.
@@ -399,6 +419,8 @@ $(RELEASE_512_1.2_DEF):
 	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+release-1.8: $(RELEASE_1.8_DEF)
+release-512-1.3: $(RELEASE_512_1.3_DEF)
 release-1.7: $(RELEASE_1.7_DEF)
 release-512-1.2: $(RELEASE_512_1.2_DEF)
 release-1.6: $(RELEASE_1.6_DEF)
