@@ -263,22 +263,26 @@ arrive earlier are dropped, and the first valid word handled is a header.
 Where requests meet
 -------------------
 
-=========================================== ===============================================
-Case                                        Outcome
-=========================================== ===============================================
-configuration capture and chirp start in    the configuration waits for the next chirp
-the same core cycle                         start
-change of ``L`` with data in flight         older samples output only while
-                                            ``n + B_old < s``; their decisions discarded
-ring tap write and write-back of the same   the write survives (see Tap access)
-profile
-ring tap write and NLMS update on one tap   the ring write wins in that cycle
-in the same cycle
-ring tap command and prefetch               the command waits for the prefetch
-two host writes to ``TAP_CMD``              the second gets busy (3) and is dropped
-register write during a configuration       the register changes; the configuration is
-transfer                                    sent again after the transfer completes
-=========================================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - configuration capture and chirp start in the same core cycle
+     - the configuration waits for the next chirp start
+   * - change of ``L`` with data in flight
+     - older samples output only while ``n + B_old < s``; their decisions discarded
+   * - ring tap write and write-back of the same profile
+     - the write survives (see Tap access)
+   * - ring tap write and NLMS update on one tap in the same cycle
+     - the ring write wins in that cycle
+   * - ring tap command and prefetch
+     - the command waits for the prefetch
+   * - two host writes to ``TAP_CMD``
+     - the second gets busy (3) and is dropped
+   * - register write during a configuration transfer
+     - the register changes; the configuration is sent again after the transfer completes
 
 The derivative Pasig-RXC-512
 ----------------------------
