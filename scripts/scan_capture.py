@@ -16,8 +16,8 @@ CONTROL_PORTS = ('core_clk', 'core_rst_n', 'ring_clk', 'ring_rst_n', 'scan_en', 
 PATTERNS = [('core_clk', 1), ('core_clk', 2), ('ring_clk', 1), ('ring_clk', 2)]
 SIM_TIMEOUT_S = 1800
 SIMULATOR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tools', 'sim_capture.sh')
-REGISTER = re.compile(r'__s?df\w*_\d+$')
-STOP = re.compile(r'__(s?df\w*|s?dlclkp\w*|dlx\w*|dlr\w*|conb)_\d+$')
+REGISTER = re.compile(r'__s?e?df\w*_\d+$')
+STOP = re.compile(r'__(s?e?df\w*|s?dlclkp\w*|dlx\w*|dlr\w*|conb)_\d+$')
 SRAM = re.compile(r'^sky130_sram_')
 SRAM_PORTS = {'sky130_sram_2kbyte_1rw1r_32x512_8': 8, 'sky130_sram_1kbyte_1rw1r_32x256_8': 7}
 
@@ -137,7 +137,11 @@ def unknown_lists(netlist):
     reads = sram_outputs(netlist)
     registers = sorted(name for name, (master, _) in netlist.instances.items()
                        if REGISTER.search(master) and not name.startswith('spare'))
-    cones = {name: cone(netlist, netlist.instances[name][1].get('D'), reads) for name in registers}
+    cones = {}
+    for name in registers:
+        pins = netlist.instances[name][1]
+        found = [cone(netlist, pins[pin], reads) for pin in ('D', 'DE') if pin in pins]
+        cones[name] = (any(sram for sram, _ in found), set().union(*(sources for _, sources in found)))
     first = {name for name, (sram, _) in cones.items() if sram}
     second = first | {name for name, (sram, sources) in cones.items() if sources & first}
     return reads, first, second
@@ -157,8 +161,9 @@ def rtl_table(names):
 # REFERENCE
 # A copy of the synthesized netlist whose registers load through a mux in
 # front of D and show their Q on one port, so that the testbench reaches
-# every register without forcing a net that other pins share.
-INSTANCE = re.compile(r'(sky130_fd_sc_hd__df\w+_\d+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.S)
+# every register without forcing a net that other pins share. A register
+# with a data enable (edfxtp) also takes its enable from the load.
+INSTANCE = re.compile(r'(sky130_fd_sc_hd__e?df\w+_\d+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.S)
 PIN_TEXT = r'\.{pin}\(\s*(\\\S+\s|[^()]*?)\s*\)'
 
 
@@ -167,15 +172,22 @@ def reference_netlist(source, path):
     names = []
     data = []
     outputs = []
+    enables = []
     pieces = []
     last = 0
     for match in INSTANCE.finditer(text):
         body = match.group(3)
+        index = len(names)
+        if match.group(1).startswith('sky130_fd_sc_hd__edf'):
+            de = re.search(PIN_TEXT.format(pin='DE'), body)
+            if not de:
+                raise ValueError('%s has no DE' % match.group(2))
+            enables.append((index, de.group(1).strip() + ' '))
+            body = body[:de.start()] + '.DE(capture_de[%d])' % index + body[de.end():]
         d = re.search(PIN_TEXT.format(pin='D'), body)
         q = re.search(PIN_TEXT.format(pin='Q'), body)
         if not d or not q:
             raise ValueError('%s has no D or Q' % match.group(2))
-        index = len(names)
         names.append(match.group(2).lstrip('\\'))
         data.append(d.group(1).strip() + ' ')
         outputs.append(q.group(1).strip() + ' ')
@@ -189,7 +201,7 @@ def reference_netlist(source, path):
         raise ValueError('%s: no module pasig_rxc with registers' % source)
     top = len(names) - 1
     declarations = ('\n  input load_enable;\n  input [%d:0] load_state;\n  output [%d:0] state;\n'
-                    '  wire [%d:0] capture_d;\n' % (top, top, top))
+                    '  wire [%d:0] capture_d;\n  wire [%d:0] capture_de;\n' % (top, top, top, top))
     end = text.index(');', header.end()) + 2
     text = (text[:header.start()] + 'module pasig_rxc_reference(load_enable, load_state, state, '
             + text[header.end():end] + declarations + text[end:])
@@ -197,6 +209,8 @@ def reference_netlist(source, path):
     for index in range(len(names)):
         assigns.append('  assign capture_d[%d] = load_enable ? load_state[%d] : %s;\n' % (index, index, data[index]))
         assigns.append('  assign state[%d] = %s;\n' % (index, outputs[index]))
+    for index, enable in enables:
+        assigns.append('  assign capture_de[%d] = load_enable | %s;\n' % (index, enable))
     close = text.rindex('endmodule')
     text = text[:close] + ''.join(assigns) + text[close:]
     open(path, 'w').write(text)
