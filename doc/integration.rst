@@ -2,23 +2,47 @@ Pasig-RXC chip integration
 ==========================
 
 ``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
-ten SRAM macros, about 98,000 standard cells (97,795 synthesized, run r29),
+ten SRAM macros, about 98,000 standard cells (97,576 synthesized, run r42),
 two clocks and one supply pair. It is the first block of the chip's sky130
 flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.6's,
-the 125 MHz grade, which release 1.7 takes unchanged (DEF
-``7f29991f...b1ae``) with its views, so a chip built on release 1.6 takes
-release 1.7 unchanged; what is new is what was checked. Release 1.7 was
-timed in three modes (func, shift and capture) at the slow, typical and
-fast corners with ``core_clk`` at 8.0 ns, and run against the kit's
-density deck and Magic's rules, in a sign-off of a clean clone of commit
-``91d7e27`` (run r40), whose verdict is given under What was run below. Release 1.4 and 1.6 views
-serve it, since its abstract is release 1.4's and its timing models are
-release 1.6's. Their arcs do not depend on the period, so they also serve a
-chip that runs ``core_clk`` at 10 ns.
+"Pasig-RXC technology set-up". The layout of record is release 1.8's, the
+125 MHz grade, a new layout of the RTL with five faults mended (DEF
+``79919cd6...00fc``). Release 1.8 was timed in three modes (func, shift and
+capture) at the slow, typical and fast corners with ``core_clk`` at 8.0 ns,
+and run against the kit's density deck and Magic's rules, in a sign-off of
+a clean clone of commit ``858f23d`` (run r42), whose verdict is given under
+What was run below. Its abstract keeps release 1.4's outline, pins and
+shapes, and its timing models are new. Their arcs do not depend on the
+period, so they also serve a chip that runs ``core_clk`` at 10 ns.
 
-Changes from release 1.6
+Changes from release 1.7
 ------------------------
+
+- Five faults of the RTL are mended ("Pasig-RXC design review", rows 65 to
+  69). A host sees the FIR's output exact where one tap's imaginary sum
+  had wrapped, the configuration left alone by a tap command after a ring
+  reset, every field of a chirp taken from one configuration, and
+  ``TAP_RDATA`` kept through a core reset. A core reset now clears
+  ``TAP_STATUS`` bit 0 within two ``ring_clk`` cycles, and a reset of
+  either domain that meets a transfer between the clocks loads the whole
+  transfer or none of it.
+- The layout is new, from main's flow and settings. The abstract keeps its
+  outline, pins, pin order, shapes and obstructions (``make
+  check-views``); its antenna figures and the two Liberty models are
+  renewed, and chip-level checks must read release 1.8's views.
+- Setup at the slow corner is +0.288 ns (+0.393 ns in release 1.7) and hold
+  at the fast corner +0.107 ns (+0.128 ns).
+- Workload power is 337.1 mW at 8 ns (332.3 mW), and the IR drop 0.741% on
+  VDD and 0.716% on VSS (0.732% and 0.715%). VDD is 0.0006 points over the
+  block's share of 0.74%, so the chip's own drop must stay within 1.259% on
+  VDD (IR drop below).
+- The mean insertion of core_clk is 3.708, 2.076 and 1.385 ns (3.685, 2.084
+  and 1.398 ns), and ring_clk's 2.363, 1.312 and 0.873 ns (2.211, 1.237 and
+  0.827 ns); a chip that balanced its ring registers to release 1.7 must
+  check them again (Clocks below).
+
+Changes from release 1.6 to 1.7
+-------------------------------
 
 - The layout, the abstract, the timing models and every figure of the
   functional and shift modes are release 1.6's. The GDS is streamed with
@@ -31,8 +55,8 @@ Changes from release 1.6
 - The kit's density deck and Magic's rules run on the GDS, which carries
   no fill (Metal fill below).
 
-Changes from release 1.4
-------------------------
+Changes from release 1.4 to 1.6
+-------------------------------
 
 - Every switching port keeps a buffer of its own by a setting of the
   block's flow, where release 1.4 kept them by chance.
@@ -48,8 +72,8 @@ Changes from release 1.4
 - The antenna figures of the abstract are renewed, since every port net is
   new, and chip-level antenna checks must read the release 1.6 abstract.
 
-Changes from release 1.3
-------------------------
+Changes from release 1.3 to 1.4
+-------------------------------
 
 - ``core_clk`` may run at 8.0 ns (125 MHz), and the converters at 125 MS/s.
   ``ring_clk`` and scan shift stay at 40 ns. The port budgets in ns are
@@ -232,8 +256,8 @@ wall. The eight chirp-buffer SRAMs stand in two columns at x 1657 to 2341 and
 south core edges.
 
 Every input port drives one cell besides antenna diodes: a buffer, an
-inverter or a hold delay cell (run r37, from the routed layout; at the 105
-ADC pins 98 ``clkdlybuf4s50`` cells, six ``buf_1`` and one ``clkbuf_1``),
+inverter or a hold delay cell (run r42, from the routed layout; at the 105
+ADC pins 66 ``buf_1``, 38 ``clkdlybuf4s50`` cells and one ``clkbuf_1``),
 and each ADC pin's register stands at the pin. Sign-off drove
 every input with ``sky130_fd_sc_hd__buf_4`` and loaded every output with
 10 fF, so a weaker chip driver or a longer wire at an output must be timed
@@ -243,7 +267,8 @@ Layers and keep-outs
 --------------------
 
 - Signals are routed on met1 to met4, and the clock tree on met3 and met4.
-  No signal uses met5 (run r37, 0 um of wire above met4).
+  No signal uses met5 (run r42, sign-off's routing check: no net above
+  met4).
 - met1 to met4 carry the block's wiring over the whole core, together with
   its met1 rails and its met4 straps (1.6 um wide at a 27.14 um pitch).
 - met5 carries only the supply straps described below.
@@ -284,17 +309,18 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     332.3 mW at 8 ns        r37
-worst drop, VDD                     0.73% (13.2 mV)         r37
-worst drop, VSS                     0.72% (12.9 mV)         r37
-limit, per rail                     2%                      r37
+power, workload at tt_025C_1v80     337.1 mW at 8 ns        r42
+worst drop, VDD                     0.741% (13.3 mV)        r42
+worst drop, VSS                     0.716% (12.9 mV)        r42
+limit, per rail                     2%                      r42
 =================================== ======================= =====
 
 The worst drop on VDD sits at the tap store's south SRAM (x 1357, y 209)
-and on VSS near x 1389, y 1588, both about 1,350 um from the west feed and
+and on VSS near x 1399, y 1545, both about 1,350 um from the west feed and
 1,850 um from the east feed. Drops add down the hierarchy, so the chip's
-own drop up to the strap ends must stay within 1.26% on VDD and 1.28% on
-VSS for the total at the block's worst point to stay within 2%. A chip that
+own drop up to the strap ends must stay within 1.259% on VDD and 1.284% on
+VSS for the total at the block's worst point to stay within 2%. The block
+was given 0.74% and 0.73%; release 1.8 is 0.0006 points over on VDD. A chip that
 runs ``core_clk`` at 10 ns draws less (286.1 mW, run r30) and has more
 room. These figures hold only when both ends of every strap are
 fed. Feeding one edge or a subset of straps was not analysed. Power and IR
@@ -314,22 +340,21 @@ at the fast corner (1.95 V, core_clk at 8 ns).
 ================================= ============== ==============================
 Item                              Use of limit   Where
 ================================= ============== ==============================
-met1 rails (VDD, VSS)             11.5%, 10.2%
-via to via3 stacks                9.4% at most
+met1 rails (VDD, VSS)             11.0%, 10.5%
+via to via3 stacks                9.3% at most
 met4 straps                       9.1%, 10.6%
-SRAM met4 supply pins             68.8%, 75.3%   east ring of the lg macros
-via4, core straps                 63.0%, 79.6%   beside the lg macros' rings
+SRAM met4 supply pins             68.5%, 75.1%   east ring of the lg macros
+via4, core straps                 62.7%, 80.0%   beside the lg macros' rings
 via4 on SRAM pins, stand-in       26.9%, 25.1%
-met5 straps                       28.0%, 39.5%
-clock nets, met1 and met2         75.3%, 76.8%   tree driver stubs
-signal nets, met1 and met2        31.1%, 28.3%
+met5 straps                       27.9%, 39.8%
+clock nets, met1 and met2         73.3%, 80.4%   tree driver stubs
+signal nets, met1 and met2        32.0%, 31.4%
 ================================= ============== ==============================
 
-The figures are release 1.7's (run r40); the derivative's own run was
-stopped before its report, which the check reads.
+The figures are release 1.8's (run r42).
 
 The chip's grid feeds the block at the straps' ends, so the chip's own
-straps and vias to them carry the block's whole current, about 185 mA on
+straps and vias to them carry the block's whole current, about 187 mA on
 each rail at 8 ns, and must meet their own limits at 100 C. Sign-off's solve
 draws each SRAM's current at one node of its pins, so its figure for the
 via4s there is shown but not judged (``signoff/pending``); the check holds
@@ -341,8 +366,8 @@ Clocks
 =========== ======= ================= ================= =========
 Clock       Pin     Function mode     Shift mode        Registers
 =========== ======= ================= ================= =========
-core_clk    west    8 ns (125 MHz)    40 ns (25 MHz)    13,458
-ring_clk    north   40 ns (25 MHz)    40 ns (25 MHz)    620
+core_clk    west    8 ns (125 MHz)    40 ns (25 MHz)    13,357
+ring_clk    north   40 ns (25 MHz)    40 ns (25 MHz)    622
 =========== ======= ================= ================= =========
 
 The two clocks are asynchronous to each other.
@@ -350,26 +375,26 @@ The two clocks are asynchronous to each other.
 The insertion delay below is the arrival of the rising edge at the
 registers' clock pins, measured from the block's clock pin with a ``buf_4``
 driving it, in func mode, as sign-off's own timing of the release layout
-reported them (run r37). The ten SRAM clock pins are not in these figures.
+reported them (run r42). The ten SRAM clock pins are not in these figures.
 
 =========== ============== ========= ========= =========
 Clock       Corner         Minimum   Mean      Maximum
 =========== ============== ========= ========= =========
-core_clk    ss_100C_1v60   3.375 ns  3.685 ns  4.165 ns
-core_clk    tt_025C_1v80   1.908 ns  2.084 ns  2.371 ns
-core_clk    ff_n40C_1v95   1.280 ns  1.398 ns  1.578 ns
-ring_clk    ss_100C_1v60   2.179 ns  2.211 ns  2.269 ns
-ring_clk    tt_025C_1v80   1.211 ns  1.237 ns  1.265 ns
-ring_clk    ff_n40C_1v95   0.807 ns  0.827 ns  0.844 ns
+core_clk    ss_100C_1v60   3.342 ns  3.708 ns  4.148 ns
+core_clk    tt_025C_1v80   1.899 ns  2.076 ns  2.348 ns
+core_clk    ff_n40C_1v95   1.282 ns  1.385 ns  1.565 ns
+ring_clk    ss_100C_1v60   2.312 ns  2.363 ns  2.423 ns
+ring_clk    tt_025C_1v80   1.285 ns  1.312 ns  1.344 ns
+ring_clk    ff_n40C_1v95   0.857 ns  0.873 ns  0.894 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.790 ns at ss) includes the planned delay of every
+The spread of core_clk (0.806 ns at ss) includes the planned delay of every
 chirp-buffer SRAM's write and address registers behind their macro, and
 the gated branches of the 75 clock gates, which the tree balances against
-the free ones. The mean arrival of core_clk at ss is within 0.01 ns of
-release 1.4's, and ring_clk's is 0.21 ns longer, so a chip that balanced its
+the free ones. The mean arrival of core_clk at ss is within 0.03 ns of
+release 1.7's, and ring_clk's is 0.15 ns longer, so a chip that balanced its
 own registers to the block must check them again. The worst clock slew is
-126 ps at the typical corner (run r37). The SDC sets no slew limit on the
+127 ps at the typical corner (run r42). The SDC sets no slew limit on the
 clock paths, so the tree is held only to the design limit of 0.75 ns, and
 its leaves aim at 0.2 ns at the slow corner (``doc/plan.rst``).
 
@@ -385,20 +410,20 @@ The time outside the block is counted from the mean clock arrival above. A
 maximum input delay is the time the chip may take after that edge, and a
 maximum output delay is the time the chip needs before the next edge. Every
 minimum is 0 ns. The slack is the worst over the group's ports in
-sign-off's own timing of the release layout (run r37), setup at
+sign-off's own timing of the release layout (run r42), setup at
 ss_100C_1v60 and hold at ff_n40C_1v95, in func mode unless shift is named.
 
 ================ ============================ ====== ======== =============== ============== ==========
 Interface        Ports                        Edge   Clock    Outside, max    Setup slack    Hold slack
 ================ ============================ ====== ======== =============== ============== ==========
-ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.393 ns      +0.145 ns
-FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +2.242 ns      +0.251 ns
-ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.618 ns     +0.351 ns
-ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +19.165 ns     +0.426 ns
-scan inputs      ``scan_in[14:0]``,           south  own      3.2 ns func,    +1.485 ns,     +0.182 ns
-                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.685
-scan outputs     ``scan_out[14:0]``,          south  own      3.2 ns func,    +1.778 ns,     +0.247 ns
-                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +20.978
+ADC inputs       ``adc_*``                    west   core_clk 5.5 ns          +0.288 ns      +0.137 ns
+FFT outputs      ``fft_*``                    east   core_clk 4.0 ns          +2.367 ns      +0.283 ns
+ring inputs      ``ring_in_*``                north  ring_clk 18.0 ns         +16.782 ns     +0.364 ns
+ring outputs     ``ring_out_*``               north  ring_clk 18.0 ns         +18.476 ns     +0.536 ns
+scan inputs      ``scan_in[14:0]``,           south  own      3.2 ns func,    +1.659 ns,     +0.160 ns
+                 ``scan_in[15]`` on ring_clk         chain's  16.0 ns shift   shift +20.859
+scan outputs     ``scan_out[14:0]``,          south  own      3.2 ns func,    +1.387 ns,     +0.258 ns
+                 ``scan_out[15]`` on ring_clk        chain's  16.0 ns shift   shift +20.587
 ================ ============================ ====== ======== =============== ============== ==========
 
 At 8 ns an ADC input has 2.2 ns inside the block (8.0 less 5.5 outside and
@@ -406,7 +431,7 @@ At 8 ns an ADC input has 2.2 ns inside the block (8.0 less 5.5 outside and
 sign-off applies late to the launch and early to the capture. Every
 register of an ADC pin stands at the free site nearest its pin, and
 ``adc_chirp_start`` drives eight flops there and nothing else. The hold
-slack of the same paths at the fast corner, +0.145 ns, is the smaller
+slack of the same paths at the fast corner, +0.137 ns, is the smaller
 margin: the chip's minimum input delay of 0 ns must hold as stated.
 
 The figures come from sign-off's own timing facts of each corner
@@ -475,19 +500,19 @@ Scan
 ----
 
 The block has full scan in 16 chains, stitched after placement. The chain
-lengths below come from the scan-shift check of run r37, which shifted every
+lengths below come from the scan-shift check of run r42, which shifted every
 chain of the routed netlist as stitched. Each chain has an even number of
 inverting links, so data leaves a chain as it went in.
 
 ======== ========== ========= =================================
 Chains   Clock      Flops     Pins
 ======== ========== ========= =================================
-0 to 14  core_clk   897 or    ``scan_in[n]``, ``scan_out[n]``
-                    898 each
-15       ring_clk   620       ``scan_in[15]``, ``scan_out[15]``
+0 to 14  core_clk   890 or    ``scan_in[n]``, ``scan_out[n]``
+                    891 each
+15       ring_clk   622       ``scan_in[15]``, ``scan_out[15]``
 ======== ========== ========= =================================
 
-There are 14,078 scan flops in all, 7,432 of them without reset. The 142
+There are 13,979 scan flops in all, 7,741 of them without reset. The 143
 flops of the spare cells are on no chain (see Spare cells). The 75 clock
 gates take ``scan_en`` as their test enable, so they are open while the
 chains shift.
@@ -536,16 +561,16 @@ the kit can settle.
 Spare cells
 -----------
 
-For metal-only fixes the layout carries 142 spare-cell clusters, spread
+For metal-only fixes the layout carries 143 spare-cell clusters, spread
 over the standard-cell area in proportion to the logic placed around them
 and kept 40 um from every SRAM. Each cluster holds two ``inv_2``, two
 ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_2`` and a ``dfrtp``
-flop, with every input on a ``conb_1`` tie cell of its own: 1,278 spare
-gates and 142 tie cells, named ``spare_<cluster>_<n>``. All but the flops
+flop, with every input on a ``conb_1`` tie cell of its own: 1,287 spare
+gates and 143 tie cells, named ``spare_<cluster>_<n>``. All but the flops
 are dont_touch in the flow. The count follows one spare gate for every
-hundred placed cells (127,711 in release 1.6 at the resize step). The
-spares are not counted in the 97,795 synthesized cells. None is used in
-release 1.6;
+hundred placed cells (128,376 in release 1.8 at the resize step). The
+spares are not counted in the 97,576 synthesized cells. None is used in
+release 1.8;
 ``doc/eco.rst`` has what the spares can and cannot do, and how release 1.2
 used them.
 
@@ -556,7 +581,7 @@ The block carries no metal fill, and the chip's fill must cover the
 block's whole area. The kit's density deck bounds each metal from above
 over the whole die and sets no minimum, so fill inside the block would
 only raise what it bounds, and sign-off runs it on the unfilled GDS
-(release 1.7 and the derivative's release 1.2).
+(release 1.8 and the derivative's release 1.3).
 
 - met1 to met4: fill may go anywhere the abstract shows no obstruction,
   which over the block means nowhere, since the obstructions cover the
@@ -572,22 +597,26 @@ only raise what it bounds, and sign-off runs it on the unfilled GDS
 What was run and what was not
 -----------------------------
 
-Run on release 1.7, whose layout is release 1.6's:
+Run on release 1.8:
 
-- the whole sign-off in run r40, in the func, shift and capture modes at
+- the whole sign-off in run r42, in the func, shift and capture modes at
   the three corners, with the density deck and Magic's rules, the lock and
-  the goals of no more placed cells, energy and IR drop than release 1.6
-  (SIGNOFF OPEN: 29 passed, and only sign-off's Magic run open, a ``tool:`` row), with ``core_clk`` at 8 ns; the bench, gate-level
-  runs, coverage and mutants at the locked cases' 10 ns
+  the goals of no more placed cells, energy and IR drop than release 1.7
+  (SIGNOFF OPEN: 28 passed; open are sign-off's Magic run, a ``tool:``
+  row, and three goals, listed in ``signoff/pending``), with ``core_clk``
+  at 8 ns; the bench, gate-level runs, coverage and mutants at the locked
+  cases' 10 ns
+- the locked runs at 8 ns, the runs of the mended faults beside them and
+  the crossing reset testbench (run r41)
 - scan capture loaded, captured and unloaded on the routed netlist against
   the synthesized one, scan shift through all 16 chains, unknown control
   outputs after reset, the equivalence of the routed netlist with the RTL
-  (CI and run r40)
+  (run r42)
 - current density on the supplies, the clock nets and the 1,000 busiest
-  signal nets, and each rail's IR drop against its share (run r40)
-- Magic's full rules on six windows of the GDS (run r40)
+  signal nets, and each rail's IR drop against its share (run r42)
+- Magic's full rules on six windows of the GDS (run r42)
 - the hand-off views' cross-check and the abstract against release 1.4's
-  (run r37, the same views)
+  (run r42)
 
 Not run or not met:
 
@@ -601,15 +630,22 @@ Not run or not met:
   fed; sign-off's figure for the via4s on the SRAMs' pins, which its solve
   draws at one node (a ``tool:`` row; the project's stand-in holds them)
 - fault coverage, since there is no ATPG tool in the flow
+- a full proof in sign-off's own RTL check, which left 104 of 42,612 compare
+  points (the FIR's imaginary tap sums) to 20,000 random cycles; the
+  project's equivalence check proves the routed netlist equal to the RTL
 - sign-off at 10 ns; the timing at 8 ns covers a 10 ns chip for setup,
   and hold does not depend on the period
-- the wire-capacitance correlation, 83.1% of the long nets within 10% at
-  the slow corner and 81.2% at the fast corner, against a target of 90%
-  at each (run r37), which is listed in ``signoff/pending``. It bears on
+- the wire-capacitance correlation, 83.8% of the long nets within 10% at
+  the slow corner and 82.1% at the fast corner, against a target of 90%
+  at each (run r42), which is listed in ``signoff/pending``. It bears on
   the flow's estimate only, and sign-off rests on extraction.
 - zero global-route overflow: 4 tracks on 4 gcell edges go into detailed
-  routing, which ends with no violation; padding the cells there took it
-  to 1 track but grew placed cells and energy (runs r39 and r40,
+  routing, which ends with no violation (run r42); padding the cells there
+  took release 1.6's layout to 1 track but grew placed cells and energy
+  (run r39, ``signoff/pending``)
+- the goals of no growth over release 1.7: placed cells 1,277,866 um2
+  (1,252,626), workload energy 2,056.5 pJ a cycle (2,018.7) and the VDD
+  drop 0.741% (share 0.74%), all from the mended RTL's new layout (run r42,
   ``signoff/pending``)
 
 The derivative Pasig-RXC-512
