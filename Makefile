@@ -1147,6 +1147,11 @@ verify-selftest: verify-netlist
 	sed -i 's/^sram_input_slew_ns .*/sram_input_slew_ns 0.3000/' $(SELFTEST_DIR)/route/layout_checks.txt
 	$(call expect_fail,$(PYTHON) scripts/check_route.py --reports $(SELFTEST_DIR)/route --flow-reports $(ORFS_REPORTS) \
 		--logs $(ORFS_LOGS) --pending signoff/pending,route-sram-slew)
+	rm -rf $(SELFTEST_DIR)/route && cp -r $(LAYOUT_REPORTS) $(SELFTEST_DIR)/route
+	sed -i 's#^  u_link_reset_ring\.meta.*/D$$#  u_channel0.u_fir.y[0]$$_DFF_P_/D#' $(SELFTEST_DIR)/route/check_setup.rpt
+	grep -q 'u_channel0.u_fir.y\[0\]' $(SELFTEST_DIR)/route/check_setup.rpt || { echo "FAIL: no endpoint to change"; exit 1; }
+	$(call expect_fail,$(PYTHON) scripts/check_route.py --reports $(SELFTEST_DIR)/route --flow-reports $(ORFS_REPORTS) \
+		--logs $(ORFS_LOGS) --pending signoff/pending,route-unconstrained)
 	echo 'wns_ns -0.1' > $(SELFTEST_DIR)/grt_timing.txt
 	echo 'layout' > $(SELFTEST_DIR)/layout.def && touch $(SELFTEST_DIR)/layout.odb
 	mkdir -p $(SELFTEST_DIR)/signoff/far $(SELFTEST_DIR)/signoff/other $(SELFTEST_DIR)/signoff/stale

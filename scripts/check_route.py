@@ -12,6 +12,11 @@ DESIGN = "pasig_rxc"
 # Timer warnings for a name or list that matches nothing
 UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0368|0471)\].*")
 
+# The link reset synchronizers take the other domain's reset pin at D. The
+# SDC bounds those paths with the resets' maximum delay, which the timer's
+# report does not count as a constraint, and sign-off times them as setup.
+RESET_SAMPLED = re.compile(r"^u_link_reset_(core|ring)\.meta\S*/D$")
+
 
 def read_pending(path):
     keys = []
@@ -75,9 +80,17 @@ def main():
     # CONSTRAINTS
     setup_file = args.reports / "check_setup.rpt"
     if need(setup_file):
-        match = re.search(r"There (?:are|is) (\d+) unconstrained endpoint", setup_file.read_text())
-        if match and int(match[1]) > 0:
-            faults.append(f"{match[1]} unconstrained endpoints ({setup_file})")
+        text = setup_file.read_text()
+        match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)", text)
+        if match:
+            listed = match[2].split()
+            if len(listed) != int(match[1]):
+                faults.append(f"{match[1]} unconstrained endpoints, {len(listed)} listed ({setup_file})")
+            others = [pin for pin in listed if not RESET_SAMPLED.match(pin)]
+            if others:
+                faults.append(f"{len(others)} unconstrained endpoints, {others[0]} first ({setup_file})")
+        elif "unconstrained endpoint" in text:
+            faults.append(f"{setup_file}: unconstrained endpoints not read")
     logs = sorted(args.logs.glob("[4-6]_*.log")) + [args.reports / "layout_reports.log"]
     if not any(log.name.startswith("4_1_cts") for log in logs):
         faults.append(f"{args.logs}: no log of the clock tree step")
