@@ -377,6 +377,7 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
     rows = []
     macro_rows = []
     macro_feeds = []
+    unheld = []
     counted = collections.Counter()
     for net in args.supplies:
         wires = collections.defaultdict(WireIndex)
@@ -438,6 +439,11 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
                 amps = abs(float(row[6]))
                 counted[net] += 1
                 if layer0 == layer1:
+                    # A cell's own supply pin can reach below the rails (li1 in
+                    # some cells), where the LEF sets no limit to hold it to.
+                    if layer0 not in wires and layer0 in layers and "dc_average" not in layers[layer0]:
+                        unheld.append((net, layer0, amps * 1e3, first, second))
+                        continue
                     if layer0 not in wires:
                         raise CheckError(f"{net}: a segment on {layer0}, which carries no special wiring of the net")
                     width, kind = wires[layer0].width(first, second)
@@ -472,7 +478,7 @@ def supply_half(args, layers, lef_vias, macros, design, scale):
             if solved[instance] != count:
                 raise CheckError(f"{net}: {count} {args.macro_via_cut}s land on the pins of {instance} in the DEF, "
                                  f"{solved[instance]} in sign-off's solution")
-    return rows, macro_rows, macro_feeds
+    return rows, macro_rows, macro_feeds, unheld
 
 
 # SIGNAL HALF
@@ -741,7 +747,7 @@ def main():
         say()
 
         # SUPPLY HALF
-        supply, macro_vias, macro_feeds = supply_half(args, layers, lef_vias, macros, design, scale)
+        supply, macro_vias, macro_feeds, unheld = supply_half(args, layers, lef_vias, macros, design, scale)
         say("SUPPLIES (DC average, typical-corner workload currents)")
         say(f"{'rail':5} {'layer':6} {'kind':5} {'items':>7} {'worst mA':>9} {'limit mA':>9} {'use %':>7} {'margin %':>9}  worst at (um), size")
         groups = worst_by(supply, lambda row: (row[0], row[1], row[2]), lambda row: row[4] / row[5])
@@ -763,6 +769,11 @@ def main():
             worst = max(mine, key=lambda row: row[4] / row[5])
             say(f"{net}: {len(mine)} segments and vias, least margin {100 - worst[4] / worst[5] * 100:.1f}% "
                 f"({worst[1]} {worst[2]} at {place(worst[6], worst[7], design.units)}), {len(over)} over the limit")
+        for net, layer in sorted({(row[0], row[1]) for row in unheld}):
+            mine = [row for row in unheld if row[:2] == (net, layer)]
+            top = max(mine, key=lambda row: row[2])
+            say(f"{net}: {len(mine)} segments on {layer} inside cells' supply pins not held: the LEF gives {layer} "
+                f"no DC limit; the largest carries {top[2]:.3g} mA at {place(top[3], top[4], design.units)}")
         say()
         with open(out / "supply_over.tsv", "w") as table:
             table.write("rail\tlayer\tkind\tsize\tcurrent_ma\tlimit_ma\tx_um\ty_um\n")
