@@ -10,7 +10,9 @@ on the release 1.1 layout. Its figures come from run r22.
 
 Release 1.3 carries revision 2 on every layer, so the revision stage, its
 checks and the files named below stand in commit ``7830957``, from which
-``make release-1.2`` builds release 1.2 again. The spare clusters stay in
+``make release-1.2`` builds release 1.2 again; copies of its scripts and
+change file (``flow/eco.tcl``, ``eco/revision2.tcl``, the path scripts)
+are kept in ``eco/release-1.2`` and run only at that commit. The spare clusters stay in
 every layout for the next such change.
 
 Spare cells

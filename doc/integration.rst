@@ -653,14 +653,15 @@ The derivative Pasig-RXC-512
 
 Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
 hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
-98,349 synthesized cells, two clocks and one supply pair. Its layout of
-record is release 1.1's, which release 1.2 takes unchanged with its views
-(DEF ``b0c11221...b51d``), so a chip built on release 1.1 takes release
-1.2 unchanged. Its sign-off of a clean clone of commit ``91d7e27`` in run
-r40 passed 25 checks, the capture mode's timing at every corner among
-them, before it was stopped for memory, and is to be run again. Release 1.1 keeps release 1.0's
-function, ports, port budgets and abstract (outline, pins, pin order,
-shapes and obstructions; only the pins' antenna figures are renewed). The
+97,052 synthesized cells, two clocks and one supply pair. Its layout of
+record is release 1.3's, a new layout of the RTL with the full product's
+five mends (DEF ``b93a2428...d9a``), signed off from a clean clone of
+commit ``6a1268c`` in run r42 (SIGNOFF OPEN: 28 passed; open are
+sign-off's Magic run and three goals, listed in ``signoff/pending``).
+Release 1.3 keeps release 1.0's ports, port budgets and abstract (outline,
+pins, pin order, shapes and obstructions; only the pins' antenna figures
+are renewed), and its timing models are new. The function changes as in
+the full product's release 1.8 (Changes from release 1.7 above). The
 capture protocol, current density and fill are as for the full product.
 
 Cell name and library
@@ -702,16 +703,17 @@ the typical corner with 8 mW for every SRAM:
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     321.8 mW at 8 ns        r37
-energy a cycle outside 80 mW        1,934.1 pJ              r37
-worst drop, VDD                     0.77% (13.8 mV)         r37
-worst drop, VSS                     0.75% (13.5 mV)         r37
-limit, per rail                     2%                      r37
+power, workload at tt_025C_1v80     327.2 mW at 8 ns        r42
+energy a cycle outside 80 mW        1,977.9 pJ              r42
+worst drop, VDD                     0.782% (14.1 mV)        r42
+worst drop, VSS                     0.768% (13.8 mV)        r42
+limit, per rail                     2%                      r42
 =================================== ======================= =====
 
 Drops add down the hierarchy, so the chip's own drop up to the strap ends
-must stay within 1.23% on VDD and 1.24% on VSS for the total at the
-block's worst point to stay within 2%. Feeding one edge or a subset of the
+must stay within 1.218% on VDD and 1.232% on VSS for the total at the
+block's worst point to stay within 2%. The block was given 0.78% and
+0.76%, and release 1.3 is 0.0016 and 0.0076 points over. Feeding one edge or a subset of the
 straps was not analysed.
 
 Clocks and port budgets
@@ -722,30 +724,30 @@ outside for the ADC inputs, 4.0 ns for the FFT outputs and 18 ns for the
 ring ports on the 40 ns ``ring_clk``, each counted from the mean arrival of
 its clock at the block's registers. The mean insertion, measured from the
 block's clock pin with a ``buf_4`` driving it, as sign-off's own timing of
-release 1.1 reported them (run r37):
+release 1.3 reported them (run r42):
 
 =========== ============== =========
 Clock       Corner         Mean
 =========== ============== =========
-core_clk    ss_100C_1v60   4.022 ns
-core_clk    tt_025C_1v80   2.240 ns
-core_clk    ff_n40C_1v95   1.488 ns
-ring_clk    ss_100C_1v60   2.183 ns
-ring_clk    tt_025C_1v80   1.221 ns
-ring_clk    ff_n40C_1v95   0.815 ns
+core_clk    ss_100C_1v60   3.441 ns
+core_clk    tt_025C_1v80   1.910 ns
+core_clk    ff_n40C_1v95   1.265 ns
+ring_clk    ss_100C_1v60   2.436 ns
+ring_clk    tt_025C_1v80   1.370 ns
+ring_clk    ff_n40C_1v95   0.920 ns
 =========== ============== =========
 
-The core clock arrives 0.34 ns later at ss than in release 1.0 (3.678,
-2.052 and 1.363 ns) and 0.34 ns later than in release 1.6 (3.685, 2.084 and
-1.398 ns), and the ring clock within 0.11 ns of both, so a chip balanced to
-release 1.0 or to the full product must time the derivative again with its
-own views. Release 1.2's tree is release 1.1's, so its insertion is the
-same. The growth from release 1.0 is the tree's depth: release 1.1's tree
-sits 0.9 levels deeper on average with a slower first cell, and the tree
-stage's depth jumps with input changes as small as 0.1% of the wire
-capacitance, so no setting of release 1.1 was shown to bring it back (run
-r38). The core clock's spread is 0.782 ns at ss, and every register on
-a port path lies within 0.394 ns of the mean (the limit is 0.5 ns).
+The core clock arrives 0.58 ns earlier at ss than in release 1.1 and 1.2
+(4.022, 2.240 and 1.488 ns) and 0.24 ns earlier than in release 1.0
+(3.678, 2.052 and 1.363 ns), and the ring clock 0.25 ns later than in
+release 1.1, so a chip balanced to any earlier release must time the
+derivative again with release 1.3's views. The earlier releases' aim, a
+mean insertion within 0.1 ns of the last release at every corner, is
+missed (``signoff/pending``): the tree stage's depth jumps with input
+changes as small as 0.1% of the wire capacitance (run r38), and the new
+netlist's tree came out 0.58 ns shorter, a cause not analysed further. The core
+clock's spread is 0.785 ns at ss, and every register on a port path lies
+within 0.473 ns of the mean (the limit is 0.5 ns).
 
 SRAM models
 ~~~~~~~~~~~
@@ -759,10 +761,11 @@ falling edge to the capture flops, of which the typical view takes 0.34 to
 What was run
 ~~~~~~~~~~~~
 
-Sign-off ran whole on release 1.1 from a clean clone (run r37). The
+Sign-off ran whole on release 1.3 from a clean clone (run r42). The
 project's own checks ran on the same layout: scan shift through the 16
-chains, unknowns after reset, equivalence of the routed netlist, the SRAM
-clock groups at both corners, the wire-capacitance and WNS correlation and
-the locked testbench on the derivative's 8 ns case set. Not run, as for the
-full product: density DRC (the block carries no fill), the SRAMs' insides,
-non-typical SRAM views, current density and scan capture timing.
+chains, scan capture against the synthesized netlist, unknowns after
+reset, equivalence of the routed netlist, the SRAM clock groups at both
+corners, the wire-capacitance and WNS correlation, current density, Magic's
+rules on six windows and the locked testbench on the derivative's 8 ns
+case set. Not run, as for the full product: Magic's rules on the whole
+GDS, fault coverage, the SRAMs' insides and non-typical SRAM views.

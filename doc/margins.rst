@@ -183,6 +183,32 @@ We read the following from this run:
 - Sign-off reads 0.012 ns more setup slack than the global route, inside
   the 0.3 ns limit.
 
+Reached in release 1.8 and Pasig-RXC-512 release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r42, the mended RTL laid out with main's flow and its settings, each
+product from an empty build folder in a clean clone (commits ``858f23d`` and
+``6a1268c``, which build the same layouts).
+
+=========================== ============== ============== ==================================================
+Stage                       Full           Derivative     Source
+=========================== ============== ============== ==================================================
+synthesis                   -2.24, --      -1.86, --      synthesis report ``wns.txt``
+CTS, after repair           0.31, 0.15     0.40, 0.15     ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.263, 0.052   0.309, 0.015   ``5_1_2_setup.txt``, ``5_1_3_hold_1.txt`` (before)
+global route, after repair  0.310, 0.150   0.343, 0.150   ``5_1_6_setup_end.txt``, ``5_1_6_hold_end.txt``
+final report                0.345, 0.117   0.215, 0.142   ``6_report.json``
+sign-off                    0.288, 0.107   0.331, 0.120   sign-off ``report.json``, all three modes
+=========================== ============== ============== ==================================================
+
+Each pair is setup, then hold. Every stage kept its margin. Sign-off reads
+0.022 ns (full) and 0.012 ns (derivative) less setup slack than the global
+route, inside the 0.3 ns limit. The ADC inputs set the full product's worst
+setup path at sign-off, and the tap-set select into the FIR the
+derivative's. A first build of the full product with two of the
+five mends had ended global routing at +0.245 ns, since its tree put the
+chirp-start registers 0.55 ns ahead of the mean arrival, and was not kept.
+
 Reached in the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

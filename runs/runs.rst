@@ -53,4 +53,7 @@ r38 512: later core_clk, 10 trees tree stage        —       —       —     
 r39 capture, spread boxes         routed            +0.40   0.00    0.15   1         0     1,253,093
 r40 release 1.7, 1.6's layout     sign-off          +0.39   0.00    0.13   4         0     1,252,626
 r40 512: 1.2, 1.1's layout        sign-off, stopped +0.31   0.00    0.12   5         —     1,292,318
+r41 five RTL faults mended        simulation        —       —       —      —         —     967,275 synth.
+r42 release 1.8, mended RTL       sign-off          +0.29   0.00    0.11   4         0     1,277,866
+r42 512: 1.3, mended RTL          sign-off          +0.33   0.00    0.12   1         0     1,321,575
 === ============================= ================= ======= ======= ====== ========= ===== ================
