@@ -192,6 +192,18 @@ at ss). The check now takes those two as bounded and fails on any other
 (``make verify-selftest`` feeds it one). Run again on the same clone, the
 checks step then passed for both products (CI below).
 
+CI
+--
+
+On a clean clone of ``0912865`` with an empty HOME, ``.ci/run`` passed its
+three steps (tests of both products and the RTL proof, both flows with
+each DEF its release's, both products' checks) in 18 minutes, with a peak
+of 13,979 MB in its processes.
+
+::
+
+    3 passed, 0 failed in 18 minutes, peak memory 13979 MB
+
 Tried again
 -----------
 
