@@ -387,7 +387,9 @@ The chip's flow takes the same three as its baseline.
   0.3 to 0.4 MB a minute (run r40). Sign-off's Magic run therefore ends at
   its time-out of 60 minutes and stays open as a ``tool:`` row
   (``signoff/pending``), and an own Magic run on the hierarchical GDS
-  stands in (run r40). The KLayout deck and the density deck pass.
+  stands in (run r40). On release 1.8 and Pasig-RXC-512 release 1.3 it
+  was still reading at the time-out (run r42). The KLayout deck and the
+  density deck pass.
 
 Current density
 ---------------
