@@ -8,6 +8,7 @@ module rxc_config
   input  logic        rst_n,                // ring reset
   input  logic        core_rst_n,           // core reset on ring_clk
   input  logic        link_rst_n,           // either reset on ring_clk
+  input  logic        core_link_rst_n,      // either reset on core_clk, the core end's
   input  logic        scan_en,
 
   // REGISTER ACCESS
@@ -237,6 +238,7 @@ module rxc_config
   logic ack_last;
   logic send_idle;
   logic send_start;
+  logic send_armed;                         // the words are loaded and the toggle is due
   logic dirty;                              // a configuration register was written since the last send
   logic command_due;
   logic fresh;                              // the core has had no configuration since its reset
@@ -250,7 +252,7 @@ module rxc_config
   );
 
   assign settings_write = access_write && access_addr >= ADDR_CTRL && access_addr <= ADDR_PROFILE_SEQ3;
-  assign send_idle = cfg_req == ack_seen && ack_seen == ack_last;
+  assign send_idle = cfg_req == ack_seen && ack_seen == ack_last && !send_armed;
   assign send_start = send_idle && (dirty || command_due || fresh);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,23 +283,36 @@ module rxc_config
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      cfg_req <= 1'b0;
       ack_last <= 1'b0;
       command_seq <= 1'b0;
+      send_armed <= 1'b0;
     end else begin
       ack_last <= ack_seen;
-      if (send_start) begin
-        cfg_req <= ~cfg_req;
-      end
       if (command_start) begin
         command_seq <= ~command_seq;
+      end
+      if (send_start) begin
+        send_armed <= 1'b1;
+      end else if (cfg_req != ack_seen) begin
+        send_armed <= 1'b0;
       end
     end
   end
 
+  // The toggle follows the words by one edge, so a ring reset that meets
+  // their load clears send_armed before the toggle is due. It is cleared by
+  // the core end's link reset, which holds that end's take in reset first,
+  // and it keeps trying while that reset still holds it.
+  always_ff @(posedge clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      cfg_req <= 1'b0;
+    end else if (send_armed && cfg_req == ack_seen) begin
+      cfg_req <= ~cfg_req;
+    end
+  end
+
   // The words sent have no reset, because a reset that clears them can meet
-  // the core's take of them. The toggle of cfg_req qualifies them, and they
-  // hold through a link reset.
+  // the core's take of them. They hold through a link reset.
   always_ff @(posedge clk) begin
     if (send_start && link_rst_n) begin
       cfg_data <= settings;

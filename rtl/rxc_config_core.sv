@@ -5,6 +5,7 @@ module rxc_config_core
   input  logic     clk,                     // core_clk
   input  logic     rst_n,                   // core reset
   input  logic     link_rst_n,              // either reset on core_clk
+  input  logic     ring_link_rst_n,         // either reset on ring_clk, the ring end's
   input  logic     scan_en,
 
   // FROM THE RING
@@ -103,20 +104,34 @@ module rxc_config_core
   );
 
   logic send;
+  logic send_armed;                         // the data are loaded and the toggle is due
   logic status_clock;
 
-  assign send = ack_seen == status_req;
+  assign send = ack_seen == status_req && !send_armed;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      status_req <= 1'b0;
+      send_armed <= 1'b0;
     end else if (send) begin
+      send_armed <= 1'b1;
+    end else if (status_req != ack_seen) begin
+      send_armed <= 1'b0;
+    end
+  end
+
+  // The toggle follows the data by one edge, so a core reset that meets
+  // their load clears send_armed before the toggle is due. It is cleared by
+  // the ring end's link reset, which holds that end's take in reset first.
+  always_ff @(posedge clk or negedge ring_link_rst_n) begin
+    if (!ring_link_rst_n) begin
+      status_req <= 1'b0;
+    end else if (send_armed && status_req == ack_seen) begin
       status_req <= ~status_req;
     end
   end
 
-  // The gate opens only on the edge that toggles status_req, so the data
-  // stays held until the ring acknowledges it. The data have no reset and
+  // The gate opens only on the edge that arms a send, so the data stay
+  // held until the ring acknowledges them. The data have no reset and
   // hold through a link reset, since the ring end can take them in the
   // cycles before it sees the core reset.
   rxc_clock_gate u_status_gate (

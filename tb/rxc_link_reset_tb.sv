@@ -6,11 +6,15 @@ module rxc_link_reset_tb;
   localparam realtime RING_PERIOD = 40.0;
   localparam realtime RESET_LENGTH = 330.0;
 
-  // One trial is a power-up, a scenario and one reset of the other domain placed
-  // at an edge where a crossing loads. The reset falls x before the edge k
-  // periods from it, and the receiving end's copy of the link reset comes a
-  // delay after the sending end's. The tap store's copy comes twice as late as
-  // the crossing end's, as a deeper branch of the same tree.
+  // One trial is a power-up, a scenario and one reset placed at an edge where
+  // a crossing loads. In the first three cases the reset is the other
+  // domain's: it falls x before the edge k periods from it, and the receiving
+  // end's copy of the link reset comes a delay after the sending end's. The
+  // tap store's copy comes twice as late as the crossing end's, as a deeper
+  // branch of the same tree. In the last two the reset is the sending end's
+  // own, at the edge where it loads the words: most of that end sees it a
+  // delay late, a few of the words' load enables see it at once, and the
+  // receiving end's link synchronizer samples the pin late as well.
   localparam int DELAYS = 7;
   localparam int OFFSETS = 6;
   localparam realtime DELAY [DELAYS] = '{0.05, 0.1, 0.15, 0.3, 0.6, 1.2, 2.4};
@@ -19,16 +23,32 @@ module rxc_link_reset_tb;
   localparam int TAKE = 1;                    // the core takes a configuration
   localparam int ACCEPT = 2;                  // a tap bank accepts a command
   localparam int REPORT = 3;                  // the ring end takes the report of a read
+  localparam int SEND_CONFIG = 4;             // the ring end loads a configuration to send
+  localparam int SEND_STATUS = 5;             // the core end loads the report of a read to send
+
+  localparam int SEND_DELAYS = 4;
+  localparam int PIN_DELAYS = 3;
+  localparam int SEND_OFFSETS = 7;
+  localparam realtime SEND_DELAY [SEND_DELAYS] = '{0.1, 0.3, 1.2, 2.4};
+  localparam realtime PIN_DELAY [PIN_DELAYS] = '{0.0, 0.3, 2.4};
+  localparam realtime SEND_OFFSET [SEND_OFFSETS] = '{0.05, 0.12, 0.25, 0.45, 0.9, 1.8, 3.5};
 
   // CLOCKS
-  // 8 and 40 ns, so that every trial, which starts at a ring edge, meets the same core edges.
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
+  // 8 and 40 ns, so that every trial, which starts at a ring edge, meets the
+  // same core edges. +sender runs the last two cases, with a core edge 0.02 ns
+  // after each ring edge unless +ring_phase gives the first ring edge.
+  logic    core_clk = 1'b0;
+  logic    ring_clk = 1'b0;
+  bit      sender = 1'b0;
+  realtime ring_phase = 13.0;
 
   initial forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
   initial begin
-    #13.0;
+    sender = $test$plusargs("sender");
+    if (sender) ring_phase = 11.98;
+    void'($value$plusargs("ring_phase=%f", ring_phase));
+    #(ring_phase);
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
@@ -89,12 +109,19 @@ module rxc_link_reset_tb;
 
   // RESET TREES
   // The ports of the link reset on the receiving side are forced to their
-  // synchronizer's output, late by the trial's delay.
+  // synchronizer's output, late by the trial's delay, and so are the ports of
+  // each end's own reset. The synchronizers that sample the other domain's
+  // pin see it late by the trial's pin delay.
   realtime core_delay = 0.0;
   realtime ring_delay = 0.0;
+  realtime pin_delay = 0.0;
   logic    config_core_rst_n = 1'b0;
   logic    tap_store_rst_n = 1'b0;
   logic    config_rst_n = 1'b0;
+  logic    config_core_own_rst_n = 1'b0;
+  logic    config_own_rst_n = 1'b0;
+  logic    core_pin_late = 1'b0;
+  logic    ring_pin_late = 1'b0;
   realtime core_fall [3];                     // synchronizer, crossing end, tap store
   realtime ring_fall [2];                     // synchronizer, ring end
 
@@ -115,6 +142,34 @@ module rxc_link_reset_tb;
     join_none
   end
 
+  always @(dut.u_core_reset.held) begin
+    automatic logic value = dut.u_core_reset.held;
+    fork
+      #(core_delay) config_core_own_rst_n = value;
+    join_none
+  end
+
+  always @(dut.u_ring_reset.held) begin
+    automatic logic value = dut.u_ring_reset.held;
+    fork
+      #(ring_delay) config_own_rst_n = value;
+    join_none
+  end
+
+  always @(core_rst_n) begin
+    automatic logic value = core_rst_n;
+    fork
+      #(pin_delay) core_pin_late = value;
+    join_none
+  end
+
+  always @(ring_rst_n) begin
+    automatic logic value = ring_rst_n;
+    fork
+      #(pin_delay) ring_pin_late = value;
+    join_none
+  end
+
   always @(negedge dut.u_config_core.link_rst_n) core_fall[1] = $realtime;
   always @(negedge dut.u_tap_store.link_rst_n) core_fall[2] = $realtime;
   always @(negedge dut.u_config.link_rst_n) ring_fall[1] = $realtime;
@@ -123,6 +178,10 @@ module rxc_link_reset_tb;
     force dut.u_config_core.link_rst_n = config_core_rst_n;
     force dut.u_tap_store.link_rst_n = tap_store_rst_n;
     force dut.u_config.link_rst_n = config_rst_n;
+    force dut.u_config_core.rst_n = config_core_own_rst_n;
+    force dut.u_config.rst_n = config_own_rst_n;
+    force dut.u_link_reset_ring.sync_rst_n = core_pin_late;
+    force dut.u_link_reset_core.sync_rst_n = ring_pin_late;
   end
 
   // RING
@@ -197,9 +256,53 @@ module rxc_link_reset_tb;
       event_at = $realtime + CORE_PERIOD / 2.0 - trial_start;
     if (event_at < 0.0 && scenario == ACCEPT && dut.u_tap_store.accept != 2'b00)
       event_at = $realtime + CORE_PERIOD / 2.0 - trial_start;
+    if (event_at < 0.0 && scenario == SEND_STATUS && last_command && dut.status_data.tap_rdata_i == 16'h4BDA)
+      event_at = $realtime - CORE_PERIOD / 2.0 - trial_start;
+  end
+
+  // EARLY LOAD ENABLES
+  // Where the reset falls before the loading edge, the words whose enables
+  // see it at once keep their old values: the low six bits of L and the
+  // fields of CTRL, or the low byte of each half of the read result.
+  realtime load_at = -1.0;
+  realtime reset_at = -1.0;
+
+  always @(posedge ring_clk) begin
+    if (scenario == SEND_CONFIG && load_at >= 0.0 && near($realtime, load_at)) begin
+      automatic rxc_pkg::cfg_t old_words = dut.u_config.cfg_data;
+      automatic rxc_pkg::cfg_t mixed;
+      #0.01;
+      if (reset_at >= 0.0 && reset_at < load_at) begin
+        mixed = dut.u_config.cfg_data;
+        mixed.chirp_len[5:0] = old_words.chirp_len[5:0];
+        mixed.adapt_en = old_words.adapt_en;
+        mixed.path_mode = old_words.path_mode;
+        force dut.u_config.cfg_data = mixed;
+        #0.01;
+        release dut.u_config.cfg_data;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (scenario == SEND_STATUS && load_at >= 0.0 && near($realtime, load_at)) begin
+      automatic rxc_pkg::status_t old_words = dut.u_config_core.status_data;
+      automatic rxc_pkg::status_t mixed;
+      #0.01;
+      if (reset_at >= 0.0 && reset_at < load_at) begin
+        mixed = dut.u_config_core.status_data;
+        mixed.tap_rdata_i[7:0] = old_words.tap_rdata_i[7:0];
+        mixed.tap_rdata_q[7:0] = old_words.tap_rdata_q[7:0];
+        force dut.u_config_core.status_data = mixed;
+        #0.01;
+        release dut.u_config_core.status_data;
+      end
+    end
   end
 
   always @(negedge ring_clk) begin
+    if (event_at < 0.0 && scenario == SEND_CONFIG && dut.cfg_data.chirp_len == 11'd192)
+      event_at = $realtime - RING_PERIOD / 2.0 - trial_start;
     if (event_at < 0.0 && scenario == REPORT && last_command && dut.u_config.req_seen != dut.u_config.status_ack
         && dut.u_config.tap_busy && dut.status_data.tap_seq == dut.u_config.command_seq)
       event_at = $realtime + RING_PERIOD / 2.0 - trial_start;
@@ -207,8 +310,8 @@ module rxc_link_reset_tb;
 
   // CHECKS
   int    errors = 0;
-  int    failed_trials [4] = '{0, 0, 0, 0};
-  int    trials [4] = '{0, 0, 0, 0};
+  int    failed_trials [6] = '{0, 0, 0, 0, 0, 0};
+  int    trials [6] = '{0, 0, 0, 0, 0, 0};
   bit    trial_failed = 1'b0;
   string where = "";
 
@@ -295,7 +398,15 @@ module rxc_link_reset_tb;
         command_data = {16'h1234, 16'h4BDA};
         tap_command(command_address, 2'd1, command_data);
       end
-      REPORT: begin
+      SEND_CONFIG: begin
+        ring_write(16'h0002, 16'd256);
+        ring_write(16'h0001, 16'h0009);
+        #2000.0;
+        ring_write(16'h0002, 16'd127);
+        ring_write(16'h0001, 16'h0016);
+        ring_write(16'h0002, 16'd192);
+      end
+      REPORT, SEND_STATUS: begin
         // The first read leaves 3f65 in TAP_RDATA. The last command, a read of
         // 4bda, has seq 0, which a cleared report carries too.
         tap_command({1'b0, 4'd5, 4'd4}, 2'd2, 32'd0);
@@ -326,7 +437,16 @@ module rxc_link_reset_tb;
                          dut.u_config_core.cfg.mu_shift, dut.u_config_core.cfg.gain_i));
       ACCEPT:
         if (command_jobs > 1) fail($sformatf("%0d command jobs for one command", command_jobs));
-      REPORT: begin
+      SEND_CONFIG: begin
+        if (dut.u_config_core.cfg !== cfg_before && dut.u_config_core.cfg !== cfg_after)
+          fail($sformatf("the core holds a configuration of neither side of the transfer: L %0d, CTRL %h",
+                         dut.u_config_core.cfg.chirp_len, {dut.u_config_core.cfg.path_mode, dut.u_config_core.cfg.adapt_en}));
+        ring_write(16'h0002, 16'd200);
+        #2000.0;
+        if (dut.u_config_core.cfg.chirp_len !== 11'd200)
+          fail($sformatf("a write after the reset left L %0d in the core, want 200", dut.u_config_core.cfg.chirp_len));
+      end
+      REPORT, SEND_STATUS: begin
         ring_read(16'h0015, status, value);
         if (status != 2'd1 || (value != 16'h3F65 && value != 16'h4BDA))
           fail($sformatf("TAP_RDATA_I reads %h with status %0d, want 3f65 or 4bda", value, status));
@@ -335,19 +455,31 @@ module rxc_link_reset_tb;
     endcase
   endtask
 
+  // the core's configuration before its last change
+  rxc_pkg::cfg_t cfg_now;
+  rxc_pkg::cfg_t cfg_last;
+
+  always @(dut.u_config_core.cfg) begin
+    cfg_last = cfg_now;
+    cfg_now = dut.u_config_core.cfg;
+  end
+
   initial begin
-    #5ms;
+    #10ms;
     $display("watchdog: the trials did not end");
     $display("LINK RESET FAIL");
     $fatal(1);
   end
 
   initial begin
-    realtime found [4];
-    for (int kind = TAKE; kind <= REPORT; kind++) begin
+    realtime found [6];
+    for (int kind = sender ? SEND_CONFIG : TAKE; kind <= (sender ? SEND_STATUS : REPORT); kind++) begin
       // calibration, with no reset in the scenario
       core_delay = 0.0;
       ring_delay = 0.0;
+      pin_delay = 0.0;
+      load_at = -1.0;
+      reset_at = -1.0;
       where = $sformatf("calibration of case %0d", kind);
       power_up();
       event_at = -1.0;
@@ -373,30 +505,71 @@ module rxc_link_reset_tb;
       if (event_at < 0.0) fail("the loading edge was not found");
       else $display("case %0d: loading edge %0.3f ns after the trial start", kind, event_at);
       if (kind == TAKE && cfg_after.mu_shift != 4'd7) fail("the calibration did not take MU_SHIFT 7");
+      if (kind == SEND_CONFIG) begin
+        cfg_before = cfg_last;
+        cfg_after = cfg_now;
+        if (cfg_after.chirp_len != 11'd192 || cfg_after.adapt_en != 2'b10 || cfg_after.path_mode != 4'd5
+            || cfg_before.chirp_len != 11'd127)
+          fail($sformatf("the calibration went from L %0d, CTRL %h to L %0d, CTRL %h, want L 127 to L 192 with CTRL 16",
+                         cfg_before.chirp_len, {cfg_before.path_mode, cfg_before.adapt_en},
+                         cfg_after.chirp_len, {cfg_after.path_mode, cfg_after.adapt_en}));
+      end
 
-      // sweep
-      for (int d = 0; d < DELAYS; d++)
-        for (int k = -1; k <= 1; k++)
-          for (int x = 0; x < OFFSETS; x++) begin
-            realtime period;
-            period = kind == REPORT ? RING_PERIOD : CORE_PERIOD;
-            core_delay = kind == REPORT ? 0.0 : DELAY[d];
-            ring_delay = kind == REPORT ? DELAY[d] : 0.0;
-            where = $sformatf("case %0d, delay %0.2f ns, reset %0.2f ns before edge %0d", kind, DELAY[d], OFFSET[x], k);
-            trial_failed = 1'b0;
-            power_up();
-            pulse_reset(found[kind] + k * period - OFFSET[x], kind == REPORT);
-            run_scenario(kind);
-            check_outcome(kind);
-            trials[kind]++;
-            if (trial_failed) failed_trials[kind]++;
-          end
+      // sweep of the sending end's own reset
+      if (kind >= SEND_CONFIG)
+        for (int d = 0; d < SEND_DELAYS; d++)
+          for (int p = 0; p < PIN_DELAYS; p++)
+            for (int k = 0; k <= 1; k++)
+              for (int x = 0; x < SEND_OFFSETS; x++) begin
+                realtime period;
+                period = kind == SEND_CONFIG ? RING_PERIOD : CORE_PERIOD;
+                core_delay = kind == SEND_STATUS ? SEND_DELAY[d] : 0.0;
+                ring_delay = kind == SEND_CONFIG ? SEND_DELAY[d] : 0.0;
+                pin_delay = PIN_DELAY[p];
+                where = $sformatf("case %0d, own reset %0.2f ns late, pin %0.2f ns late, reset %0.2f ns before edge %0d",
+                                  kind, SEND_DELAY[d], PIN_DELAY[p], SEND_OFFSET[x], k);
+                trial_failed = 1'b0;
+                power_up();
+                load_at = trial_start + found[kind];
+                reset_at = load_at + k * period - SEND_OFFSET[x];
+                pulse_reset(reset_at - trial_start, kind == SEND_STATUS);
+                run_scenario(kind);
+                check_outcome(kind);
+                load_at = -1.0;
+                reset_at = -1.0;
+                trials[kind]++;
+                if (trial_failed) failed_trials[kind]++;
+              end
+
+      // sweep of the other domain's reset
+      if (kind < SEND_CONFIG)
+        for (int d = 0; d < DELAYS; d++)
+          for (int k = -1; k <= 1; k++)
+            for (int x = 0; x < OFFSETS; x++) begin
+              realtime period;
+              period = kind == REPORT ? RING_PERIOD : CORE_PERIOD;
+              core_delay = kind == REPORT ? 0.0 : DELAY[d];
+              ring_delay = kind == REPORT ? DELAY[d] : 0.0;
+              where = $sformatf("case %0d, delay %0.2f ns, reset %0.2f ns before edge %0d", kind, DELAY[d], OFFSET[x], k);
+              trial_failed = 1'b0;
+              power_up();
+              pulse_reset(found[kind] + k * period - OFFSET[x], kind == REPORT);
+              run_scenario(kind);
+              check_outcome(kind);
+              trials[kind]++;
+              if (trial_failed) failed_trials[kind]++;
+            end
       scenario = 0;
     end
 
-    $display("take: %0d of %0d trials failed", failed_trials[TAKE], trials[TAKE]);
-    $display("accept: %0d of %0d trials failed", failed_trials[ACCEPT], trials[ACCEPT]);
-    $display("report: %0d of %0d trials failed", failed_trials[REPORT], trials[REPORT]);
+    if (sender) begin
+      $display("send config: %0d of %0d trials failed", failed_trials[SEND_CONFIG], trials[SEND_CONFIG]);
+      $display("send status: %0d of %0d trials failed", failed_trials[SEND_STATUS], trials[SEND_STATUS]);
+    end else begin
+      $display("take: %0d of %0d trials failed", failed_trials[TAKE], trials[TAKE]);
+      $display("accept: %0d of %0d trials failed", failed_trials[ACCEPT], trials[ACCEPT]);
+      $display("report: %0d of %0d trials failed", failed_trials[REPORT], trials[REPORT]);
+    end
     if (errors == 0) $display("LINK RESET PASS");
     else begin
       $display("%0d errors", errors);

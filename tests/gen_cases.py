@@ -461,8 +461,9 @@ class Run:
 
     def capture_cycle(self, start):
         """The cycle at whose end the core takes the configuration sent by a write whose frame starts on
-        time at a cycle. The register file takes the data word one ring edge after the node and sends it
-        at the next, and the core loads it at its third edge after that, behind two synchronizer flops.
+        time at a cycle. The register file takes the data word one ring edge after the node, loads the
+        words to send at the next and toggles the request at the one after, and the core loads it at its
+        third edge after that, behind two synchronizer flops.
         No other transfer may run or wait, so the write must be the first after a ring reset that
         follows the core's first transfer."""
         if self.ring_free > start:
@@ -476,7 +477,7 @@ class Run:
         first_edge_ps = RING_FIRST_EDGE_PS + RING_PERIOD_PS * -(-(release_ps - RING_FIRST_EDGE_PS) // RING_PERIOD_PS)
         if arrival_ps - 2 * RING_PERIOD_PS < first_edge_ps + 2 * RING_PERIOD_PS:
             raise ValueError(f"{self.name}: exact write at {start} reaches the node before it takes frames")
-        capture = cycle_at(arrival_ps + 2 * RING_PERIOD_PS) + 2
+        capture = cycle_at(arrival_ps + 3 * RING_PERIOD_PS) + 2
         if capture > start + CONFIG_LAG:
             raise ValueError(f"{self.name}: exact write at {start} is taken after the latest capture that the "
                              f"other writes allow")
@@ -1508,8 +1509,8 @@ def fir_wrap():
 @fix_run
 def config_at_chirp_start():
     """A configuration that differs in every field, sent by one write after a ring reset, with the next
-    chirp start 2 to 18 cycles after the ring edge that takes the write's data word, one cycle later in
-    each trial. Channel 0 has its profiles written, so the profile that the prefetch takes shows on its
+    chirp start 7 to 23 cycles after the ring edge that takes the write's data word, around the core's
+    capture of it, one cycle later in each trial. Channel 0 has its profiles written, so the profile that the prefetch takes shows on its
     output, and channel 1 has none saved, so the default tap's gain shows on its output."""
     r = Run("config_at_chirp_start", BENCH_CYCLES, seed=131)
     old_length = 128
@@ -1520,7 +1521,7 @@ def config_at_chirp_start():
                 (PROFILE_SEQ[1], 0x4321), (PROFILE_SEQ[2], 0x8765), (PROFILE_SEQ[3], 0xCBA9)]
     taps = {0: (16000, 0), first_profile: (12000, 3000), second_profile: (20000, -3000)}
     cursor = 2
-    for delay in range(2, 19):
+    for delay in range(7, 24):
         t = r.power_up(settings, cycle=cursor)
         for profile, (real, imag) in taps.items():
             r.tap_command(r.ring_free, 0, profile, D_REF, TAP_WRITE, real=real, imag=imag, check_status=False)
