@@ -252,8 +252,10 @@ module rxc_config
   );
 
   assign settings_write = access_write && access_addr >= ADDR_CTRL && access_addr <= ADDR_PROFILE_SEQ3;
-  assign send_idle = cfg_req == ack_seen && ack_seen == ack_last && !send_armed;
-  assign send_start = send_idle && (dirty || command_due || fresh);
+  // A first send after a core reset waits for ack_last, which clears fresh
+  // behind the acknowledge, so that fresh alone starts no second send.
+  assign send_idle = cfg_req == ack_seen && !send_armed;
+  assign send_start = send_idle && (dirty || command_due || (fresh && ack_seen == ack_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
