@@ -54,7 +54,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 
 .PHONY: power-breakdown power-selftest stage-power
 
-.PHONY: cases-check bench-8ns timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
+.PHONY: cases-check bench-8ns crossing-latency timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
 .PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 FORCE
 all: place
 
@@ -576,9 +576,15 @@ bench-fixes:
 	BENCH_RUNS_FILE=tests/cases/fixes$(SUFFIX)/runs.txt $(BENCH_CASES_RUN) tests/cases/fixes$(SUFFIX) 8 build/bench_fixes$(SUFFIX)
 
 # Resets of one domain at the edges where the other loads from a crossing,
-# with the receiving end's link reset later than the sending end's.
+# with the receiving end's link reset later than the sending end's, and each
+# sending end's own reset at its loading edge.
 bench-link-reset:
 	$(LINK_RESET_RUN) build/link_reset$(SUFFIX)
+
+# The crossings' largest latencies over clock phases at 8 and 10 ns, from
+# which the interface's time bounds are derived.
+crossing-latency:
+	$(CROSSING_LATENCY_RUN) build/crossing_latency$(SUFFIX)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --netlist $(NETLIST) --config $(FLOW_CONFIG) --macros $(MACRO_TABLE)

@@ -740,8 +740,8 @@ release 1.3's (run r41).
      - The copy is taken out, and the banks latch ``cfg`` at the edge at
        which the input stage latches its settings.
      - ``+test=config_at_chirp_start`` of the fix sets (17 chirp starts,
-       2 to 18 core cycles after the capture), and at ``TAPS`` 4 in the
-       unit test
+       7 to 23 core cycles after the ring edge that takes the write's data
+       word, around the capture), and at ``TAPS`` 4 in the unit test
    * - 68
      - ``TAP_RDATA_I`` and ``_Q`` read zero after a core reset, since they
        were read from the ring end's copy of the core's status, which the
@@ -763,3 +763,16 @@ release 1.3's (run r41).
        or none.
      - ``make bench-link-reset``: 126 trials at each of three loading
        edges with the core end's reset late by 0.05 to 2.4 ns
+   * - 70
+     - A ring reset at the ring end's own loading edge can toggle
+       ``cfg_req`` while only part of the held words load, and the ring
+       end's own link reset then clears the toggle, a change that the core
+       end can take before its link synchronizer has caught the reset; the
+       core keeps a configuration that no host wrote (L 255 from 127 and
+       192). The core end's status send was built the same way.
+     - serious
+     - Each sending end toggles its request an edge after it loads the
+       words, through ``send_armed``, which its own link reset clears, and
+       each request toggle is cleared by the receiving end's link reset.
+     - ``make bench-link-reset``, its second run: 168 trials in each
+       direction with the sending end's own reset at its loading edge

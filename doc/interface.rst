@@ -164,7 +164,7 @@ Addr   Name               Access Reset     Fields
 
 Registers 0x01 to 0x0D form the configuration. The status registers 0x20 to
 0x26 are copies that the core sends through the crossing, and a copy is at
-most 8 ``ring_clk`` cycles old when it is read. They read as zero after a
+most 10 ``ring_clk`` cycles old when it is read. They read as zero after a
 core reset until the core reports again.
 
 A channel in path mode 3 (hold) keeps, for each chirp, the path of its last
@@ -180,7 +180,7 @@ Configuration transfer
 After any write to 0x01 to 0x0D, the ring node sends the whole configuration
 to the core in one handshake. A configuration captured by the core in cycle
 ``c`` takes effect at the first chirp start at the input stage after ``c``, for
-every field. A write is in effect for every chirp that starts on the pins 8
+every field. A write is in effect for every chirp that starts on the pins 9
 ``ring_clk`` cycles or more after its data word arrives. Each chirp is
 processed with the configuration in effect at its start, including its
 crossfade setting in the selector, but a new profile sequence or
@@ -199,7 +199,7 @@ Tap access
 The host writes ``TAP_ADDR`` (and ``TAP_WDATA_I``/``_Q`` for a write) and then
 ``TAP_CMD``. A command uses ``TAP_ADDR`` and ``TAP_WDATA_I``/``_Q`` as they are
 when ``TAP_CMD`` is written. ``TAP_STATUS`` bit 0 is set from that write until
-the core reports the command done, at most 32 ``ring_clk`` cycles after the
+the core reports the command done, at most 36 ``ring_clk`` cycles after the
 data word of the write arrives, the waits below included. A reset in between
 clears it (see Resets). A read's result is then in ``TAP_RDATA_I``/``_Q``.
 
@@ -252,7 +252,7 @@ After ``core_rst_n`` rises, the core takes the first configuration, loads the
 first profile of the sequence, reports ready, and accepts ADC samples from the
 next chirp start on the pins. Samples before that chirp start are ignored, so
 the first output is that chirp's first sample, ``L + C`` cycles later. A read
-of ``PATH_STATUS`` whose data word arrives 18 ``ring_clk`` cycles or more after
+of ``PATH_STATUS`` whose data word arrives 21 ``ring_clk`` cycles or more after
 the rise (or after that of ``ring_rst_n``, where it rises later) returns bit 2
 set.
 

@@ -389,8 +389,12 @@ shift        both ports       40 ns                            scan shift, each 
   that loads it.
 - Crossing: a request/acknowledge toggle handshake in each direction, each
   toggle through a two-flop synchronizer, the data held by the sender until
-  the acknowledge returns. Either reset clears the toggles and synchronizers
-  of both handshakes. The held words (``cfg_data``, ``cfg_load`` and
+  the acknowledge returns. Either reset clears both ends of both handshakes,
+  with each request toggle cleared by the receiving end's link reset, so
+  that end is held in reset before the toggle can change. A sending end
+  loads its words at one edge and toggles the request at the next, through
+  ``send_armed``, which its own link reset clears, so a reset that meets the
+  load cancels the send. The held words (``cfg_data``, ``cfg_load`` and
   ``cmd_data`` at the ring end, ``status_data`` at the core end, 309 flops)
   have no reset, since the other end may still take them in the cycles
   before it sees the reset, and the toggles qualify them. A transfer
@@ -474,8 +478,8 @@ Module               Registers                                Flops  Enable     
 ``rxc_config_core``  ``cfg``, ``cfg_valid``                   153    ``take`` with ``cfg_load``       both loaded only on such a ``take``
 ``rxc_config_core``  ``tap_cmd``                              44     ``take``                         loaded only on ``take``, with a gate of
                                                                                                       its own for the link reset
-``rxc_config_core``  ``status_data``                          112    ``ack_seen == status_req``       loaded only with the toggle of
-                                                                     outside the link reset           ``status_req``, so still held until the
+``rxc_config_core``  ``status_data``                          112    ``send`` outside the link reset  loaded only on the edge that arms a
+                                                                                                      send, so still held until the
                                                                                                       acknowledge returns
 ``rxc_config``       ``tap_rdata``                            32     the report that completes a      loaded only by that report
                                                                      read command

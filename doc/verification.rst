@@ -61,8 +61,9 @@ Run                          What it drives
                              -2048 - 2048j, every fourth and then every sixteenth
                              sample, so that one tap's imaginary sum reaches +2^27
 ``config_at_chirp_start``    one write after a ring reset that changes every
-                             field, with the next chirp start 2 to 18 core cycles
-                             after the core captures it, one trial a cycle
+                             field, with the next chirp start 7 to 23 core cycles
+                             after the ring edge that takes its data word, one
+                             trial a cycle around the core's capture
 ``ring_reset_tap_command``   a ring reset in mid-chirp at ``L`` 97, then register
                              reads, a tap address and data, and ``TAP_CMD`` 2
 ``tap_rdata_core_reset``     a read command's result read back during and after a
@@ -80,12 +81,14 @@ Crossing resets
 
 A reset of one domain reaches the other domain's end of each crossing at an
 edge of that end's clock, and the words in flight have no reset, so the
-receiving end takes a whole transfer or none of it. A simulation without
-delays clears both ends in the same instant and cannot show the race, so
-``tb/rxc_link_reset_tb.sv`` forces the receiving end's copy of the link reset
-late and places the other domain's reset just before the edge where a
-crossing loads. ``make bench-link-reset`` runs it for either product in about
-10 s, and ``make test`` runs it too.
+receiving end takes a whole transfer or none of it. A sending end toggles
+its request an edge after it loads the words, and its own reset cancels
+that toggle. A simulation without delays clears every flop in the same
+instant and cannot show the races, so ``tb/rxc_link_reset_tb.sv`` forces
+reset copies late and places a reset just before the edge where a crossing
+loads. ``make bench-link-reset`` runs it for either product in about a
+minute, and ``make test`` runs it too. Its first run takes the other
+domain's reset:
 
 - Delays of 0.05 to 2.4 ns on the receiving end's copy, with the tap store's
   copy twice as late as the crossing end's.
@@ -98,9 +101,61 @@ crossing loads. ``make bench-link-reset`` runs it for either product in about
   the job must start on the command's own bank, profile, slot and data, and
   ``TAP_RDATA_I`` must read the previous or the new result.
 
+Its second run (``+sender``) takes each sending end's own reset at the edge
+where that end loads its words, with a core edge 0.02 ns after each ring
+edge:
+
+- The sending end's own reset and link reset 0.1 to 2.4 ns late, the
+  receiving end's link synchronizer sampling the pin 0 to 2.4 ns late, and
+  the reset 0.05 to 3.5 ns before the loading edge and the edge after it,
+  168 trials for each direction.
+- Where the reset falls before the loading edge, the words whose load
+  enables see it at once keep their old values: the low six bits of ``L``
+  and the fields of ``CTRL`` in the ring end's send after ``CHIRP_LEN`` 127,
+  ``CTRL`` 0x0016 and ``CHIRP_LEN`` 192, and the low byte of each half of the
+  read result in the core end's report of a read.
+- The core must hold ``L`` 127 or ``L`` 192 with the ``CTRL`` of the same
+  transfer, a later write of ``CHIRP_LEN`` must reach it, and
+  ``TAP_RDATA_I`` must read the previous or the new result.
+
 The testbench also checks that each forced copy follows its synchronizer by
 its delay. It fails where the words in flight are cleared with the link
-reset, or where an end takes the other domain's reset asynchronously. A runt
+reset, where an end takes the other domain's reset asynchronously, or where
+a sending end's own reset can clear or toggle its request while the words
+load. The status trials pass on the RTL without ``send_armed`` as well,
+because a report is loaded two to three core cycles after a ring edge, so
+the ring end samples it 16 ns or more later, after its link synchronizer
+has caught the reset.
+
+Crossing latency
+----------------
+
+The interface's time bounds follow from the crossings' latencies.
+``make crossing-latency`` runs the same testbench with ``+latency`` over 29
+ring_clk phases and three seeds at core periods of 8 and 10 ns. Where a
+synchronizer's input changed within 1 ns before its edge, its first flop
+keeps the old value at random, as if it resolved a cycle late. The largest
+figures of run r43, in ``ring_clk`` cycles:
+
+============================================== ============ ============ ============ ============
+Figure                                         release 1.8  release 1.8  now          now
+                                               8 ns         10 ns        8 ns         10 ns
+============================================== ============ ============ ============ ============
+configuration data word to the core's capture  4.62         4.77         5.62         5.77
+tap write data word to ``TAP_STATUS`` bit 0    12.00        12.00        12.00        16.00
+clear, with no swap waiting
+``core_rst_n`` rising to the ring end's ready  10.99        10.99        10.99        13.96
+age of the ring end's status copy              5.60         5.49         5.60         7.27
+============================================== ============ ============ ============ ============
+
+The configuration takes one ``ring_clk`` cycle more, for its send's
+``send_armed`` stage. A report takes one ``core_clk`` cycle more, which at
+10 ns can push its toggle past a ring edge, so a status transfer then takes
+four ring cycles instead of three. Each bound of the interface grew by the
+largest growth seen, rounded up: 9 cycles for a configuration write, 36 for
+``TAP_STATUS`` bit 0, 21 for ready and 10 for the age of a status copy (8,
+32, 18 and 8 in release 1.8). The figures are the largest of 174 runs, not
+a proof of the worst case. A runt
 clock from an enable cleared at a gate's edge needs delays in the gates and is
 left to timing analysis of the reset paths.
 

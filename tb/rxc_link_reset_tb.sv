@@ -37,12 +37,20 @@ module rxc_link_reset_tb;
   // 8 and 40 ns, so that every trial, which starts at a ring edge, meets the
   // same core edges. +sender runs the last two cases, with a core edge 0.02 ns
   // after each ring edge unless +ring_phase gives the first ring edge.
+  // +latency measures the crossings instead (LATENCY below), at the core
+  // period that +core_period gives.
   logic    core_clk = 1'b0;
   logic    ring_clk = 1'b0;
   bit      sender = 1'b0;
+  bit      latency = 1'b0;
   realtime ring_phase = 13.0;
+  realtime core_period = CORE_PERIOD;
 
-  initial forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  initial begin
+    latency = $test$plusargs("latency");
+    if (latency) void'($value$plusargs("core_period=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     sender = $test$plusargs("sender");
@@ -473,6 +481,7 @@ module rxc_link_reset_tb;
 
   initial begin
     realtime found [6];
+    if ($test$plusargs("latency")) wait (1'b0);
     for (int kind = sender ? SEND_CONFIG : TAKE; kind <= (sender ? SEND_STATUS : REPORT); kind++) begin
       // calibration, with no reset in the scenario
       core_delay = 0.0;
@@ -579,4 +588,121 @@ module rxc_link_reset_tb;
     $finish;
   end
 
+  // LATENCY
+  // Where a synchronizer's input changed within 1 ns before its edge, its
+  // first flop keeps the old value at random, as if it resolved a cycle late.
+  // Each figure is the largest seen, in ring_clk cycles: a configuration
+  // write's data word to the core's capture, behind zero to two writes in
+  // flight; a tap write's data word to TAP_STATUS bit 0 clear; core_rst_n
+  // rising to the ring end's copy of ready; and the age of that copy.
+  realtime changed [4] = '{-100.0, -100.0, -100.0, -100.0};
+
+  always @(dut.u_config.u_cfg_ack.d) changed[0] = $realtime;
+  always @(dut.u_config.u_status_req.d) changed[1] = $realtime;
+  always @(dut.u_config_core.u_cfg_req.d) changed[2] = $realtime;
+  always @(dut.u_config_core.u_status_ack.d) changed[3] = $realtime;
+
+  always @(posedge ring_clk) begin
+    automatic logic ack = dut.u_config.u_cfg_ack.meta;
+    automatic logic req = dut.u_config.u_status_req.meta;
+    automatic bit late_ack = latency && $realtime - changed[0] < 1.0 && $urandom % 2 == 1;
+    automatic bit late_req = latency && $realtime - changed[1] < 1.0 && $urandom % 2 == 1;
+    #0.001;
+    if (late_ack) force dut.u_config.u_cfg_ack.meta = ack;
+    if (late_req) force dut.u_config.u_status_req.meta = req;
+    #0.001;
+    release dut.u_config.u_cfg_ack.meta;
+    release dut.u_config.u_status_req.meta;
+  end
+
+  always @(posedge core_clk) begin
+    automatic logic req = dut.u_config_core.u_cfg_req.meta;
+    automatic logic ack = dut.u_config_core.u_status_ack.meta;
+    automatic bit late_req = latency && $realtime - changed[2] < 1.0 && $urandom % 2 == 1;
+    automatic bit late_ack = latency && $realtime - changed[3] < 1.0 && $urandom % 2 == 1;
+    #0.001;
+    if (late_req) force dut.u_config_core.u_cfg_req.meta = req;
+    if (late_ack) force dut.u_config_core.u_status_ack.meta = ack;
+    #0.001;
+    release dut.u_config_core.u_cfg_req.meta;
+    release dut.u_config_core.u_status_ack.meta;
+  end
+
+  realtime status_loaded = 0.0;
+  realtime copy_loaded = 0.0;
+  realtime copy_age = 0.0;
+
+  always @(posedge dut.u_config_core.status_clock) status_loaded = $realtime;
+  always @(dut.u_config.status_ack) copy_loaded = status_loaded;
+  always @(posedge ring_clk)
+    if (latency && dut.u_config.core_up && $realtime - copy_loaded > copy_age) copy_age = $realtime - copy_loaded;
+
+  // the data word is taken at the ring edge after it is driven
+  task automatic timed_write(input logic [15:0] address, input logic [15:0] data, input int idle,
+                             output realtime data_at);
+    tag++;
+    send_word(1'b1, {4'd1, 2'd2, 2'd0, tag});
+    send_word(1'b1, address);
+    send_word(1'b1, data);
+    @(posedge ring_clk);
+    data_at = $realtime;
+    repeat (idle) send_word(1'b0, 16'h0000);
+  endtask
+
+  initial begin
+    int unsigned seed;
+    realtime at;
+    realtime worst [3] = '{0.0, 0.0, 0.0};
+    wait (latency);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    #400.0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait (dut.u_config.core_up);
+    #1000.0;
+    copy_age = 0.0;
+
+    for (int gap = 0; gap < 12; gap++)
+      for (int ahead = 0; ahead < 3; ahead++) begin
+        automatic logic [10:0] length = 11'(100 + 3 * gap + ahead);
+        if (ahead > 0) timed_write(16'h0004, 16'(gap % 8), ahead > 1 ? 0 : gap, at);
+        if (ahead > 1) timed_write(16'h0005, 16'(gap), gap % 3, at);
+        timed_write(16'h0002, {5'd0, length}, 1, at);
+        wait (dut.u_config_core.cfg.chirp_len == length);
+        @(posedge core_clk);
+        if ($realtime - core_period - at > worst[0]) worst[0] = $realtime - core_period - at;
+        #800.0;
+      end
+
+    for (int gap = 0; gap < 12; gap++) begin
+      timed_write(16'h0010, 16'd3, gap, at);
+      timed_write(16'h0011, 16'h1234, 0, at);
+      timed_write(16'h0013, 16'd1, gap % 2, at);
+      wait (dut.u_config.tap_busy);
+      wait (!dut.u_config.tap_busy);
+      if ($realtime - at > worst[1]) worst[1] = $realtime - at;
+      #500.0;
+    end
+
+    for (int k = 0; k < 12; k++) begin
+      @(negedge ring_clk);
+      #($urandom % 4000 / 100.0);
+      core_rst_n = 1'b0;
+      #400.0;
+      core_rst_n = 1'b1;
+      at = $realtime;
+      wait (dut.u_config.status.ready);
+      if ($realtime - at > worst[2]) worst[2] = $realtime - at;
+      #500.0;
+    end
+
+    $display("LATENCY core %0.2f ns, ring phase %0.2f ns, seed %0d: configuration %0.2f, tap write %0.2f, ready %0.2f, status age %0.2f",
+             core_period, ring_phase, seed, worst[0] / RING_PERIOD, worst[1] / RING_PERIOD, worst[2] / RING_PERIOD,
+             copy_age / RING_PERIOD);
+    $finish;
+  end
+
 endmodule
+
