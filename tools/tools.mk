@@ -15,6 +15,7 @@ SIM_TOOL := poppy
 FOURSTATE_RUN := bash tools/sim_fourstate.sh
 BENCH_CASES_RUN := bash tools/bench_cases.sh
 LINK_RESET_RUN := bash tools/link_reset_bench.sh
+CROSSING_LATENCY_RUN := bash tools/crossing_latency.sh
 EQUIV_TOOL := eqcheck
 
 # The placed DEF for sign-off is written from the flow's database.
