@@ -56,4 +56,5 @@ r40 512: 1.2, 1.1's layout        sign-off, stopped +0.31   0.00    0.12   5    
 r41 five RTL faults mended        simulation        —       —       —      —         —     967,275 synth.
 r42 release 1.8, mended RTL       sign-off          +0.29   0.00    0.11   4         0     1,277,866
 r42 512: 1.3, mended RTL          sign-off          +0.33   0.00    0.12   1         0     1,321,575
+r43 crossing's sending ends       simulation        —       —       —      —         —     966,008 synth.
 === ============================= ================= ======= ======= ====== ========= ===== ================
