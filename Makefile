@@ -599,12 +599,12 @@ check-floorplan-selftest: $(PLACED_DEF)
 # Both products' checks, each product's chain beside the other's, with the
 # two layout flows side by side on the machine's cores at the router's fixed
 # thread count each, and the full product's RTL proved equal to release
-# 1.8's, so that a change meant for the derivative cannot reach it. Each
+# 1.9's, so that a change meant for the derivative cannot reach it. Each
 # product's own make runs one job at a time, since the stock flow's stages
 # are not safe to run in parallel.
 CI_STEPS := tests flows checks
 CI_CHECKS := early check-floorplan check-route check-sram-clock-routed equiv scan-capture check-views
-RELEASE_1.8_RTL := 6a6ddd0
+RELEASE_1.9_RTL := 5ab2544
 
 .PHONY: tests flows checks equiv-rtl placed-def
 .PHONY: test-pasig_rxc test-pasig_rxc_512 layout-pasig_rxc layout-pasig_rxc_512 checks-pasig_rxc checks-pasig_rxc_512
@@ -645,7 +645,7 @@ placed-def: $(PLACED_DEF)
 
 equiv-rtl:
 	@test -d build/flow/platform || $(MAKE) --no-print-directory PRODUCT=pasig_rxc platform
-	EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv_rtl.sh $(RELEASE_1.8_RTL) build/checks/equiv_rtl
+	EQUIV_THREADS=$(VERIFY_THREADS) tools/equiv_rtl.sh $(RELEASE_1.9_RTL) build/checks/equiv_rtl
 
 ci:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
