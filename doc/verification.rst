@@ -155,7 +155,8 @@ four ring cycles instead of three. Each bound of the interface grew by the
 largest growth seen, rounded up: 9 cycles for a configuration write, 36 for
 ``TAP_STATUS`` bit 0, 21 for ready and 10 for the age of a status copy (8,
 32, 18 and 8 in release 1.8). The figures are the largest of 174 runs, not
-a proof of the worst case. A runt
+a proof of the worst case. The derivative gives the same figures
+(``make crossing-latency-512``). A runt
 clock from an enable cleared at a gate's edge needs delays in the gates and is
 left to timing analysis of the reset paths.
 
