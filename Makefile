@@ -39,7 +39,8 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 # the flow reads them, and each stage's digest takes those that it runs with.
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS HOLD_DELAY_GATES WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
-	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES
+	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES \
+	KEEP_GLITCH_CELLS
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
 setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
@@ -184,14 +185,15 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/po
 # round led by the input chains of HOLD_INPUT_CHAINS where it names any; where
 # CAPTURE_SDC names the capture mode's constraints, a hold repair of that mode
 # at the fast corner to CAPTURE_HOLD_MARGIN and a report of it at the slow
-# one; and a last report at each corner, which fails the stage under its
+# one, after a session that takes out the setup repair's glitch cells where
+# KEEP_GLITCH_CELLS is 0; and a last report at each corner, which fails the stage under its
 # margin where GRT_REQUIRE_MARGINS is 1. Each writes its slack to the flow's reports. Only
 # the last step writes 5_1_grt.odb, so a stop midway leaves no database that
 # looks finished.
-GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
+GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl tools/glitch_cells.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
 	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl flow/input_chains.tcl \
 	$(call setting,CAPTURE_SDC)
-GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN \
+GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK KEEP_GLITCH_CELLS POWER_SETUP_MARGIN \
 	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES
 # corner, step, name, database read, database written
 grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
@@ -202,7 +204,7 @@ $(STAMPS)/5_1_grt.sum: FORCE $(STAMPS)/4_1_cts.sum
 	$(call digest,$(STAMPS)/4_1_cts.sum $(STAGE_COMMON) $(GRT_INPUTS),$(call settings_of,$(GRT_SETTINGS)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
-	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt $(FLOW_REPORTS)/congestion_5_1_5_capture_hold.rpt
+	rm -f $@ $(FLOW_REPORTS)/5_1_[3456]_*.txt $(FLOW_REPORTS)/congestion_5_1_5_capture_hold.rpt $(FLOW_REPORTS)/congestion_5_1_5_glitch.rpt
 	$(ORFS) do-5_1_grt CORNERS=slow
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
@@ -219,6 +221,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	  if grep -qx 'setup_margin_met 1' $(FLOW_REPORTS)/5_1_4_check_$$round.txt \
 	    && grep -qx 'hold_margin_met 1' $(FLOW_REPORTS)/5_1_5_report_$$round.txt; then break; fi; \
 	done
+	$(if $(filter 0,$(call setting,KEEP_GLITCH_CELLS)),\
+	  $(call grt_session,slow,glitch,5_1_5_glitch,5_1_4_check.odb,5_1_4_check.odb); \
+	  cp $(FLOW_REPORTS)/congestion_5_1_5_glitch.rpt $(FLOW_REPORTS)/congestion_5_1_4_check.rpt)
 	$(if $(call setting,CAPTURE_SDC),\
 	  $(call grt_session,fast,hold,5_1_5_capture_hold,5_1_4_check.odb,5_1_4_check.odb,\
 	    GRT_SDC=$(call setting,CAPTURE_SDC) GRT_HOLD_MARGIN=$(call setting,CAPTURE_HOLD_MARGIN)); \

@@ -140,6 +140,14 @@ export RECOVER_POWER_PERCENT = 100
 export UNBUFFER_SLACK = 1.0
 export POWER_SETUP_MARGIN = 0.4
 
+# GLITCH CELLS
+# With the workload priced, the setup session puts delay cells in front of
+# early inputs of busy logic so that their glitches die there. Release 1.8's
+# 466 such cells took 3,147 um2, and with them taken out of its global route
+# sign-off's power fell from 337.06 to 336.55 mW (run r44). With
+# KEEP_GLITCH_CELLS = 0 a session after the hold rounds takes them out.
+export KEEP_GLITCH_CELLS = 0
+
 # HOLD ROUNDS
 # GRT_HOLD_ROUNDS rounds of hold at the fast corner and a setup check at the
 # slow one, until both margins hold. GRT_CHECK_KEEP_SLACK = 1 has the check

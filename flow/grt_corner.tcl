@@ -24,6 +24,9 @@
 #           smaller and gives no slack back, so that the hold which the fast
 #           session left stands (release 1.4's check gave slack back,
 #           removed 1,890 cells and left hold at +0.075 ns, run r31)
+#   glitch  takes out the cells that the setup repair put in front of early
+#           inputs against glitches, after the hold rounds, so that the
+#           sessions before it run as they did (KEEP_GLITCH_CELLS = 0)
 #   report  repairs nothing
 #
 # GRT_SDC, where set, names the constraints of another mode (the capture
@@ -52,7 +55,7 @@ set corners $::env(CORNERS)
 if { [llength $corners] != 1 } {
   error "$name: a session after global routing loads one corner, not '$corners'"
 }
-if { $step ni {setup power chains hold check report} } {
+if { $step ni {setup power chains hold check glitch report} } {
   error "$name: unknown step '$step'"
 }
 if { $step eq "power" && $::env(GRT_POWER_METHOD) ni {recover unbuffer} } {
@@ -189,6 +192,9 @@ if { $changes } {
     if { $keep_slack } {
       source [file join [file dirname [info script]] .. tools opt_config.tcl]
     }
+  } elseif { $step eq "glitch" } {
+    source [file join [file dirname [info script]] .. tools glitch_cells.tcl]
+    utl::info FLW 83 "[remove_glitch_cells] glitch cells of the setup repair taken out."
   } elseif { $step eq "power" && $::env(GRT_POWER_METHOD) eq "unbuffer" } {
     remove_spare_slack_buffers $::env(UNBUFFER_SLACK)
     log_cmd repair_design
