@@ -40,7 +40,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS HOLD_DELAY_GATES WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
 	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES \
-	KEEP_GLITCH_CELLS
+	CLOCK_ROOT_DELAY KEEP_GLITCH_CELLS
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
 setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
@@ -174,7 +174,7 @@ floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 place: $(RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl tools/power_test.tcl constraints/func.sdc constraints/common.sdc,do-4_cts,WORKLOAD_POWER ESTIMATE_BEFORE_SDC))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl flow/root_delay.tcl tools/power_test.tcl constraints/func.sdc constraints/common.sdc,do-4_cts,WORKLOAD_POWER ESTIMATE_BEFORE_SDC CLOCK_ROOT_DELAY))
 
 # GLOBAL ROUTE
 # The stock step routes, in a session of the slow corner. Each corner is then

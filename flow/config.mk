@@ -108,6 +108,11 @@ export ESTIMATE_BEFORE_SDC = 1
 # at the typical one, under sign-off's 0.15 ns, so that each leaf drives up to
 # 32 registers within 160 um (doc/plan.rst).
 export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -sink_clustering_size 32 -sink_clustering_max_diameter 160
+# CLOCK_ROOT_DELAY (clock:ns) has the tree stage put buffers between the
+# clock port and the tree's root, after its repair, until the mean register
+# arrival at the slow corner reaches the value on the stage's own estimate
+# (flow/root_delay.tcl). Neither product sets it (run r44).
+export CLOCK_ROOT_DELAY =
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1

@@ -45,6 +45,12 @@ HOLD_DELAY_GATES = 0
 
 # CLOCK TREE
 export ESTIMATE_BEFORE_SDC = 1
+# Release 1.3's core clock arrives 0.58 ns earlier than release 1.2's at the
+# slow corner. CLOCK_ROOT_DELAY = core_clk:3.89 brought its estimate within 0.05 ns
+# with three clkbuf_8 at the root, but the 5% derates on the added insertion
+# narrowed the chirp-start input's window: its chain took a delay cell for
+# hold, and setup ended at 0.28 ns at global route, under the stage's margin
+# (run r44). The setting stays unset.
 
 # GLOBAL ROUTE
 # The power session takes out the repairs' buffers on paths with over

@@ -18,6 +18,14 @@ if { [env_var_equals WORKLOAD_POWER 1] } {
 }
 estimate_parasitics -placement
 repair_timing_helper
+
+# ROOT DELAY
+# The chain at the root delays every sink of the clock alike, and the port
+# budgets follow the registers' mean arrival, so it goes in after the repair
+# and leaves the repair's work as it was.
+if { [env_var_exists_and_non_empty CLOCK_ROOT_DELAY] } {
+  source [file join [file dirname [info script]] root_delay.tcl]
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
