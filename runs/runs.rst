@@ -57,4 +57,5 @@ r41 five RTL faults mended        simulation        —       —       —     
 r42 release 1.8, mended RTL       sign-off          +0.29   0.00    0.11   4         0     1,277,866
 r42 512: 1.3, mended RTL          sign-off          +0.33   0.00    0.12   1         0     1,321,575
 r43 crossing's sending ends       simulation        —       —       —      —         —     966,008 synth.
+r44 growth of r42, glitch cells   global route, IR  +0.31   0.00    0.15   5         —     1,274,614
 === ============================= ================= ======= ======= ====== ========= ===== ================
