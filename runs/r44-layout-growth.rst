@@ -253,10 +253,16 @@ synthesis places 966,008 um2 on the full product (1,267 um2 less) and
 970,007 um2 on the derivative (8,079 um2 more). We took both layouts to the
 tree with main's flow and ran global routing with this branch's settings.
 
-The derivative meets both stage margins (+0.364, +0.150 ns) with
-1,308,540 um2 at global route. The glitch session finds no cells. Its
-overflow is 41 tracks on 36 gcell edges, against the derivative's bound of
-10, with main's flow as with ours.
+The derivative meets both stage margins (+0.364, +0.150 ns). The glitch
+session finds no cells, so the layout is main's flow's. Its overflow is 41
+tracks on 36 gcell edges, against the derivative's bound of 10, spread over
+a column at x 752 to 766 um, the ADC pins' corners and a few single edges.
+Routed, it places 1,308,738 um2 (16,420 over the goal), and sign-off's power
+and IR checks give 324.20 mW (1,953.6 pJ a cycle, 19.5 over) and 0.7818%
+and 0.7712% of drop, over both shares. Its core clock arrives at 3.101,
+1.802 and 1.125 ns on the flow's own extraction against release 1.3's
+3.356, 1.939 and 1.214 ns, so about 0.84 ns earlier than release 1.2's at
+the slow corner; sign-off's timing was not run.
 
 The full product misses the setup margin at global route with main's flow
 and with each change below. The setup session's antenna repair and limits
