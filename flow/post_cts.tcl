@@ -21,8 +21,10 @@ repair_timing_helper
 
 # ROOT DELAY
 # The chain at the root delays every sink of the clock alike, and the port
-# budgets follow the registers' mean arrival, so it goes in after the repair
-# and leaves the repair's work as it was.
+# budgets follow the registers' mean arrival, so it goes in after the repair.
+# Only the derates on the added delay reach the ports' paths, about 0.1 ns
+# for each ns at the slow corner, which took the derivative's tree-stage
+# hold to +0.14 ns (run r44).
 if { [env_var_exists_and_non_empty CLOCK_ROOT_DELAY] } {
   source [file join [file dirname [info script]] root_delay.tcl]
 }
