@@ -281,6 +281,8 @@ n1    check free to move the tree, ADC input chains     +0.276, stopped
 n2    a buffer out only where its driver has the slack  +0.097, failed
 n3    n2 with the ADC input chains                      +0.196, failed
 n4    n3 with the check free to move the tree           +0.253, failed
+n5    n0 with the ADC input chains                      +0.267, failed
+n6    buffers out from 1.2 ns, ADC input chains         +0.194, failed
 ===== ================================================= ==================
 
 Main's flow here is a build of this commit whose setup and power sessions
@@ -289,9 +291,13 @@ n4) the power session ends at +0.214 ns in place of -0.013 ns, but the
 entry gate's enable stays at +0.196 ns, and the ADC inputs bind as well:
 the best chains for ``adc_ch0_hg_ovr`` and ``adc_ch0_hg_valid`` that meet
 hold leave +0.273 and +0.268 ns of setup, and the chirp-start input goes
-back and forth between the hold repair and the check. The full product's layout of this RTL needs a closer look at
-its tree and its ADC capture registers before its area and energy can be
-judged.
+back and forth between the hold repair and the check. With buffers out
+only from 1.2 ns (n6) the power session keeps its margin (+0.429 ns), and
+the same inputs bind after the hold rounds. Each of those chains meets
+hold by 0.19 ns, 0.035 ns over what it needs, and no chain of up to three
+of the chain cells lies between. The full product's layout of this RTL
+needs a closer look at its tree and its ADC capture registers before its
+area and energy can be judged.
 
 Not run
 -------
