@@ -283,6 +283,7 @@ n3    n2 with the ADC input chains                      +0.196, failed
 n4    n3 with the check free to move the tree           +0.253, failed
 n5    n0 with the ADC input chains                      +0.267, failed
 n6    buffers out from 1.2 ns, ADC input chains         +0.194, failed
+n7    n6 with buf_1, buf_2 and clkbuf_2 for the chains  +0.252, failed
 ===== ================================================= ==================
 
 Main's flow here is a build of this commit whose setup and power sessions
@@ -295,7 +296,7 @@ back and forth between the hold repair and the check. With buffers out
 only from 1.2 ns (n6) the power session keeps its margin (+0.429 ns), and
 the same inputs bind after the hold rounds. Each of those chains meets
 hold by 0.19 ns, 0.035 ns over what it needs, and no chain of up to three
-of the chain cells lies between. The full product's layout of this RTL
+of the chain cells lies between, with finer cells (n7) neither. The full product's layout of this RTL
 needs a closer look at its tree and its ADC capture registers before its
 area and energy can be judged.
 
