@@ -39,7 +39,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 # the flow reads them, and each stage's digest takes those that it runs with.
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS HOLD_DELAY_GATES WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
-	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES \
+	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES SETUP_AFTER_LIMITS RESET_TREE_REBUILD \
 	CLOCK_ROOT_DELAY KEEP_GLITCH_CELLS
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
@@ -190,11 +190,11 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl flow/roo
 # margin where GRT_REQUIRE_MARGINS is 1. Each writes its slack to the flow's reports. Only
 # the last step writes 5_1_grt.odb, so a stop midway leaves no database that
 # looks finished.
-GRT_INPUTS := flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl tools/glitch_cells.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
+GRT_INPUTS := flow/reset_trees.tcl flow/global_route.tcl tools/grt_estimate.tcl tools/keep_slack.tcl tools/power_test.tcl tools/glitch_cells.tcl flow/grt_corner.tcl flow/post_global_route.tcl \
 	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl flow/input_chains.tcl \
 	$(call setting,CAPTURE_SDC)
 GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK KEEP_GLITCH_CELLS POWER_SETUP_MARGIN \
-	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES
+	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES SETUP_AFTER_LIMITS RESET_TREE_REBUILD
 # corner, step, name, database read, database written
 grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \

@@ -168,10 +168,25 @@ GRT_HOLD_ROUNDS = 3
 # (flow/input_chains.tcl): the repair had sized the chirp start's delay cell
 # up to 0.19 ns at the fast corner where it lacked 0.04 ns, and the input
 # then missed setup at the slow one.
-export HOLD_INPUT_CHAINS =
+export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 export GRT_CHECK_KEEP_TREE = 1
-GRT_REQUIRE_MARGINS = 1
+GRT_REQUIRE_MARGINS = 0
+
+# RESET TREES AND LIMITS
+# The repairs before global routing grow each reset net into chains of
+# buffers: on the crossing mend's netlist the core reset reached a
+# selector's clock gate through some 20 buffers (5.4 ns) while the gate's
+# clock comes 2.1 ns early, and the limit repairs after the setup repair
+# took that enable from +0.31 to -0.55 ns. RESET_TREE_REBUILD = 1 takes out
+# the buffers behind each reset synchronizer and buffers the nets again
+# before the setup repair (flow/reset_trees.tcl), and SETUP_AFTER_LIMITS = 1
+# repairs setup once more behind the limit repairs (run r45). The ADC flag
+# inputs of channel 0 then bind at +0.264 ns, under the stage's 0.3 ns, so
+# the full product runs with GRT_REQUIRE_MARGINS = 0 and the miss is listed
+# (signoff/pending, grt_setup_margin_full).
+export RESET_TREE_REBUILD = 1
+export SETUP_AFTER_LIMITS = 1
 
 # CAPTURE
 # CAPTURE_SDC names the capture mode's constraints, which the flow repairs

@@ -67,6 +67,8 @@ GRT_HOLD_ROUNDS = 3
 export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 GRT_REQUIRE_MARGINS = 1
+export RESET_TREE_REBUILD = 0
+export SETUP_AFTER_LIMITS = 0
 # The setup check after each hold round may not move the clock tree: it had
 # given the ADC flag registers later clocks, which the next hold round paid
 # back with more delay (build d2).

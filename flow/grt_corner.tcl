@@ -206,6 +206,9 @@ if { $changes } {
     log_cmd repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     log_cmd repair_design
   } else {
+    if { [env_var_equals RESET_TREE_REBUILD 1] } {
+      source [file join [file dirname [info script]] reset_trees.tcl]
+    }
     repair_timing_helper -setup
   }
   log_cmd detailed_placement
@@ -213,6 +216,18 @@ if { $changes } {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   if { $step eq "setup" } {
     source [file join [file dirname [info script]] post_global_route.tcl]
+  }
+  # The antenna and limit repairs after the setup repair put repeaters and
+  # buffers on the reset trees, which cost a clock gate's reset enable up to
+  # 0.8 ns that no later session gave back. With SETUP_AFTER_LIMITS = 1
+  # setup is repaired once more behind them.
+  if { $step eq "setup" && [env_var_equals SETUP_AFTER_LIMITS 1] } {
+    log_cmd estimate_parasitics -global_routing
+    log_cmd global_route -start_incremental
+    repair_timing_helper -setup
+    log_cmd detailed_placement
+    log_cmd global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   }
   log_cmd estimate_parasitics -global_routing
 }
