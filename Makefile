@@ -56,7 +56,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns crossing-latency timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-1.9 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 release-512-1.4 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -383,6 +383,26 @@ $(RELEASE_512_1.1_DEF):
 	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+# Release 1.9 and the derivative's release 1.4, the layouts of the crossing
+# mend, were signed off from clean clones of these commits (run r45).
+RELEASE_1.9_DEF := build/release-1.9/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.9_DEF):
+	rm -rf build/release-1.9
+	mkdir -p build/release-1.9
+	git archive 79bcf2c | tar -x -C build/release-1.9
+	$(MAKE) -C build/release-1.9 def gds
+	$(call check_release,1.9,500857e020a7473239325c4ef83f187a149bcdd66ab0a59016105b3227235b43)
+
+RELEASE_512_1.4_DEF := build/release-512-1.4/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.4_DEF):
+	rm -rf build/release-512-1.4
+	mkdir -p build/release-512-1.4
+	git archive da59868 | tar -x -C build/release-512-1.4
+	$(MAKE) -C build/release-512-1.4 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.4,0fe0b96714e6059302d3d7de644a32001b547959340f64c028f5ca26d2e0c019)
+
 # Release 1.8 and the derivative's release 1.3, the mended RTL's layouts,
 # were signed off from clean clones of this commit (run r42).
 RELEASE_1.8_DEF := build/release-1.8/build/flow/$(DESIGN)_final.def
@@ -424,6 +444,8 @@ $(RELEASE_512_1.2_DEF):
 	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+release-1.9: $(RELEASE_1.9_DEF)
+release-512-1.4: $(RELEASE_512_1.4_DEF)
 release-1.8: $(RELEASE_1.8_DEF)
 release-512-1.3: $(RELEASE_512_1.3_DEF)
 release-1.7: $(RELEASE_1.7_DEF)
@@ -629,8 +651,8 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 
 # Each product's flow must give the DEF of the release that main signs off
 # (release 1.8 and the derivative's release 1.3).
-TRUNK_DEF_pasig_rxc := 79919cd60f4392e4f1f356f67b2ad418e730e68593dc76559ddc4abe8a8500fc
-TRUNK_DEF_pasig_rxc_512 := b93a2428382c1b0633f2b80dd370537b527938273be9cc4a6fc19d81881bda9a
+TRUNK_DEF_pasig_rxc := 500857e020a7473239325c4ef83f187a149bcdd66ab0a59016105b3227235b43
+TRUNK_DEF_pasig_rxc_512 := 0fe0b96714e6059302d3d7de644a32001b547959340f64c028f5ca26d2e0c019
 
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
 	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final def > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }
