@@ -388,7 +388,8 @@ The chip's flow takes the same three as its baseline.
   its time-out of 60 minutes and stays open as a ``tool:`` row
   (``signoff/pending``), and an own Magic run on the hierarchical GDS
   stands in (run r40). On release 1.8 and Pasig-RXC-512 release 1.3 it
-  was still reading at the time-out (run r42). The KLayout deck and the
+  was still reading at the time-out (run r42), and again on release 1.9
+  and Pasig-RXC-512 release 1.4 (run r45). The KLayout deck and the
   density deck pass.
 
 Current density
