@@ -58,4 +58,6 @@ r42 release 1.8, mended RTL       sign-off          +0.29   0.00    0.11   4    
 r42 512: 1.3, mended RTL          sign-off          +0.33   0.00    0.12   1         0     1,321,575
 r43 crossing's sending ends       simulation        —       —       —      —         —     966,008 synth.
 r44 growth of r42, glitch cells   global route, IR  +0.31   0.00    0.15   5         —     1,274,614
+r45 release 1.9, crossing mend    sign-off          +0.25   0.00    0.04   236       0     1,297,543
+r45 512: 1.4, crossing mend       sign-off          +0.41   0.00    0.13   41        0     1,308,738
 === ============================= ================= ======= ======= ====== ========= ===== ================
