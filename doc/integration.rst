@@ -2,21 +2,51 @@ Pasig-RXC chip integration
 ==========================
 
 ``pasig_rxc`` is a flat hard block on sky130hd, 3,238.3 x 2,031.4 um, with
-ten SRAM macros, about 98,000 standard cells (97,576 synthesized, run r42),
+ten SRAM macros, about 98,000 standard cells (97,598 synthesized, run r43),
 two clocks and one supply pair. It is the first block of the chip's sky130
-flow, and the technology set-up it was built with is described in
-"Pasig-RXC technology set-up". The layout of record is release 1.8's, the
-125 MHz grade, a new layout of the RTL with five faults mended (DEF
-``79919cd6...00fc``). Release 1.8 was timed in three modes (func, shift and
+flow, and the technology set-up it was built with is described in "Pasig-RXC
+technology set-up". The layout of record is release 1.9's, the 125 MHz
+grade, a new layout of the RTL with its configuration crossing mended (DEF
+``500857e0...5b43``). Release 1.9 was timed in three modes (func, shift and
 capture) at the slow, typical and fast corners with ``core_clk`` at 8.0 ns,
-and run against the kit's density deck and Magic's rules, in a sign-off of
-a clean clone of commit ``858f23d`` (run r42), whose verdict is given under
+and run against the kit's density deck and Magic's rules, in a sign-off of a
+clean clone of commit ``79bcf2c`` (run r45), whose verdict is given under
 What was run below. Its abstract keeps release 1.4's outline, pins and
 shapes, and its timing models are new. Their arcs do not depend on the
-period, so they also serve a chip that runs ``core_clk`` at 10 ns.
+period, so they also serve a chip that runs ``core_clk`` at 10 ns. Figures
+of other sections that name run r42 are release 1.8's and were not measured
+again.
 
-Changes from release 1.7
+Changes from release 1.8
 ------------------------
+
+- The configuration crossing is mended ("Pasig-RXC design review", row
+  70): a reset of either domain that meets a transfer between the clocks,
+  also the sending end's own reset at its loading edge, loads the whole
+  transfer or none of it. A sending end now toggles its request an edge
+  after it loads the words, so the configuration reaches the core one
+  ``ring_clk`` cycle later and a report reaches the ring end one
+  ``core_clk`` cycle later. The interface's time bounds grew: a write is in
+  effect for chirps that start 9 ``ring_clk`` cycles after its data word
+  (8), ``TAP_STATUS`` bit 0 clears within 36 (32), ``PATH_STATUS`` reads
+  ready 21 cycles after a reset (18), and a status copy is at most 10
+  cycles old (8).
+- Each request toggle is now cleared by the receiving end's link reset, a
+  recovery path between the clocks that the SDC bounds at one ``core_clk``
+  period like the crossings' data.
+- The layout is new. The abstract keeps its outline, pins, pin order,
+  shapes and obstructions (``make check-views``); its antenna figures and
+  the two Liberty models are renewed, and chip-level checks must read
+  release 1.9's views.
+- Setup at the slow corner is +0.248 ns (+0.288 ns in release 1.8) and hold
+  at the fast corner +0.044 ns (+0.107 ns).
+- Workload power is 352.3 mW at 8 ns (337.1 mW), and the IR drop
+  0.767% on VDD and 0.754% on VSS (0.741% and 0.716%). Both are over the block's shares of 0.74% and 0.73%, so the chip's own drop must stay within 1.233% on VDD and 1.246% on VSS (IR drop below).
+- The mean insertion of core_clk is 3.932, 2.219, 1.484 ns (3.708, 2.076 and 1.385 ns), and ring_clk's
+  2.532, 1.410 and 0.947 ns (2.363, 1.312 and 0.873 ns) (Clocks below).
+
+Changes from release 1.7 to 1.8
+-------------------------------
 
 - Five faults of the RTL are mended ("Pasig-RXC design review", rows 65 to
   69). A host sees the FIR's output exact where one tap's imaginary sum
@@ -309,18 +339,18 @@ on the power of the workload run at the typical corner.
 =================================== ======================= =====
 Figure                              Value                   Run
 =================================== ======================= =====
-power, workload at tt_025C_1v80     337.1 mW at 8 ns        r42
-worst drop, VDD                     0.741% (13.3 mV)        r42
-worst drop, VSS                     0.716% (12.9 mV)        r42
-limit, per rail                     2%                      r42
+power, workload at tt_025C_1v80     352.3 mW at 8 ns        r45
+worst drop, VDD                     0.767% (13.8 mV)        r45
+worst drop, VSS                     0.754% (13.6 mV)        r45
+limit, per rail                     2%                      r45
 =================================== ======================= =====
 
-The worst drop on VDD sits at the tap store's south SRAM (x 1357, y 209)
-and on VSS near x 1399, y 1545, both about 1,350 um from the west feed and
-1,850 um from the east feed. Drops add down the hierarchy, so the chip's
-own drop up to the strap ends must stay within 1.259% on VDD and 1.284% on
-VSS for the total at the block's worst point to stay within 2%. The block
-was given 0.74% and 0.73%; release 1.8 is 0.0006 points over on VDD. A chip that
+The worst drop on both rails sits at a clock buffer near x 1361, y 1569,
+about 1,350 um from the west feed and 1,850 um from the east feed. Drops
+add down the hierarchy, so the chip's own drop up to the strap ends must
+stay within 1.233% on VDD and 1.246% on VSS for the total at the block's
+worst point to stay within 2%. The block was given 0.74% and 0.73%;
+release 1.9 is 0.027 and 0.024 points over. A chip that
 runs ``core_clk`` at 10 ns draws less (286.1 mW, run r30) and has more
 room. These figures hold only when both ends of every strap are
 fed. Feeding one edge or a subset of straps was not analysed. Power and IR
@@ -388,12 +418,15 @@ ring_clk    tt_025C_1v80   1.285 ns  1.312 ns  1.344 ns
 ring_clk    ff_n40C_1v95   0.857 ns  0.873 ns  0.894 ns
 =========== ============== ========= ========= =========
 
-The spread of core_clk (0.806 ns at ss) includes the planned delay of every
+Release 1.9's mean arrivals are 3.932, 2.219 and 1.484 ns for core_clk and
+2.532, 1.410 and 0.947 ns for ring_clk at ss, tt and ff (run r45, sign-off's
+clocks check); the minimum and maximum above are release 1.8's and were
+not measured again. The spread of core_clk (0.806 ns at ss) includes the planned delay of every
 chirp-buffer SRAM's write and address registers behind their macro, and
 the gated branches of the 75 clock gates, which the tree balances against
-the free ones. The mean arrival of core_clk at ss is within 0.03 ns of
-release 1.7's, and ring_clk's is 0.15 ns longer, so a chip that balanced its
-own registers to the block must check them again. The worst clock slew is
+the free ones. Release 1.9's core_clk arrives 0.22 ns later than release
+1.8's at ss and ring_clk 0.17 ns later, so a chip that balanced its own
+registers to the block must check them again. The worst clock slew is
 127 ps at the typical corner (run r42). The SDC sets no slew limit on the
 clock paths, so the tree is held only to the design limit of 0.75 ns, and
 its leaves aim at 0.2 ns at the slow corner (``doc/plan.rst``).
@@ -597,26 +630,17 @@ only raise what it bounds, and sign-off runs it on the unfilled GDS
 What was run and what was not
 -----------------------------
 
-Run on release 1.8:
+Run on release 1.9:
 
-- the whole sign-off in run r42, in the func, shift and capture modes at
+- the whole sign-off in run r45, in the func, shift and capture modes at
   the three corners, with the density deck and Magic's rules, the lock and
   the goals of no more placed cells, energy and IR drop than release 1.7
-  (SIGNOFF OPEN: 28 passed; open are sign-off's Magic run, a ``tool:``
-  row, and three goals, listed in ``signoff/pending``), with ``core_clk``
-  at 8 ns; the bench, gate-level runs, coverage and mutants at the locked
-  cases' 10 ns
+  (SIGNOFF OPEN: 28 passed; open are sign-off's Magic run, a ``tool:`` row, and 3 goals, listed in ``signoff/pending``), with ``core_clk`` at 8 ns; the bench, gate-level
+  runs, coverage and mutants at the locked cases' 10 ns
 - the locked runs at 8 ns, the runs of the mended faults beside them and
-  the crossing reset testbench (run r41)
-- scan capture loaded, captured and unloaded on the routed netlist against
-  the synthesized one, scan shift through all 16 chains, unknown control
-  outputs after reset, the equivalence of the routed netlist with the RTL
-  (run r42)
-- current density on the supplies, the clock nets and the 1,000 busiest
-  signal nets, and each rail's IR drop against its share (run r42)
-- Magic's full rules on six windows of the GDS (run r42)
-- the hand-off views' cross-check and the abstract against release 1.4's
-  (run r42)
+  both runs of the crossing reset testbench (run r43)
+- the project's own checks in the same ``make signoff``: they follow sign-off in the same ``make signoff`` (run r45).
+- the hand-off views' abstract against the last release's (run r45)
 
 Not run or not met:
 
@@ -630,39 +654,41 @@ Not run or not met:
   fed; sign-off's figure for the via4s on the SRAMs' pins, which its solve
   draws at one node (a ``tool:`` row; the project's stand-in holds them)
 - fault coverage, since there is no ATPG tool in the flow
-- a full proof in sign-off's own RTL check, which left 104 of 42,612 compare
-  points (the FIR's imaginary tap sums) to 20,000 random cycles; the
-  project's equivalence check proves the routed netlist equal to the RTL
 - sign-off at 10 ns; the timing at 8 ns covers a 10 ns chip for setup,
   and hold does not depend on the period
-- the wire-capacitance correlation, 83.8% of the long nets within 10% at
-  the slow corner and 82.1% at the fast corner, against a target of 90%
-  at each (run r42), which is listed in ``signoff/pending``. It bears on
-  the flow's estimate only, and sign-off rests on extraction.
-- zero global-route overflow: 4 tracks on 4 gcell edges go into detailed
-  routing, which ends with no violation (run r42); padding the cells there
-  took release 1.6's layout to 1 track but grew placed cells and energy
-  (run r39, ``signoff/pending``)
-- the goals of no growth over release 1.7: placed cells 1,277,866 um2
-  (1,252,626), workload energy 2,056.5 pJ a cycle (2,018.7) and the VDD
-  drop 0.741% (share 0.74%), all from the mended RTL's new layout (run r42,
-  ``signoff/pending``)
+- the wire-capacitance correlation against its target of 90% of the long
+  nets within 10% at each corner (``signoff/pending``). It bears on the
+  flow's estimate only, and sign-off rests on extraction.
+- the global-route margins of the flow: setup ended at +0.264 ns against
+  0.3 ns on channel 0's HG flag inputs, and 236 tracks of overflow on 194
+  gcell edges go into detailed routing, against the plan's 10, which ends
+  with no violation (run r45, ``signoff/pending``)
+- the goals of no growth over release 1.7: placed cells 1,297,543 um2
+  (1,252,626) and workload energy 2,178.3 pJ a cycle (2,018.7), and the IR drop 0.767% on VDD and 0.754% on VSS (shares 0.74% and 0.73%)
+  (run r45, ``signoff/pending``)
 
 The derivative Pasig-RXC-512
 ----------------------------
 
-Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat
-hard block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
-97,052 synthesized cells, two clocks and one supply pair. Its layout of
-record is release 1.3's, a new layout of the RTL with the full product's
-five mends (DEF ``b93a2428...d9a``), signed off from a clean clone of
-commit ``6a1268c`` in run r42 (SIGNOFF OPEN: 28 passed; open are
-sign-off's Magic run and three goals, listed in ``signoff/pending``).
-Release 1.3 keeps release 1.0's ports, port budgets and abstract (outline,
-pins, pin order, shapes and obstructions; only the pins' antenna figures
-are renewed), and its timing models are new. The function changes as in
-the full product's release 1.8 (Changes from release 1.7 above). The
-capture protocol, current density and fill are as for the full product.
+Pasig-RXC-512 is the same block for chirps of up to 512 samples, a flat hard
+block on sky130hd of 2,887.1 x 1,811.9 um with ten 32x256 SRAM macros,
+98,100 synthesized cells, two clocks and one supply pair. Its layout of
+record is release 1.4's, a new layout of the RTL with the full product's
+crossing mend (DEF ``0fe0b967...c019``), signed off from a clean clone of
+commit ``da59868`` in run r45 (SIGNOFF OPEN: 28 passed; open are sign-off's
+Magic run and three goals, listed in ``signoff/pending``). Release 1.4 keeps
+release 1.0's ports, port budgets and abstract (outline, pins, pin order,
+shapes and obstructions; only the pins' antenna figures are renewed), and
+its timing models are new. The function changes as in the full product's
+release 1.9 (Changes from release 1.8 above). It places 1,308,738 um2 of
+cells and draws 324.2 mW at 8 ns (1,953.6 pJ a cycle), and its IR drop is
+0.782% on VDD and 0.771% on VSS, over the shares of 0.78% and 0.76% that it
+was given, so a chip that holds the derivative must keep its own drop within
+1.218% on VDD and 1.229% on VSS. Its core clock arrives at 3.194, 1.775 and
+1.180 ns (mean, ss, tt, ff), 0.25 ns earlier than release 1.3's at ss and
+0.83 ns earlier than release 1.2's, and ring_clk at 2.755, 1.522 and 1.018
+ns, so a chip balanced to an earlier release must time it again. The capture
+protocol, current density and fill are as for the full product.
 
 Cell name and library
 ~~~~~~~~~~~~~~~~~~~~~
@@ -761,11 +787,16 @@ falling edge to the capture flops, of which the typical view takes 0.34 to
 What was run
 ~~~~~~~~~~~~
 
-Sign-off ran whole on release 1.3 from a clean clone (run r42). The
-project's own checks ran on the same layout: scan shift through the 16
-chains, scan capture against the synthesized netlist, unknowns after
-reset, equivalence of the routed netlist, the SRAM clock groups at both
-corners, the wire-capacitance and WNS correlation, current density, Magic's
-rules on six windows and the locked testbench on the derivative's 8 ns
-case set. Not run, as for the full product: Magic's rules on the whole
-GDS, fault coverage, the SRAMs' insides and non-typical SRAM views.
+Sign-off ran whole on release 1.4 from a clean clone (run r45). The
+project's own checks ran on the same layout in the same ``make
+signoff-512``: scan shift through the 16 chains, scan capture against the
+synthesized netlist in four patterns, no unknown control output after reset,
+the equivalence of the routed netlist with the RTL, the SRAM clock groups at
+both corners, the WNS correlation (sign-off 0.046 ns above the global
+route), the locked testbench on the derivative's 8 ns case set, current
+density on the supplies, the clock nets and the signal nets, and Magic's
+rules on six windows passed; the wire-capacitance correlation failed (84.5%
+and 82.8% of the long nets within 10%, against 90%), and so did each rail's
+drop against its share (0.782% and 0.771%). Not run, as for the full
+product: Magic's rules on the whole GDS, fault coverage, the SRAMs' insides
+and non-typical SRAM views.

@@ -183,6 +183,32 @@ We read the following from this run:
 - Sign-off reads 0.012 ns more setup slack than the global route, inside
   the 0.3 ns limit.
 
+Reached in release 1.9 and Pasig-RXC-512 release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r45, the crossing mend's RTL, each product from an empty build folder
+in a clean clone (commits ``79bcf2c`` and ``da59868``). The derivative runs
+main's flow; the full product's buffers its reset nets anew and repairs
+setup again behind the limit repairs at global routing.
+
+=========================== ============== ============== ==================================================
+Stage                       Full           Derivative     Source
+=========================== ============== ============== ==================================================
+synthesis                   -2.28, --      -2.33, --      synthesis report ``wns.txt``
+CTS, after repair           0.31, 0.11     0.37, 0.15     ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.206, 0.035   0.277, 0.059   ``5_1_2_setup.txt``, ``5_1_3_hold_1.txt`` (before)
+global route, after repair  0.264, 0.150   0.364, 0.150   ``5_1_6_setup_end.txt``, ``5_1_6_hold_end.txt``
+final report                0.286, 0.119   0.265, 0.145   ``6_report.json``
+sign-off                    0.248, 0.044   0.410, 0.129   sign-off ``report.json``, all three modes
+=========================== ============== ============== ==================================================
+
+Each pair is setup, then hold. The full product ends the tree stage with
+0.11 ns of hold, under its 0.15 ns, which the hold rounds at global routing
+repair, and global routing with 0.264 ns of setup, under its 0.3 ns, on
+channel 0's HG flag inputs (``signoff/pending``). Sign-off reads 0.016 ns
+less setup than the global route on the full product and 0.046 ns more on the
+derivative, inside the 0.3 ns limit.
+
 Reached in release 1.8 and Pasig-RXC-512 release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
