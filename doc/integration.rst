@@ -639,7 +639,16 @@ Run on release 1.9:
   runs, coverage and mutants at the locked cases' 10 ns
 - the locked runs at 8 ns, the runs of the mended faults beside them and
   both runs of the crossing reset testbench (run r43)
-- the project's own checks in the same ``make signoff``: they follow sign-off in the same ``make signoff`` (run r45).
+- the project's own checks in the same ``make signoff``: scan shift through
+  the 16 chains, scan capture against the synthesized netlist in four
+  patterns, no unknown control output after reset, the equivalence of the
+  routed netlist with the RTL, the SRAM clock groups at both corners, the
+  WNS correlation (sign-off 0.016 ns under the global route), the locked
+  runs at 8 ns, current density on the supplies, the clock nets and the
+  signal nets, and Magic's rules on six windows passed; the wire-capacitance
+  correlation failed (82.9% and 81.5% of the long nets within 10%, against
+  90%), and so did each rail's drop against its share (0.767% and 0.754%)
+  (run r45)
 - the hand-off views' abstract against the last release's (run r45)
 
 Not run or not met:

@@ -176,15 +176,23 @@ parasitics,slack,electrical``; the whole sign-off of the clean clone gives
 the same figures (below).
 
 Own checks in the same ``make signoff-512``: scan shift through the 16
-chains, scan capture in four patterns, no unknown control output after
-reset (RTL, synthesized and routed netlists), the equivalence of the routed
+chains, scan capture in four patterns, no unknown control output after reset
+(RTL, synthesized and routed netlists), the equivalence of the routed
 netlist with the RTL, the SRAM clock groups at both corners, the WNS
-correlation (sign-off 0.046 ns above the global route), the locked
-testbench on the derivative's 8 ns set, current density (supplies, the
-macros' via4s on the stand-in current, clock and signal nets) and Magic's
-rules on six windows passed; the wire-capacitance correlation failed
-(84.5% and 82.8% of the long nets within 10%, against 90%), and so did each
-rail's drop against its share. The full product's own checks follow its sign-off in the same ``make signoff``.
+correlation (sign-off 0.046 ns above the global route), the locked testbench
+on the derivative's 8 ns set, current density (supplies, the macros' via4s
+on the stand-in current, clock and signal nets) and Magic's rules on six
+windows passed; the wire-capacitance correlation failed (84.5% and 82.8% of
+the long nets within 10%, against 90%), and so did each rail's drop against
+its share. The full product's own checks in its ``make signoff``: scan shift
+through the 16 chains, scan capture against the synthesized netlist in four
+patterns, no unknown control output after reset, the equivalence of the
+routed netlist with the RTL, the SRAM clock groups at both corners, the WNS
+correlation (sign-off 0.016 ns under the global route), the locked runs at 8
+ns, current density on the supplies, the clock nets and the signal nets, and
+Magic's rules on six windows passed; the wire-capacitance correlation failed
+(82.9% and 81.5% of the long nets within 10%, against 90%), and so did each
+rail's drop against its share (0.767% and 0.754%).
 
 What went unchecked or missed: the goals of no growth on both products
 (placed cells, energy, IR shares), the insertion aims (the derivative's
