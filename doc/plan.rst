@@ -390,8 +390,10 @@ shift        both ports       40 ns                            scan shift, each 
 - Crossing: a request/acknowledge toggle handshake in each direction, each
   toggle through a two-flop synchronizer, the data held by the sender until
   the acknowledge returns. Either reset clears both ends of both handshakes,
-  with each request toggle cleared by the receiving end's link reset, so
-  that end is held in reset before the toggle can change. A sending end
+  with each request toggle cleared by the receiving end's link reset. That
+  net also clears the receiving end's request synchronizer and acknowledge,
+  so the toggle and that end enter reset together: at an edge of that end's
+  clock for the other domain's reset, and at once for its own. A sending end
   loads its words at one edge and toggles the request at the next, through
   ``send_armed``, which its own link reset clears, so a reset that meets the
   load cancels the send. The held words (``cfg_data``, ``cfg_load`` and

@@ -303,7 +303,7 @@ module rxc_config
 
   // The toggle follows the words by one edge, so a ring reset that meets
   // their load clears send_armed before the toggle is due. It is cleared by
-  // the core end's link reset, which holds that end's take in reset first,
+  // the core end's link reset, the net that clears that end's take too,
   // and it keeps trying while that reset still holds it.
   always_ff @(posedge clk or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin

@@ -121,7 +121,7 @@ module rxc_config_core
 
   // The toggle follows the data by one edge, so a core reset that meets
   // their load clears send_armed before the toggle is due. It is cleared by
-  // the ring end's link reset, which holds that end's take in reset first.
+  // the ring end's link reset, the net that clears that end's take too.
   always_ff @(posedge clk or negedge ring_link_rst_n) begin
     if (!ring_link_rst_n) begin
       status_req <= 1'b0;

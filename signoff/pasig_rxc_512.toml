@@ -195,13 +195,13 @@ scheme = "synchroniser"
 from = ["u_config.cfg_req", "u_config_core.cfg_ack", "u_config_core.status_req", "u_config.status_ack"]
 reason = "request and acknowledge toggles of the configuration and status handshakes"
 
-# Each request toggle is cleared by the receiving end's link reset, so that
-# end is held in reset before the toggle changes (doc/plan.rst, Crossing).
+# Each request toggle is cleared by the receiving end's link reset, the net
+# that clears that end's take and acknowledge (doc/plan.rst, Crossing).
 [[crossing]]
 scheme = "other"
 from = ["u_link_reset_core.held", "u_link_reset_ring.held"]
 to = ["u_config.cfg_req", "u_config_core.status_req"]
-reason = "the receiving end's link reset clears the sending end's request toggle; it asserts at an edge of the receiving end's clock, after that end's take and acknowledge are in reset, and the send stays armed while the clear holds; its release is a recovery path between the clocks bounded at one core_clk period, and the crossing reset testbench places resets of either domain at both ends' loading edges"
+reason = "the receiving end's link reset clears the sending end's request toggle; it asserts at an edge of the receiving end's clock for the other domain's reset and at once for that end's own, and the same net clears that end's take and acknowledge, and the send stays armed while the clear holds; its release is a recovery path between the clocks bounded at one core_clk period, and the crossing reset testbench places resets of either domain at both ends' loading edges"
 
 [[crossing]]
 scheme = "qualified"
