@@ -40,7 +40,7 @@ FLOW_CONFIG := flow/config$(SUFFIX).mk
 FLOW_SETTINGS := KEEP_PORT_BUFFERS HOLD_PORT_BUFFERS HOLD_DELAY_GATES WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD \
 	RECOVER_POWER_PERCENT UNBUFFER_SLACK POWER_SETUP_MARGIN GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK \
 	GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS LAYER_RC PLACE_DENSITY_BOXES HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES SETUP_AFTER_LIMITS RESET_TREE_REBUILD \
-	CLOCK_ROOT_DELAY KEEP_GLITCH_CELLS
+	CLOCK_ROOT_DELAY KEEP_GLITCH_CELLS PLACE_REGIONS GRT_FINAL_REROUTE GRT_REROUTE_UNTIMED
 FLOW_SETTING_VALUES := $(shell $(MAKE) --no-print-directory -s -f $(FLOW_CONFIG) \
 	--eval 'settings: ; @echo $(foreach name,$(FLOW_SETTINGS),$(name)=$$($(name)))' settings)
 setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLOW_SETTING_VALUES)))
@@ -163,7 +163,7 @@ $(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_replace.t
 $(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl $(MACRO_TABLE)))
 $(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl flow/density_boxes.tcl,,PLACE_DENSITY_BOXES))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/place_sram_regs.tcl flow/place_port_regs.tcl flow/density_boxes.tcl flow/place_regions.tcl,,PLACE_DENSITY_BOXES PLACE_REGIONS))
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl tools/power_test.tcl $(POWER_TEST_INPUTS),,WORKLOAD_POWER))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,flow/sram_inputs.tcl flow/spares.tcl flow/port_buffers.tcl tools/power_test.tcl,,WORKLOAD_POWER HOLD_PORT_BUFFERS))
@@ -179,7 +179,8 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/cts.tcl flow/post_cts.tcl flow/roo
 # GLOBAL ROUTE
 # The stock step routes, in a session of the slow corner. Each corner is then
 # repaired in a session of its own (flow/grt_corner.tcl): setup, antennas and
-# limits at the slow corner; power at the slow corner; then up to
+# limits at the slow corner; power at the slow corner; a route of every net
+# anew where GRT_FINAL_REROUTE is 1; then up to
 # GRT_HOLD_ROUNDS rounds of hold at the fast corner, a setup check at the
 # slow one and a hold report at the fast one, until both margins hold, each
 # round led by the input chains of HOLD_INPUT_CHAINS where it names any; where
@@ -194,7 +195,8 @@ GRT_INPUTS := flow/reset_trees.tcl flow/global_route.tcl tools/grt_estimate.tcl 
 	flow/padding.tcl constraints/func.sdc constraints/common.sdc tools/opt_config.tcl flow/input_chains.tcl \
 	$(call setting,CAPTURE_SDC)
 GRT_SETTINGS := WORKLOAD_POWER ESTIMATE_BEFORE_SDC GRT_POWER_METHOD RECOVER_POWER_PERCENT UNBUFFER_SLACK KEEP_GLITCH_CELLS POWER_SETUP_MARGIN \
-	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES SETUP_AFTER_LIMITS RESET_TREE_REBUILD
+	GRT_HOLD_ROUNDS GRT_CHECK_KEEP_SLACK GRT_CHECK_KEEP_TREE GRT_REQUIRE_MARGINS KEEP_PORT_BUFFERS HOLD_INPUT_CHAINS CAPTURE_SDC CAPTURE_HOLD_MARGIN GRT_SPREAD_BOXES SETUP_AFTER_LIMITS RESET_TREE_REBUILD \
+	GRT_FINAL_REROUTE GRT_REROUTE_UNTIMED
 # corner, step, name, database read, database written
 grt_session = $(6) GRT_STEP=$(2) GRT_NAME=$(3) GRT_IN=$(4) GRT_OUT=$(5) \
 	$(ORFS) run RUN_SCRIPT=flow/grt_corner.tcl RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) > /dev/null \
@@ -209,6 +211,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum | $(RESULTS)/4_1_cts.odb
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_groute.odb
 	$(call grt_session,slow,setup,5_1_2_setup,5_1_1_groute.odb,5_1_2_setup.odb)
 	$(call grt_session,slow,power,5_1_2_power,5_1_2_setup.odb,5_1_2_power.odb)
+	$(if $(filter 1,$(call setting,GRT_FINAL_REROUTE)),\
+	  $(call grt_session,slow,reroute,5_1_2_reroute,5_1_2_power.odb,5_1_2_power.odb,GRT_REROUTE_UNTIMED=$(call setting,GRT_REROUTE_UNTIMED)))
 	cp $(RESULTS)/5_1_2_power.odb $(RESULTS)/5_1_4_check.odb
 	for round in $$(seq $(call setting,GRT_HOLD_ROUNDS)); do \
 	  cp $(RESULTS)/5_1_4_check.odb $(RESULTS)/5_1_3_in.odb; \

@@ -83,6 +83,9 @@ export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
 # Boxes x0,y0,x1,y1,percent, parted by colons, each under a partial
 # blockage that takes that share of it (flow/density_boxes.tcl)
 export PLACE_DENSITY_BOXES =
+# Entries pattern,x0,y0,x1,y1, parted by colons: the cells whose names
+# match the pattern stay in that box (flow/place_regions.tcl).
+export PLACE_REGIONS =
 export PLACE_DENSITY = 0.50
 # Cells swell where the placer's trial routes pass 80% of capacity, so that
 # detours leave no overflow in the datapath's densest bins. The 8 ns layout
@@ -172,6 +175,15 @@ export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 export GRT_CHECK_KEEP_TREE = 1
 GRT_REQUIRE_MARGINS = 0
+# REROUTE
+# Each session after the first global route routes only the nets that it
+# changes, and the setup and power sessions leave more overflow than a full
+# route of the same cells. With GRT_FINAL_REROUTE = 1 every net is routed
+# anew after the power session, ahead of the hold rounds
+# (flow/grt_corner.tcl); GRT_REROUTE_UNTIMED = 1 routes it without weighing
+# nets by their slack.
+GRT_FINAL_REROUTE = 0
+GRT_REROUTE_UNTIMED = 0
 
 # RESET TREES AND LIMITS
 # The repairs before global routing grow each reset net into chains of

@@ -33,6 +33,12 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
 # the placer empties such a box to about 9% of cells, so the box stays
 # wider than the strip, whose own box left 22.
 export PLACE_DENSITY_BOXES = 1000,1100,1220,1320,20
+# Each channel's HG delay line (hg_line, 224 registers whose stages meet
+# only each other) is held by its region in the band, between the ADC
+# inputs and the HG chirp buffer, through global placement: left free,
+# channel 0's drifted into the strip beside the upper tap store, and its
+# words crossed the strip's inner corner, where global routing overflowed.
+export PLACE_REGIONS = u_channel1.hg_line*,1400,432,1560,532:u_channel0.hg_line*,1400,1280,1560,1380
 export WORKLOAD_POWER = 1
 
 # HOLD CELLS

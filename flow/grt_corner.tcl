@@ -27,6 +27,10 @@
 #   glitch  takes out the cells that the setup repair put in front of early
 #           inputs against glitches, after the hold rounds, so that the
 #           sessions before it run as they did (KEEP_GLITCH_CELLS = 0)
+#   reroute routes every net anew, as the first global route does, since
+#           each session before it routes only the nets that it changes
+#           (GRT_FINAL_REROUTE = 1); with GRT_REROUTE_UNTIMED = 1 no net is
+#           weighed by its slack
 #   report  repairs nothing
 #
 # GRT_SDC, where set, names the constraints of another mode (the capture
@@ -55,7 +59,7 @@ set corners $::env(CORNERS)
 if { [llength $corners] != 1 } {
   error "$name: a session after global routing loads one corner, not '$corners'"
 }
-if { $step ni {setup power chains hold check glitch report} } {
+if { $step ni {setup power chains hold check glitch reroute report} } {
   error "$name: unknown step '$step'"
 }
 if { $step eq "power" && $::env(GRT_POWER_METHOD) ni {recover unbuffer} } {
@@ -170,7 +174,15 @@ if { $step eq "hold" && [env_var_exists_and_non_empty GRT_SDC]
 if { $step eq "chains" && $corners eq "fast" } {
   source [file join [file dirname [info script]] input_chains.tcl]
 }
-if { $changes } {
+if { $changes && $step eq "reroute" } {
+  set reroute_args {}
+  if { [env_var_equals GRT_REROUTE_UNTIMED 1] } {
+    lappend reroute_args -critical_nets_percentage 0
+  }
+  log_cmd global_route -congestion_iterations 30 -verbose {*}$reroute_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
+  log_cmd estimate_parasitics -global_routing
+} elseif { $changes } {
   log_cmd global_route -start_incremental
   if { $step eq "chains" } {
     source [file join [file dirname [info script]] input_chains.tcl]

@@ -318,3 +318,7 @@ source [file join [file dirname [info script]] place_port_regs.tcl]
 if { [info exists ::env(PLACE_DENSITY_BOXES)] && $::env(PLACE_DENSITY_BOXES) ne "" } {
   source [file join [file dirname [info script]] density_boxes.tcl]
 }
+
+if { [info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS) ne "" } {
+  source [file join [file dirname [info script]] place_regions.tcl]
+}

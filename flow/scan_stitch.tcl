@@ -260,3 +260,12 @@ proc scan_en_tree { block leaf node sinks vdd vss } {
 set root [scan_en_tree $block $leaf_master $node_master $sinks $vdd $vss]
 [lindex $root 0] connect $scan_en_net
 utl::info FLW 66 "scan_en drives [llength $sinks] pins through $::scan_en_buffers buffers."
+
+# PLACEMENT REGIONS
+# The regions of PLACE_REGIONS (flow/place_regions.tcl) hold their cells
+# through global placement alone: the placer closes a region to every other
+# cell, so the repairs' buffers on their nets would otherwise have to stand
+# outside it.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
