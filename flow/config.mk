@@ -84,8 +84,14 @@ export POST_RESIZE_TCL = $(call hook,flow/spares.tcl)
 # blockage that takes that share of it (flow/density_boxes.tcl)
 export PLACE_DENSITY_BOXES =
 # Entries pattern,x0,y0,x1,y1, parted by colons: the cells whose names
-# match the pattern stay in that box (flow/place_regions.tcl).
-export PLACE_REGIONS =
+# match the pattern stay in that box through global placement
+# (flow/place_regions.tcl). Left free, channel 1's HG delay line (hg_line,
+# 224 registers whose stages meet only each other) drifted into the east
+# strip, so that its words crossed both chirp-buffer columns twice through
+# the inner channel, where the first global route overflowed by 299 tracks;
+# each line is held beside its channel's inner channel, west of the tap
+# stores, and the first global route then overflows by 77 (run r46).
+export PLACE_REGIONS = u_channel1.hg_line*,1150,521,1310,621:u_channel0.hg_line*,1150,1410,1310,1510
 export PLACE_DENSITY = 0.50
 # Cells swell where the placer's trial routes pass 80% of capacity, so that
 # detours leave no overflow in the datapath's densest bins. The 8 ns layout
@@ -109,13 +115,19 @@ export LAYOUT_SDC = constraints/func.sdc
 export ESTIMATE_BEFORE_SDC = 1
 # The leaves aim at 0.2 ns of slew at the slow corner, which is about 0.13 ns
 # at the typical one, under sign-off's 0.15 ns, so that each leaf drives up to
-# 32 registers within 160 um (doc/plan.rst).
-export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -sink_clustering_size 32 -sink_clustering_max_diameter 160
+# 32 registers within 160 um (doc/plan.rst). The tree builder may spend up
+# to 0.45 ns of skew on timing: on the crossing mend's netlist a bound of
+# 0.15 ns left the full product's global route under its setup margin
+# (runs r45 and r46).
+export CTS_ARGS = -max_skew 0.45 -max_slew 0.2 -sink_clustering_size 32 -sink_clustering_max_diameter 160
 # CLOCK_ROOT_DELAY (clock:ns) has the tree stage put buffers between the
 # clock port and the tree's root, after its repair, until the mean register
 # arrival at the slow corner reaches the value on the stage's own estimate
-# (flow/root_delay.tcl). Neither product sets it (run r44).
-export CLOCK_ROOT_DELAY =
+# (flow/root_delay.tcl). The full product's shallower tree gets two
+# clkbuf_8 there, for sign-off's mean of about 3.7 ns at ss; at 3.80 ns the
+# derates on the added insertion took the tree stage's hold to +0.14 ns
+# (run r46).
+export CLOCK_ROOT_DELAY = core_clk:3.58
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
@@ -174,15 +186,18 @@ GRT_HOLD_ROUNDS = 3
 export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 export GRT_CHECK_KEEP_TREE = 1
-GRT_REQUIRE_MARGINS = 0
+GRT_REQUIRE_MARGINS = 1
 # REROUTE
 # Each session after the first global route routes only the nets that it
 # changes, and the setup and power sessions leave more overflow than a full
 # route of the same cells. With GRT_FINAL_REROUTE = 1 every net is routed
 # anew after the power session, ahead of the hold rounds
 # (flow/grt_corner.tcl); GRT_REROUTE_UNTIMED = 1 routes it without weighing
-# nets by their slack.
-GRT_FINAL_REROUTE = 0
+# nets by their slack. On the full product the sessions took the overflow
+# from 77 to 251 tracks, and the reroute leaves 79 at the stage's end; the
+# reroute without slack left 21 but took setup to +0.07 ns, and the check's
+# repairs brought 72 (run r46).
+GRT_FINAL_REROUTE = 1
 GRT_REROUTE_UNTIMED = 0
 
 # RESET TREES AND LIMITS
@@ -192,13 +207,12 @@ GRT_REROUTE_UNTIMED = 0
 # clock comes 2.1 ns early, and the limit repairs after the setup repair
 # took that enable from +0.31 to -0.55 ns. RESET_TREE_REBUILD = 1 takes out
 # the buffers behind each reset synchronizer and buffers the nets again
-# before the setup repair (flow/reset_trees.tcl), and SETUP_AFTER_LIMITS = 1
-# repairs setup once more behind the limit repairs (run r45). The ADC flag
-# inputs of channel 0 then bind at +0.264 ns, under the stage's 0.3 ns, so
-# the full product runs with GRT_REQUIRE_MARGINS = 0 and the miss is listed
-# (signoff/pending, grt_setup_margin_full).
+# before the setup repair (flow/reset_trees.tcl, run r45).
+# SETUP_AFTER_LIMITS = 1 repairs setup once more behind the limit repairs;
+# with the rebuilt reset trees the full product meets the stage's margins
+# without it, and it placed 24,352 um2 more cells (run r46).
 export RESET_TREE_REBUILD = 1
-export SETUP_AFTER_LIMITS = 1
+export SETUP_AFTER_LIMITS = 0
 
 # CAPTURE
 # CAPTURE_SDC names the capture mode's constraints, which the flow repairs

@@ -51,12 +51,15 @@ HOLD_DELAY_GATES = 0
 
 # CLOCK TREE
 export ESTIMATE_BEFORE_SDC = 1
+# The derivative's tree keeps release 1.1's skew bound of 0.15 ns.
+export CTS_ARGS = -max_skew 0.15 -max_slew 0.2 -sink_clustering_size 32 -sink_clustering_max_diameter 160
 # Release 1.3's core clock arrives 0.58 ns earlier than release 1.2's at the
 # slow corner. CLOCK_ROOT_DELAY = core_clk:3.89 brought its estimate within 0.05 ns
 # with three clkbuf_8 at the root, but the 5% derates on the added insertion
 # narrowed the chirp-start input's window: its chain took a delay cell for
 # hold, and setup ended at 0.28 ns at global route, under the stage's margin
 # (run r44). The setting stays unset.
+export CLOCK_ROOT_DELAY =
 
 # GLOBAL ROUTE
 # The power session takes out the repairs' buffers on paths with over
@@ -73,6 +76,8 @@ GRT_HOLD_ROUNDS = 3
 export HOLD_INPUT_CHAINS = adc_*
 export GRT_CHECK_KEEP_SLACK = 1
 GRT_REQUIRE_MARGINS = 1
+# Its sessions leave 6 tracks of overflow, and it routes no net anew.
+GRT_FINAL_REROUTE = 0
 export RESET_TREE_REBUILD = 0
 export SETUP_AFTER_LIMITS = 0
 # The setup check after each hold round may not move the clock tree: it had
