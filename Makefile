@@ -56,7 +56,7 @@ KIT_LIB := $(PDK_ROOT)/$(PDK)/libs.ref
 .PHONY: power-breakdown power-selftest stage-power
 
 .PHONY: cases-check bench-8ns crossing-latency timing-classes buffer-classes area-classes buffer-causes place-probe grt-overflow
-.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-1.9 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 release-512-1.4 FORCE
+.PHONY: all platform synth outline floorplan place placed-def cts tree-trial clock-tree-levels grt route final gds def check-route check-floorplan print-ci-steps check-sram-clock check-sram-clock-routed signoff picture power-sources early test ci clean release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-512-1.0 release-512-1.1 release-512-1.2 release-512-1.3 release-512-1.4 release-512-1.5 FORCE
 all: place
 
 # CONTENT STAMPS
@@ -387,6 +387,27 @@ $(RELEASE_512_1.1_DEF):
 	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+# Release 1.10 and the derivative's release 1.5, the crossing mend's layouts
+# with the HG delay lines held in place, were signed off from clean clones of
+# these commits (run r46).
+RELEASE_1.10_DEF := build/release-1.10/build/flow/$(DESIGN)_final.def
+
+$(RELEASE_1.10_DEF):
+	rm -rf build/release-1.10
+	mkdir -p build/release-1.10
+	git archive 77941a0 | tar -x -C build/release-1.10
+	$(MAKE) -C build/release-1.10 def gds
+	$(call check_release,1.10,d97bd3a2f07bba7c01bbe813b66727d07a052fb3cbd44e9d3e14db10672b300f)
+
+RELEASE_512_1.5_DEF := build/release-512-1.5/build/flow_512/$(DESIGN)_final.def
+
+$(RELEASE_512_1.5_DEF):
+	rm -rf build/release-512-1.5
+	mkdir -p build/release-512-1.5
+	git archive 69aded3 | tar -x -C build/release-512-1.5
+	$(MAKE) -C build/release-512-1.5 PRODUCT=pasig_rxc_512 def gds
+	$(call check_release,512 1.5,9c5cb37ea7d4947a122b0113e71ad23817cbbf6369646e7843d017cafbad8b6b)
+
 # Release 1.9 and the derivative's release 1.4, the layouts of the crossing
 # mend, were signed off from clean clones of these commits (run r45).
 RELEASE_1.9_DEF := build/release-1.9/build/flow/$(DESIGN)_final.def
@@ -448,6 +469,8 @@ $(RELEASE_512_1.2_DEF):
 	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
 	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
 
+release-1.10: $(RELEASE_1.10_DEF)
+release-512-1.5: $(RELEASE_512_1.5_DEF)
 release-1.9: $(RELEASE_1.9_DEF)
 release-512-1.4: $(RELEASE_512_1.4_DEF)
 release-1.8: $(RELEASE_1.8_DEF)
@@ -654,9 +677,9 @@ test-pasig_rxc test-pasig_rxc_512: test-%:
 	@tail -5 build/ci_test_$*.log
 
 # Each product's flow must give the DEF of the release that main signs off
-# (release 1.8 and the derivative's release 1.3).
-TRUNK_DEF_pasig_rxc := 500857e020a7473239325c4ef83f187a149bcdd66ab0a59016105b3227235b43
-TRUNK_DEF_pasig_rxc_512 := 0fe0b96714e6059302d3d7de644a32001b547959340f64c028f5ca26d2e0c019
+# (release 1.10 and the derivative's release 1.5).
+TRUNK_DEF_pasig_rxc := d97bd3a2f07bba7c01bbe813b66727d07a052fb3cbd44e9d3e14db10672b300f
+TRUNK_DEF_pasig_rxc_512 := 9c5cb37ea7d4947a122b0113e71ad23817cbbf6369646e7843d017cafbad8b6b
 
 layout-pasig_rxc layout-pasig_rxc_512: layout-%:
 	$(MAKE) -j1 --no-print-directory PRODUCT=$* placed-def final def > build/ci_layout_$*.log 2>&1 || { tail -40 build/ci_layout_$*.log; exit 1; }

@@ -569,7 +569,8 @@ the tree is planned from the leaves up.
   clocks, so that its branch starts there. The tap store's two gates stand
   at their macros' clock pins (below).
 
-The tree for ``core_clk`` is built with a skew bound of 150 ps, after each
+The tree for ``core_clk`` is built with a skew bound of 450 ps (150 ps on
+the derivative), after each
 SRAM has been given a small tree of its own at its pin edge: ``clk0`` on a
 leaf of its own, the ``dout0`` capture registers on leaves of up to eight
 sinks that arrive in step with it, and the write and address registers one
@@ -590,14 +591,17 @@ the main tree.
 Clock tree at 8 ns
 ~~~~~~~~~~~~~~~~~~
 
-The 8 ns grade keeps the tree's settings (leaves at 0.2 ns slew at the
-slow corner, up to 32 registers within 160 um, a skew bound of 150 ps), since
-the leaves are sized by sign-off's typical-corner slew limit and not by the
-period. What the period changes is the cost of insertion: every port budget
-counts from the mean arrival, and the 5% derate on it takes about 0.1 ns of
-a port path for each ns of insertion at the slow corner. The plan is
-therefore the shortest tree that the builder balances, with the ports'
-registers inside its spread:
+The 8 ns grade keeps the leaves' settings (0.2 ns slew at the slow corner,
+up to 32 registers within 160 um), since the leaves are sized by sign-off's
+typical-corner slew limit and not by the period. What the period changes is
+the cost of insertion: every port budget counts from the mean arrival, and
+the 5% derate on it takes about 0.1 ns of a port path for each ns of
+insertion at the slow corner. The plan is therefore the shortest tree that
+the builder balances, with the ports' registers inside its spread. The full
+product's builder may spend up to 450 ps of skew on timing, which gives a
+shallower tree, and two ``clkbuf_8`` between the clock pin and the tree's
+root bring its mean arrival back to release 1.8's (run r46); the derivative
+keeps a bound of 150 ps and no root buffers:
 
 - Trunk: three inverters carry ``core_clk`` from the west pin about 1 mm
   each towards the core's centre, and levels 4 to 9 distribute it.
@@ -687,6 +691,11 @@ core is about 3,250 x 2,030 um and the die about 6.7 mm2, under the limit of
 - Each macro's capture, write and address registers are placed at its pins
   before global placement. The rest of each inner channel is kept free of
   other logic by soft blockages.
+- Each channel's HG delay line (``hg_line``, whose stages meet only each
+  other) is held through global placement in a box of the west band beside
+  its inner channel's mouth, between the ADC inputs and the HG buffer's
+  write registers; left free, it drifted into the east strip, and its words
+  crossed the buffer wall twice (run r46).
 - Power: met1 rails, met4 vertical and met5 horizontal straps, met5 across the
   SRAMs to their met4 supply stripes. Signals use met1 to met4.
 - Supply feed: met5 is the top metal, so the chip's grid meets the block's
@@ -834,6 +843,9 @@ the data flow from west to east, channel 0 north and channel 1 south.
 - The capture, write and address registers of every macro are placed at its
   pins before global placement, and soft blockages keep the 60 um gaps
   between the macros of a row free of other logic.
+- Each channel's HG delay line is held through global placement in a box
+  of the band west of the HG buffers; left free, channel 0's drifted into
+  the strip beside the upper tap store (run r46).
 
 The placed cells of the full product took 1.26 mm2 of 0.97 mm2 synthesized,
 so the derivative's cells should take about 1.27 mm2, some 45% of the
@@ -876,9 +888,9 @@ is judged by its slack at global route.
 Derivative clock tree and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree keeps the full product's settings: leaves at 0.2 ns of slew at the
-slow corner with up to 32 registers within 160 um, a skew bound of 150 ps,
-and the SRAM groups above. The clock pin is at the middle of the west edge,
+The tree keeps the full product's leaves, 0.2 ns of slew at the slow
+corner with up to 32 registers within 160 um, and the SRAM groups above,
+with a skew bound of 150 ps. The clock pin is at the middle of the west edge,
 so the trunk runs east along the middle of the band, where most registers
 are, and the macros' groups hang off it at the north and south edges,
 about 500 um away. The core is 10% narrower and 11% lower than the full
