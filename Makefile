@@ -316,6 +316,18 @@ $(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb scripts/write_placed_def.tcl
 check_release = @sum=$$(sha256sum $@ | cut -c1-64); \
 	if [ "$$sum" != "$(2)" ]; then echo "FAIL: $@ has SHA-256 $$sum, not release $(1)'s $(2)"; exit 1; fi; \
 	echo "$@: SHA-256 $$sum, release $(1)"
+# A release built from its commit alone: name (512_1.4 for the derivative's
+# 1.4), folder, commit, flow folder, make arguments, DEF SHA-256
+define release_build
+RELEASE_$(1)_DEF := build/$(2)/build/$(4)/$$(DESIGN)_final.def
+
+$$(RELEASE_$(1)_DEF):
+	rm -rf build/$(2)
+	mkdir -p build/$(2)
+	git archive $(3) | tar -x -C build/$(2)
+	$$(MAKE) -C build/$(2) $(5) def gds
+	$$(call check_release,$(subst _, ,$(1)),$(6))
+endef
 RELEASE_1.1_DEF := build/release-1.1/build/flow/$(DESIGN)_final.def
 RELEASE_1.2_DEF := build/release-1.2/build/flow/$(DESIGN)_final.def
 
@@ -336,138 +348,47 @@ $(RELEASE_1.2_DEF): | $(RELEASE_1.1_DEF)
 
 # Release 1.3's record gave no DEF digest; this is the DEF of a clean build
 # of its commit, whose hand-off views equal release 1.3's committed views.
-RELEASE_1.3_DEF := build/release-1.3/build/flow/$(DESIGN)_final.def
-
-$(RELEASE_1.3_DEF):
-	rm -rf build/release-1.3
-	mkdir -p build/release-1.3
-	git archive 54f55d3 | tar -x -C build/release-1.3
-	$(MAKE) -C build/release-1.3 def gds
-	$(call check_release,1.3,643d72195b3509a0154dbb48a4ee5678a1a34eed52e28288deb76108841ca312)
+$(eval $(call release_build,1.3,release-1.3,54f55d3,flow,,643d72195b3509a0154dbb48a4ee5678a1a34eed52e28288deb76108841ca312))
 
 # Release 1.4's record gave the DEF digest's ends only (00715163...5f05);
 # this is the full SHA-256 of a clean build of its commit.
-RELEASE_1.4_DEF := build/release-1.4/build/flow/$(DESIGN)_final.def
-
-$(RELEASE_1.4_DEF):
-	rm -rf build/release-1.4
-	mkdir -p build/release-1.4
-	git archive a9aa9fb | tar -x -C build/release-1.4
-	$(MAKE) -C build/release-1.4 def gds
-	$(call check_release,1.4,00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05)
+$(eval $(call release_build,1.4,release-1.4,a9aa9fb,flow,,00715163f5bb27521bc44e1087fc175d172082af3c624831e8ef42b6507b5f05))
 
 # The derivative's releases are built by targets of their own, in folders of
 # their own.
-RELEASE_512_1.0_DEF := build/release-512-1.0/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.0_DEF):
-	rm -rf build/release-512-1.0
-	mkdir -p build/release-512-1.0
-	git archive b9bd5c7 | tar -x -C build/release-512-1.0
-	$(MAKE) -C build/release-512-1.0 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.0,9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf)
+$(eval $(call release_build,512_1.0,release-512-1.0,b9bd5c7,flow_512,PRODUCT=pasig_rxc_512,9ae91615c2474cf0440067729e6fd048c5eb719cd9821f4928c53505aee0efbf))
 
 # Release 1.6 and the derivative's release 1.1 were signed off from clean
 # clones of these commits (run r37).
-RELEASE_1.6_DEF := build/release-1.6/build/flow/$(DESIGN)_final.def
+$(eval $(call release_build,1.6,release-1.6,fe50847,flow,,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae))
 
-$(RELEASE_1.6_DEF):
-	rm -rf build/release-1.6
-	mkdir -p build/release-1.6
-	git archive fe50847 | tar -x -C build/release-1.6
-	$(MAKE) -C build/release-1.6 def gds
-	$(call check_release,1.6,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae)
-
-RELEASE_512_1.1_DEF := build/release-512-1.1/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.1_DEF):
-	rm -rf build/release-512-1.1
-	mkdir -p build/release-512-1.1
-	git archive b2700c8 | tar -x -C build/release-512-1.1
-	$(MAKE) -C build/release-512-1.1 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.1,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
+$(eval $(call release_build,512_1.1,release-512-1.1,b2700c8,flow_512,PRODUCT=pasig_rxc_512,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d))
 
 # Release 1.10 and the derivative's release 1.5, the crossing mend's layouts
 # with the HG delay lines held in place, were signed off from clean clones of
 # these commits (run r46).
-RELEASE_1.10_DEF := build/release-1.10/build/flow/$(DESIGN)_final.def
+$(eval $(call release_build,1.10,release-1.10,77941a0,flow,,d97bd3a2f07bba7c01bbe813b66727d07a052fb3cbd44e9d3e14db10672b300f))
 
-$(RELEASE_1.10_DEF):
-	rm -rf build/release-1.10
-	mkdir -p build/release-1.10
-	git archive 77941a0 | tar -x -C build/release-1.10
-	$(MAKE) -C build/release-1.10 def gds
-	$(call check_release,1.10,d97bd3a2f07bba7c01bbe813b66727d07a052fb3cbd44e9d3e14db10672b300f)
-
-RELEASE_512_1.5_DEF := build/release-512-1.5/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.5_DEF):
-	rm -rf build/release-512-1.5
-	mkdir -p build/release-512-1.5
-	git archive 69aded3 | tar -x -C build/release-512-1.5
-	$(MAKE) -C build/release-512-1.5 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.5,9c5cb37ea7d4947a122b0113e71ad23817cbbf6369646e7843d017cafbad8b6b)
+$(eval $(call release_build,512_1.5,release-512-1.5,69aded3,flow_512,PRODUCT=pasig_rxc_512,9c5cb37ea7d4947a122b0113e71ad23817cbbf6369646e7843d017cafbad8b6b))
 
 # Release 1.9 and the derivative's release 1.4, the layouts of the crossing
 # mend, were signed off from clean clones of these commits (run r45).
-RELEASE_1.9_DEF := build/release-1.9/build/flow/$(DESIGN)_final.def
+$(eval $(call release_build,1.9,release-1.9,79bcf2c,flow,,500857e020a7473239325c4ef83f187a149bcdd66ab0a59016105b3227235b43))
 
-$(RELEASE_1.9_DEF):
-	rm -rf build/release-1.9
-	mkdir -p build/release-1.9
-	git archive 79bcf2c | tar -x -C build/release-1.9
-	$(MAKE) -C build/release-1.9 def gds
-	$(call check_release,1.9,500857e020a7473239325c4ef83f187a149bcdd66ab0a59016105b3227235b43)
-
-RELEASE_512_1.4_DEF := build/release-512-1.4/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.4_DEF):
-	rm -rf build/release-512-1.4
-	mkdir -p build/release-512-1.4
-	git archive da59868 | tar -x -C build/release-512-1.4
-	$(MAKE) -C build/release-512-1.4 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.4,0fe0b96714e6059302d3d7de644a32001b547959340f64c028f5ca26d2e0c019)
+$(eval $(call release_build,512_1.4,release-512-1.4,da59868,flow_512,PRODUCT=pasig_rxc_512,0fe0b96714e6059302d3d7de644a32001b547959340f64c028f5ca26d2e0c019))
 
 # Release 1.8 and the derivative's release 1.3, the mended RTL's layouts,
 # were signed off from clean clones of this commit (run r42).
-RELEASE_1.8_DEF := build/release-1.8/build/flow/$(DESIGN)_final.def
+$(eval $(call release_build,1.8,release-1.8,858f23d,flow,,79919cd60f4392e4f1f356f67b2ad418e730e68593dc76559ddc4abe8a8500fc))
 
-$(RELEASE_1.8_DEF):
-	rm -rf build/release-1.8
-	mkdir -p build/release-1.8
-	git archive 858f23d | tar -x -C build/release-1.8
-	$(MAKE) -C build/release-1.8 def gds
-	$(call check_release,1.8,79919cd60f4392e4f1f356f67b2ad418e730e68593dc76559ddc4abe8a8500fc)
-
-RELEASE_512_1.3_DEF := build/release-512-1.3/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.3_DEF):
-	rm -rf build/release-512-1.3
-	mkdir -p build/release-512-1.3
-	git archive 858f23d | tar -x -C build/release-512-1.3
-	$(MAKE) -C build/release-512-1.3 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.3,b93a2428382c1b0633f2b80dd370537b527938273be9cc4a6fc19d81881bda9a)
+$(eval $(call release_build,512_1.3,release-512-1.3,858f23d,flow_512,PRODUCT=pasig_rxc_512,b93a2428382c1b0633f2b80dd370537b527938273be9cc4a6fc19d81881bda9a))
 
 # Release 1.7 and the derivative's release 1.2 were signed off from clean
 # clones of this commit (run r40). Their DEFs are release 1.6's and 1.1's;
 # their GDS is streamed with the kit's cells.
-RELEASE_1.7_DEF := build/release-1.7/build/flow/$(DESIGN)_final.def
+$(eval $(call release_build,1.7,release-1.7,91d7e27,flow,,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae))
 
-$(RELEASE_1.7_DEF):
-	rm -rf build/release-1.7
-	mkdir -p build/release-1.7
-	git archive 91d7e27 | tar -x -C build/release-1.7
-	$(MAKE) -C build/release-1.7 def gds
-	$(call check_release,1.7,7f29991f158ed0ddedaf9848e9f6ec446a5f580872e5158486085969fbefb1ae)
-
-RELEASE_512_1.2_DEF := build/release-512-1.2/build/flow_512/$(DESIGN)_final.def
-
-$(RELEASE_512_1.2_DEF):
-	rm -rf build/release-512-1.2
-	mkdir -p build/release-512-1.2
-	git archive 91d7e27 | tar -x -C build/release-512-1.2
-	$(MAKE) -C build/release-512-1.2 PRODUCT=pasig_rxc_512 def gds
-	$(call check_release,512 1.2,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d)
+$(eval $(call release_build,512_1.2,release-512-1.2,91d7e27,flow_512,PRODUCT=pasig_rxc_512,b0c11221f92a347737d827736301dfdda0471912cce6bcd03146d907b3e8b51d))
 
 release-1.10: $(RELEASE_1.10_DEF)
 release-512-1.5: $(RELEASE_512_1.5_DEF)
