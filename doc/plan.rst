@@ -600,8 +600,9 @@ insertion at the slow corner. The plan is therefore the shortest tree that
 the builder balances, with the ports' registers inside its spread. The full
 product's builder may spend up to 450 ps of skew on timing, which gives a
 shallower tree, and two ``clkbuf_8`` between the clock pin and the tree's
-root bring its mean arrival back to release 1.8's (run r46); the derivative
-keeps a bound of 150 ps and no root buffers:
+root bring its mean arrival to 3.596 ns at the slow corner, 0.11 ns earlier
+than release 1.8's (run r46); the derivative keeps a bound of 150 ps and no
+root buffers:
 
 - Trunk: three inverters carry ``core_clk`` from the west pin about 1 mm
   each towards the core's centre, and levels 4 to 9 distribute it.

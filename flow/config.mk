@@ -124,9 +124,9 @@ export CTS_ARGS = -max_skew 0.45 -max_slew 0.2 -sink_clustering_size 32 -sink_cl
 # clock port and the tree's root, after its repair, until the mean register
 # arrival at the slow corner reaches the value on the stage's own estimate
 # (flow/root_delay.tcl). The full product's shallower tree gets two
-# clkbuf_8 there, for sign-off's mean of about 3.7 ns at ss; at 3.80 ns the
-# derates on the added insertion took the tree stage's hold to +0.14 ns
-# (run r46).
+# clkbuf_8 there, and sign-off reads a mean of 3.596 ns at ss on release
+# 1.10; at 3.80 ns the derates on the added insertion took the tree stage's
+# hold to +0.14 ns (run r46).
 export CLOCK_ROOT_DELAY = core_clk:3.58
 
 # ROUTING
