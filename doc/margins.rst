@@ -183,6 +183,31 @@ We read the following from this run:
 - Sign-off reads 0.012 ns more setup slack than the global route, inside
   the 0.3 ns limit.
 
+Reached in release 1.10 and Pasig-RXC-512 release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r46, the crossing mend's RTL with each channel's HG delay line held in
+place through global placement, each product from an empty build folder in
+a clean clone (commits ``77941a0`` and ``69aded3``). The full product's flow
+builds its tree with a skew bound of 0.45 ns and two buffers at the clock
+root, and routes every net anew after the power session; both require the
+stage margins (``GRT_REQUIRE_MARGINS = 1``).
+
+=========================== ============== ============== ==================================================
+Stage                       Full           Derivative     Source
+=========================== ============== ============== ==================================================
+synthesis                   -2.28, --      -2.33, --      synthesis report ``wns.txt``
+CTS, after repair           0.39, 0.15     0.36, 0.15     ``4_1_cts.log`` (worst slack lines)
+global route, routed only   0.202, 0.054   0.326, 0.060   ``5_1_2_setup.txt``, ``5_1_3_hold_1.txt`` (before)
+global route, after repair  0.354, 0.150   0.349, 0.150   ``5_1_6_setup_end.txt``, ``5_1_6_hold_end.txt``
+final report                0.310, 0.138   0.323, 0.127   ``6_report.json``
+sign-off                    0.338, 0.125   0.398, 0.106   sign-off ``report.json``, all three modes
+=========================== ============== ============== ==================================================
+
+Each pair is setup, then hold. Every stage kept its margin. Sign-off reads
+0.016 ns less setup than the global route on the full product and 0.050 ns
+more on the derivative, inside the 0.3 ns limit.
+
 Reached in release 1.9 and Pasig-RXC-512 release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -60,4 +60,6 @@ r43 crossing's sending ends       simulation        —       —       —     
 r44 growth of r42, glitch cells   global route, IR  +0.31   0.00    0.15   5         —     1,274,614
 r45 release 1.9, crossing mend    sign-off          +0.25   0.00    0.04   236       0     1,297,543
 r45 512: 1.4, crossing mend       sign-off          +0.41   0.00    0.13   41        0     1,308,738
+r46 release 1.10, lines held      sign-off          +0.34   0.00    0.12   79        0     1,258,369
+r46 512: 1.5, lines held          sign-off          +0.40   0.00    0.11   6         0     1,300,970
 === ============================= ================= ======= ======= ====== ========= ===== ================
