@@ -702,8 +702,9 @@ Not run or not met:
   (1,252,626) and workload energy 2,086.8 pJ a cycle (2,018.7), and the IR
   drop 0.777% on VDD and 0.751% on VSS (shares 0.74% and 0.73%)
   (run r46, ``signoff/pending``)
-- the aim of a mean core_clk insertion within 0.1 ns of release 1.9's: the
-  release keeps release 1.8's (``signoff/pending``)
+- the aim of a mean core_clk insertion within 0.1 ns of release 1.9's:
+  release 1.10's core clock arrives 0.336 ns earlier at ss, and 0.112 ns
+  earlier than release 1.8's (``signoff/pending``)
 
 The derivative Pasig-RXC-512
 ----------------------------

@@ -9,7 +9,7 @@ release 1.8's insertion on the same RTL. This run finds the cause of the
 overflow and of much of the growth, builds both products again, and signs
 both off from clean clones, each built from an empty build folder:
 Pasig-RXC-512 release 1.5 at commit ``69aded3`` and release 1.10 at
-``77941a0``. The RTL is run r43's; its only change since is in two
+``8356910``, whose flow and DEF are ``77941a0``'s (Sign-off below). The RTL is run r43's; its only change since is in two
 comments, and synthesis writes the same netlist byte for byte.
 
 Cause: the HG delay lines
@@ -114,10 +114,11 @@ regions are taken out after global placement.
   19,638 um2 fewer (f1 to f4). With the reset trees buffered anew, the
   reset enables that the repeat was made for keep their slack.
 - Insertion. f12 keeps run r45's tree (skew bound 0.45 ns, two
-  ``clkbuf_8`` at the root), whose mean insertion is release 1.8's. Aimed
-  at release 1.9's insertion (f15, root delay 3.80 ns), the derates on the
-  added delay took the tree stage's hold to +0.14 ns and the stage ended
-  with 114 tracks.
+  ``clkbuf_8`` at the root), whose mean insertion on build ins1's placement
+  was release 1.8's; on f12's placement sign-off read 3.596 ns at ss
+  (below). Aimed at release 1.9's insertion (f15, root delay 3.80 ns), the
+  derates on the added delay took the tree stage's hold to +0.14 ns and the
+  stage ended with 114 tracks.
 - IR drop. Sign-off's placement, power and IR checks on f12's routed layout
   read 1,258,369 um2, 340.85 mW and 0.7771% (VDD) and 0.7513% (VSS),
   worst at a core_clk buffer near x 1,463 um, y 481 um. Release 1.9 drew
